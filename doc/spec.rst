@@ -1,0 +1,399 @@
+Rainwater-PB slice specification
+================================
+
+Rainwater-PB is one slice of a line-card packet buffer. It stores 512 cells of
+64 bytes. Each cell is cut into four 128-bit data pieces (D0 to D3) and two
+Reed-Solomon parity pieces (P and Q), one piece in each of six banks. A read
+needs any four of the six pieces, so it never waits for a bank that is busy
+draining writes, and the two banks left out of a read drain their write queues
+in the same cycle. The chip carries sixteen slices, one per 200G port.
+
+The block is implemented in ASAP7 and signed off at 943 ps (1.06 GHz) at SS,
+0.63 V, 100 C. Ports and registers are specified in the interface notes
+(Rainwater-PB interface, all sections); this document gives the function,
+the micro-architecture, the clocking and the floorplan.
+
+Parameters
+----------
+
+============  =======  =====================================================
+name          value    meaning
+============  =======  =====================================================
+``WQ_DEPTH``  4        write-queue entries in each bank (3 to 5 allowed)
+============  =======  =====================================================
+
+The depth is set by the write credit's round trip (see Write credit) and by
+the cell count of the first synthesis. A depth of 3 cannot sustain the write
+rate, and 4 is the smallest that can, so 4 is used unless synthesis shows that
+5 lands nearer the planned 48,000 cells.
+
+Erasure code
+------------
+
+The code is GF(2^8) with the polynomial 0x11D and the generator a = 0x02.
+Byte ``j`` (0 to 15) of data piece ``Di`` (i = 0 to 3) is
+``wr_data[128*i + 8*j +: 8]``, so byte 0 of the cell is ``wr_data[7:0]`` and
+D0 is ``wr_data[127:0]``. For every byte lane
+
+* P = D0 + D1 + D2 + D3
+* Q = D0 + a.D1 + a^2.D2 + a^3.D3, with a^2 = 0x04 and a^3 = 0x08
+
+where + is XOR. The pieces are stored by bank as follows.
+
+=====  =====  ========================
+bank   piece  placed
+=====  =====  ========================
+0      P      westmost column
+1      Q
+2      D0
+3      D1
+4      D2
+5      D3     eastmost column
+=====  =====  ========================
+
+A cell's address selects the macro (bit 8) and the row (bits 7:0) in every
+bank. Macro 0 of a bank holds addresses 0 to 255 and macro 1 holds 256 to 511.
+
+Decoding
+~~~~~~~~
+
+A read uses the four banks of its read set. The decoder forms two syndromes
+per byte lane, taking the two missing pieces as zero:
+
+* S_P = P + D0 + D1 + D2 + D3
+* S_Q = Q + D0 + a.D1 + a^2.D2 + a^3.D3
+
+The first missing data piece (the lower index) is c1.S_P + c2.S_Q, and the
+second is S_P plus the first. The coefficients depend only on the erasure
+pattern, the pair of banks left out. The table below is derived from the code
+(for data pieces Di and Dj, i < j, c1 = a^j / (a^i + a^j) and
+c2 = 1 / (a^i + a^j); with P missing, Dj = a^-j.S_Q; with Q missing,
+Dj = S_P).
+
+=======  =========  =========  =======  =======  =========================
+pattern  left out   rebuilt    c1       c2       second piece
+=======  =========  =========  =======  =======  =========================
+0        P, Q       none       --       --       --
+1        P, D0      D0         0x00     0x01     --
+2        P, D1      D1         0x00     0x8E     --
+3        P, D2      D2         0x00     0x47     --
+4        P, D3      D3         0x00     0xAD     --
+5        Q, D0      D0         0x01     0x00     --
+6        Q, D1      D1         0x01     0x00     --
+7        Q, D2      D2         0x01     0x00     --
+8        Q, D3      D3         0x01     0x00     --
+9        D0, D1     D0         0xF5     0xF4     D1 = S_P + D0
+10       D0, D2     D0         0xA6     0xA7     D2 = S_P + D0
+11       D0, D3     D0         0x9C     0x9D     D3 = S_P + D0
+12       D1, D2     D1         0xF5     0x7A     D2 = S_P + D1
+13       D1, D3     D1         0xA6     0xDD     D3 = S_P + D1
+14       D2, D3     D2         0xF5     0x3D     D3 = S_P + D2
+=======  =========  =========  =======  =======  =========================
+
+The pattern numbers are those of the pairs in order (P, Q), (P, D0), ...,
+(D2, D3). The decoder multiplies by c1 and c2 with two variable GF(2^8)
+multipliers per byte lane, 32 in all.
+
+Write path
+----------
+
+A write is accepted at the edge where ``wr_valid`` and ``wr_ready`` are both
+high. That is edge 0 of the write.
+
+==== ==========================================================
+edge write
+==== ==========================================================
+0    write link register loaded (``rwpb_write_in``)
+1    P and Q computed, six piece registers and the address loaded
+     (``rwpb_encoder``)
+2    one piece pushed into the write queue of each bank; address
+     pushed into the commit FIFO
+3    earliest drain choice: bank command register loaded with the
+     queue's head entry, the entry is popped
+4    earliest SRAM write; ``commit_valid`` rises for the cell if this
+     was the last of its six pieces
+==== ==========================================================
+
+Each bank's write queue holds ``WQ_DEPTH`` entries of 128 data bits and
+9 address bits, in flops, first in first out.
+
+Write credit
+~~~~~~~~~~~~
+
+``rwpb_write_in`` keeps a credit count that starts at ``WQ_DEPTH`` after reset.
+An accepted write takes a credit, and each commit returns one.
+``wr_ready`` is a flop loaded with ``credit_next != 0``, so it falls in the
+cycle after the last credit is taken. Because a cell's six pieces are all in
+their queues until it commits, no queue can hold more than ``WQ_DEPTH``
+entries, and no push is ever refused.
+
+The round trip of a credit without read contention is six cycles: accept at
+edge 0, push at 2, drain choice at 3, ``commit_valid`` at 4, the credit in
+``credit_next`` at edge 5 and ``wr_ready`` high after it, next accept at
+edge 6. A read in the same cycle can hold the drain of a bank back by one
+cycle at the sustained rate (a bank is read in at most every other cycle), so
+the worst round trip at that rate is seven cycles. ``WQ_DEPTH`` credits then
+give ``WQ_DEPTH`` / 7 writes a cycle, against the 1/2 needed:
+
+========  ==========================  ==========
+depth     writes a cycle, worst       sustains
+========  ==========================  ==========
+3         3/7 = 0.43 (233 Gb/s)       no
+4         4/7 = 0.57                  yes
+5         5/7 = 0.71                  yes
+========  ==========================  ==========
+
+Commit
+~~~~~~
+
+``rwpb_commit`` holds a FIFO of ``WQ_DEPTH`` addresses, pushed at edge 2 in
+write order, and for each bank a count of pieces drained but not yet
+committed. A drain choice increments its bank's count at the edge at which
+the bank's command register is loaded. When every count is non-zero, the FIFO
+head is popped, every count is decremented, and ``commit_valid`` and
+``commit_addr`` are registered for one cycle. That register is loaded at the
+edge at which the last piece's SRAM write happens, so a read accepted after
+``commit_valid`` has been seen always finds the data in the SRAMs. Commits leave
+in write order, at most one a cycle.
+
+Read path
+---------
+
+A read request is accepted at the edge where ``req_valid`` and ``req_ready``
+are both high. That is edge 0 of the read.
+
+==== ==========================================================
+edge read
+==== ==========================================================
+0    request register loaded (``rwpb_tracker``)
+1    bank choice loaded into the six bank command registers; tag,
+     erasure pattern and valid loaded into the read pipeline
+2    SRAMs sample address and enable
+3    SRAM data (218 ps after edge 2, typical model) in the bank
+     capture registers
+4    six pieces, pattern and tag at the decoder input register
+5    syndromes and the four data pieces registered
+6    rebuilt cell in the output register, ``rd_valid`` high for one
+     cycle
+==== ==========================================================
+
+A read that does not wait therefore has a latency of six cycles, against the
+eight allowed. Each cycle of waiting adds one. Read data leaves in request
+order with no backpressure.
+
+Request buffer
+~~~~~~~~~~~~~~
+
+The tracker holds up to two accepted requests besides the request register:
+a two-entry buffer, first in first out. The head request is the buffer's first
+entry, or the request register when the buffer is empty, so an uncontended read
+loses no cycle. When the head request issues it is removed. A request in the
+request register that does not issue at the next edge moves to the buffer's
+tail.
+
+``req_ready`` is a flop. It is loaded with ``held_next <= 1``, where ``held``
+counts the requests in the register and the buffer. A request accepted in the
+cycle after ``req_ready`` falls therefore still has a place, and ``held``
+never exceeds 2.
+
+Bank choice
+~~~~~~~~~~~
+
+Every cycle the tracker decides, for each bank, read, drain or idle. The
+decision reads only registers: the head request, the per-bank occupancy, the
+expired flags and the rotating pointer.
+
+* A bank is readable when its expired flag is low.
+* The head request issues when at least four banks are readable. Two banks are
+  then left out and the other four are read. The two left out are the two most
+  urgent by the key {expired, occupancy, rotation}, compared as one number,
+  highest first. Rotation is 5 for the bank that the rotating pointer names,
+  4 for the next bank up (mod 6), and so on down to 0.
+* Expired banks are always the most urgent, so they are always left out.
+* A bank that is not read drains when its queue is not empty.
+* With no request issuing (none held, or fewer than four readable), every bank
+  with a queued entry drains.
+* The rotating pointer (0 to 5, reset 0) advances by one, mod 6, at each issue.
+
+At most one SRAM operation is made in a bank in a cycle.
+
+Age timer and flags
+~~~~~~~~~~~~~~~~~~~
+
+Each bank has an 8-bit age timer for the entry at the head of its queue.
+
+* After an edge at which the queue is empty or its head is drained, the timer
+  is 0. Otherwise it counts up by one each cycle and stops at 255.
+* The expired flag is a register loaded with (occupancy after the edge is
+  non-zero) and (timer after the edge >= threshold).
+* The full flag is a register loaded with (occupancy after the edge equals
+  ``WQ_DEPTH``).
+* The threshold is the CONTROL register's THRESHOLD field, 8 after reset. A
+  threshold of 0 expires every non-empty queue.
+
+The full flags are read by the status register in A0. The first late change
+makes a full bank unreadable too (see Late changes).
+
+Ring slave
+----------
+
+The slices of a chip form a ring on ``ring_clk`` (100 MHz). A frame is 40 bits:
+
+=========  ======  =========================================================
+bits       field   meaning
+=========  ======  =========================================================
+39:38      CMD     0 read request, 1 write request, 2 read response,
+                   3 write response
+37:34      HOP     slices still to pass before the addressed one
+33:32      INDEX   register index
+31:0       DATA    write data, or read data in a read response
+=========  ======  =========================================================
+
+The input frame is registered at the ring edge where ``ring_in_valid`` is
+high and ``ring_ready`` is high, and the output register is loaded at the
+next ring edge, so every valid frame leaves one ring cycle later. A request
+with HOP 0 is answered here: the output frame is the response (CMD + 2) with
+HOP 0, the same INDEX and, for a read, the register's value; a write response
+echoes the write data. A request with HOP above 0 leaves with HOP less one.
+Responses pass unchanged. ``ring_out_valid`` is low in a cycle with no frame.
+
+Registers
+~~~~~~~~~
+
+Every register that the ring reads describes the main domain, and its value
+comes from a snapshot that the main domain refreshes (see Clock-domain
+crossings). The register map and the field definitions are in the interface
+notes (Rainwater-PB interface, Registers).
+
+Clocks and resets
+-----------------
+
+============  ==========  =========================================================
+clock         period      users
+============  ==========  =========================================================
+``clk``       943 ps      everything but the ring slave
+``ring_clk``  10 ns       ring slave, ring side of the register crossings
+============  ==========  =========================================================
+
+The clocks are asynchronous. Each reset is asserted asynchronously and
+released through a two-flop synchronizer (``rwpb_reset_sync``) in its own
+domain. The synchronizer's output clears the domain's ready flop
+asynchronously (``wr_ready`` and ``req_ready`` in the main domain,
+``ring_ready`` in the ring domain), and every other flop of the domain
+synchronously, or not at all for data registers that a valid bit qualifies.
+When ``test_mode`` is high the synchronizers are bypassed and the raw reset
+pin drives the internal reset.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 3 cycles of ``clk`` and ``ring_rst_n`` for
+at least 3 cycles of ``ring_clk``, with the clock running. The internal reset
+asserts at once and stays low until two edges after the pin rises, so every
+synchronous reset sees at least two edges, which clears every pipeline
+register and handshake of the domain in one.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone:
+
+* ``wr_ready`` and ``req_ready`` fall at once, so no write or read is accepted
+  until two ``clk`` edges after ``rst_n`` rises; they rise at the edge after
+  that.
+* Every write and read in flight is dropped. No commit or read data is
+  returned for them. SRAM contents are kept but are undefined for any address
+  with a write that was accepted and not committed.
+* Queues, credits, counters, status bits and THRESHOLD return to their reset
+  values. The ring slave is not reset. Until the register snapshot is refreshed
+  after the reset (within 8 ring cycles), ring reads return the values from
+  before it.
+* A ring write to CONTROL or STATUS whose strobe falls while the main domain is
+  in reset is lost. Its response is still returned.
+
+``ring_rst_n`` alone:
+
+* ``ring_ready`` falls at once, so no frame is accepted until two ``ring_clk``
+  edges after ``ring_rst_n`` rises. Frames in the slice's two ring registers
+  are dropped.
+* The main domain is not affected: THRESHOLD, counters and status keep their
+  values, and traffic on the write and read links goes on.
+* A write to CONTROL or STATUS whose response has left is applied in full, even
+  if the ring reset follows in the next cycle. A ring reset never clears a
+  status bit.
+
+Clock-domain crossings
+----------------------
+
+Only the register block crosses between the domains, in ``rwpb_csr_cdc``.
+
+================================  ==========  ==============================================
+crossing                          direction   scheme
+================================  ==========  ==============================================
+CONTROL write (THRESHOLD)         ring to     staged value held in the ring domain and a write
+                                  main        strobe flop, high in each ring cycle after a
+                                              write; the main domain synchronizes the strobe
+                                              and loads the value when it falls
+STATUS clear mask                 ring to     the same with its own strobe; the staged mask is
+                                  main        the union of the masks of consecutive writes
+register snapshot                 main to     two-phase request and acknowledge; the main
+                                  ring        domain captures counters, status, flags and
+                                              THRESHOLD when the request changes, and the ring
+                                              domain loads its copy when the acknowledge
+                                              matches the request, then changes the request
+reset                             each        ``rwpb_reset_sync``
+================================  ==========  ==============================================
+
+A strobe stays high in every ring cycle that carries a write to its register,
+so writes in consecutive ring cycles act as one (the last THRESHOLD, or the
+union of the clear masks). The staged value is not reset, so a strobe that a
+ring reset cuts off still applies the write it carried. The main domain reads
+the staged value within 4 ``clk`` cycles of the strobe's fall, and the value
+cannot change until the next write, at least one ring cycle (10 ns) later.
+Each crossing's data is bounded to one ``clk`` period by the constraints.
+
+The snapshot completes in about 3 ring cycles and is repeated as long as the
+ring clock runs. A snapshot with a spurious extra request, after a reset of
+either side, only repeats a capture.
+
+Late changes
+------------
+
+After A0, the metal-only A1 respin adds two changes from spare cells, with
+placement frozen. A0 carries their hooks.
+
+1. A bank with a full write queue leaves the read set as if its timer had
+   expired: readable = not expired and not full. The full flags are kept
+   registers in the tracker, and six spare groups lie within 5 um of the
+   flags.
+2. STATUS bit 2 (WAIT_SEEN) becomes a sticky bit, set in each cycle in which
+   the head read waits for four readable banks and cleared from the ring,
+   with set winning over a clear in the same cycle. A0 has the wait signal,
+   the clear strobe with its staged mask bit 2, and the snapshot bit, which
+   A0 loads with 0. A1 adds one spare flop on ``clk`` near the tracker and its
+   set and clear gates.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:2. The macro stack fixes the core height:
+two rows of 84 um macros and a 16 um channel give 184 um. The width is
+(cell area + 16,854 um2) / (0.48 x 184 um), which is about 270 um for
+7,000 um2 of cells, so that cells and macros fill 48% of the core at the first
+placement.
+
+* The twelve macros (16.72 x 84 um, pins on the west face in M4) stand in two
+  rows flush with the north and south core edges. Each bank is one column,
+  macro 0 in the south row and macro 1 in the north row.
+* Columns are paired face to face (B0|B1, B2|B3, B4|B5) around a pin channel of
+  about 20 um that holds both banks' queues and registers. Pairs stand back to
+  back with a 4 um gap. Each macro's pins face its pair's channel.
+* The west region (about 50 um) holds the write link register and the encoder,
+  the east region (about 50 um) the decoder and the output register. The
+  tracker, commit and ring logic sit where the middle channel crosses the
+  B2|B3 channel.
+* Write link pins are on the west edge, read data on the east edge, request,
+  commit, clock and reset on the north edge over the B2|B3 channel, ring and
+  test pins on the south edge over it.
+* Signals use M1 to M7. Every third M7 track is left free across the whole
+  block for the chip's through-routes, and M8 and M9 carry only power.
