@@ -1,0 +1,57 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who were given only the requirements and the plan. Each finding below has
+a concrete failing case. The plan was then fixed as the table says. Later
+changes to the architecture were reviewed the same way (see Changed plan).
+
+First review
+------------
+
+=====  ==================================================  ========  ====================================================  ==================================================
+ID     failing case                                        severity  fix                                                   covered by
+=====  ==================================================  ========  ====================================================  ==================================================
+DR-1   A read that must wait while ``req_ready`` (a flop)   high      two-entry request buffer, ``req_ready`` registered    bench run ``test=expiry``: back-to-back reads
+       is still high lets the next read in with no place             from the held count, bypass when the buffer is        while three or more banks expire, every tag
+       to go, so one tag never returns                                empty                                                 returns once and in order
+DR-2   ``rst_n`` falls 300 ps after an edge with            high      ready flops cleared asynchronously by their           bench run ``test=reset``: each reset asserted
+       ``wr_valid`` high; a synchronous ``wr_ready`` stays           domain's reset, outside the scan chains               mid-cycle with valid high; assertion that no
+       high to the next edge and the cell is dropped                                                                        transfer is accepted in reset
+DR-3   Late change 1 costs two spare stages and up to       high      at least 120 ps of loop slack at SS on the routed     loop slack in the A0 timing record; trial of
+       28 um of wire each way, about 95 to 115 ps, against           database, six spare groups within 5 um of the         change 1 on a copy of routed A0
+       the 60 ps first kept                                           flags, full flags kept through synthesis
+DR-4   Multi-cut M6 to M8 power stacks land on M7 as wide   high      M8 straps over M6 straps, single-cut stacks on        floorplan check of the reserved tracks (signal
+       shapes and break about 17% of the reserved tracks              unreserved tracks, supply shapes counted in the       and supply shapes); sign-off ir result
+                                                                      check
+DR-5   The first outline gave 45% and a 3:2 core at 48%     medium    core height fixed at 184 um by the macros, width      floorplan check of utilization at the first
+       is shorter than the 184 um macro stack                         from 48% utilization                                  placement
+DR-6   ``scan_en`` held constant in every mode leaves the   medium    ``func`` holds ``scan_en`` and ``test_mode`` at 0,    early sign-off in both modes; full timing run
+       enable and the shift paths untimed                             ``shift`` holds only ``test_mode`` and times          in ``shift``
+                                                                      ``scan_en``
+DR-7   A read after the first of two writes to one          medium    a read is sent only after every commit of its         bench run ``test=same_address``; bench assertion
+       address commits can mix pieces of both cells                   address; outcome listed in the interface notes        on the address rules
+DR-8   A one-cycle wait seen by the 10 ns ring domain is    medium    the sticky WAIT_SEEN flop is a ``clk`` spare; A0      trial of change 2 on a copy of routed A0 and its
+       caught about one time in ten                                   carries the clear and snapshot hooks                  bench run
+DR-9   A depth of 3 with one more register on the credit    medium    the credit round trip is derived; the depth is        bench run ``test=workload`` (goal on
+       return gives 3/7 of a cell a cycle, 233 Gb/s                   chosen only among depths that sustain 270 Gb/s        ``bench_write_gbps``)
+DR-10  The plan put the horizontal buses over the macros    low       plan text corrected                                   congestion map at the first global route
+       on M5, which is vertical; only M6 runs horizontally
+=====  ==================================================  ========  ====================================================  ==================================================
+
+Second review of the plan
+-------------------------
+
+Two cases were found by a second reading of the plan and the requirements.
+
+======  ==================================================  ========  ====================================================  ==================================================
+case    failing case                                        severity  fix                                                   covered by
+======  ==================================================  ========  ====================================================  ==================================================
+R2-1    The STATUS clear crossed as a toggle reset by        high      the clear is a strobe flop that resets to 0 and is    bench run ``test=reset``: ring reset alone after
+        ``ring_rst_n``. After an odd number of clears, a              high for each ring cycle after a write; the main      one and after two clears leaves a set sticky bit
+        ring reset alone moves the toggle and clears a                domain acts on its falling edge, and the staged       set
+        sticky bit that the ring never cleared                        mask is not reset
+R2-2    The ring had no ready output. A frame sent in the   high      ``ring_ready`` output, a flop cleared                 bench run ``test=reset``: ``ring_ready`` timing
+        first ring edges after ``ring_rst_n`` rises is                asynchronously by the ring reset; the master sends    and a frame in its first high cycle
+        dropped by the synchronously reset frame register             only while every slice's ``ring_ready`` is high
+======  ==================================================  ========  ====================================================  ==================================================
