@@ -1,0 +1,49 @@
+# DESIGN
+export DESIGN_NAME = rainwater_pb
+export PLATFORM = asap7
+export FLOW_SCRIPTS := $(dir $(lastword $(MAKEFILE_LIST)))
+export SDC_FILE = $(FLOW_SCRIPTS)../constraints/rainwater_pb_func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# LIBRARIES
+# RVT comes first, so flops, ties and clock buffers are RVT; LVT and SLVT are for repair.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# FLOORPLAN
+# The outline is worked out from the synthesized area in outline.tcl.
+export TARGET_UTILIZATION = 0.48
+export MIDDLE_CHANNEL = 16
+export SPARE_SHARE = 0.032
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
+export PIN_CHANNEL = 20
+export PAIR_GAP = 4
+export MACRO_KEEPOUT = 2
+export TAPCELL_TCL = $(FLOW_SCRIPTS)taps.tcl
+export RESERVED_TRACK_STEP = 3
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)through_tracks.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)power.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)power_stacks.tcl
+export POWER_STACK_PITCH = 2.7
+
+# LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export MAIN_SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)spares.tcl
+export SPARE_COPIES = 2
+export SPARE_REACH = 18
+export SCAN_ENABLE_BIN = 25
+export SCAN_ENABLE_FANOUT = 40
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)placed.tcl
+export PLACE_DENSITY = 0.62
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,54 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# MACROS BY BANK
+# Each bank holds two macros: the one for addresses 0 to 255 goes south, 256 to 511 north.
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {g_bank\[([0-5])\]\.u_bank\.[^.]*?([01])[^.]*\.u_macro$} $name -> bank half]} {
+    utl::error FLW 901 "macro [$inst getName] does not name its bank and half"
+  }
+  dict set macros $bank $half $inst
+  set macro_width [expr {[$master getWidth] / double($dbu)}]
+  set macro_height [expr {[$master getHeight] / double($dbu)}]
+}
+if {[dict size $macros] != 6} {
+  utl::error FLW 902 "expected six banks of two macros"
+}
+
+# COLUMNS
+# Banks pair face to face around a pin channel (B0|B1, B2|B3, B4|B5), and the pairs stand back
+# to back with a small gap for the grid. The west and east regions take what is left.
+set pin_channel $::env(PIN_CHANNEL)
+set pair_gap $::env(PAIR_GAP)
+set pair_width [expr {2 * $macro_width + $pin_channel}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set side_region [expr {($core_right - $core_left - 3 * $pair_width - 2 * $pair_gap) / 2}]
+set side_region [expr {floor($side_region / $site_width) * $site_width}]
+if {$side_region < 20} {
+  utl::error FLW 903 "the west and east regions are only $side_region um wide"
+}
+
+# PLACEMENT
+# The pins lie on the macro's west face in R0, with address and control at its top, so the
+# west column of a pair is mirrored about y and the north row about x.
+set orientations {0 {0 MY 1 R180} 1 {0 R0 1 MX}}
+dict for {bank halves} $macros {
+  set pair [expr {$bank / 2}]
+  set column [expr {$bank % 2}]
+  set x [expr {$core_left + $side_region + $pair * ($pair_width + $pair_gap) + $column * ($macro_width + $pin_channel)}]
+  dict for {half inst} $halves {
+    set y [expr {$half == 0 ? $core_bottom : $core_top - $macro_height}]
+    set orientation [dict get $orientations $column $half]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+  }
+}
