@@ -1,0 +1,225 @@
+// Register block: counters, status and THRESHOLD, and their crossings between clk and ring_clk.
+module rwpb_csr_cdc (
+  // MAIN DOMAIN
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write_accepted,
+  input  logic        read_accepted,
+  input  logic        read_wait,
+  input  logic [5:0]  expired_flags,
+  input  logic [5:0]  full_flags,
+  input  logic        expired_rise,
+  output logic [7:0]  threshold,
+
+  // RING DOMAIN
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        wr_control,
+  input  logic        wr_status,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] wdata,                // THRESHOLD in bits 7:0, clear mask in bits 2:0
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [31:0] reg_control,
+  output logic [31:0] reg_status,
+  output logic [31:0] reg_count_io,
+  output logic [31:0] reg_count_wait
+);
+
+  // RING SIDE: STAGED WRITES
+  logic       control_strobe;
+  logic       status_strobe;
+  logic [7:0] staged_threshold;
+  (* keep *)
+  logic [2:0] staged_clear;                 // bit 2 (WAIT_SEEN) has no reader in A0 and is kept for the A1 sticky bit
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      control_strobe <= 1'b0;
+      status_strobe  <= 1'b0;
+    end else begin
+      control_strobe <= wr_control;
+      status_strobe  <= wr_status;
+    end
+  end
+
+  // Staged values have no reset, because a strobe that a ring reset cuts short must still apply its
+  // write. Clear masks of writes in consecutive cycles are merged, since their strobes run together.
+  always_ff @(posedge ring_clk) begin
+    if (wr_control) begin
+      staged_threshold <= wdata[7:0];
+    end
+    if (wr_status) begin
+      staged_clear <= wdata[2:0] | (staged_clear & {3{status_strobe}});
+    end
+  end
+
+  // MAIN SIDE: STROBE FALLS
+  logic [1:0] strobe_sync;                  // status, control
+  logic [1:0] strobe_armed;
+  logic [1:0] strobe_history;
+  logic [1:0] strobe_fall;
+
+  rwpb_sync #(.WIDTH(2)) u_strobe_sync (
+    .clk (clk),
+    .d   ({status_strobe, control_strobe}),
+    .q   (strobe_sync)
+  );
+
+  // A fall counts only after the strobe has been seen low since rst_n. At power-up a strobe can start
+  // high and fall when the ring reset reaches it, which would otherwise load a random staged value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_armed   <= '0;
+      strobe_history <= '0;
+    end else begin
+      strobe_armed   <= strobe_armed | ~strobe_sync;
+      strobe_history <= strobe_sync & strobe_armed;
+    end
+  end
+
+  assign strobe_fall = strobe_history & ~strobe_sync;
+
+  // THRESHOLD
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      threshold <= 8'd8;
+    end else if (strobe_fall[0]) begin
+      threshold <= staged_threshold;
+    end
+  end
+
+  // STATUS
+  logic expired_seen;
+  logic full_seen;
+  logic expired_seen_clear;
+  logic full_seen_clear;
+  // verilator lint_off UNUSEDSIGNAL
+  (* keep *)
+  logic wait_seen_clear;                    // registered pulse for the A1 WAIT_SEEN flop, no reader in A0
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expired_seen_clear <= 1'b0;
+      full_seen_clear    <= 1'b0;
+      wait_seen_clear    <= 1'b0;
+    end else begin
+      expired_seen_clear <= strobe_fall[1] & staged_clear[0];
+      full_seen_clear    <= strobe_fall[1] & staged_clear[1];
+      wait_seen_clear    <= strobe_fall[1] & staged_clear[2];
+    end
+  end
+
+  // A set wins over a clear in the same cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expired_seen <= 1'b0;
+      full_seen    <= 1'b0;
+    end else begin
+      expired_seen <= (|expired_flags) | (expired_seen & ~expired_seen_clear);
+      full_seen    <= (|full_flags) | (full_seen & ~full_seen_clear);
+    end
+  end
+
+  // COUNTERS
+  logic [15:0] writes;
+  logic [15:0] reads;
+  logic [15:0] waits;
+  logic [15:0] expiries;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writes   <= '0;
+      reads    <= '0;
+      waits    <= '0;
+      expiries <= '0;
+    end else begin
+      writes   <= writes + 16'(write_accepted);
+      reads    <= reads + 16'(read_accepted);
+      waits    <= waits + 16'(read_wait);
+      expiries <= expiries + 16'(expired_rise);
+    end
+  end
+
+  // MAIN SIDE: SNAPSHOT
+  logic        request_sync;
+  logic        snapshot_ack;
+  logic        capture;
+  logic [63:0] snapshot_counts;             // EXPIRIES, WAITS, READS, WRITES
+  logic [11:0] snapshot_flags;              // expired, full
+  logic [1:0]  snapshot_seen;               // FULL_SEEN, EXPIRED_SEEN
+  (* keep *)
+  logic        snapshot_wait_seen;          // loaded with 0 in A0, kept so that A1 can load it from its sticky flop
+  logic [7:0]  snapshot_threshold;
+  logic        snapshot_request;
+
+  rwpb_sync u_request_sync (
+    .clk (clk),
+    .d   (snapshot_request),
+    .q   (request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_ack <= 1'b0;
+    end else begin
+      snapshot_ack <= request_sync;
+    end
+  end
+
+  // Capture stops during rst_n. A refresh that a stale acknowledge lets through then copies stable values.
+  assign capture = rst_n & (request_sync ^ snapshot_ack);
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      snapshot_counts    <= {expiries, waits, reads, writes};
+      snapshot_flags     <= {expired_flags, full_flags};
+      snapshot_seen      <= {full_seen, expired_seen};
+      snapshot_wait_seen <= 1'b0;
+      snapshot_threshold <= threshold;
+    end
+  end
+
+  // RING SIDE: SNAPSHOT COPY
+  logic        ack_sync;
+  logic        refresh;
+  logic [63:0] copy_counts;
+  logic [11:0] copy_flags;
+  logic [1:0]  copy_seen;
+  (* keep *)
+  logic        copy_wait_seen;              // carries the A1 WAIT_SEEN value to STATUS bit 2
+  logic [7:0]  copy_threshold;
+
+  rwpb_sync u_ack_sync (
+    .clk (ring_clk),
+    .d   (snapshot_ack),
+    .q   (ack_sync)
+  );
+
+  assign refresh = ack_sync == snapshot_request;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      snapshot_request <= 1'b0;
+    end else if (refresh) begin
+      snapshot_request <= !snapshot_request;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (refresh) begin
+      copy_counts    <= snapshot_counts;
+      copy_flags     <= snapshot_flags;
+      copy_seen      <= snapshot_seen;
+      copy_wait_seen <= snapshot_wait_seen;
+      copy_threshold <= snapshot_threshold;
+    end
+  end
+
+  // REGISTER VALUES
+  assign reg_control    = {24'd0, copy_threshold};
+  assign reg_status     = {10'd0, copy_flags[11:6], 2'd0, copy_flags[5:0], 5'd0, copy_wait_seen, copy_seen};
+  assign reg_count_io   = copy_counts[31:0];
+  assign reg_count_wait = copy_counts[63:32];
+
+endmodule
