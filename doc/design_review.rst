@@ -55,3 +55,40 @@ R2-2    The ring had no ready output. A frame sent in the   high      ``ring_rea
         first ring edges after ``ring_rst_n`` rises is                asynchronously by the ring reset; the master sends    and a frame in its first high cycle
         dropped by the synchronously reset frame register             only while every slice's ``ring_ready`` is high
 ======  ==================================================  ========  ====================================================  ==================================================
+
+Changed plan
+------------
+
+The specification's changes to the plan (the ``ring_ready`` output, the
+strobe crossings, the snapshot handshake, the commit-based write credit, the
+request buffer's ready rule, the bank choice order and the reset behaviour)
+were reviewed against the requirements by a reviewer who had no part in them.
+
+=====  ==================================================  ========  ====================================================  ==================================================
+ID     failing case                                        severity  fix                                                   covered by
+=====  ==================================================  ========  ====================================================  ==================================================
+CR-1   ``req_ready`` built from the held count without      high      ``held_next`` and ``credit_next`` count the           bench run ``test=expiry`` (reads back to back
+       the request accepted at the same edge lets a third             transfer accepted at the same edge; that path is      while reads wait) and ``test=backpressure``
+       read in while two wait, and it is lost; five writes            timed against the port budget
+       get in against four credits the same way
+CR-2   With both resets at minimum length, a strobe flop    high      a strobe fall counts only after the main domain has   bench run ``test=reset`` from random states;
+       that powers up high falls after the main domain                seen it low since its reset; the staged value is      gate-level runs from random starts
+       leaves reset and loads a random THRESHOLD                      otherwise ignored
+CR-3   A main reset during a snapshot clears the            medium    the main side's acknowledge has no reset and          bench run ``test=reset`` (main reset in each
+       acknowledge, so a request already answered looks               follows the request; no capture while in reset        cycle of a snapshot)
+       new and the capture races the ring's copy load
+CR-4   The A1 hooks are constant or unread and would be     medium    the hook registers are marked keep and kept by the    synthesis log; the hook registers in the netlist
+       removed by synthesis                                           synthesis script
+CR-5   The 120 ps kept for change 1 covers only the loop,   medium    120 ps is required on every path that starts at an    timing record of the routed A0 database
+       while ``readable`` also feeds the bank command                 expired or full flag
+       registers, the pattern register and ``req_ready``
+CR-6   A ring reset just after a second write applies       low       the staged value loads only while the ring domain is  bench run ``test=reset``
+       the write whose response was dropped                           out of reset
+CR-7   The interface notes and the specification differ     low       wording aligned: expiry at timer >= THRESHOLD; a      bench runs read the specification's wording
+       on expiry at THRESHOLD 0, on reads after a clear               cleared bit may set again; valids high when
+       and on valids in flight at a reset                             ``rst_n`` falls complete their cycle
+CR-8   A reset of one slice's ring drops frames of other    low       ``ring_rst_n`` is common to the ring; after a reset   none: a property of the ring master
+       slices in its registers with no response                       of one slice the master times out and resends
+CR-9   Hold repair at the SRAM inputs (about 58 ps at the   low       allowed for in the cell budget; buffers in the pin    cell count of the routed A0 database
+       fast corner) adds up to 1,656 buffers                          channels
+=====  ==================================================  ========  ====================================================  ==================================================

@@ -74,8 +74,9 @@ backpressure. ``rd_data`` and ``rd_tag`` are only defined while ``rd_valid``
 is high.
 
 A read waits while fewer than four banks are readable. A bank is not readable
-while its head entry is older than THRESHOLD cycles. Waits end as the queues
-drain, because every bank that is not read drains.
+while its expired flag is high, that is once its head entry's age timer has
+reached THRESHOLD (see the specification, Age timer and flags). Waits end as
+the queues drain, because every bank that is not read drains.
 
 Commit
 ------
@@ -151,5 +152,7 @@ COUNT_WAIT  3      read           bits 15:0 WAITS, bits 31:16 EXPIRIES
   flag rose. All four wrap at 16 bits and reset to 0 with ``rst_n``.
 * Writes to COUNT_IO and COUNT_WAIT are answered and change nothing.
 * A read returns the main domain's value at a snapshot taken at most 8 ring
-  cycles before the response leaves. After a write to CONTROL or STATUS, a read
-  of that register answered 16 or more ring cycles later shows the write.
+  cycles before the response leaves. After a write to CONTROL, a read of it
+  answered 16 or more ring cycles later shows the write. After a clear of a
+  STATUS bit, a read 16 or more ring cycles later shows it clear unless its
+  condition set it again in the meantime.

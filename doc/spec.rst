@@ -122,8 +122,11 @@ Write credit
 
 ``rwpb_write_in`` keeps a credit count that starts at ``WQ_DEPTH`` after reset.
 An accepted write takes a credit, and each commit returns one.
-``wr_ready`` is a flop loaded with ``credit_next != 0``, so it falls in the
-cycle after the last credit is taken. Because a cell's six pieces are all in
+``wr_ready`` is a flop loaded with ``credit_next != 0``, where ``credit_next``
+counts the write accepted at the same edge (``wr_valid`` and ``wr_ready`` at
+the pins), so it falls in the cycle after the last credit is taken. This is
+the one path from the valid pin to a flop other than the port register, and it
+is timed against the port budget. Because a cell's six pieces are all in
 their queues until it commits, no queue can hold more than ``WQ_DEPTH``
 entries, and no push is ever refused.
 
@@ -192,9 +195,10 @@ request register that does not issue at the next edge moves to the buffer's
 tail.
 
 ``req_ready`` is a flop. It is loaded with ``held_next <= 1``, where ``held``
-counts the requests in the register and the buffer. A request accepted in the
-cycle after ``req_ready`` falls therefore still has a place, and ``held``
-never exceeds 2.
+counts the requests in the register and the buffer, and ``held_next``
+includes the request accepted at the same edge (``req_valid`` and
+``req_ready`` at the pins) and the head request issued at it. ``held``
+therefore never exceeds 2, and every accepted request has a place.
 
 Bank choice
 ~~~~~~~~~~~
@@ -233,6 +237,13 @@ Each bank has an 8-bit age timer for the entry at the head of its queue.
 
 The full flags are read by the status register in A0. The first late change
 makes a full bank unreadable too (see Late changes).
+
+The choice and its update of occupancy, timers and flags form one
+register-to-register loop. Every path that starts at an expired or full flag
+(the loop, the bank command registers, the read pipeline's pattern register,
+``req_ready`` and the WAITS counter) keeps at least 120 ps of setup slack at SS
+on the routed A0 database, because late change 1 adds two spare-gate stages
+and up to 10 um of wire to each of them.
 
 Ring slave
 ----------
@@ -301,15 +312,17 @@ Reset of one domain alone
 * ``wr_ready`` and ``req_ready`` fall at once, so no write or read is accepted
   until two ``clk`` edges after ``rst_n`` rises; they rise at the edge after
   that.
-* Every write and read in flight is dropped. No commit or read data is
-  returned for them. SRAM contents are kept but are undefined for any address
-  with a write that was accepted and not committed.
+* A ``commit_valid`` or ``rd_valid`` that is high when ``rst_n`` falls stays
+  high to the next edge, so the receiver still takes it. Every other write and
+  read in flight is dropped, and no commit or read data is returned for it.
+  SRAM contents are kept but are undefined for any address with a write that
+  was accepted and not committed.
 * Queues, credits, counters, status bits and THRESHOLD return to their reset
   values. The ring slave is not reset. Until the register snapshot is refreshed
   after the reset (within 8 ring cycles), ring reads return the values from
   before it.
-* A ring write to CONTROL or STATUS whose strobe falls while the main domain is
-  in reset is lost. Its response is still returned.
+* A ring write to CONTROL or STATUS can be lost if its strobe is high at any
+  time while the main domain is in reset. Its response is still returned.
 
 ``ring_rst_n`` alone:
 
@@ -319,8 +332,11 @@ Reset of one domain alone
 * The main domain is not affected: THRESHOLD, counters and status keep their
   values, and traffic on the write and read links goes on.
 * A write to CONTROL or STATUS whose response has left is applied in full, even
-  if the ring reset follows in the next cycle. A ring reset never clears a
-  status bit.
+  if the ring reset follows in the next cycle. A write whose response is
+  dropped by the reset is not applied. A ring reset never clears a status bit.
+* Frames in the slice's registers are dropped. In normal use ``ring_rst_n`` is
+  common to every slice of a ring; after a reset of one slice alone the ring
+  master must time out and resend the requests it had in flight.
 
 Clock-domain crossings
 ----------------------
@@ -346,15 +362,26 @@ reset                             each        ``rwpb_reset_sync``
 
 A strobe stays high in every ring cycle that carries a write to its register,
 so writes in consecutive ring cycles act as one (the last THRESHOLD, or the
-union of the clear masks). The staged value is not reset, so a strobe that a
-ring reset cuts off still applies the write it carried. The main domain reads
-the staged value within 4 ``clk`` cycles of the strobe's fall, and the value
-cannot change until the next write, at least one ring cycle (10 ns) later.
-Each crossing's data is bounded to one ``clk`` period by the constraints.
+union of the clear masks). The staged value is not reset, and it is loaded only
+while the ring domain is out of reset, so a strobe that a ring reset cuts off
+still applies the last write whose response left. The main domain reads the
+staged value within 4 ``clk`` cycles of the strobe's fall, and the value cannot
+change until the next write, at least one ring cycle (10 ns) later. Each
+crossing's data is bounded to one ``clk`` period by the constraints.
+
+The main domain acts on a fall only if it has seen the strobe low since its
+own reset ended. The flop that records this (armed) is cleared by the main
+reset. A strobe that is high at power-up, or while the main domain is in
+reset, is therefore ignored and never loads a staged value that no write put
+there. The clear pulses that a fall makes are registered, so a sticky bit is
+cleared one ``clk`` cycle after the fall is seen.
 
 The snapshot completes in about 3 ring cycles and is repeated as long as the
-ring clock runs. A snapshot with a spurious extra request, after a reset of
-either side, only repeats a capture.
+ring clock runs. The main side's acknowledge flop and both synchronizers of
+the handshake have no reset and simply follow the request, so a reset of
+either domain never makes the main domain capture while the ring domain loads
+its copy. The main domain does not capture while it is in reset, so a request
+answered then copies the values from before the reset.
 
 Late changes
 ------------
@@ -369,9 +396,16 @@ placement frozen. A0 carries their hooks.
 2. STATUS bit 2 (WAIT_SEEN) becomes a sticky bit, set in each cycle in which
    the head read waits for four readable banks and cleared from the ring,
    with set winning over a clear in the same cycle. A0 has the wait signal,
-   the clear strobe with its staged mask bit 2, and the snapshot bit, which
-   A0 loads with 0. A1 adds one spare flop on ``clk`` near the tracker and its
-   set and clear gates.
+   the clear strobe with its staged mask bit 2 and its one-cycle clear pulse
+   in the main domain, and the snapshot bits for STATUS bit 2 on both sides,
+   which A0 loads with 0. These registers are kept through synthesis, because
+   every spare flop is on ``clk`` and A1 cannot add a ``ring_clk`` flop. A1
+   adds one spare flop on ``clk`` near the tracker and its set and clear gates.
+
+Every input pin of the SRAMs needs about 58 ps of hold at the fast corner
+(50 ps of the macro's own and the 8 ps uncertainty), more than a scan flop's
+clock-to-output, so the flow adds hold buffers in the pin channels, up to one
+for each of the 1,656 SRAM input pins. The cell budget allows for them.
 
 Floorplan
 ---------

@@ -43,12 +43,13 @@ module rwpb_csr_cdc (
   end
 
   // Staged values have no reset, because a strobe that a ring reset cuts short must still apply its
-  // write. Clear masks of writes in consecutive cycles are merged, since their strobes run together.
+  // write. They load only out of reset, so a write whose response the reset drops is not applied.
+  // Clear masks of writes in consecutive cycles are merged, since their strobes run together.
   always_ff @(posedge ring_clk) begin
-    if (wr_control) begin
+    if (wr_control && ring_rst_n) begin
       staged_threshold <= wdata[7:0];
     end
-    if (wr_status) begin
+    if (wr_status && ring_rst_n) begin
       staged_clear <= wdata[2:0] | (staged_clear & {3{status_strobe}});
     end
   end
@@ -159,15 +160,13 @@ module rwpb_csr_cdc (
     .q   (request_sync)
   );
 
+  // The acknowledge has no reset: clearing it would make a request that was already answered look
+  // new, and the capture could then change the snapshot while the ring side loads its copy.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snapshot_ack <= 1'b0;
-    end else begin
-      snapshot_ack <= request_sync;
-    end
+    snapshot_ack <= request_sync;
   end
 
-  // Capture stops during rst_n. A refresh that a stale acknowledge lets through then copies stable values.
+  // Capture stops during rst_n. A refresh answered then copies stable values.
   assign capture = rst_n & (request_sync ^ snapshot_ack);
 
   always_ff @(posedge clk) begin
