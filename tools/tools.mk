@@ -4,8 +4,10 @@ SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) WQ_DEPTH=$(WQ_DEPTH) THREADS=$(THREADS) FLOW
   RTL_FILES="$(RTL)" gatesyn $(PROJECT)/tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
 
 # LAYOUT
-# The stock flow runs every OpenROAD step in laypnr.
+# The stock flow runs every OpenROAD step in laypnr, and so do the flow's own scripts.
 LAYOUT_TOOL = OPENROAD_EXE=/usr/local/bin/laypnr
+LAYOUT_RUN = /usr/local/bin/laypnr -exit
 
 # EQUIVALENCE
-EQUIVALENCE = eqcheck
+# eqcheck proves the placed netlist against gatesyn's reference of the RTL.
+EQUIVALENCE = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) $(PROJECT)/tools/equiv.sh
