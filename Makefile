@@ -13,7 +13,7 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place equiv
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -36,5 +36,23 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/rainwater_pb_func.sdc
 	cp constraints/rainwater_pb_func.sdc $(RESULTS)/1_2_yosys.sdc
 	cp $(NETLIST) $@
 
-floorplan place: $(RESULTS)/1_2_yosys.v
+# The stock flow does not follow the hook scripts, so a change to any of them starts the
+# layout again from the floorplan.
+FLOW_SOURCES := $(wildcard flow/*.tcl) flow/config.mk
+
+$(RESULTS)/flow.stamp: $(FLOW_SOURCES) $(RESULTS)/1_2_yosys.v
+	rm -f $(RESULTS)/[2-6]_* $(RESULTS)/1_synth.*
+	touch $@
+
+floorplan place: $(RESULTS)/flow.stamp
 	$(LAYOUT) $@
+
+# EQUIVALENCE
+# The last netlist of the flow, scan chains and spares included, against the RTL.
+PLACED_NETLIST := $(FLOW_DIR)/placed.v
+
+$(PLACED_NETLIST): $(RESULTS)/3_place.odb flow/netlist.tcl
+	ODB=$(RESULTS)/3_place.odb NETLIST=$@ $(LAYOUT_RUN) flow/netlist.tcl > $(FLOW_DIR)/netlist.log 2>&1
+
+equiv: $(PLACED_NETLIST)
+	$(EQUIVALENCE) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv/wq$(WQ_DEPTH) $(WQ_DEPTH) $(RTL)

@@ -111,12 +111,20 @@ proc spare_group {x y} {
   $low setDoNotTouch 1
   place_fixed $flop $x $y
   lappend members $flop
-  lappend groups [list $x $y $flop $members]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    set box [$member getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lappend groups [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $flop $members]
 }
 
 # FLAG GROUPS
 # Late change 1 puts a spare gate between each bank's expired and full flags and the choice,
-# so one group sits beside each pair of flags.
+# so one group sits beside each pair of flags: halfway between them, or 3 um from the full
+# flag toward the expired flag where the two lie farther apart.
 for {set bank 0} {$bank < 6} {incr bank} {
   set flags {}
   foreach name [list expired_q full_q] {
@@ -127,7 +135,10 @@ for {set bank 0} {$bank < 6} {incr bank} {
     lappend flags [$inst getLocation]
   }
   lassign $flags expired full
-  spare_group [expr {([lindex $expired 0] + [lindex $full 0]) / 2}] [expr {([lindex $expired 1] + [lindex $full 1]) / 2}]
+  set dx [expr {[lindex $expired 0] - [lindex $full 0]}]
+  set dy [expr {[lindex $expired 1] - [lindex $full 1]}]
+  set share [expr {min(0.5, 3.0 * $dbu / max(1.0, hypot($dx, $dy)))}]
+  spare_group [expr {round([lindex $full 0] + $share * $dx)}] [expr {round([lindex $full 1] + $share * $dy)}]
 }
 
 # GRID OVER THE TRACKER, QUEUES AND DECODER
@@ -142,8 +153,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} continue
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   if {[regexp {^(u_tracker|g_bank\\\[[0-5]\\\]\.u_bank|u_decoder)\.} [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    lappend served [list $x $y]
+    set box [$inst getBBox]
+    lappend served [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
 set group_area 0.0
@@ -183,14 +194,21 @@ foreach cell $served {
 
 # SPARE FLOPS INTO THE CHAINS
 # Each spare flop is spliced into the chain right after the nearest main-clock scan flop,
-# unless that flop is a synchronizer's first stage, whose successor must stay its second stage.
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# unless that flop is a synchronizer's first stage, whose successor must stay its second stage
+# (the successor's D comes from it through buffers or inverters).
+proc source_inst {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return ""
 }
 
 set chain_flops {}
@@ -214,7 +232,7 @@ foreach inst [$block getInsts] {
   }
   if {$successor eq ""} continue
   if {[string match *dbITerm* $successor]} {
-    set next_data [driver_inst [[[$successor getInst] findITerm D] getNet]]
+    set next_data [source_inst [[[$successor getInst] findITerm D] getNet]]
     if {$next_data eq $inst} continue
   }
   lassign [$inst getLocation] x y
