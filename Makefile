@@ -13,7 +13,7 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place equiv
+.PHONY: synth constraints floorplan place equiv
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -21,6 +21,21 @@ synth: $(NETLIST)
 $(NETLIST): $(RTL) constraints/rainwater_pb_func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)
+
+# CONSTRAINTS
+# Both modes are read against the synthesized netlist. A query that matches nothing or an
+# unconstrained endpoint stops the flow here.
+SDC := constraints/rainwater_pb_func.sdc constraints/rainwater_pb_shift.sdc
+CONSTRAINTS_STAMP := $(SYNTH_DIR)/constraints.stamp
+
+constraints: $(CONSTRAINTS_STAMP)
+
+$(CONSTRAINTS_STAMP): $(NETLIST) $(SDC) flow/check_constraints.tcl
+	for sdc in $(SDC); do \
+	  NETLIST=$(NETLIST) SDC=$$sdc FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/check_constraints.tcl \
+	    > $(SYNTH_DIR)/$$(basename $$sdc .sdc).log 2>&1 || { tail -3 $(SYNTH_DIR)/$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
+	touch $@
 
 # LAYOUT
 # The stock flow starts from the synthesized netlist, which is handed over as its own
@@ -40,7 +55,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/rainwater_pb_func.sdc
 # layout again from the floorplan.
 FLOW_SOURCES := $(wildcard flow/*.tcl) flow/config.mk
 
-$(RESULTS)/flow.stamp: $(FLOW_SOURCES) $(RESULTS)/1_2_yosys.v
+$(RESULTS)/flow.stamp: $(FLOW_SOURCES) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
 	rm -f $(RESULTS)/[2-6]_* $(RESULTS)/1_synth.*
 	touch $@
 

@@ -52,3 +52,25 @@ dict for {bank halves} $macros {
     $inst setPlacementStatus FIRM
   }
 }
+
+# LEGALITY
+# Every macro must lie inside the core, on the manufacturing grid, and clear of the others.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 904 "macro [$inst getName] leaves the core"
+  }
+  if {$x % $grid || $y % $grid} {
+    utl::error FLW 905 "macro [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $placed {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      utl::error FLW 906 "macro [$inst getName] overlaps another macro"
+    }
+  }
+  lappend placed $box
+}

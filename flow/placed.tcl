@@ -1,3 +1,29 @@
+# CONSTRAINT CHECK
+# The flow stops on an endpoint that no constraint reaches.
+with_output_to_variable gaps {check_setup}
+if {[regexp {There are ([0-9]+) unconstrained endpoints} $gaps -> count]} {
+  utl::error FLW 951 "$count endpoints are unconstrained"
+}
+
+# SUPPLY CHECK
+# Every supply pin of every cell is on its net, and each net's shapes reach its M9 pins.
+set block [ord::get_db_block]
+set loose 0
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose > 0} {
+  utl::error FLW 952 "$loose supply pins are not connected"
+}
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # PLACED DESIGN FOR SIGN-OFF
 write_def $::env(RESULTS_DIR)/3_place.def
 

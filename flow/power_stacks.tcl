@@ -56,3 +56,11 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 911 "placed $stacks M6 to M8 stacks"
+
+# SUPPLY CHECK
+# Every shape of each supply must connect to its M9 pins. The platform gives M8 and M9 no
+# resistance, which the checker needs, so the extraction rules' values are set first.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+check_power_grid -net VDD
+check_power_grid -net VSS

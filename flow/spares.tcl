@@ -304,6 +304,9 @@ dict for {key pins} $bins {
   }
 }
 
+# The new cells join the supply nets like the others.
+global_connect
+
 set spare_area [expr {[llength $groups] * $group_area}]
 utl::info FLW 942 [format "%d spare groups on a %.0f um grid, %.1f um2 (%.2f%% of cell area); scan enable tree of %d buffers" \
   [llength $groups] $pitch $spare_area [expr {100 * $spare_area / $cell_area}] $leaves]
