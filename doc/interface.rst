@@ -153,6 +153,8 @@ COUNT_WAIT  3      read           bits 15:0 WAITS, bits 31:16 EXPIRIES
 * Writes to COUNT_IO and COUNT_WAIT are answered and change nothing.
 * A read returns the main domain's value at a snapshot taken at most 8 ring
   cycles before the response leaves. After a write to CONTROL, a read of it
-  answered 16 or more ring cycles later shows the write. After a clear of a
+  answered 16 or more ring cycles later shows the write. Reads answered in the
+  first 12 ring cycles after ``ring_ready`` rises can return a snapshot from
+  before the ring reset. After a clear of a
   STATUS bit, a read 16 or more ring cycles later shows it clear unless its
   condition set it again in the meantime.

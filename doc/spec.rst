@@ -211,13 +211,21 @@ expired flags and the rotating pointer.
 * The head request issues when at least four banks are readable. Two banks are
   then left out and the other four are read. The two left out are the two most
   urgent by the key {expired, occupancy, rotation}, compared as one number,
-  highest first. Rotation is 5 for the bank that the rotating pointer names,
-  4 for the next bank up (mod 6), and so on down to 0.
+  highest first. Rotation comes from the pair pointer, which names one of the
+  fifteen erasure patterns: it is 5 for the lower bank of that pattern's pair,
+  4 for the higher bank, and 3, 2, 1 and 0 for the other four banks, lowest
+  bank first.
 * Expired banks are always the most urgent, so they are always left out.
 * A bank that is not read drains when its queue is not empty.
 * With no request issuing (none held, or fewer than four readable), every bank
   with a queued entry drains.
-* The rotating pointer (0 to 5, reset 0) advances by one, mod 6, at each issue.
+* The pair pointer (0 to 14, reset 0) advances by one at each issue, from 14
+  back to 0.
+
+With equal keys the pair left out is the one that the pointer names, so every
+erasure pattern occurs in turn. A pointer over single banks would name two
+adjacent banks at every tie, and the six pairs of banks two or four apart
+(patterns 1, 3, 6, 8, 10 and 13) would never occur.
 
 At most one SRAM operation is made in a bank in a cycle.
 
@@ -226,8 +234,10 @@ Age timer and flags
 
 Each bank has an 8-bit age timer for the entry at the head of its queue.
 
-* After an edge at which the queue is empty or its head is drained, the timer
-  is 0. Otherwise it counts up by one each cycle and stops at 255.
+* After an edge at which the queue was empty before the edge, or at which its
+  head is drained, the timer is 0. Otherwise it counts up by one at each edge
+  and stops at 255. An entry pushed into an empty queue therefore has age 0
+  after its push edge.
 * The expired flag is a register loaded with (occupancy after the edge is
   non-zero) and (timer after the edge >= threshold).
 * The full flag is a register loaded with (occupancy after the edge equals
@@ -237,6 +247,16 @@ Each bank has an 8-bit age timer for the entry at the head of its queue.
 
 The full flags are read by the status register in A0. The first late change
 makes a full bank unreadable too (see Late changes).
+
+Note that a full flag cannot be set from the ports in A0. A bank holds
+``WQ_DEPTH`` entries only if it holds every uncommitted cell, so it has the
+highest occupancy and is left out, and drains, at every issue unless two other
+banks have equal occupancy and higher rotation; those two then drain and fall
+behind it. A random search of 1.2 million cycles of the reference model, over
+every threshold, found no occupancy above 3. FULL_SEEN, the FULL field and late
+change 1 therefore never act with this bank choice. They are kept because the
+requirements ask for change 1, and the coverage of the full-flag logic is
+excluded with this reason.
 
 The choice and its update of occupancy, timers and flags form one
 register-to-register loop. Every path that starts at an expired or full flag
