@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 WQ_DEPTH ?= 4
 THREADS ?= 8
 
-RTL := $(sort $(wildcard rtl/*.sv))
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_DIR := $(BUILD)/synth/wq$(WQ_DEPTH)
 NETLIST := $(SYNTH_DIR)/rainwater_pb.v
 FLOW_DIR := $(BUILD)/flow/wq$(WQ_DEPTH)
@@ -13,7 +13,7 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 
 include tools/tools.mk
 
-.PHONY: synth constraints floorplan place equiv
+.PHONY: synth constraints floorplan place equiv check-floorplan early function picture ci
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -62,6 +62,9 @@ $(RESULTS)/flow.stamp: $(FLOW_SOURCES) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAM
 floorplan place: $(RESULTS)/flow.stamp
 	$(LAYOUT) $@
 
+$(RESULTS)/3_place.odb: $(RESULTS)/flow.stamp
+	$(LAYOUT) place
+
 # EQUIVALENCE
 # The last netlist of the flow, scan chains and spares included, against the RTL.
 PLACED_NETLIST := $(FLOW_DIR)/placed.v
@@ -71,3 +74,28 @@ $(PLACED_NETLIST): $(RESULTS)/3_place.odb flow/netlist.tcl
 
 equiv: $(PLACED_NETLIST)
 	$(EQUIVALENCE) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv/wq$(WQ_DEPTH) $(WQ_DEPTH) $(RTL)
+
+# FLOORPLAN AND SCAN CHECK
+PLACED_DEF := $(RESULTS)/3_place.def
+
+check-floorplan: $(RESULTS)/3_place.odb
+	DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# SIGN-OFF, EARLY AND FUNCTIONAL
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/rainwater_pb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+function:
+	signoff run signoff/rainwater_pb.toml --only lock,design,bench --out $(BUILD)/signoff/function
+
+# PICTURE
+picture: $(RESULTS)/3_place.odb
+	mkdir -p $(BUILD)/pictures
+	DEF=$(PLACED_DEF) PNG=$(BUILD)/pictures/placed.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/pictures/picture.log 2>&1
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash .ci/run
