@@ -24,6 +24,15 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# TIMING REPAIR
+# Setup is repaired with a margin at placement, which gives the bank-choice loop its
+# 120 ps and leaves room for the clock tree. Repair may reach for LVT and SLVT cells.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
 # PLACED DESIGN FOR SIGN-OFF
 write_def $::env(RESULTS_DIR)/3_place.def
 
@@ -32,8 +41,19 @@ write_def $::env(RESULTS_DIR)/3_place.def
 set report $::env(REPORTS_DIR)/3_placed_timing.rpt
 set tracker_registers [get_cells -quiet -filter "ref_name =~ SDFH*" u_tracker.*]
 set loop [lindex [find_timing_paths -from $tracker_registers -to $tracker_registers -path_delay max] 0]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
 set channel [open $report w]
 puts $channel "tracker loop slack [get_property $loop slack]"
+puts $channel "cells $cells, SLVT [format %.1f [expr {100.0 * $slvt / $cells}]]%"
 close $channel
 report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
