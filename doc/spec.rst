@@ -235,9 +235,10 @@ Age timer and flags
 Each bank has an 8-bit age timer for the entry at the head of its queue.
 
 * After an edge at which the queue was empty before the edge, or at which its
-  head is drained, the timer is 0. Otherwise it counts up by one at each edge
-  and stops at 255. An entry pushed into an empty queue therefore has age 0
-  after its push edge.
+  head is drained, the timer is 0. Otherwise it counts up by one at each edge.
+  An entry pushed into an empty queue therefore has age 0 after its push edge.
+  An expired bank always drains at the next edge, so the timer never passes
+  THRESHOLD and needs no limit.
 * The expired flag is a register loaded with (occupancy after the edge is
   non-zero) and (timer after the edge >= threshold).
 * The full flag is a register loaded with (occupancy after the edge equals

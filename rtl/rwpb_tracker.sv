@@ -104,7 +104,9 @@ module rwpb_tracker #(
   logic [5:0]               occupied;
   logic [5:0][7:0]          timer;          // age of the head entry
   logic [5:0]               expired_q;
-  logic [5:0]               pointer;        // one-hot rotating pointer
+  logic [3:0]               pair;           // pair pointer: the erasure pattern preferred at a tie
+  logic [5:0]               pair_lower;     // one-hot lower bank of that pattern
+  logic [5:0]               pair_higher;    // one-hot higher bank of that pattern
 
   for (genvar b = 0; b < 6; b++) begin : g_occupancy
     assign occupancy[b] = {full_q[b], level[b]};
@@ -141,8 +143,9 @@ module rwpb_tracker #(
 
   // URGENCY RANKING
   // The key is {expired, occupancy, rotation}. Rotation differs between any
-  // two banks, so a single bit per pair (the bank that the pointer reaches
-  // first) orders it, and keys never tie.
+  // two banks, so a single bit per pair orders it, and keys never tie. The
+  // pair pointer's lower bank ranks first, its higher bank second, and the
+  // other four follow, lowest bank first.
   logic [5:0][5:0] more;                    // [i][j]: bank i holds more entries than bank j
   logic [5:0][5:0] outranks;                // [i][j]: bank i is more urgent than bank j
   logic [5:0][5:0] beaten_by;               // [i][j]: bank j is more urgent than bank i
@@ -156,7 +159,7 @@ module rwpb_tracker #(
       if (i < j) begin : g_compare
         logic first;
         logic later_key;
-        assign first = ~|pointer[j:i+1];
+        assign first = !pair_lower[j] & !(pair_higher[j] & !pair_lower[i]);
         assign later_key = more[i][j] | (!more[j][i] & first);
         assign outranks[i][j] = (expired_q[i] & !expired_q[j]) | ((expired_q[i] | !expired_q[j]) & later_key);
       end else if (i > j) begin : g_mirror
@@ -200,11 +203,44 @@ module rwpb_tracker #(
     issue_tag <= head_request[24:9];
   end
 
+  // PAIR POINTER
+  // It steps through the fifteen erasure patterns in table order, one per
+  // issue, so that every pattern is left out in turn when the keys tie.
+  logic [3:0] pair_following;
+  logic [5:0] lower_following;
+  logic [5:0] higher_following;
+
+  assign pair_following = (pair == 4'd14) ? 4'd0 : pair + 4'd1;
+
+  always_comb begin
+    case (pair_following)
+      4'd0:    {lower_following, higher_following} = {6'b000001, 6'b000010};
+      4'd1:    {lower_following, higher_following} = {6'b000001, 6'b000100};
+      4'd2:    {lower_following, higher_following} = {6'b000001, 6'b001000};
+      4'd3:    {lower_following, higher_following} = {6'b000001, 6'b010000};
+      4'd4:    {lower_following, higher_following} = {6'b000001, 6'b100000};
+      4'd5:    {lower_following, higher_following} = {6'b000010, 6'b000100};
+      4'd6:    {lower_following, higher_following} = {6'b000010, 6'b001000};
+      4'd7:    {lower_following, higher_following} = {6'b000010, 6'b010000};
+      4'd8:    {lower_following, higher_following} = {6'b000010, 6'b100000};
+      4'd9:    {lower_following, higher_following} = {6'b000100, 6'b001000};
+      4'd10:   {lower_following, higher_following} = {6'b000100, 6'b010000};
+      4'd11:   {lower_following, higher_following} = {6'b000100, 6'b100000};
+      4'd12:   {lower_following, higher_following} = {6'b001000, 6'b010000};
+      4'd13:   {lower_following, higher_following} = {6'b001000, 6'b100000};
+      default: {lower_following, higher_following} = {6'b010000, 6'b100000};
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= 6'd1;
+      pair <= 4'd0;
+      pair_lower <= 6'b000001;
+      pair_higher <= 6'b000010;
     end else if (issue) begin
-      pointer <= {pointer[4:0], pointer[5]};
+      pair <= pair_following;
+      pair_lower <= lower_following;
+      pair_higher <= higher_following;
     end
   end
 
@@ -272,6 +308,7 @@ module rwpb_tracker #(
   four_read: assert property (@(posedge clk) disable iff (!rst_n) $countones(bank_read) == (issue ? 4 : 0));
   read_or_drain: assert property (@(posedge clk) disable iff (!rst_n) (bank_read & bank_drain) == 6'd0);
   read_readable: assert property (@(posedge clk) disable iff (!rst_n) (bank_read & ~readable) == 6'd0);
-  pointer_one_hot: assert property (@(posedge clk) disable iff (!rst_n) pointer != 6'd0 && (pointer & (pointer - 6'd1)) == 6'd0);
+  pair_range: assert property (@(posedge clk) disable iff (!rst_n) pair <= 4'd14);
+  pair_distinct: assert property (@(posedge clk) disable iff (!rst_n) $countones(pair_lower) == 1 && $countones(pair_higher) == 1 && pair_lower < pair_higher);
 
 endmodule
