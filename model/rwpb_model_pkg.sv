@@ -78,6 +78,19 @@ package rwpb_model_pkg;
     return -1;
   endfunction
 
+  function automatic void pair_of(int pattern, output int first, output int second);
+    int index = 0;
+    for (int i = 0; i < BANKS; i++) begin
+      for (int j = i + 1; j < BANKS; j++) begin
+        if (index == pattern) begin
+          first = i;
+          second = j;
+        end
+        index++;
+      end
+    end
+  endfunction
+
   // Coefficients as the specification lists them, checked against the code at start.
   localparam logic [7:0] C1 [PATTERNS] = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
                                           8'h01, 8'h01, 8'h01, 8'h01,

@@ -39,7 +39,7 @@ class rwpb_slice_model;
   int timer [BANKS];
   bit expired [BANKS];
   bit full [BANKS];
-  int pointer;
+  int pointer;                              // pair pointer, an erasure pattern
   int threshold;
   int threshold_other;                      // second candidate while a CONTROL write crosses, else -1
   bit lost;                                 // a decision hung on the unknown threshold
@@ -232,9 +232,16 @@ class rwpb_slice_model;
       int key [BANKS];
       int top = -1;
       int next = -1;
+      int rotation [BANKS];
+      int pair_low;
+      int pair_high;
+      int rank = 3;
+      pair_of(pointer, pair_low, pair_high);
       for (int b = 0; b < BANKS; b++) begin
-        int rotation = 5 - ((b - pointer + BANKS) % BANKS);
-        key[b] = (int'(expired[b]) << 6) | (occupancy[b] << 3) | rotation;
+        if (b == pair_low) rotation[b] = 5;
+        else if (b == pair_high) rotation[b] = 4;
+        else rotation[b] = rank--;
+        key[b] = (int'(expired[b]) << 6) | (occupancy[b] << 3) | rotation[b];
       end
       for (int b = 0; b < BANKS; b++) begin
         if (top < 0 || key[b] > key[top]) begin
@@ -277,7 +284,7 @@ class rwpb_slice_model;
     for (int b = 0; b < BANKS; b++) begin
       occupancy_next[b] = occupancy[b] - int'(drain[b]) + int'(piece_valid);
       if (occupancy[b] == 0 || drain[b]) timer_next[b] = 0;
-      else timer_next[b] = (timer[b] == 255) ? 255 : timer[b] + 1;
+      else timer_next[b] = (timer[b] + 1) % 256;
       expired_next[b] = expires(occupancy_next[b], timer_next[b], threshold);
       if (threshold_other >= 0 &&
           expires(occupancy_next[b], timer_next[b], threshold_other) != expired_next[b]) lost = 1;
@@ -317,7 +324,7 @@ class rwpb_slice_model;
       entry.known = head.known;
       in_flight.push_back(entry);
       pattern_count[pattern_of(left_first, left_second)]++;
-      pointer = (pointer + 1) % BANKS;
+      pointer = (pointer + 1) % PATTERNS;
       if (from_buffer) void'(held.pop_front());
     end
     if (request.valid && !(issued && !from_buffer)) held.push_back(request);
