@@ -93,8 +93,9 @@ function:
 # PICTURE
 picture: $(RESULTS)/3_place.odb
 	mkdir -p $(BUILD)/pictures
-	DEF=$(PLACED_DEF) PNG=$(BUILD)/pictures/placed.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	DEF=$(PLACED_DEF) PNG=$(BUILD)/pictures/placed_full.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/pictures/picture.log 2>&1
+	pngquant --force --output $(BUILD)/pictures/placed.png 16 $(BUILD)/pictures/placed_full.png
 
 # CONTINUOUS INTEGRATION
 ci:

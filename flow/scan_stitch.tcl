@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 # buffers and inverters alone, from a flop of the other clock domain.
 proc through_buffers {net} {
   set driver [driver_of $net]
-  while {$driver ne "" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+  while {$driver ne "" && [regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} {
     set net [[[$driver getInst] findITerm A] getNet]
     set driver [driver_of $net]
   }

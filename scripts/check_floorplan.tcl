@@ -296,7 +296,7 @@ proc driver_of {net} {
 }
 proc through_buffers {net} {
   set driver [driver_of $net]
-  while {$driver ne "" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+  while {$driver ne "" && [regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} {
     set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
   }
   return $driver
@@ -345,7 +345,7 @@ proc chain_targets {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {lappend nets $out}
       }
@@ -418,8 +418,8 @@ foreach inst [dict keys $scan_flops] {
   set inversions 0
   while {[llength [$net getBTerms]] == 0} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} break
-    if {[string match INV* [[[$driver getInst] getMaster] getName]]} {incr inversions}
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} break
+    if {[regexp {^(INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {incr inversions}
     set net [[[$driver getInst] findITerm A] getNet]
   }
   if {[lmap port [$net getBTerms] {$port getName}] ne "scan_en" || $inversions % 2} {

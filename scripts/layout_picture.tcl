@@ -13,4 +13,4 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.3 {*}$options $::env(PNG)
+save_image -resolution 0.2 {*}$options $::env(PNG)
