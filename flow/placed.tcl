@@ -26,7 +26,9 @@ check_power_grid -net VSS
 
 # TIMING REPAIR
 # Setup is repaired with a margin at placement, which gives the bank-choice loop its
-# 120 ps and leaves room for the clock tree. Repair may reach for LVT and SLVT cells.
+# 120 ps and leaves room for the clock tree. Repair may reach for LVT and SLVT cells, but not
+# for the cells that the platform bars (this step runs in a session of its own).
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
