@@ -15,7 +15,7 @@ ID     failing case                                        severity  fix        
 DR-1   A read that must wait while ``req_ready`` (a flop)   high      two-entry request buffer, ``req_ready`` registered    bench run ``test=expiry``: back-to-back reads
        is still high lets the next read in with no place             from the held count, bypass when the buffer is        while three or more banks expire, every tag
        to go, so one tag never returns                                empty                                                 returns once and in order
-DR-2   ``rst_n`` falls 300 ps after an edge with            high      ready flops cleared asynchronously by their           bench run ``test=reset``: each reset asserted
+DR-2   ``rst_n`` falls 300 ps after an edge with            high      ready flops cleared asynchronously by their           bench run ``test=resets``: each reset asserted
        ``wr_valid`` high; a synchronous ``wr_ready`` stays           domain's reset, outside the scan chains               mid-cycle with valid high; assertion that no
        high to the next edge and the cell is dropped                                                                        transfer is accepted in reset
 DR-3   Late change 1 costs two spare stages and up to       high      at least 120 ps of loop slack at SS on the routed     loop slack in the A0 timing record; trial of
@@ -47,11 +47,11 @@ Two cases were found by a second reading of the plan and the requirements.
 ======  ==================================================  ========  ====================================================  ==================================================
 case    failing case                                        severity  fix                                                   covered by
 ======  ==================================================  ========  ====================================================  ==================================================
-R2-1    The STATUS clear crossed as a toggle reset by        high      the clear is a strobe flop that resets to 0 and is    bench run ``test=reset``: ring reset alone after
+R2-1    The STATUS clear crossed as a toggle reset by        high      the clear is a strobe flop that resets to 0 and is    bench run ``test=resets``: ring reset alone after
         ``ring_rst_n``. After an odd number of clears, a              high for each ring cycle after a write; the main      one and after two clears leaves a set sticky bit
         ring reset alone moves the toggle and clears a                domain acts on its falling edge, and the staged       set
         sticky bit that the ring never cleared                        mask is not reset
-R2-2    The ring had no ready output. A frame sent in the   high      ``ring_ready`` output, a flop cleared                 bench run ``test=reset``: ``ring_ready`` timing
+R2-2    The ring had no ready output. A frame sent in the   high      ``ring_ready`` output, a flop cleared                 bench run ``test=resets``: ``ring_ready`` timing
         first ring edges after ``ring_rst_n`` rises is                asynchronously by the ring reset; the master sends    and a frame in its first high cycle
         dropped by the synchronously reset frame register             only while every slice's ``ring_ready`` is high
 ======  ==================================================  ========  ====================================================  ==================================================
@@ -71,10 +71,10 @@ CR-1   ``req_ready`` built from the held count without      high      ``held_nex
        the request accepted at the same edge lets a third             transfer accepted at the same edge; that path is      while reads wait) and ``test=backpressure``
        read in while two wait, and it is lost; five writes            timed against the port budget
        get in against four credits the same way
-CR-2   With both resets at minimum length, a strobe flop    high      a strobe fall counts only after the main domain has   bench run ``test=reset`` from random states;
+CR-2   With both resets at minimum length, a strobe flop    high      a strobe fall counts only after the main domain has   bench run ``test=resets`` from random states;
        that powers up high falls after the main domain                seen it low since its reset; the staged value is      gate-level runs from random starts
        leaves reset and loads a random THRESHOLD                      otherwise ignored
-CR-3   A main reset during a snapshot clears the            medium    the main side's acknowledge has no reset and          bench run ``test=reset`` (main reset in each
+CR-3   A main reset during a snapshot clears the            medium    the main side's acknowledge has no reset and          bench run ``test=resets`` (main reset in each
        acknowledge, so a request already answered looks               follows the request; no capture while in reset        cycle of a snapshot)
        new and the capture races the ring's copy load
 CR-4   The A1 hooks are constant or unread and would be     medium    the hook registers are marked keep and kept by the    synthesis log; the hook registers in the netlist
@@ -82,7 +82,7 @@ CR-4   The A1 hooks are constant or unread and would be     medium    the hook r
 CR-5   The 120 ps kept for change 1 covers only the loop,   medium    120 ps is required on every path that starts at an    timing record of the routed A0 database
        while ``readable`` also feeds the bank command                 expired or full flag
        registers, the pattern register and ``req_ready``
-CR-6   A ring reset just after a second write applies       low       the staged value loads only while the ring domain is  bench run ``test=reset``
+CR-6   A ring reset just after a second write applies       low       the staged value loads only while the ring domain is  bench run ``test=resets``
        the write whose response was dropped                           out of reset
 CR-7   The interface notes and the specification differ     low       wording aligned: expiry at timer >= THRESHOLD; a      bench runs read the specification's wording
        on expiry at THRESHOLD 0, on reads after a clear               cleared bit may set again; valids high when
