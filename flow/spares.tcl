@@ -125,14 +125,19 @@ proc spare_group {x y} {
 # Late change 1 puts a spare gate between each bank's expired and full flags and the choice,
 # so one group sits beside each pair of flags: halfway between them, or 3 um from the full
 # flag toward the expired flag where the two lie farther apart.
+set flag_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tracker\.(expired_q|full_q)\[([0-5])\]\$} [string map {\\ {}} [$inst getName]] -> flag bank]} {
+    dict set flag_registers $bank $flag [$inst getLocation]
+  }
+}
 for {set bank 0} {$bank < 6} {incr bank} {
   set flags {}
-  foreach name [list expired_q full_q] {
-    set inst [$block findInst "u_tracker.$name\\\[$bank\\\]\$_DFF_P_"]
-    if {$inst eq "NULL"} {
-      utl::error FLW 941 "flag register $name is missing"
+  foreach name {expired_q full_q} {
+    if {![dict exists $flag_registers $bank $name]} {
+      utl::error FLW 941 "flag register u_tracker.$name\[$bank\] is missing"
     }
-    lappend flags [$inst getLocation]
+    lappend flags [dict get $flag_registers $bank $name]
   }
   lassign $flags expired full
   set dx [expr {[lindex $expired 0] - [lindex $full 0]}]

@@ -482,15 +482,20 @@ foreach {kind pattern} $kinds {
     "[llength $points] spares, farthest of [llength $served] cells [microns $worst] um ($worst_cell), target 20"
 }
 set flag_misses {}
+set flag_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tracker\.(expired_q|full_q)\[([0-5])\]\$} [plain [$inst getName]] -> flag bank]} {
+    dict set flag_registers $bank $flag [$inst getLocation]
+  }
+}
 for {set bank 0} {$bank < 6} {incr bank} {
   set best 1e18
   foreach flag [list expired_q full_q] {
-    set inst [$block findInst "u_tracker.$flag\\\[$bank\\\]\$_DFF_P_"]
-    if {$inst eq "NULL"} {
+    if {![dict exists $flag_registers $bank $flag]} {
       lappend flag_misses "$flag\[$bank\] missing"
       continue
     }
-    lassign [$inst getLocation] fx fy
+    lassign [dict get $flag_registers $bank $flag] fx fy
     dict for {group cells} $groups {
       set sum_x 0
       set sum_y 0
