@@ -23,3 +23,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops after the floorplan and stitches the chains after the first placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cdc.control_strobe", "u_csr_cdc.status_strobe", "u_csr_cdc.snapshot_request", "u_csr_cdc.snapshot_ack"]
+reason = "the register write strobes, the snapshot request and its acknowledge each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.staged_threshold", "u_csr_cdc.staged_clear"]
+reason = "staged ring writes are held until the synchronized strobe falls, which loads them into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.snapshot_counts", "u_csr_cdc.snapshot_flags", "u_csr_cdc.snapshot_seen", "u_csr_cdc.snapshot_wait_seen", "u_csr_cdc.snapshot_threshold"]
+reason = "the snapshot is held from the capture until the synchronized acknowledge loads the ring copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
