@@ -44,3 +44,8 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"            # the sustained window of the workload run
+to_ns = "window_end_ns"
