@@ -85,10 +85,10 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 # SIGN-OFF, EARLY AND FUNCTIONAL
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/rainwater_pb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run signoff/rainwater_pb.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 function:
-	signoff run signoff/rainwater_pb.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/rainwater_pb.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/function
 
 # PICTURE
 picture: $(RESULTS)/3_place.odb

@@ -17,6 +17,8 @@ illegal macro               ``PAIR_GAP = 30`` (no room for the side regions)  ``
                                                                               17.82 um wide``, exit 2
 unconnected supply          the M6 to M8 stacks left out                      ``PSM-0069 Check connectivity failed on VDD``, exit 2
 unconnected supply          ``global_connect`` left out after the spares      ``FLW-0952 4326 supply pins are not connected``, exit 2
+unconstrained endpoint,     the placed database read with the commit output   ``FLW-0951 10 endpoints are unconstrained``
+placed design               delays removed (the placement hook's check)
 floorplan and scan check    ``RESERVED_TRACK_STEP = 4``                       3 failed: the setting, ``339 of 1356 reserved tracks
                                                                               covered``, ``2030 of 5950 M7 supply shapes on reserved
                                                                               tracks``; exit 1
