@@ -1,7 +1,7 @@
 PROJECT := $(abspath .)
 BUILD := $(PROJECT)/build
 FLOW_HOME ?= /opt/orfs/flow
-WQ_DEPTH ?= 4
+WQ_DEPTH ?= 5
 THREADS ?= 8
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

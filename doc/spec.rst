@@ -19,13 +19,13 @@ Parameters
 ============  =======  =====================================================
 name          value    meaning
 ============  =======  =====================================================
-``WQ_DEPTH``  4        write-queue entries in each bank (3 to 5 allowed)
+``WQ_DEPTH``  5        write-queue entries in each bank (3 to 5 allowed)
 ============  =======  =====================================================
 
-The depth is set by the write credit's round trip (see Write credit) and by
-the cell count of the first synthesis. A depth of 3 cannot sustain the write
-rate, and 4 is the smallest that can, so 4 is used unless synthesis shows that
-5 lands nearer the planned 48,000 cells.
+The depth is the one whose first synthesis comes nearest the planned 48,000
+cells among the depths that sustain the write rate. A depth of 3 cannot
+sustain it (see Write credit). The first synthesis gave 26,630 cells at depth
+4 and 28,360 at depth 5, so the depth is 5.
 
 Erasure code
 ------------

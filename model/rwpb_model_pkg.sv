@@ -1,7 +1,7 @@
 package rwpb_model_pkg;
 
   localparam int BANKS = 6;
-  localparam int WQ_DEPTH = 4;
+  localparam int WQ_DEPTH = 5;
   localparam int CELLS = 512;
   localparam int PATTERNS = 15;
   localparam int ISSUE_TO_DATA = 5;         // bank choice edge to rd_valid edge

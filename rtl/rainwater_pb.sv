@@ -1,6 +1,6 @@
 // Rainwater-PB packet buffer slice: six erasure-coded banks of two SRAMs each.
 module rainwater_pb #(
-  parameter int WQ_DEPTH = 4                // write-queue entries per bank
+  parameter int WQ_DEPTH = 5                // write-queue entries per bank
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // One bank: write queue, SRAM command registers, two macros and the read capture register.
 module rwpb_bank #(
-  parameter int WQ_DEPTH = 4                // write-queue entries
+  parameter int WQ_DEPTH = 5                // write-queue entries
 ) (
   input  logic         clk,
   input  logic         rst_n,

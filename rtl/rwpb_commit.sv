@@ -1,6 +1,6 @@
 // Commit tracking: cell addresses in write order and the pieces each bank has written.
 module rwpb_commit #(
-  parameter int WQ_DEPTH = 4                // write-queue entries per bank
+  parameter int WQ_DEPTH = 5                // write-queue entries per bank
 ) (
   input  logic       clk,
   input  logic       rst_n,

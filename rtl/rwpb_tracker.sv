@@ -1,6 +1,6 @@
 // Bank-busy tracker, which holds the reads and picks in each cycle the banks that read and those that drain.
 module rwpb_tracker #(
-  parameter int WQ_DEPTH = 4                // write-queue entries per bank
+  parameter int WQ_DEPTH = 5                // write-queue entries per bank
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Write link port register and the credit count behind wr_ready.
 module rwpb_write_in #(
-  parameter int WQ_DEPTH = 4                // write-queue entries per bank
+  parameter int WQ_DEPTH = 5                // write-queue entries per bank
 ) (
   input  logic         clk,
   input  logic         rst_n,

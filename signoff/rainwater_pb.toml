@@ -6,9 +6,9 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [files]
-synth = "build/synth/wq4/rainwater_pb.v"
-def = "build/flow/wq4/results/asap7/rainwater_pb/base/6_final.def"
-gds = "build/flow/wq4/results/asap7/rainwater_pb/base/6_final.gds"
+synth = "build/synth/wq5/rainwater_pb.v"
+def = "build/flow/wq5/results/asap7/rainwater_pb/base/6_final.def"
+gds = "build/flow/wq5/results/asap7/rainwater_pb/base/6_final.gds"
 
 [[mode]]
 name = "func"
