@@ -24,11 +24,10 @@ depth 4 and none at depth 5. Its own report, with ideal clocks and no repair, ga
    Note: [FLOW-040] 28360 cells, 10017 of them registers, area 21524.0; the clock of 943 ps
    is met with 0 ps to spare
 
-Both counts lie far under the planned 48,000 cells. Depth 5 comes nearer, and the plan sets
-the depth to the one that comes nearest among those that sustain the write rate, so the
-choice between 4 and 5 goes back to the RTL owners. The flow builds depth 4, the RTL's
-default, until that is settled. The outline follows the synthesized area either way
-(256 x 185 um of core at depth 4, against the planned 270 um width).
+Both counts lie far under the planned 48,000 cells. Depth 5 comes nearer, and both depths
+sustain the write rate, so the plan's rule picks 5. The RTL's default is now 5 and the flow
+builds that depth. The outline follows the synthesized area (261 x 185 um of core at depth
+5, against the planned 270 um width).
 
 Not checked here: the cell count after the final RTL freeze, and timing of depth 5 after
 placement.

@@ -4,3 +4,8 @@ synthesis_wq5,synthesis,-89.7,-4498.7,,,,21524.0,28360,,,first_synthesis.rst
 placement_first,placement,71.2,0,20.5,0.098,not routed,23098,,106.0,48.7,placement_repair.rst
 placement_repair_trial,placement,119.0,0,,0.098,not routed,23034,,128.3,,placement_repair.rst
 placement_repair,placement,144.1,0,18.3,0.099,not routed,23039,34568,157.8,48.7,placement_repair.rst
+placement_wq5_density062,placement,134.8,0,18.7,0.098,not routed,23504,36472,173.2,48.7,placement_density.rst
+global_route_trial_density062,global route,101.5,0,,118 edges,not routed,23504,36472,170.5,48.7,placement_density.rst
+placement_wq5_density045,placement,126.1,0,18.8,0.099,not routed,23537,36938,173.3,48.8,placement_density.rst
+global_route_trial_density045,global route,111.2,0,,27 edges,not routed,23537,36938,177.1,48.8,placement_density.rst
+global_route_trial_density075,global route,55.3,0,,159 edges,not routed,,36362,158.4,,placement_density.rst
