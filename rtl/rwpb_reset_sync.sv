@@ -19,6 +19,8 @@ module rwpb_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n : stage2;
+  // The bypass is an OR rather than a mux: stage2 is already low whenever the pin is, and a mux
+  // lets synthesis add a consensus term that carries the raw pin past the flops with test_mode low.
+  assign rst_n_out = stage2 | (test_mode & rst_n);
 
 endmodule
