@@ -92,3 +92,27 @@ CR-8   A reset of one slice's ring drops frames of other    low       ``ring_rst
 CR-9   Hold repair at the SRAM inputs (about 58 ps at the   low       allowed for in the cell budget; buffers in the pin    cell count of the routed A0 database
        fast corner) adds up to 1,656 buffers                          channels
 =====  ==================================================  ========  ====================================================  ==================================================
+
+Found during verification
+-------------------------
+
+The reference model and the testbench, written from the specification, found
+these weaknesses of the specification itself.
+
+=====  ==================================================  ========  ====================================================  ==================================================
+ID     failing case                                        severity  fix or reason for none                                covered by
+=====  ==================================================  ========  ====================================================  ==================================================
+V-1    With a rotating pointer over single banks, a tie     high      the tie-break is a pair pointer that steps through    bench run ``test=patterns`` requires all fifteen
+       always leaves out two adjacent banks, so the six               the fifteen patterns
+       patterns of banks two or four apart never occur and
+       their decoder rows are unreachable
+V-2    A full flag is never set from the ports: a bank      medium    none; the bank choice drains the fullest bank, and    listed in the specification; coverage of the
+       that holds every uncommitted cell is the fullest               the flags are kept because late change 1 asks for     full-flag logic excluded with this reason
+       and is drained at the next issue (largest                      them
+       occupancy 3 in 1.2 million model cycles)
+V-3    No bank goes more than 4 cycles without a drain,     low       none; THRESHOLD 1 to 4 exercises the timer, and the   bench runs ``test=expiry`` at THRESHOLD 4 and
+       so the reset THRESHOLD of 8 never expires a bank               reset value stays as the plan's bound                 below
+V-4    A read answered just after a ring reset returns a    low       the interface notes allow a snapshot from before      bench run ``test=resets``
+       snapshot from before the reset, older than the                 the reset for 12 ring cycles after ``ring_ready``
+       8 ring cycles first stated                                     rises
+=====  ==================================================  ========  ====================================================  ==================================================

@@ -246,6 +246,13 @@ Each bank has an 8-bit age timer for the entry at the head of its queue.
 * The threshold is the CONTROL register's THRESHOLD field, 8 after reset. A
   threshold of 0 expires every non-empty queue.
 
+With the pair pointer no bank goes more than 4 cycles without a drain: the
+largest timer value in 600,000 random cycles of the reference model was 4.
+Thresholds of 5 or more, the reset value among them, therefore never expire a
+bank in A0. The timer is a bound that software can tighten (THRESHOLD 1 to 4
+makes reads wait in favour of writes), and it is the hook that late change 1
+follows.
+
 The full flags are read by the status register in A0. The first late change
 makes a full bank unreadable too (see Late changes).
 
