@@ -106,8 +106,9 @@ V-1    With a rotating pointer over single banks, a tie     high      the tie-br
        always leaves out two adjacent banks, so the six               the fifteen patterns
        patterns of banks two or four apart never occur and
        their decoder rows are unreachable
-V-2    A full flag is never set from the ports: a bank      medium    none; the bank choice drains the fullest bank, and    listed in the specification; coverage of the
-       that holds every uncommitted cell is the fullest               the flags are kept because late change 1 asks for     full-flag logic excluded with this reason
+V-2    A full flag is never set from the ports: a bank      medium    none; the bank choice drains the fullest bank, and    listed in the specification; mutants on the
+       that holds every uncommitted cell is the fullest               the flags are kept because late change 1 asks for     flags are listed as survivors that no port
+                                                                                                                            reaches
        and is drained at the next issue (largest                      them
        occupancy 3 in 1.2 million model cycles)
 V-3    No bank goes more than 4 cycles without a drain,     low       none; THRESHOLD 1 to 4 exercises the timer, and the   bench runs ``test=expiry`` at THRESHOLD 4 and
