@@ -88,7 +88,7 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/rainwater_pb.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 function:
-	signoff run signoff/rainwater_pb.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/rainwater_pb.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # PICTURE
 picture: $(RESULTS)/3_place.odb
