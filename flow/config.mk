@@ -48,3 +48,27 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)placed.tcl
 export PLACE_SETUP_MARGIN = 60
 export PLACE_DENSITY = 0.45
 export SKIP_REPORT_METRICS = 1
+
+# CORNERS
+# Repair after the tree sees setup at SS and hold at SS and FF. The SRAM has one typical view,
+# which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)clock_sinks.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)clock_tree.tcl
+export FUNCTIONAL_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(CTS_SKEW_ARGS)
+export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_WIRE_LAYER = M5
+
+# TIMING REPAIR AFTER THE TREE
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_rc.tcl
