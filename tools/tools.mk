@@ -5,7 +5,9 @@ SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) WQ_DEPTH=$(WQ_DEPTH) THREADS=$(THREADS) FLOW
 
 # LAYOUT
 # The stock flow runs every OpenROAD step in laypnr, and so do the flow's own scripts.
-LAYOUT_TOOL = OPENROAD_EXE=/usr/local/bin/laypnr
+# laypnr's tree builder spends skew on setup slack unless -max_skew bounds it, so the bound
+# is the clock plan's skew target (ps).
+LAYOUT_TOOL = OPENROAD_EXE=/usr/local/bin/laypnr CTS_SKEW_ARGS='-max_skew 30'
 LAYOUT_RUN = /usr/local/bin/laypnr -exit
 
 # EQUIVALENCE
