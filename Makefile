@@ -13,7 +13,7 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 
 include tools/tools.mk
 
-.PHONY: synth constraints floorplan place equiv check-floorplan early function picture ci
+.PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -52,8 +52,11 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/rainwater_pb_func.sdc
 	cp $(NETLIST) $@
 
 # The stock flow does not follow the hook scripts, so a change to any of them starts the
-# layout again from the floorplan.
-FLOW_SOURCES := $(wildcard flow/*.tcl) flow/config.mk
+# layout again from the floorplan. The hooks of the clock tree and the finish restart only
+# their own stage.
+CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl
+FINISH_SOURCES := flow/final_rc.tcl
+FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
 
 $(RESULTS)/flow.stamp: $(FLOW_SOURCES) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
 	rm -f $(RESULTS)/[2-6]_* $(RESULTS)/1_synth.*
@@ -64,6 +67,31 @@ floorplan place: $(RESULTS)/flow.stamp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/flow.stamp
 	$(LAYOUT) place
+
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage starts from the database that the stage before it saved.
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
+
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+gds: $(FINAL_GDS)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SOURCES)
+	$(LAYOUT) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(LAYOUT) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_DEF): $(RESULTS)/5_route.odb $(FINISH_SOURCES)
+	$(LAYOUT) do-finish
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(LAYOUT) do-gds
 
 # EQUIVALENCE
 # The last netlist of the flow, scan chains and spares included, against the RTL.
