@@ -423,7 +423,8 @@ placement frozen. A0 carries their hooks.
    flags.
 2. STATUS bit 2 (WAIT_SEEN) becomes a sticky bit, set in each cycle in which
    the head read waits for four readable banks and cleared from the ring,
-   with set winning over a clear in the same cycle. A0 has the wait signal,
+   with set winning over a clear in the same cycle. A0 has the wait signal as a
+   register (``read_wait_q``, which the WAITS counter counts),
    the clear strobe with its staged mask bit 2 and its one-cycle clear pulse
    in the main domain, and the snapshot bits for STATUS bit 2 on both sides,
    which A0 loads with 0. These registers are kept through synthesis, because

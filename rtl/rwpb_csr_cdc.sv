@@ -122,6 +122,18 @@ module rwpb_csr_cdc (
     end
   end
 
+  // WAIT REGISTER
+  (* keep *)
+  logic read_wait_q;                        // counted by WAITS, and the set input of the A1 WAIT_SEEN flop
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_wait_q <= 1'b0;
+    end else begin
+      read_wait_q <= read_wait;
+    end
+  end
+
   // COUNTERS
   logic [15:0] writes;
   logic [15:0] reads;
@@ -137,7 +149,7 @@ module rwpb_csr_cdc (
     end else begin
       writes   <= writes + 16'(write_accepted);
       reads    <= reads + 16'(read_accepted);
-      waits    <= waits + 16'(read_wait);
+      waits    <= waits + 16'(read_wait_q);
       expiries <= expiries + 16'(expired_rise);
     end
   end
