@@ -1,0 +1,118 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+
+# One corner a session, as sign-off times them
+set corner $::env(CORNER)
+set tag [dict get {slow SS fast FF} $corner]
+set lib_dir $platform/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                  OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                  SEQ_${vt}_${tag}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$name
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_def $::env(DEF)
+
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  upvar #0 passed passed failed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# CLOCK TREES
+# A register's arrival is taken midway between its early and late arrival, so that the 5%
+# derates do not count as skew. Macros are listed apart, since they have no skew target.
+set macro_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      lappend macro_masters [$master getName]
+    }
+  }
+}
+set skew_target 30.0
+set insertion_target 300.0
+foreach clock {clk ring_clk} {
+  set registers {}
+  set macros {}
+  set latest 0.0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      check "$clock arrival" 0 "no arrival at [get_full_name $pin]"
+      continue
+    }
+    set latest [expr {max($latest, $late)}]
+    if {[get_property [$pin instance] ref_name] in $macro_masters} {
+      lappend macros [list [expr {($late + $early) / 2}] [get_full_name $pin]]
+    } else {
+      lappend registers [list [expr {($late + $early) / 2}] [get_full_name $pin]]
+    }
+  }
+  if {[llength $registers] == 0} {
+    check "$clock tree" 0 "no register on $clock"
+    continue
+  }
+  set registers [lsort -real -index 0 $registers]
+  lassign [lindex $registers 0] first first_pin
+  lassign [lindex $registers end] last last_pin
+  set skew [expr {$last - $first}]
+  set detail [format "%.1f ps over %d registers at %s, from %s (%.1f) to %s (%.1f)" \
+    $skew [llength $registers] $corner $first_pin $first $last_pin $last]
+  if {$clock eq "clk"} {
+    check "$clock skew" [expr {$skew <= $skew_target}] "$detail, target $skew_target"
+    if {$corner eq "slow"} {
+      check "$clock insertion" [expr {$latest <= $insertion_target}] \
+        [format "%.1f ps at the latest sink, target under %.0f" $latest $insertion_target]
+    }
+  } else {
+    puts "INFO $clock skew: $detail"
+    puts [format "INFO $clock insertion: %.1f ps at the latest sink" $latest]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $registers {lindex $item 0}]] / [llength $registers]}]
+  foreach item [lsort -real -index 0 $macros] {
+    lassign $item arrival pin
+    puts [format "INFO $clock macro %s: %.1f ps, %+.1f from the register mean" $pin $arrival [expr {$arrival - $mean}]]
+  }
+}
+
+# BANK CHOICE FLAGS
+# Every path from a tracker expired or full flag keeps 120 ps of setup slack at the slow
+# corner, for the spare gates of late change 1.
+if {$corner eq "slow"} {
+  set flags [get_cells -quiet {u_tracker.expired_q* u_tracker.full_q*}]
+  set paths [find_timing_paths -from $flags -path_delay max -group_path_count 1]
+  if {[llength $flags] != 12 || [llength $paths] == 0} {
+    check "flag paths" 0 "[llength $flags] flag registers, [llength $paths] paths"
+  } else {
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    check "flag paths" [expr {$slack >= 120.0}] [format "worst %.1f ps, from %s to %s, target at least 120" \
+      $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks -from $flags -path_delay max -fields {fanout cap slew} -digits 1
+  }
+}
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
