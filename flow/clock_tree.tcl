@@ -122,6 +122,14 @@ source $::env(FUNCTIONAL_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# RESET REMOVAL
+# The shift mode times the reset ports like data, with removal checks at the synchronizer flops,
+# while the functional constraints cut hold from them. The layout puts those checks back, so
+# that the reset nets get their delay here.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports rst_n]
+set_input_delay -min 0 {*}[at_mean_arrival ring_clk] [get_ports ring_rst_n]
+
 # TIMING REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
 repair_timing_helper
@@ -136,3 +144,4 @@ report_clock_latency -include_internal_latency >> $report
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -digits 1 >> $report
+report_checks -path_delay min -from [get_ports {rst_n ring_rst_n}] -format end >> $report
