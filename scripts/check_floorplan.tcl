@@ -32,6 +32,35 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
+# The pieces of a routed wire as {layers x_min x_max}: each path segment on its layer and each
+# via with the two layers it joins. dbWire gives Tcl no list of its shapes, so the wire is read
+# with the decoder, and each piece is widened by half the wire width of its layer.
+proc wire_pieces {wire} {
+  upvar #0 tech tech
+  set pieces {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set layer [$decoder getLayer]
+      set x [lindex [$decoder getPoint] 0]
+      set from [expr {$last eq "" ? $x : $last}]
+      set half [expr {[$layer getWidth] / 2}]
+      lappend pieces [list [$layer getName] [expr {min($from, $x) - $half}] [expr {max($from, $x) + $half}]]
+      set last $x
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] && $last ne ""} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set top [$via getTopLayer]
+      set half [expr {[$top getWidth] / 2}]
+      lappend pieces [list [list [[$via getBottomLayer] getName] [$top getName]] [expr {$last - $half}] [expr {$last + $half}]]
+    }
+  }
+  return $pieces
+}
+
 # FLOW SETTINGS
 # The settings that carry a target must hold that target's value.
 set settings {}
@@ -69,8 +98,15 @@ foreach inst [$block getInsts] {
     set logic_area [expr {$logic_area + $area}]
   }
 }
+# The final design is read with FINAL=1. Its fill and its missing routing obstructions are not
+# faults, so utilization and the obstructions are judged on the placed design alone.
+set final [expr {[info exists ::env(FINAL)] && $::env(FINAL)}]
 set utilization [expr {100 * $cell_area / $core_area}]
-check "utilization" [expr {abs($utilization - 48) <= 1.5}] [format "%.1f%% of the core, target 48%% within 1.5" $utilization]
+if {$final} {
+  puts [format "NOTE utilization: %.1f%% of the core with fill, judged on the placed design" $utilization]
+} else {
+  check "utilization" [expr {abs($utilization - 48) <= 1.5}] [format "%.1f%% of the core, target 48%% within 1.5" $utilization]
+}
 set aspect [expr {[$core dx] / double([$core dy])}]
 check "aspect" [expr {$aspect >= 1.3 && $aspect <= 1.6}] [format "%.2f, target about 1.5" $aspect]
 
@@ -191,9 +227,10 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > 7} {incr high_signal}
+  foreach piece [wire_pieces $wire] {
+    foreach layer [lindex $piece 0] {
+      if {[[$tech findLayer $layer] getRoutingLevel] > 7} {incr high_signal}
+    }
   }
 }
 check "signal layers" [expr {$high_signal == 0}] "$high_signal signal shapes above M7"
@@ -259,7 +296,11 @@ foreach obstruction [$block getObstructions] {
     incr covered
   }
 }
-check "reserved track obstructions" [expr {$covered == [llength $reserved]}] "$covered of [llength $reserved] reserved tracks covered"
+if {$final} {
+  puts "NOTE reserved track obstructions: $covered in the final design, which drops them"
+} else {
+  check "reserved track obstructions" [expr {$covered == [llength $reserved]}] "$covered of [llength $reserved] reserved tracks covered"
+}
 set supply_hits 0
 set supply_m7 0
 foreach net_name {VDD VSS} {
@@ -273,16 +314,19 @@ foreach net_name {VDD VSS} {
 }
 check "reserved tracks, supply" [expr {$supply_hits == 0 && $supply_m7 > 0}] "$supply_hits of $supply_m7 M7 supply shapes on reserved tracks"
 set signal_hits 0
+set signal_m7 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {"M7" ni [layers_of $shape]} continue
-    if {[on_reserved [$shape xMin] [$shape xMax]]} {incr signal_hits}
+  foreach piece [wire_pieces $wire] {
+    lassign $piece layers x_min x_max
+    if {"M7" ni $layers} continue
+    incr signal_m7
+    if {[on_reserved $x_min $x_max]} {incr signal_hits}
   }
 }
-check "reserved tracks, signals" [expr {$signal_hits == 0}] "$signal_hits M7 signal shapes on reserved tracks"
+check "reserved tracks, signals" [expr {$signal_hits == 0}] "$signal_hits of $signal_m7 M7 signal pieces on reserved tracks"
 
 # SCAN CHAINS
 # Every flop but the reset synchronizers and the three ready flops is an SDFH in exactly one
