@@ -1,0 +1,46 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CELLS BY THRESHOLD VOLTAGE
+# Logic cells only: fill, decap, taps and macros are left out.
+set cells 0
+set area 0.0
+set macro_area 0.0
+set counts {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match DECAP* [$master getName]]} continue
+  incr cells
+  set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    dict incr counts $vt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+puts [format "INFO cells: %d, %.0f um2; with the macros %.1f%% of the core, fill and taps left out" \
+  $cells $area [expr {100 * ($area + $macro_area) / $core_area}]]
+dict for {vt count} $counts {
+  puts [format "INFO %s cells: %d (%.1f%%)" $vt $count [expr {$cells ? 100.0 * $count / $cells : 0}]]
+}
+
+set share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 100.0}]
+if {$cells > 0 && $share <= 28.0} {
+  puts [format "PASS SLVT share: %.1f%% of %d cells, target at most 28%%" $share $cells]
+  puts "1 passed, 0 failed"
+} else {
+  puts [format "FAIL SLVT share: %.1f%% of %d cells, target at most 28%%" $share $cells]
+  puts "0 passed, 1 failed"
+  exit 1
+}
