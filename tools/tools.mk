@@ -13,3 +13,7 @@ LAYOUT_RUN = /usr/local/bin/laypnr -exit
 # EQUIVALENCE
 # eqcheck proves the placed netlist against gatesyn's reference of the RTL.
 EQUIVALENCE = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) $(PROJECT)/tools/equiv.sh
+
+# SIMULATION
+# Poppy compiles and runs a netlist in four states at once; the cell models carry no timing.
+SIMULATE = poppy sim -nospecify --threads 4 --seed 1
