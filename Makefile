@@ -13,7 +13,8 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 
 include tools/tools.mk
 
-.PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci
+.PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci \
+  signoff check-final check-cells check-timing scan xprop views routed-picture
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -56,7 +57,8 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/rainwater_pb_func.sdc
 # their own stage.
 CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl
 FINISH_SOURCES := flow/final_rc.tcl
-FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
+VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl
+FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
 
 $(RESULTS)/flow.stamp: $(FLOW_SOURCES) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
 	rm -f $(RESULTS)/[2-6]_* $(RESULTS)/1_synth.*
@@ -93,6 +95,11 @@ $(FINAL_DEF): $(RESULTS)/5_route.odb $(FINISH_SOURCES)
 $(FINAL_GDS): $(FINAL_DEF)
 	$(LAYOUT) do-gds
 
+FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_SPEF := $(RESULTS)/6_final.spef
+
+$(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DEF)
+
 # EQUIVALENCE
 # The last netlist of the flow, scan chains and spares included, against the RTL.
 PLACED_NETLIST := $(FLOW_DIR)/placed.v
@@ -124,6 +131,107 @@ picture: $(RESULTS)/3_place.odb
 	DEF=$(PLACED_DEF) PNG=$(BUILD)/pictures/placed_full.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/pictures/picture.log 2>&1
 	pngquant --force --output $(BUILD)/pictures/placed.png 16 $(BUILD)/pictures/placed_full.png
+
+# SIGN-OFF
+# The sign-off command judges the final layout in both modes at every corner; the project's own
+# checks cover the targets that it does not measure. Every check runs, and any failure fails.
+OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop
+
+signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+	status=0; \
+	signoff run signoff/rainwater_pb.toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# OWN CHECKS OF THE FINAL LAYOUT
+# Pin edges, reserved M7 tracks, layers, chains and spares on the final design; the SLVT share;
+# clock skew, insertion delay and the tracker flag paths with the extracted wires.
+check-final: $(FINAL_DEF)
+	FINAL=1 DEF=$(FINAL_DEF) FLOW_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_final.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|NOTE)|passed" $(FLOW_DIR)/check_final.log; exit $$status
+
+check-cells: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/check_cells.tcl > $(FLOW_DIR)/check_cells.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO)|passed" $(FLOW_DIR)/check_cells.log; exit $$status
+
+check-timing: $(FINAL_DEF) $(FINAL_SPEF)
+	status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/rainwater_pb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit scripts/check_timing.tcl > $(FLOW_DIR)/check_timing_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|INFO)|passed" $(FLOW_DIR)/check_timing_$$corner.log | grep -v " macro "; \
+	done; \
+	exit $$status
+
+# NETLIST TESTS
+# The final netlist runs with cell models written from Liberty and the SRAM's own model. The
+# scan test flushes every chain, and the reset test looks for unknown control outputs.
+SIM_DIR := $(BUILD)/sim
+CELL_MODELS := $(SIM_DIR)/cells.v
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+NETLIST_SIM := $(CELL_MODELS) tb/models/fakeram_256x128.sv $(FINAL_NETLIST)
+
+$(CELL_MODELS):
+	mkdir -p $(SIM_DIR)
+	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+scan: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan/scan_shift_tb.sv
+	$(SIMULATE) $(NETLIST_SIM) tests/scan/scan_shift_tb.sv --top scan_shift_tb > $(SIM_DIR)/scan.log 2>&1; \
+	  status=$$?; grep -E "^chain|^SCAN" $(SIM_DIR)/scan.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SIM_DIR)/scan.log
+
+xprop: $(FINAL_NETLIST) $(CELL_MODELS) tests/xprop/reset_xprop_tb.sv
+	$(SIMULATE) $(NETLIST_SIM) tests/xprop/reset_xprop_tb.sv --top reset_xprop_tb > $(SIM_DIR)/xprop.log 2>&1; \
+	  status=$$?; grep -E "^cycle|^XPROP" $(SIM_DIR)/xprop.log; \
+	  [ $$status -eq 0 ] && grep -q "^XPROP PASS" $(SIM_DIR)/xprop.log
+
+# HAND-OFF VIEWS
+# GDS, abstract, a timing model for each corner, netlist, parasitics and the constraints of both
+# modes. The models are written from constraints without input drivers, which would otherwise
+# count into every arc.
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/rainwater_pb, .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/rainwater_pb.gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rainwater_pb.v: $(FINAL_NETLIST)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rainwater_pb.spef: $(FINAL_SPEF)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rainwater_pb_%.sdc: constraints/rainwater_pb_%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rainwater_pb.lef: $(FINAL_DEF) flow/abstract.tcl
+	mkdir -p $(VIEWS)
+	DEF=$(FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1
+
+$(VIEWS)/model.sdc: constraints/rainwater_pb_func.sdc
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/rainwater_pb_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS)/model.sdc flow/timing_model.tcl
+	CORNER=$(shell echo $* | tr a-z A-Z) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(VIEWS)/model.sdc LIBERTY=$@ \
+	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/timing_model.tcl > $(VIEWS)/model_$*.log 2>&1
+
+# ROUTED PICTURE
+routed-picture: $(FINAL_DEF)
+	mkdir -p $(BUILD)/pictures
+	DEF=$(FINAL_DEF) PNG=$(BUILD)/pictures/routed_full.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/pictures/routed_picture.log 2>&1
+	pngquant --force --output $(BUILD)/pictures/routed.png 16 $(BUILD)/pictures/routed_full.png
 
 # CONTINUOUS INTEGRATION
 ci:
