@@ -236,3 +236,5 @@ routed-picture: $(FINAL_DEF)
 # CONTINUOUS INTEGRATION
 ci:
 	bash .ci/run
+
+include eco/eco.mk

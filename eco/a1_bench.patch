@@ -1,0 +1,130 @@
+A1 reference model and testbench: full banks are unreadable in the model, and STATUS bit 2 (WAIT_SEEN) is predicted and checked.
+
+--- a/model/rwpb_slice_model.svh
++++ b/model/rwpb_slice_model.svh
+@@ -78,10 +78,10 @@
+   logic [15:0] reads;
+   logic [15:0] waits;
+   logic [15:0] expiries;
+-  bit          sticky [2];                  // EXPIRED_SEEN, FULL_SEEN
+-  bit          sticky_unknown [2];
+-  bit          sticky_set_in_window [2];
+-  realtime     sticky_clear_until [2];
++  bit          sticky [3];                  // EXPIRED_SEEN, FULL_SEEN, WAIT_SEEN
++  bit          sticky_unknown [3];
++  bit          sticky_set_in_window [3];
++  realtime     sticky_clear_until [3];
+ 
+   // TOTALS
+   longint cycle;
+@@ -100,7 +100,7 @@
+     max_occupancy = 0;
+     max_expired_banks = 0;
+     wait_cycles = 0;
+-    for (int s = 0; s < 2; s++) begin
++    for (int s = 0; s < 3; s++) begin
+       sticky_unknown[s] = 0;
+       sticky_set_in_window[s] = 0;
+       sticky_clear_until[s] = 0;
+@@ -142,7 +142,7 @@
+     reads = 0;
+     waits = 0;
+     expiries = 0;
+-    for (int s = 0; s < 2; s++) begin
++    for (int s = 0; s < 3; s++) begin
+       sticky[s] = 0;
+       sticky_set_in_window[s] = 0;
+     end
+@@ -161,7 +161,7 @@
+   endfunction
+ 
+   function void status_cleared(logic [31:0] mask, realtime deadline);
+-    for (int s = 0; s < 2; s++) begin
++    for (int s = 0; s < 3; s++) begin
+       if (mask[s]) begin
+         sticky_unknown[s] = 1;
+         if (deadline > sticky_clear_until[s]) sticky_clear_until[s] = deadline;
+@@ -209,7 +209,7 @@
+     cycle++;
+     if (in_reset) begin
+       reset_state();
+-      for (int s = 0; s < 2; s++) update_sticky(s, 0, now);
++      for (int s = 0; s < 3; s++) update_sticky(s, 0, now);
+       return;
+     end
+ 
+@@ -223,7 +223,7 @@
+       head = request;
+     end
+     readable = 0;
+-    for (int b = 0; b < BANKS; b++) readable += !expired[b];
++    for (int b = 0; b < BANKS; b++) readable += !expired[b] && !full[b];
+     issued = head.valid && readable >= 4;
+     waited = head.valid && !issued;
+     left_first = -1;
+@@ -348,6 +348,7 @@
+     wait_cycles += longint'(waited);
+     update_sticky(0, any_expired, now);
+     update_sticky(1, any_full, now);
++    update_sticky(2, waited, now);
+   endfunction
+ 
+   // REGISTER VALUES NOW, WITH THE BITS THAT CANNOT BE PREDICTED
+@@ -360,8 +361,8 @@
+     end
+     value[REG_CONTROL] = 32'(threshold);
+     unknown[REG_CONTROL] = (threshold_other >= 0 && threshold_other != threshold) ? 32'hFF : 32'h0;
+-    value[REG_STATUS] = {10'b0, expired_bits, 2'b0, full_bits, 5'b0, 1'b0, sticky[1], sticky[0]};
+-    unknown[REG_STATUS] = {30'b0, sticky_unknown[1], sticky_unknown[0]};
++    value[REG_STATUS] = {10'b0, expired_bits, 2'b0, full_bits, 5'b0, sticky[2], sticky[1], sticky[0]};
++    unknown[REG_STATUS] = {29'b0, sticky_unknown[2], sticky_unknown[1], sticky_unknown[0]};
+     value[REG_COUNT_IO] = {reads, writes};
+     unknown[REG_COUNT_IO] = 0;
+     value[REG_COUNT_WAIT] = {expiries, waits};
+--- a/tb/rainwater_pb_tb.sv
++++ b/tb/rainwater_pb_tb.sv
+@@ -439,7 +439,7 @@
+     realtime     low;
+     case (index)
+       REG_CONTROL: fields = '{32'h0000_00FF};
+-      REG_STATUS: fields = '{32'h0000_0001, 32'h0000_0002, 32'h0000_3F00, 32'h003F_0000};
++      REG_STATUS: fields = '{32'h0000_0001, 32'h0000_0002, 32'h0000_0004, 32'h0000_3F00, 32'h003F_0000};
+       default: fields = '{32'h0000_FFFF, 32'hFFFF_0000};
+     endcase
+     zero_bits = 32'hFFFF_FFFF;
+@@ -635,6 +635,13 @@
+     end
+   endtask
+ 
++  task automatic check_wait_seen(bit wait_seen);
++    logic [31:0] value;
++    wait_ring(16);
++    ring_read(REG_STATUS, value);
++    if (value[2] !== wait_seen) fail($sformatf("STATUS reads %h, expected WAIT_SEEN %b", value, wait_seen));
++  endtask
++
+   task automatic clear_status(logic [31:0] mask);
+     ring_write(REG_STATUS, mask);
+   endtask
+@@ -887,6 +894,7 @@
+     ring_read(REG_CONTROL, value);
+     if (value !== 32'd8) fail($sformatf("CONTROL reads %h after reset", value));
+     check_status(0, 0);
++    check_wait_seen(0);
+ 
+     // CONTROL written, read at once and after 16 ring cycles
+     repeat (4) begin
+@@ -944,6 +952,13 @@
+     for (int index = 0; index < 4; index++) ring_read(index, value);
+     check_status(1, 0);
+ 
++    // WAIT_SEEN is set by those waits and cleared alone by its own mask bit
++    require(model.wait_cycles > 0, "a read that waited");
++    check_wait_seen(1);
++    clear_status(32'h0000_0004);
++    check_wait_seen(0);
++    check_status(1, 0);
++
+     // frames for other slices and responses, with register reads among them
+     ring_random_percent = 70;
+     ring_poll_every = 3;

@@ -1,0 +1,105 @@
+# A1 SOURCES
+# The A1 RTL, model and testbench are a patched copy in the build folder. The checkout stays A0,
+# so that make still rebuilds the A0 database from it. A1_CHANGES can name one change alone,
+# which gets its own folder and layout variant.
+A1_CHANGES ?= change1 change2
+empty :=
+space := $(empty) $(empty)
+A1_TAG := $(subst $(space),_,$(strip $(A1_CHANGES)))
+A1_SUFFIX := $(if $(filter-out change1_change2,$(A1_TAG)),_$(A1_TAG))
+A1_DIR := $(BUILD)/a1$(if $(A1_SUFFIX),/$(A1_TAG))
+A1_SOURCE := $(A1_DIR)/src
+A1_PATCHES := $(foreach change,$(A1_CHANGES),eco/a1_$(change).patch) eco/a1_bench.patch
+A1_STAMP := $(A1_SOURCE)/patched.stamp
+A1_RTL := $(addprefix $(A1_SOURCE)/,$(RTL))
+
+.PHONY: a1-source a1-synth a1-eco a1-layout a1-equiv a1-timing a1-compare a1-function a1
+
+a1-source: $(A1_STAMP)
+
+$(A1_STAMP): $(A1_PATCHES) $(RTL) $(wildcard model/* tb/*.sv tb/models/*)
+	rm -rf $(A1_SOURCE)
+	mkdir -p $(A1_SOURCE)
+	cp -r rtl model tb $(A1_SOURCE)/
+	for patch in $(A1_PATCHES); do \
+	  patch -d $(A1_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# A1 SYNTHESIS
+# The patched RTL is synthesized with A0's script and settings. Its netlist is the reference of
+# the ECO's equivalence check.
+A1_SYNTH := $(A1_DIR)/synth
+A1_NETLIST := $(A1_SYNTH)/rainwater_pb.v
+
+a1-synth: $(A1_NETLIST)
+
+$(A1_NETLIST): SYNTH_DIR = $(A1_SYNTH)
+$(A1_NETLIST): RTL = $(A1_RTL)
+$(A1_NETLIST): $(A1_STAMP) constraints/rainwater_pb_func.sdc tools/synth.tcl
+	mkdir -p $(A1_SYNTH)
+	$(SYNTHESIZE)
+
+# A1 LAYOUT
+# The ECO scripts work on a copy of the routed A0 database and save it as the fill stage of
+# the layout variant a1, from which the stock flow's final report and GDS steps go on.
+A1_VARIANT := a1$(A1_SUFFIX)
+A1_RESULTS := $(FLOW_DIR)/results/asap7/rainwater_pb/$(A1_VARIANT)
+A1_REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/$(A1_VARIANT)
+A1_ODB := $(A1_RESULTS)/6_1_fill.odb
+A1_FINAL_DEF := $(A1_RESULTS)/6_final.def
+A1_FINAL_GDS := $(A1_RESULTS)/6_final.gds
+A1_SCRIPTS := eco/a1.tcl $(foreach change,$(A1_CHANGES),eco/a1_$(change).tcl)
+
+a1-eco: $(A1_ODB)
+a1-layout: $(A1_FINAL_GDS)
+
+$(A1_ODB): $(FINAL_DEF) $(A1_SCRIPTS)
+	mkdir -p $(A1_RESULTS) $(A1_REPORTS)
+	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_final.sdc
+	A0_ODB=$(RESULTS)/6_final.odb A1_ODB=$@ A1_CHANGES="$(A1_CHANGES)" THREADS=$(THREADS) \
+	  A1_REPORTS=$(A1_REPORTS) $(LAYOUT_RUN) eco/a1.tcl > $(A1_REPORTS)/eco.log 2>&1 \
+	  || { tail -5 $(A1_REPORTS)/eco.log; exit 1; }
+	grep -E "^\[INFO ECO" $(A1_REPORTS)/eco.log
+
+$(A1_FINAL_DEF): $(A1_ODB)
+	$(LAYOUT) FLOW_VARIANT=$(A1_VARIANT) do-6_report
+
+$(A1_FINAL_GDS): $(A1_FINAL_DEF)
+	$(LAYOUT) FLOW_VARIANT=$(A1_VARIANT) do-gds
+
+# A1 EQUIVALENCE
+# The routed A1 netlist, spares and chains included, against the patched RTL.
+A1_ROUTED_NETLIST := $(A1_RESULTS)/routed_equiv.v
+
+$(A1_ROUTED_NETLIST): $(A1_ODB) flow/netlist.tcl
+	ODB=$(A1_ODB) NETLIST=$@ $(LAYOUT_RUN) flow/netlist.tcl > $(A1_REPORTS)/netlist.log 2>&1
+
+a1-equiv: $(A1_ROUTED_NETLIST) $(A1_NETLIST)
+	$(EQUIVALENCE) $(A1_ROUTED_NETLIST) $(A1_SYNTH)/stages $(A1_DIR)/equiv $(WQ_DEPTH) $(A1_RTL)
+
+# A1 TIMING AND LAYERS
+# The flag paths and the bank-choice loop at SS, in A0 and in A1, with each one's extracted
+# parasitics. Then a per-layer XOR of the two GDS files.
+a1-timing: $(A1_FINAL_DEF)
+	for variant in base $(A1_VARIANT); do \
+	  ODB=$(FLOW_DIR)/results/asap7/rainwater_pb/$$variant/6_final.odb \
+	  SPEF=$(FLOW_DIR)/results/asap7/rainwater_pb/$$variant/6_final.spef \
+	  SDC=constraints/rainwater_pb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_RUN) eco/flag_timing.tcl > $(A1_REPORTS)/flag_timing_$$variant.log 2>&1 \
+	    || { tail -5 $(A1_REPORTS)/flag_timing_$$variant.log; exit 1; }; \
+	  grep -E "^(FLAG|LOOP)" $(A1_REPORTS)/flag_timing_$$variant.log | sed "s/^/$$variant: /"; \
+	done
+
+a1-compare: $(A1_FINAL_GDS)
+	$(PYTHON_EXE) eco/compare_layers.py $(FINAL_GDS) $(A1_FINAL_GDS) \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(A1_REPORTS)/layers.txt; \
+	  status=$$?; cat $(A1_REPORTS)/layers.txt; exit $$status
+
+# A1 SIGN-OFF, FUNCTIONAL
+a1-function: $(A1_STAMP)
+	signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/a1_function
+
+a1: a1-function a1-equiv a1-timing a1-compare
