@@ -1,0 +1,59 @@
+include = "signoff/rainwater_pb.limits.toml"
+name = "rainwater_pb_a1"
+design = "designs/rainwater_pb_a1.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# The patched sources are copied to build/a1/src by make a1-source. The synthesized netlist is
+# that of the patched RTL, which equiv compares with the layout after the ECO.
+[files]
+synth = "build/a1/synth/rainwater_pb.v"
+def = "build/flow/wq5/results/asap7/rainwater_pb/a1/6_final.def"
+gds = "build/flow/wq5/results/asap7/rainwater_pb/a1/6_final.gds"
+
+[frozen]
+start = "build/flow/wq5/results/asap7/rainwater_pb/base/6_final.def"
+keep = ["placement", "base_layers", "pins", "outline"]
+reason = "A1 is a metal-only respin of the routed A0 database: the changes are wired from spare cells that A0 already placed, so every cell keeps its place and the base layers, pins and outline stay those of A0"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rainwater_pb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rainwater_pb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops after the floorplan and stitches the chains after the first placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cdc.control_strobe", "u_csr_cdc.status_strobe", "u_csr_cdc.snapshot_request", "u_csr_cdc.snapshot_ack"]
+reason = "the register write strobes, the snapshot request and its acknowledge each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.staged_threshold", "u_csr_cdc.staged_clear"]
+reason = "staged ring writes are held until the synchronized strobe falls, which loads them into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.snapshot_counts", "u_csr_cdc.snapshot_flags", "u_csr_cdc.snapshot_seen", "u_csr_cdc.snapshot_wait_seen", "u_csr_cdc.snapshot_threshold"]
+reason = "the snapshot is held from the capture until the synchronized acknowledge loads the ring copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"            # the sustained window of the workload run
+to_ns = "window_end_ns"
