@@ -108,6 +108,10 @@ if {$corner eq "slow"} {
     set slack [get_property $path slack]
     check "flag paths" [expr {$slack >= 120.0}] [format "worst %.1f ps, from %s to %s, target at least 120" \
       $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set tracker [get_cells -filter "ref_name =~ SDFH*" {u_tracker.*}]
+    set loop [lindex [find_timing_paths -from $flags -to $tracker -path_delay max] 0]
+    puts [format "INFO flag loop: %.1f ps, from %s to %s" [get_property $loop slack] \
+      [get_full_name [get_property $loop startpoint]] [get_full_name [get_property $loop endpoint]]]
     report_checks -from $flags -path_delay max -fields {fanout cap slew} -digits 1
   }
 }
