@@ -67,8 +67,8 @@ tracker flag paths, SS        142.8 ps                144.3 ps
 flag loop in the tracker, SS                          164.6 ps
 ``clk`` skew, SS / FF         24.0 / 21.4 ps          23.2 / 20.6 ps
 ``clk`` insertion, SS         289.9 ps                284.6 ps
-global route                  29 edges over the 25%   the same
-                              derating, none over
+global route                  29 edges over the 25%   31 edges, none over
+                              derating, none over     the tracks
                               the tracks
 router violations             0                       0
 hold buffers                  2,471                   2,471
