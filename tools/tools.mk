@@ -10,6 +10,11 @@ SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) WQ_DEPTH=$(WQ_DEPTH) THREADS=$(THREADS) FLOW
 LAYOUT_TOOL = OPENROAD_EXE=/usr/local/bin/laypnr CTS_SKEW_ARGS='-max_skew 30'
 LAYOUT_RUN = /usr/local/bin/laypnr -exit
 
+# ECO ROUTING
+# laypnr's detailed router cures antenna violations with new cells unless it is told to use
+# metal alone, and a metal-only respin can place none.
+ECO_ROUTE_ARGS = -bridge_antennas
+
 # EQUIVALENCE
 # eqcheck proves the placed netlist against gatesyn's reference of the RTL.
 EQUIVALENCE = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) $(PROJECT)/tools/equiv.sh
