@@ -59,9 +59,9 @@ $(A1_ODB): $(FINAL_DEF) $(A1_SCRIPTS)
 	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_final.sdc
 	A0_ODB=$(RESULTS)/6_final.odb A1_ODB=$@ A1_CHANGES="$(A1_CHANGES)" THREADS=$(THREADS) \
-	  A1_REPORTS=$(A1_REPORTS) $(LAYOUT_RUN) eco/a1.tcl > $(A1_REPORTS)/eco.log 2>&1 \
+	  A1_REPORTS=$(A1_REPORTS) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" $(LAYOUT_RUN) eco/a1.tcl > $(A1_REPORTS)/eco.log 2>&1 \
 	  || { tail -5 $(A1_REPORTS)/eco.log; exit 1; }
-	grep -E "^\[INFO ECO" $(A1_REPORTS)/eco.log
+	grep -E "FLW-09(6[0-9]|7[0-9])" $(A1_REPORTS)/eco.log
 
 $(A1_FINAL_DEF): $(A1_ODB)
 	$(LAYOUT) FLOW_VARIANT=$(A1_VARIANT) do-6_report
@@ -73,8 +73,8 @@ $(A1_FINAL_GDS): $(A1_FINAL_DEF)
 # The routed A1 netlist, spares and chains included, against the patched RTL.
 A1_ROUTED_NETLIST := $(A1_RESULTS)/routed_equiv.v
 
-$(A1_ROUTED_NETLIST): $(A1_ODB) flow/netlist.tcl
-	ODB=$(A1_ODB) NETLIST=$@ $(LAYOUT_RUN) flow/netlist.tcl > $(A1_REPORTS)/netlist.log 2>&1
+$(A1_ROUTED_NETLIST): $(A1_ODB) eco/equiv_netlist.tcl
+	ODB=$(A1_ODB) NETLIST=$@ $(LAYOUT_RUN) eco/equiv_netlist.tcl > $(A1_REPORTS)/netlist.log 2>&1
 
 a1-equiv: $(A1_ROUTED_NETLIST) $(A1_NETLIST)
 	$(EQUIVALENCE) $(A1_ROUTED_NETLIST) $(A1_SYNTH)/stages $(A1_DIR)/equiv $(WQ_DEPTH) $(A1_RTL)
