@@ -2,6 +2,9 @@ include = "signoff/rainwater_pb.limits.toml"
 name = "rainwater_pb_a1"
 design = "designs/rainwater_pb_a1.json"
 
+[vars]
+variant = "a1"                         # the layout variant that the ECO wrote
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -10,8 +13,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 # that of the patched RTL, which equiv compares with the layout after the ECO.
 [files]
 synth = "build/a1/synth/rainwater_pb.v"
-def = "build/flow/wq5/results/asap7/rainwater_pb/a1/6_final.def"
-gds = "build/flow/wq5/results/asap7/rainwater_pb/a1/6_final.gds"
+def = "build/flow/wq5/results/asap7/rainwater_pb/$variant/6_final.def"
+gds = "build/flow/wq5/results/asap7/rainwater_pb/$variant/6_final.gds"
 
 [frozen]
 start = "build/flow/wq5/results/asap7/rainwater_pb/base/6_final.def"
