@@ -12,6 +12,6 @@ global_route_trial_density075,global route,55.3,0,,159 edges,not routed,,36362,1
 cts_trial_scan_en_free,clock tree,-55.8,-4058.7,9.2,,not routed,,,,,clock_tree_and_route.rst
 cts_trial_scan_en_hold_only,clock tree,101.1,0,9.2,,not routed,,,,,clock_tree_and_route.rst
 route_first,detailed route,135.2,0,-30.7,0 (29 edges over derating),0,23838,39750,,48.9,clock_tree_and_route.rst
-signoff_first,sign-off,135.2,0,1.3,0 (31 edges over derating),0,23838,39750,164.6,49.4,clock_tree_and_route.rst
+signoff_first,sign-off,135.2,0,1.3,0 (31 edges over derating),0,23838,39750,164.6,49.4,first_signoff.rst
 a1_change1_eco,ECO route,121.1,0,,,0,23838,39750,143.2,,a1_eco_trial.rst
 a1_both_scratch_a0,ECO route,114.3,0,,,0,,,122.7,,a1_eco_trial.rst
