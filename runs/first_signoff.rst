@@ -44,4 +44,14 @@ that margin rather than count on it.
 Every figure that passes through an SRAM rests on its typical-only model with the 10% derate
 and is an estimate. The DRC deck ran on 103 of the die's 513 windows.
 
-Not run here: the A1 configuration, and this run from a clean checkout.
+The GDS was merged by the stock flow from the final DEF, with the LEF paths of the layer
+file counted from the DEF's folder. The ASAP7 layer file puts the pins on datatype 251 and
+their labels on datatype 2 (1,052 on M4, 144 on M5, 24 supply pins on M9), so the copy from
+datatype 16 to 20 that sky130 needs does not apply here.
+
+``make signoff`` was then run again from a clean clone of the repository, synthesis included.
+It rebuilt the same layout (every own-check figure equal), passed the record check with all
+20 figures within 2% and ended in ``SIGNOFF PASS rainwater_pb: 29 passed``, with every own
+check passing.
+
+Not run here: the A1 configuration.
