@@ -88,4 +88,6 @@ channel meets a pin channel (x = 88, 121 and 201 um, y = 88 to 92 um), where add
 control pins crowd together, and at the north edge over bank 5. None is over the real tracks,
 and the detailed router finished with no violation.
 
-Not checked here: whether the abstract leaves the reserved M7 tracks open for the top level.
+The first abstract for the chip was written with the default growth of shapes, which merged
+M7 wires across the reserved tracks: 3,717 of its 6,818 M7 obstructions lay over one. Written
+as drawn, it has 16,612 M7 obstructions and none on a reserved track.
