@@ -63,3 +63,21 @@ puts [format "outline: cells %.0f um2, scan growth %.0f, spares %.0f, taps %.0f,
   $cell_area $scan_growth $spare_area $tap_area $macro_area]
 puts [format "outline: core %.2f x %.2f um (%d rows), die %.2f x %.2f um, aspect %.2f" \
   $core_width $core_height $rows $die_width $die_height [expr {$core_width / $core_height}]]
+
+# A1 HOOK REGISTERS
+# Nothing reads these two registers in A0, so the floorplan's dead-logic sweep would remove
+# them, yet the metal-only A1 change connects to them and cannot add a ring_clk flop. They
+# are held here and released by the scan swap, which has to replace them.
+foreach pattern {{u_csr_cdc.staged_clear\[2\]*} {u_csr_cdc.wait_seen_clear*}} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set plain [string map [list \\ {}] [$inst getName]]
+    if {[string match $pattern $plain]} {
+      $inst setDoNotTouch 1
+      incr found
+    }
+  }
+  if {$found != 1} {
+    utl::error FLW 930 "expected one register for $pattern, found $found"
+  }
+}

@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
 foreach item $flops {
   lassign $item inst twin_name
   set name [$inst getName]
+  $inst setDoNotTouch 0
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
