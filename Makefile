@@ -194,7 +194,7 @@ xprop: $(FINAL_NETLIST) $(CELL_MODELS) tests/xprop/reset_xprop_tb.sv
 # modes. The models are written from constraints without input drivers, which would otherwise
 # count into every arc.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/rainwater_pb, .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/rainwater_pb, .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv)
 
 views: $(VIEW_FILES)
 
@@ -213,6 +213,11 @@ $(VIEWS)/rainwater_pb.spef: $(FINAL_SPEF)
 $(VIEWS)/rainwater_pb_%.sdc: constraints/rainwater_pb_%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# The spare-cell map lists every spare with its place and the nets on its pins.
+$(VIEWS)/rainwater_pb_spares.csv: $(FINAL_DEF) scripts/spare_map.tcl
+	mkdir -p $(VIEWS)
+	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/spare_map.tcl > $(VIEWS)/spare_map.log 2>&1
 
 $(VIEWS)/rainwater_pb.lef: $(FINAL_DEF) flow/abstract.tcl
 	mkdir -p $(VIEWS)
