@@ -61,14 +61,20 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)clock_sinks.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)clock_tree.tcl
 export FUNCTIONAL_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT buffers keep the insertion delay under its 300 ps target: with LVT it reached 303 ps at
+# the latest sink. About 350 buffers add well under a point to the SLVT share.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(CTS_SKEW_ARGS)
-export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
 
 # TIMING REPAIR AFTER THE TREE
+# The hold margin covers the gap between the layout's estimate and the extracted wires, which
+# left 1 ps at FF with a margin of 10. Buffer removal is off, because it took the input buffer
+# off a port (wr_valid) and every port must meet a buffer.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+export SKIP_BUFFER_REMOVAL = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_rc.tcl

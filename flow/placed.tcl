@@ -30,7 +30,7 @@ check_power_grid -net VSS
 # for the cells that the platform bars (this step runs in a session of its own).
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -skip_buffer_removal
 detailed_placement
 check_placement
 estimate_parasitics -placement
