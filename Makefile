@@ -13,7 +13,7 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 
 include tools/tools.mk
 
-.PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci \
+.PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
   signoff check-final check-cells check-timing scan xprop views routed-picture
 
 # SYNTHESIS
@@ -137,7 +137,11 @@ picture: $(RESULTS)/3_place.odb
 # checks cover the targets that it does not measure. Every check runs, and any failure fails.
 OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop
 
-signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+# A0 first, then the A1 respin built on it; both run whatever the other's verdict.
+signoff:
+	$(MAKE) -k signoff-a0 a1-signoff
+
+signoff-a0: $(FINAL_GDS) $(FINAL_NETLIST)
 	status=0; \
 	signoff run signoff/rainwater_pb.toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
