@@ -18,3 +18,4 @@ a1_both_scratch_a0,ECO route,114.3,0,,,0,,,122.7,,a1_eco_trial.rst
 signoff_a0_hooks_first,sign-off,130.7,0,1.2,0,0,,,,,a0_rebuild_hooks.rst
 signoff_a0_hooks,sign-off,107.2,0,13.7,0,0,23760,42303,130.1,49.7,a0_rebuild_hooks.rst
 signoff_a1,sign-off,107.2,0,13.7,0,0,23760,42303,96.3,49.7,a1_respin.rst
+clean_signoff,sign-off,107.2,0,13.7,0,0,23760,42303,96.3,49.7,clean_signoff.rst
