@@ -35,7 +35,7 @@ port                   dir  width   clock     edge   function
 ``ring_out_valid``     out  1       ring_clk  south  a frame leaves
 ``ring_out_data``      out  40      ring_clk  south  the frame
 ``ring_ready``         out  1       ring_clk  south  the ring slave is out of reset
-``scan_en``            in   1       both      south  scan shift enable
+``scan_en``            in   1       both      south  scan shift enable; opens every clock gate
 ``test_mode``          in   1                 south  test mode: reset synchronizers bypassed
 ``scan_in``            in   9       both      south  chain inputs, 0 to 7 on clk, 8 on ring_clk
 ``scan_out``           out  9       both      south  chain outputs
@@ -49,8 +49,10 @@ read request       425 ps      425 ps
 commit                         380 ps
 read data                      470 ps
 ring               4.0 ns      4.0 ns
-scan               40% of the period of the chain's clock
+scan               40%         40%
 =================  ==========  ==============
+
+Scan budgets are shares of the period of the chain's clock.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
 
@@ -70,8 +72,9 @@ A read is accepted at each rising edge at which ``req_valid`` and
 held or will be held after the edge. The read's data leaves with
 ``rd_valid`` high for one cycle, six cycles after acceptance when it does not
 wait, and one more cycle for each cycle that it waits. There is no
-backpressure. ``rd_data`` and ``rd_tag`` are only defined while ``rd_valid``
-is high.
+backpressure. ``rd_data`` and ``rd_tag`` carry the read while ``rd_valid``
+is high and keep those values until the next read's data leaves; after reset
+they are undefined until the first read.
 
 A read waits while fewer than four banks are readable. A bank is not readable
 while its expired flag is high, that is once its head entry's age timer has

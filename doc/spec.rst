@@ -27,6 +27,17 @@ cells among the depths that sustain the write rate. A depth of 3 cannot
 sustain it (see Write credit). The first synthesis gave 26,630 cells at depth
 4 and 28,360 at depth 5, so the depth is 5.
 
+Planned size
+~~~~~~~~~~~~
+
+The figure of 48,000 cells in the first plan was an estimate made before any
+synthesis. At ``WQ_DEPTH`` 5 the design is well under it, and the depth, not
+the cell count, is what the write rate fixes, so the planned size is corrected
+to the measured one rather than met by padding or cutting logic. With clock
+gating (see Clock gating) the synthesized netlist and the placed and routed
+design have the sizes that the README's table gives, with the run that
+measured them. The ceiling of 96,000 cells in the sign-off limits stays.
+
 Erasure code
 ------------
 
@@ -411,6 +422,151 @@ either domain never makes the main domain capture while the ring domain loads
 its copy. The main domain does not capture while it is in reset, so a request
 answered then copies the values from before the reset.
 
+Clock gating
+------------
+
+Most of the block's flops load under an enable or hold no transfer in most
+cycles: the write-queue slots, the encoder's piece registers, the SRAM write
+data and read capture registers and the decoder's pipeline. Without gating,
+each of them loads through a recirculating multiplexer or takes a new value at
+every edge. Each such group of about 16 flops or more is clocked through an
+integrated clock gate in the wrapper ``rwpb_clock_gate`` (one
+``ICGx2_ASAP7_75t_R``: a latch that is open while the clock is low, followed by
+an AND). The wrapper's ports are ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``; ``enable`` goes to the cell's functional enable and
+``test_enable`` to its test enable.
+
+Gated groups
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 8 6 48
+
+   * - group
+     - unit
+     - flops
+     - gates
+     - enable (sampled at the edge that loads the group)
+   * - write-queue slot s of a bank: address and data
+     - ``rwpb_bank``
+     - 137 each
+     - 30
+     - ``push`` (the encoder's valid flop) and the bank's one-hot tail flop ``tail[s]``
+   * - encoder piece registers, one gate for each 128-bit piece, the address with piece 0
+     - ``rwpb_encoder``
+     - 777
+     - 6
+     - ``in_valid``, the port register's valid flop
+   * - SRAM write data of a bank
+     - ``rwpb_bank``
+     - 128 each
+     - 6
+     - ``queued``: the tracker's occupancy flop for one or more entries (``level[0]``) of that bank
+   * - read capture register of a bank
+     - ``rwpb_bank``
+     - 128 each
+     - 6
+     - ``read_done``: a new flop in the bank, loaded at every edge with (an SRAM enabled and write
+       enable low) from the bank's command flops
+   * - decoder alignment (tag and mask)
+     - ``rwpb_decoder``
+     - 44
+     - 2
+     - ``issue_valid`` (tracker flop) for the first stage, ``align_valid[0]`` for the second
+   * - decoder input register
+     - ``rwpb_decoder``
+     - 788
+     - 7
+     - ``align_valid[1]``; one gate for each piece, one for the tag and pattern
+   * - syndrome register
+     - ``rwpb_decoder``
+     - 920
+     - 8
+     - ``input_valid``
+   * - output register (``rd_data`` and ``rd_tag``)
+     - ``rwpb_decoder``
+     - 528
+     - 5
+     - ``syndrome_valid``; one gate for each 128-bit piece, one for the tag
+   * - main side of the register snapshot
+     - ``rwpb_csr_cdc``
+     - about 90
+     - 1
+     - the capture condition (synchronized request differs from the acknowledge flop)
+   * - WAITS counter
+     - ``rwpb_csr_cdc``
+     - 32
+     - 1
+     - ``read_wait`` (a flop)
+
+About 72 gates in all; the exact count and the share of flops behind a gate
+are in the run records. Each gate drives one group, and no gate drives more
+than about 140 flops.
+
+Left ungated, with the reason:
+
+* The write and request port registers (521 and 25 flops). Their enable is
+  the accept at the pins (``wr_valid`` and ``wr_ready``, ``req_valid`` and
+  ``req_ready``), so it would be a port path into a gate whose clock arrives
+  before the registers', inside a port budget that has no room for it.
+* The tracker's request buffer (two entries of 25 bits). Its load enable
+  depends on whether the head request issues, that is on the bank choice, so
+  it would be a flag path with less than the 120 ps that change 1 needs.
+* The SRAM address and command flops (11 per bank): too few, and their enable
+  is the bank choice.
+* Every flop whose enable is the bank choice: the choice's own state, the bank
+  command flops and the read pipeline's pattern register.
+* The commit FIFO (nine bits an entry), the counters that count most cycles of
+  the workload (the IO counter), state machines, synchronizers and every flop
+  of the ``ring_clk`` domain, where the clock runs at a tenth of the rate.
+
+Enables and timing
+~~~~~~~~~~~~~~~~~~
+
+Every enable is a flop output, or one gate from flop outputs (``push`` and
+``tail[s]``). None depends on the bank choice, an expired flag or a full flag,
+so the gates add no flag path. A gate's clock pin is a sink of the ``clk`` tree
+and its registers hang below it, so the gate is clocked before its registers
+by its own delay and the branch below it, about 60 to 90 ps. The gating setup
+check at SS keeps at least 100 ps of slack on every gate.
+
+Behaviour that a gate changes is limited to values that a valid bit
+qualifies, except at one output: ``rd_data`` and ``rd_tag`` now hold the last
+read's values until the next read, where they took the syndrome register's
+contents at every edge before. The interface notes give that as the outputs'
+behaviour, and the bench checks it.
+
+Reset does not pass through a gate. The enables are reset (or, for
+``queued`` and the tail, come from reset flops), so a gated group holds its
+value from the first edge of reset until its next load; those groups are data
+that a valid bit qualifies, and have no reset.
+
+Test
+~~~~
+
+``test_enable`` of every gate is the ``scan_en`` port. In shift (``scan_en``
+high) every gate is open, so every gated flop shifts at each edge with the
+chains. In capture (``scan_en`` low, ``test_mode`` high) each gate follows
+its functional enable, which the chains have just loaded; the latch inside
+the gate is not on a chain. In ``func`` the constraints hold ``scan_en`` at 0.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree drives the registers, the clock pins of the gates and the
+trees below the gates, balanced together: skew at most 30 ps and insertion
+under 300 ps at every leaf at SS. Each gate is placed by the registers it
+drives. The SRAM clock pins are left off the tree while it is built and are
+then driven from the register tree, one or two levels above the leaves, so
+that each SRAM is clocked 40 to 70 ps before the registers around it. Every
+SRAM input pin needs about 58 ps of hold at the fast corner (50 ps of the
+macro's own and the 8 ps uncertainty); clocked with the registers, the write
+data took a hold buffer on most of its 1,536 pins. The early SRAM clock gives
+that hold from the tree, and the SRAM input paths, which are register to pin
+with a few gates, give up the same amount of setup slack; the SRAM read-out
+paths gain it.
+
 Late changes
 ------------
 
@@ -433,17 +589,31 @@ placement frozen. A0 carries their hooks.
 
 Every input pin of the SRAMs needs about 58 ps of hold at the fast corner
 (50 ps of the macro's own and the 8 ps uncertainty), more than a scan flop's
-clock-to-output, so the flow adds hold buffers in the pin channels, up to one
-for each of the 1,656 SRAM input pins. The cell budget allows for them.
+clock-to-output. The SRAM clocks are therefore taken early from the tree
+(see Clock tree), and the flow adds hold buffers only where that is not
+enough.
 
 Floorplan
 ---------
 
 The die is a rectangle of about 3:2. The macro stack fixes the core height:
-two rows of 84 um macros and a 16 um channel give 184 um. The width is
-(cell area + 16,854 um2) / (0.48 x 184 um), which is about 270 um for
-7,000 um2 of cells, so that cells and macros fill 48% of the core at the first
-placement.
+two rows of 84 um macros and a 16 um channel give 184.68 um (684 rows). The
+width was set once, at the RTL freeze, from the synthesized area, so that
+cells and macros filled 48% of the core at the first placement:
+(cell area + 16,854 um2) / (0.48 x 184.68 um). That outline is now frozen and
+the flow takes it as fixed numbers:
+
+========  ===================  ==========
+outline   size (um)            area (um2)
+========  ===================  ==========
+die       265.63 x 189.00      50,203
+core      261.31 x 184.68      48,259
+margin    2.16 on every side
+========  ===================  ==========
+
+Clock gating removes the write queues' recirculating multiplexers, so the
+utilization at the first placement is below the 48% that set the outline; the
+floorplan check reports it against this outline.
 
 * The twelve macros (16.72 x 84 um, pins on the west face in M4) stand in two
   rows flush with the north and south core edges. Each bank is one column,
