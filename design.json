@@ -4,6 +4,7 @@
     "rtl/rwpb_sync.sv",
     "rtl/rwpb_reset_sync.sv",
     "rtl/rwpb_sram.sv",
+    "rtl/rwpb_clock_gate.sv",
     "rtl/rwpb_gf_mul.sv",
     "rtl/rwpb_q_parity.sv",
     "rtl/rwpb_write_in.sv",

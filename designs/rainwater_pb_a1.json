@@ -4,6 +4,7 @@
     "build/a1/src/rtl/rwpb_sync.sv",
     "build/a1/src/rtl/rwpb_reset_sync.sv",
     "build/a1/src/rtl/rwpb_sram.sv",
+    "build/a1/src/rtl/rwpb_clock_gate.sv",
     "build/a1/src/rtl/rwpb_gf_mul.sv",
     "build/a1/src/rtl/rwpb_q_parity.sv",
     "build/a1/src/rtl/rwpb_write_in.sv",

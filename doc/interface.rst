@@ -73,8 +73,8 @@ held or will be held after the edge. The read's data leaves with
 ``rd_valid`` high for one cycle, six cycles after acceptance when it does not
 wait, and one more cycle for each cycle that it waits. There is no
 backpressure. ``rd_data`` and ``rd_tag`` carry the read while ``rd_valid``
-is high and keep those values until the next read's data leaves; after reset
-they are undefined until the first read.
+is high and keep those values until the next read's data leaves. From the
+fall of ``rst_n`` until the first read after the reset they are undefined.
 
 A read waits while fewer than four banks are readable. A bank is not readable
 while its expired flag is high, that is once its head entry's age timer has

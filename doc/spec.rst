@@ -479,7 +479,8 @@ Gated groups
      - 788
      - 7
      - ``align_valid[1]``; one gate for each piece, one for the tag and pattern
-   * - syndrome register
+   * - syndrome register: tag, S_P, S_Q, the four data pieces, the coefficients c1 and c2 as
+       eight multiples each, and the two one-hot missing-piece selects
      - ``rwpb_decoder``
      - 920
      - 8
@@ -491,25 +492,28 @@ Gated groups
      - ``syndrome_valid``; one gate for each 128-bit piece, one for the tag
    * - main side of the register snapshot
      - ``rwpb_csr_cdc``
-     - about 90
+     - 87
      - 1
-     - the capture condition (synchronized request differs from the acknowledge flop)
+     - the capture condition: synchronized request differs from the acknowledge flop, and the main
+       domain is out of reset
    * - WAITS counter
      - ``rwpb_csr_cdc``
-     - 32
+     - 16
      - 1
-     - ``read_wait`` (a flop)
+     - ``read_wait_q`` (a flop), or the main domain's reset, so that the counter's synchronous
+       clear gets its edges
 
-About 72 gates in all; the exact count and the share of flops behind a gate
+About 72 gates and 8,800 flops in all; the exact count and the share of flops behind a gate
 are in the run records. Each gate drives one group, and no gate drives more
 than about 140 flops.
 
 Left ungated, with the reason:
 
-* The write and request port registers (521 and 25 flops). Their enable is
-  the accept at the pins (``wr_valid`` and ``wr_ready``, ``req_valid`` and
-  ``req_ready``), so it would be a port path into a gate whose clock arrives
-  before the registers', inside a port budget that has no room for it.
+* The write and request port registers (521 and 25 flops). The interface
+  notes put no logic between a pin and its flop. Gated by the accept, they
+  would take the valid pin's path into a gate; gated by ``wr_ready`` or
+  ``req_ready`` alone (flops), they would still load in nearly every cycle of
+  the workload, because the ready is high whenever a credit or a place is left.
 * The tracker's request buffer (two entries of 25 bits). Its load enable
   depends on whether the head request issues, that is on the bank choice, so
   it would be a flag path with less than the 120 ps that change 1 needs.
@@ -558,8 +562,9 @@ The ``clk`` tree drives the registers, the clock pins of the gates and the
 trees below the gates, balanced together: skew at most 30 ps and insertion
 under 300 ps at every leaf at SS. Each gate is placed by the registers it
 drives. The SRAM clock pins are left off the tree while it is built and are
-then driven from the register tree, one or two levels above the leaves, so
-that each SRAM is clocked 40 to 70 ps before the registers around it. Every
+then driven from the ungated part of the register tree (no clock gate in an
+SRAM's clock fan-in), from the net that clocks it 40 to 70 ps before the
+registers' mean at SS. Every
 SRAM input pin needs about 58 ps of hold at the fast corner (50 ps of the
 macro's own and the 8 ps uncertainty); clocked with the registers, the write
 data took a hold buffer on most of its 1,536 pins. The early SRAM clock gives

@@ -2,7 +2,7 @@ A1 change 1 for the tracker: a bank whose write queue is full is left out of the
 
 --- a/rtl/rwpb_tracker.sv
 +++ b/rtl/rwpb_tracker.sv
-@@ -99,7 +99,7 @@
+@@ -100,7 +100,7 @@
    // entries are queued, so the top bit is the full flag and comparisons take
    // two gate levels.
    logic [5:0][WQ_DEPTH-2:0] level;          // thermometer below the full flag
@@ -11,7 +11,7 @@ A1 change 1 for the tracker: a bank whose write queue is full is left out of the
    logic [5:0][WQ_DEPTH-1:0] occupancy;
    logic [5:0]               occupied;
    logic [5:0][7:0]          timer;          // age of the head entry
-@@ -114,8 +114,9 @@
+@@ -115,8 +115,9 @@
    end
  
    // READABLE BANKS
@@ -23,7 +23,7 @@ A1 change 1 for the tracker: a bank whose write queue is full is left out of the
    logic [5:0] readable;
    logic [5:0] unreadable;
    logic       low_one;
-@@ -126,7 +127,7 @@
+@@ -127,7 +128,7 @@
    logic       high_three;
    logic       enough_readable;
  

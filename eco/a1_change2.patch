@@ -2,7 +2,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
 
 --- a/rtl/rwpb_csr_cdc.sv
 +++ b/rtl/rwpb_csr_cdc.sv
-@@ -30,7 +30,7 @@
+@@ -31,7 +31,7 @@
    logic       status_strobe;
    logic [7:0] staged_threshold;
    (* keep *)
@@ -11,7 +11,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
  
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
-@@ -94,10 +94,8 @@
+@@ -95,10 +95,8 @@
    logic full_seen;
    logic expired_seen_clear;
    logic full_seen_clear;
@@ -23,7 +23,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -124,7 +122,7 @@
+@@ -125,7 +123,7 @@
  
    // WAIT REGISTER
    (* keep *)
@@ -32,7 +32,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -134,6 +132,19 @@
+@@ -135,6 +133,19 @@
      end
    end
  
@@ -52,7 +52,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
    // COUNTERS
    logic [15:0] writes;
    logic [15:0] reads;
-@@ -162,7 +173,7 @@
+@@ -184,7 +195,7 @@
    logic [11:0] snapshot_flags;              // expired, full
    logic [1:0]  snapshot_seen;               // FULL_SEEN, EXPIRED_SEEN
    (* keep *)
@@ -61,16 +61,16 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
    logic [7:0]  snapshot_threshold;
    logic        snapshot_request;
  
-@@ -186,7 +197,7 @@
-       snapshot_counts    <= {expiries, waits, reads, writes};
-       snapshot_flags     <= {expired_flags, full_flags};
-       snapshot_seen      <= {full_seen, expired_seen};
--      snapshot_wait_seen <= 1'b0;
-+      snapshot_wait_seen <= wait_seen;
-       snapshot_threshold <= threshold;
-     end
+@@ -214,7 +225,7 @@
+     snapshot_counts    <= {expiries, waits, reads, writes};
+     snapshot_flags     <= {expired_flags, full_flags};
+     snapshot_seen      <= {full_seen, expired_seen};
+-    snapshot_wait_seen <= 1'b0;
++    snapshot_wait_seen <= wait_seen;
+     snapshot_threshold <= threshold;
    end
-@@ -198,7 +209,7 @@
+ 
+@@ -225,7 +236,7 @@
    logic [11:0] copy_flags;
    logic [1:0]  copy_seen;
    (* keep *)

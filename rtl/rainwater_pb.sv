@@ -84,14 +84,15 @@ module rainwater_pb #(
   logic [767:0] enc_pieces;                 // bank b at [128*b +: 128]
 
   rwpb_encoder u_encoder (
-    .clk        (clk),
-    .rst_n      (main_rst_n),
-    .in_valid   (in_valid),
-    .in_addr    (in_addr),
-    .in_data    (in_data),
-    .enc_valid  (enc_valid),
-    .enc_addr   (enc_addr),
-    .enc_pieces (enc_pieces)
+    .clk         (clk),
+    .rst_n       (main_rst_n),
+    .test_enable (scan_en),
+    .in_valid    (in_valid),
+    .in_addr     (in_addr),
+    .in_data     (in_data),
+    .enc_valid   (enc_valid),
+    .enc_addr    (enc_addr),
+    .enc_pieces  (enc_pieces)
   );
 
   // TRACKER
@@ -106,6 +107,7 @@ module rainwater_pb #(
   logic        read_wait;
   logic [5:0]  expired_flags;
   logic [5:0]  full_flags;
+  logic [5:0]  bank_queued;
   logic        expired_rise;
 
   rwpb_tracker #(.WQ_DEPTH(WQ_DEPTH)) u_tracker (
@@ -127,6 +129,7 @@ module rainwater_pb #(
     .read_wait     (read_wait),
     .expired_flags (expired_flags),
     .full_flags    (full_flags),
+    .bank_queued   (bank_queued),
     .expired_rise  (expired_rise)
   );
 
@@ -135,15 +138,17 @@ module rainwater_pb #(
 
   for (genvar b = 0; b < 6; b++) begin : g_bank
     rwpb_bank #(.WQ_DEPTH(WQ_DEPTH)) u_bank (
-      .clk        (clk),
-      .rst_n      (main_rst_n),
-      .push       (enc_valid),
-      .push_addr  (enc_addr),
-      .push_data  (enc_pieces[128*b +: 128]),
-      .read       (bank_read[b]),
-      .read_addr  (read_addr),
-      .drain      (bank_drain[b]),
-      .piece      (bank_pieces[128*b +: 128])
+      .clk         (clk),
+      .rst_n       (main_rst_n),
+      .test_enable (scan_en),
+      .push        (enc_valid),
+      .push_addr   (enc_addr),
+      .push_data   (enc_pieces[128*b +: 128]),
+      .read        (bank_read[b]),
+      .read_addr   (read_addr),
+      .drain       (bank_drain[b]),
+      .queued      (bank_queued[b]),
+      .piece       (bank_pieces[128*b +: 128])
     );
   end
 
@@ -163,6 +168,7 @@ module rainwater_pb #(
   rwpb_decoder u_decoder (
     .clk         (clk),
     .rst_n       (main_rst_n),
+    .test_enable (scan_en),
     .issue_valid (issue_valid),
     .issue_tag   (issue_tag),
     .issue_mask  (issue_mask),
@@ -201,6 +207,7 @@ module rainwater_pb #(
   rwpb_csr_cdc u_csr_cdc (
     .clk            (clk),
     .rst_n          (main_rst_n),
+    .test_enable    (scan_en),
     .write_accepted (in_valid),
     .read_accepted  (read_accepted),
     .read_wait      (read_wait),

@@ -4,12 +4,14 @@ module rwpb_bank #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,         // opens every clock gate
   input  logic         push,
   input  logic [8:0]   push_addr,
   input  logic [127:0] push_data,
   input  logic         read,
   input  logic [8:0]   read_addr,
   input  logic         drain,
+  input  logic         queued,              // one or more entries queued, from the tracker
   output logic [127:0] piece
 );
 
@@ -37,13 +39,26 @@ module rwpb_bank #(
     end
   end
 
+  // Each slot has a clock gate of its own, opened by a push into it
   for (genvar s = 0; s < WQ_DEPTH; s++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (push && tail[s]) begin
-        entry_addr[s] <= push_addr;
-        entry_data[s] <= push_data;
-      end
+    logic         slot_clk;
+    logic [8:0]   addr;
+    logic [127:0] data;
+
+    rwpb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & tail[s]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      addr <= push_addr;
+      data <= push_data;
     end
+
+    assign entry_addr[s] = addr;
+    assign entry_data[s] = data;
   end
 
   always_comb begin
@@ -56,8 +71,8 @@ module rwpb_bank #(
   end
 
   // SRAM COMMAND
-  // A read takes the request's address, a drain the head entry's. Address
-  // and write data load in every cycle, since the enables qualify them.
+  // A read takes the request's address, a drain the head entry's. The address
+  // loads in every cycle, since the enables qualify it.
   logic [8:0]   command_addr;
   logic [1:0]   sram_ce;                    // one per macro
   logic         sram_we;
@@ -79,6 +94,22 @@ module rwpb_bank #(
 
   always_ff @(posedge clk) begin
     sram_addr <= command_addr[7:0];
+  end
+
+  // SRAM WRITE DATA
+  // The head entry loads at every edge at which the queue is not empty, so
+  // every drain finds it loaded. The gate's enable is the tracker's occupancy
+  // flop rather than the drain, to keep it off the bank-choice paths.
+  logic wdata_clk;
+
+  rwpb_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (queued),
+    .test_enable (test_enable),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     sram_wdata <= head_data;
   end
 
@@ -105,20 +136,30 @@ module rwpb_bank #(
   );
 
   // READ CAPTURE
-  // The capture register loads in every cycle. It holds a read's piece in the
-  // cycle after the macro's output settles, which is the only cycle the
-  // decoder takes it.
+  // The capture register loads in the cycle after a read, when the macro's
+  // output holds the piece, and keeps it until the next read.
   logic capture_upper;                      // the macro of the last operation
+  logic read_done;                          // the last operation was a read
+  logic capture_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_upper <= 1'b0;
+      read_done <= 1'b0;
     end else begin
       capture_upper <= sram_ce[1];
+      read_done <= |sram_ce & !sram_we;
     end
   end
 
-  always_ff @(posedge clk) begin
+  rwpb_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     piece <= capture_upper ? upper_rdata : lower_rdata;
   end
 

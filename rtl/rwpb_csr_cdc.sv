@@ -3,6 +3,7 @@ module rwpb_csr_cdc (
   // MAIN DOMAIN
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,          // opens every clock gate
   input  logic        write_accepted,
   input  logic        read_accepted,
   input  logic        read_wait,
@@ -144,13 +145,33 @@ module rwpb_csr_cdc (
     if (!rst_n) begin
       writes   <= '0;
       reads    <= '0;
-      waits    <= '0;
       expiries <= '0;
     end else begin
       writes   <= writes + 16'(write_accepted);
       reads    <= reads + 16'(read_accepted);
-      waits    <= waits + 16'(read_wait_q);
       expiries <= expiries + 16'(expired_rise);
+    end
+  end
+
+  // WAITS counts on a gated clock. The gate also opens during rst_n, because
+  // the counter must clear and read_wait_q is held low then.
+  logic waits_enable;
+  logic wait_clk;
+
+  assign waits_enable = read_wait_q | !rst_n;
+
+  rwpb_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (waits_enable),
+    .test_enable (test_enable),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    if (!rst_n) begin
+      waits <= '0;
+    end else begin
+      waits <= waits + 16'd1;
     end
   end
 
@@ -158,6 +179,7 @@ module rwpb_csr_cdc (
   logic        request_sync;
   logic        snapshot_ack;
   logic        capture;
+  logic        snapshot_clk;
   logic [63:0] snapshot_counts;             // EXPIRIES, WAITS, READS, WRITES
   logic [11:0] snapshot_flags;              // expired, full
   logic [1:0]  snapshot_seen;               // FULL_SEEN, EXPIRED_SEEN
@@ -181,14 +203,19 @@ module rwpb_csr_cdc (
   // Capture stops during rst_n. A refresh answered then copies stable values.
   assign capture = rst_n & (request_sync ^ snapshot_ack);
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      snapshot_counts    <= {expiries, waits, reads, writes};
-      snapshot_flags     <= {expired_flags, full_flags};
-      snapshot_seen      <= {full_seen, expired_seen};
-      snapshot_wait_seen <= 1'b0;
-      snapshot_threshold <= threshold;
-    end
+  rwpb_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_counts    <= {expiries, waits, reads, writes};
+    snapshot_flags     <= {expired_flags, full_flags};
+    snapshot_seen      <= {full_seen, expired_seen};
+    snapshot_wait_seen <= 1'b0;
+    snapshot_threshold <= threshold;
   end
 
   // RING SIDE: SNAPSHOT COPY

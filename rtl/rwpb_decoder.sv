@@ -2,6 +2,7 @@
 module rwpb_decoder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,         // opens every clock gate
   input  logic         issue_valid,
   input  logic [15:0]  issue_tag,
   input  logic [5:0]   issue_mask,          // banks read
@@ -29,21 +30,43 @@ module rwpb_decoder (
   endfunction
 
   // ALIGN WITH THE BANK CAPTURE
+  // Each stage's tag and mask have their own clock gate, opened by the read
+  // that enters the stage.
   logic [1:0]       align_valid;
+  logic [1:0]       align_load;             // a read enters the stage
   logic [1:0][15:0] align_tag;
   logic [1:0][5:0]  align_mask;
+  logic [1:0][21:0] align_next;             // {tag, mask}
+
+  assign align_load = {align_valid[0], issue_valid};
+  assign align_next = {align_tag[0], align_mask[0], issue_tag, issue_mask};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       align_valid <= '0;
     end else begin
-      align_valid <= {align_valid[0], issue_valid};
+      align_valid <= align_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    align_tag  <= {align_tag[0], issue_tag};
-    align_mask <= {align_mask[0], issue_mask};
+  for (genvar i = 0; i < 2; i++) begin : g_align
+    logic        stage_clk;
+    logic [15:0] tag;
+    logic [5:0]  mask;
+
+    rwpb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (align_load[i]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      {tag, mask} <= align_next[i];
+    end
+
+    assign align_tag[i] = tag;
+    assign align_mask[i] = mask;
   end
 
   // ERASURE PATTERN
@@ -74,15 +97,13 @@ module rwpb_decoder (
   end
 
   // DECODER INPUT REGISTER
+  // One clock gate for each piece and one for the tag and pattern.
   logic [767:0] present;
   logic         input_valid;
+  logic         input_clk;
   logic [15:0]  input_tag;
   logic [3:0]   input_pattern;
   logic [767:0] input_pieces;               // pieces left out are zero
-
-  for (genvar b = 0; b < 6; b++) begin : g_present
-    assign present[128*b +: 128] = {128{align_mask[1][b]}};
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,10 +113,36 @@ module rwpb_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rwpb_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (align_valid[1]),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_tag     <= align_tag[1];
     input_pattern <= pattern;
-    input_pieces  <= bank_pieces & present;
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_input
+    logic         piece_clk;
+    logic [127:0] piece;
+
+    assign present[128*b +: 128] = {128{align_mask[1][b]}};
+
+    rwpb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (align_valid[1]),
+      .test_enable (test_enable),
+      .gated_clk   (piece_clk)
+    );
+
+    always_ff @(posedge piece_clk) begin
+      piece <= bank_pieces[128*b +: 128] & present[128*b +: 128];
+    end
+
+    assign input_pieces[128*b +: 128] = piece;
   end
 
   // SYNDROMES
@@ -145,7 +192,10 @@ module rwpb_decoder (
   end
 
   // SYNDROME REGISTER
+  // One clock gate for each syndrome and data piece, one for the coefficients
+  // and one for the tag and the missing pieces.
   logic         syndrome_valid;
+  logic [3:0]   syndrome_clk;               // P, Q, coefficients, tag
   logic [15:0]  syndrome_tag;
   logic [127:0] p_syndrome;
   logic [127:0] q_syndrome;
@@ -163,15 +213,50 @@ module rwpb_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar g = 0; g < 4; g++) begin : g_syndrome_gate
+    rwpb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (input_valid),
+      .test_enable (test_enable),
+      .gated_clk   (syndrome_clk[g])
+    );
+  end
+
+  always_ff @(posedge syndrome_clk[0]) begin
+    p_syndrome <= p_syndrome_next;
+  end
+
+  always_ff @(posedge syndrome_clk[1]) begin
+    q_syndrome <= q_syndrome_next;
+  end
+
+  always_ff @(posedge syndrome_clk[2]) begin
+    c1_multiples <= c1_next;
+    c2_multiples <= c2_next;
+  end
+
+  always_ff @(posedge syndrome_clk[3]) begin
     syndrome_tag   <= input_tag;
-    p_syndrome     <= p_syndrome_next;
-    q_syndrome     <= q_syndrome_next;
-    syndrome_data  <= input_pieces[767:256];
-    c1_multiples   <= c1_next;
-    c2_multiples   <= c2_next;
     first_missing  <= first_next;
     second_missing <= second_next;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_syndrome_data
+    logic         piece_clk;
+    logic [127:0] piece;
+
+    rwpb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (input_valid),
+      .test_enable (test_enable),
+      .gated_clk   (piece_clk)
+    );
+
+    always_ff @(posedge piece_clk) begin
+      piece <= input_pieces[256 + 128*i +: 128];
+    end
+
+    assign syndrome_data[128*i +: 128] = piece;
   end
 
   // REBUILD
@@ -200,6 +285,10 @@ module rwpb_decoder (
   assign second_piece = p_syndrome ^ first_piece;
 
   // OUTPUT REGISTER
+  // Loaded only behind a valid syndrome register, so rd_data and rd_tag keep
+  // the last read's values until the next read.
+  logic tag_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
@@ -208,14 +297,36 @@ module rwpb_decoder (
     end
   end
 
-  // Rebuilt pieces are ORed into the places that the zeroed ones hold
-  always_ff @(posedge clk) begin
+  rwpb_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (syndrome_valid),
+    .test_enable (test_enable),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     rd_tag <= syndrome_tag;
-    for (int i = 0; i < 4; i++) begin
-      rd_data[128*i +: 128] <= syndrome_data[128*i +: 128]
-                             | ({128{first_missing[i]}} & first_piece)
-                             | ({128{second_missing[i]}} & second_piece);
+  end
+
+  // Rebuilt pieces are ORed into the places that the zeroed ones hold
+  for (genvar i = 0; i < 4; i++) begin : g_output
+    logic         piece_clk;
+    logic [127:0] piece;
+
+    rwpb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (syndrome_valid),
+      .test_enable (test_enable),
+      .gated_clk   (piece_clk)
+    );
+
+    always_ff @(posedge piece_clk) begin
+      piece <= syndrome_data[128*i +: 128]
+             | ({128{first_missing[i]}} & first_piece)
+             | ({128{second_missing[i]}} & second_piece);
     end
+
+    assign rd_data[128*i +: 128] = piece;
   end
 
 endmodule

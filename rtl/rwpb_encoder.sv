@@ -2,6 +2,7 @@
 module rwpb_encoder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,         // opens every clock gate
   input  logic         in_valid,
   input  logic [8:0]   in_addr,
   input  logic [511:0] in_data,
@@ -30,10 +31,32 @@ module rwpb_encoder (
     end
   end
 
-  // Banks 0 and 1 hold P and Q, banks 2 to 5 hold D0 to D3
-  always_ff @(posedge clk) begin
-    enc_addr   <= in_addr;
-    enc_pieces <= {in_data, q_piece, p_piece};
+  // Banks 0 and 1 hold P and Q, banks 2 to 5 hold D0 to D3. Each piece has a
+  // clock gate of its own, and the address shares piece 0's.
+  logic [767:0] pieces_next;
+  logic [5:0]   piece_clk;
+
+  assign pieces_next = {in_data, q_piece, p_piece};
+
+  for (genvar b = 0; b < 6; b++) begin : g_piece
+    logic [127:0] piece;
+
+    rwpb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid),
+      .test_enable (test_enable),
+      .gated_clk   (piece_clk[b])
+    );
+
+    always_ff @(posedge piece_clk[b]) begin
+      piece <= pieces_next[128*b +: 128];
+    end
+
+    assign enc_pieces[128*b +: 128] = piece;
+  end
+
+  always_ff @(posedge piece_clk[0]) begin
+    enc_addr <= in_addr;
   end
 
 endmodule

@@ -20,6 +20,7 @@ module rwpb_tracker #(
   output logic        read_wait,
   output logic [5:0]  expired_flags,
   output logic [5:0]  full_flags,
+  output logic [5:0]  bank_queued,          // one or more entries in each queue
   output logic        expired_rise          // a flag rose at the last edge
 );
 
@@ -296,6 +297,12 @@ module rwpb_tracker #(
 
   assign expired_flags = expired_q;
   assign full_flags = full_q;
+
+  // The banks' write data gates take the lowest occupancy flop alone, so that
+  // no gate enable depends on a flag or on the bank choice.
+  for (genvar b = 0; b < 6; b++) begin : g_queued
+    assign bank_queued[b] = level[b][0];
+  end
 
   // ASSERTIONS
   for (genvar b = 0; b < 6; b++) begin : g_check
