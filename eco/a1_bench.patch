@@ -83,7 +83,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
      value[REG_COUNT_WAIT] = {expiries, waits};
 --- a/tb/rainwater_pb_tb.sv
 +++ b/tb/rainwater_pb_tb.sv
-@@ -439,7 +439,7 @@
+@@ -457,7 +457,7 @@
      realtime     low;
      case (index)
        REG_CONTROL: fields = '{32'h0000_00FF};
@@ -92,7 +92,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
        default: fields = '{32'h0000_FFFF, 32'hFFFF_0000};
      endcase
      zero_bits = 32'hFFFF_FFFF;
-@@ -635,6 +635,13 @@
+@@ -653,6 +653,13 @@
      end
    endtask
  
@@ -106,7 +106,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
    task automatic clear_status(logic [31:0] mask);
      ring_write(REG_STATUS, mask);
    endtask
-@@ -887,6 +894,7 @@
+@@ -905,6 +912,7 @@
      ring_read(REG_CONTROL, value);
      if (value !== 32'd8) fail($sformatf("CONTROL reads %h after reset", value));
      check_status(0, 0);
@@ -114,7 +114,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
  
      // CONTROL written, read at once and after 16 ring cycles
      repeat (4) begin
-@@ -944,6 +952,13 @@
+@@ -962,6 +970,13 @@
      for (int index = 0; index < 4; index++) ring_read(index, value);
      check_status(1, 0);
  
