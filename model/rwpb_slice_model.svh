@@ -43,6 +43,7 @@ class rwpb_slice_model;
   int threshold;
   int threshold_other;                      // second candidate while a CONTROL write crosses, else -1
   bit lost;                                 // a decision hung on the unknown threshold
+  bit held_back [BANKS];                    // drains that a testbench forces off
 
   // COMMIT
   stored_t commit_queue [$];
@@ -93,6 +94,7 @@ class rwpb_slice_model;
   function new();
     for (int a = 0; a < CELLS; a++) known[a] = 0;
     for (int p = 0; p < PATTERNS; p++) pattern_count[p] = 0;
+    for (int b = 0; b < BANKS; b++) held_back[b] = 0;
     threshold = THRESHOLD_RESET;
     threshold_other = -1;
     lost = 0;
@@ -257,7 +259,7 @@ class rwpb_slice_model;
     drains = 0;
     for (int b = 0; b < BANKS; b++) begin
       read_bank[b] = issued && b != left_first && b != left_second;
-      drain[b] = !read_bank[b] && occupancy[b] > 0;
+      drain[b] = !read_bank[b] && occupancy[b] > 0 && !held_back[b];
       drains += drain[b];
     end
 
