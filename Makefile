@@ -14,7 +14,7 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 include tools/tools.mk
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
-  signoff check-final check-cells check-timing scan xprop views routed-picture
+  signoff check-final check-cells check-timing scan xprop views routed-picture full-flag
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -192,6 +192,25 @@ xprop: $(FINAL_NETLIST) $(CELL_MODELS) tests/xprop/reset_xprop_tb.sv
 	$(SIMULATE) $(NETLIST_SIM) tests/xprop/reset_xprop_tb.sv --top reset_xprop_tb > $(SIM_DIR)/xprop.log 2>&1; \
 	  status=$$?; grep -E "^cycle|^XPROP" $(SIM_DIR)/xprop.log; \
 	  [ $$status -eq 0 ] && grep -q "^XPROP PASS" $(SIM_DIR)/xprop.log
+
+# FULL-FLAG TEST
+# No sequence at the ports fills a write queue, so this RTL test holds banks back from draining
+# until the tracker raises their full flags, and checks the bank choice, the full flags and
+# STATUS against the model in every cycle. It reaches inside the design, which the sign-off
+# bench may not. A1 runs its patched copy (eco/eco.mk).
+FULL_FLAG_SOURCE = .
+FULL_FLAG_RTL = $(RTL)
+FULL_FLAG_LOG = $(SIM_DIR)/full_flag.log
+
+full-flag: $(RTL) $(wildcard model/*) tests/full_flag/full_flag_tb.sv
+
+full-flag a1-full-flag:
+	mkdir -p $(dir $(FULL_FLAG_LOG))
+	$(SIMULATE) --timescale 1ns/1ps -I$(FULL_FLAG_SOURCE)/model $(FULL_FLAG_RTL) tb/models/fakeram_256x128.sv \
+	  $(FULL_FLAG_SOURCE)/model/rwpb_model_pkg.sv $(FULL_FLAG_SOURCE)/tests/full_flag/full_flag_tb.sv \
+	  --top full_flag_tb > $(FULL_FLAG_LOG) 2>&1; \
+	  status=$$?; grep -E "^MISMATCH|^FULL FLAG|with a full bank" $(FULL_FLAG_LOG); \
+	  [ $$status -eq 0 ] && grep -q "^FULL FLAG PASS" $(FULL_FLAG_LOG)
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing model for each corner, netlist, parasitics and the constraints of both

@@ -1,8 +1,8 @@
-A1 reference model and testbench: full banks are unreadable in the model, and STATUS bit 2 (WAIT_SEEN) is predicted and checked.
+A1 reference model and testbenches: full banks are unreadable in the model and in the full-flag test, and STATUS bit 2 (WAIT_SEEN) is predicted and checked.
 
 --- a/model/rwpb_slice_model.svh
 +++ b/model/rwpb_slice_model.svh
-@@ -78,10 +78,10 @@
+@@ -79,10 +79,10 @@
    logic [15:0] reads;
    logic [15:0] waits;
    logic [15:0] expiries;
@@ -17,7 +17,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
  
    // TOTALS
    longint cycle;
-@@ -100,7 +100,7 @@
+@@ -102,7 +102,7 @@
      max_occupancy = 0;
      max_expired_banks = 0;
      wait_cycles = 0;
@@ -26,7 +26,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
        sticky_unknown[s] = 0;
        sticky_set_in_window[s] = 0;
        sticky_clear_until[s] = 0;
-@@ -142,7 +142,7 @@
+@@ -144,7 +144,7 @@
      reads = 0;
      waits = 0;
      expiries = 0;
@@ -35,7 +35,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
        sticky[s] = 0;
        sticky_set_in_window[s] = 0;
      end
-@@ -161,7 +161,7 @@
+@@ -163,7 +163,7 @@
    endfunction
  
    function void status_cleared(logic [31:0] mask, realtime deadline);
@@ -44,7 +44,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
        if (mask[s]) begin
          sticky_unknown[s] = 1;
          if (deadline > sticky_clear_until[s]) sticky_clear_until[s] = deadline;
-@@ -209,7 +209,7 @@
+@@ -211,7 +211,7 @@
      cycle++;
      if (in_reset) begin
        reset_state();
@@ -53,7 +53,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
        return;
      end
  
-@@ -223,7 +223,7 @@
+@@ -225,7 +225,7 @@
        head = request;
      end
      readable = 0;
@@ -62,7 +62,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
      issued = head.valid && readable >= 4;
      waited = head.valid && !issued;
      left_first = -1;
-@@ -348,6 +348,7 @@
+@@ -350,6 +350,7 @@
      wait_cycles += longint'(waited);
      update_sticky(0, any_expired, now);
      update_sticky(1, any_full, now);
@@ -70,7 +70,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
    endfunction
  
    // REGISTER VALUES NOW, WITH THE BITS THAT CANNOT BE PREDICTED
-@@ -360,8 +361,8 @@
+@@ -362,8 +363,8 @@
      end
      value[REG_CONTROL] = 32'(threshold);
      unknown[REG_CONTROL] = (threshold_other >= 0 && threshold_other != threshold) ? 32'hFF : 32'h0;
@@ -128,3 +128,14 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
      // frames for other slices and responses, with register reads among them
      ring_random_percent = 70;
      ring_poll_every = 3;
+--- a/tests/full_flag/full_flag_tb.sv
++++ b/tests/full_flag/full_flag_tb.sv
+@@ -5,7 +5,7 @@
+   import rwpb_model_pkg::*;
+ 
+   // A full bank leaves the read set in A1 and stays readable in A0.
+-  localparam bit FULL_UNREADABLE = 1'b0;
++  localparam bit FULL_UNREADABLE = 1'b1;
+ 
+   localparam int ERROR_LIMIT = 10;
+   localparam int PRELOAD = 160;

@@ -13,14 +13,16 @@ A1_PATCHES := $(foreach change,$(A1_CHANGES),eco/a1_$(change).patch) eco/a1_benc
 A1_STAMP := $(A1_SOURCE)/patched.stamp
 A1_RTL := $(addprefix $(A1_SOURCE)/,$(RTL))
 
-.PHONY: a1-source a1-synth a1-eco a1-layout a1-equiv a1-timing a1-compare a1-function a1 a1-netlist-tests a1-signoff
+.PHONY: a1-source a1-synth a1-eco a1-layout a1-equiv a1-timing a1-compare a1-function a1 a1-netlist-tests a1-signoff \
+  a1-full-flag
 
 a1-source: $(A1_STAMP)
 
-$(A1_STAMP): $(A1_PATCHES) $(RTL) $(wildcard model/* tb/*.sv tb/models/*)
+$(A1_STAMP): $(A1_PATCHES) $(RTL) $(wildcard model/* tb/*.sv tb/models/* tests/full_flag/*)
 	rm -rf $(A1_SOURCE)
-	mkdir -p $(A1_SOURCE)
+	mkdir -p $(A1_SOURCE)/tests
 	cp -r rtl model tb $(A1_SOURCE)/
+	cp -r tests/full_flag $(A1_SOURCE)/tests/
 	for patch in $(A1_PATCHES); do \
 	  patch -d $(A1_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -103,6 +105,13 @@ a1-function: $(A1_STAMP)
 	  --out $(BUILD)/signoff/a1_function
 
 a1: a1-function a1-equiv a1-timing a1-compare
+
+# A1 FULL-FLAG TEST
+# The patched test on the patched RTL and model, where a full bank leaves the read set.
+a1-full-flag: $(A1_STAMP)
+a1-full-flag: FULL_FLAG_SOURCE = $(A1_SOURCE)
+a1-full-flag: FULL_FLAG_RTL = $(A1_RTL)
+a1-full-flag: FULL_FLAG_LOG = $(A1_DIR)/sim/full_flag.log
 
 # A1 SIGN-OFF
 # The whole sign-off run of the A1 layout against its own configuration, whose frozen table
