@@ -83,16 +83,18 @@ A1 reference model and testbenches: full banks are unreadable in the model and i
      value[REG_COUNT_WAIT] = {expiries, waits};
 --- a/tb/rainwater_pb_tb.sv
 +++ b/tb/rainwater_pb_tb.sv
-@@ -457,7 +457,7 @@
-     realtime     low;
-     case (index)
-       REG_CONTROL: fields = '{32'h0000_00FF};
--      REG_STATUS: fields = '{32'h0000_0001, 32'h0000_0002, 32'h0000_3F00, 32'h003F_0000};
-+      REG_STATUS: fields = '{32'h0000_0001, 32'h0000_0002, 32'h0000_0004, 32'h0000_3F00, 32'h003F_0000};
-       default: fields = '{32'h0000_FFFF, 32'hFFFF_0000};
-     endcase
-     zero_bits = 32'hFFFF_FFFF;
-@@ -653,6 +653,13 @@
+@@ -465,8 +465,8 @@
+         lags = '{0};
+       end
+       REG_STATUS: begin
+-        fields = '{32'h0000_0001, 32'h0000_0002, 32'h0000_3F00, 32'h003F_0000};
+-        lags = '{1, 1, 0, 0};
++        fields = '{32'h0000_0001, 32'h0000_0002, 32'h0000_0004, 32'h0000_3F00, 32'h003F_0000};
++        lags = '{1, 1, 1, 0, 0};
+       end
+       default: begin
+         fields = '{32'h0000_FFFF, 32'hFFFF_0000};
+@@ -664,6 +664,13 @@
      end
    endtask
  
@@ -106,7 +108,7 @@ A1 reference model and testbenches: full banks are unreadable in the model and i
    task automatic clear_status(logic [31:0] mask);
      ring_write(REG_STATUS, mask);
    endtask
-@@ -905,6 +912,7 @@
+@@ -916,6 +923,7 @@
      ring_read(REG_CONTROL, value);
      if (value !== 32'd8) fail($sformatf("CONTROL reads %h after reset", value));
      check_status(0, 0);
@@ -114,7 +116,7 @@ A1 reference model and testbenches: full banks are unreadable in the model and i
  
      // CONTROL written, read at once and after 16 ring cycles
      repeat (4) begin
-@@ -962,6 +970,13 @@
+@@ -973,6 +981,13 @@
      for (int index = 0; index < 4; index++) ring_read(index, value);
      check_status(1, 0);
  
