@@ -116,7 +116,7 @@ A1 reference model and testbenches: full banks are unreadable in the model and i
  
      // CONTROL written, read at once and after 16 ring cycles
      repeat (4) begin
-@@ -973,6 +981,13 @@
+@@ -973,6 +981,32 @@
      for (int index = 0; index < 4; index++) ring_read(index, value);
      check_status(1, 0);
  
@@ -126,6 +126,25 @@ A1 reference model and testbenches: full banks are unreadable in the model and i
 +    clear_status(32'h0000_0004);
 +    check_wait_seen(0);
 +    check_status(1, 0);
++
++    // STATUS read in every ring cycle while the first waits after a clear set WAIT_SEEN, so
++    // that the snapshots around the set are read whole
++    set_threshold(0);
++    repeat (6) begin
++      longint waits_before;
++      clear_status(32'h0000_0005);
++      check_wait_seen(0);
++      waits_before = model.wait_cycles;
++      repeat (12) ring_queue.push_back('{{CMD_READ, 4'd0, 2'(REG_STATUS), 32'($urandom)}, 0});
++      wait_cycles(int'($urandom_range(40)));
++      traffic(60, 100);
++      for (int i = 0; i < 500 && model.wait_cycles == waits_before; i++) wait_cycles(1);
++      require(model.wait_cycles > waits_before, "a wait after WAIT_SEEN was cleared");
++      traffic(0, 0);
++      ring_settle();
++      drain();
++    end
++    set_threshold(3);
 +
      // frames for other slices and responses, with register reads among them
      ring_random_percent = 70;
