@@ -22,3 +22,8 @@ EQUIVALENCE = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) $(PROJECT)/tools/equiv.s
 # SIMULATION
 # Poppy compiles and runs a netlist in four states at once; the cell models carry no timing.
 SIMULATE = poppy sim -nospecify --threads 4 --seed 1
+
+# RTL tests take the kit's cell models as a library, so that the clock gates that the RTL
+# instantiates resolve and no cell becomes a top.
+SIMULATE_RTL = $(SIMULATE) --timescale 1ns/1ps \
+  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
