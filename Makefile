@@ -206,7 +206,7 @@ full-flag: $(RTL) $(wildcard model/*) tests/full_flag/full_flag_tb.sv
 
 full-flag a1-full-flag:
 	mkdir -p $(dir $(FULL_FLAG_LOG))
-	$(SIMULATE) --timescale 1ns/1ps -I$(FULL_FLAG_SOURCE)/model $(FULL_FLAG_RTL) tb/models/fakeram_256x128.sv \
+	$(SIMULATE_RTL) -I$(FULL_FLAG_SOURCE)/model $(FULL_FLAG_RTL) tb/models/fakeram_256x128.sv \
 	  $(FULL_FLAG_SOURCE)/model/rwpb_model_pkg.sv $(FULL_FLAG_SOURCE)/tests/full_flag/full_flag_tb.sv \
 	  --top full_flag_tb > $(FULL_FLAG_LOG) 2>&1; \
 	  status=$$?; grep -E "^MISMATCH|^FULL FLAG|with a full bank" $(FULL_FLAG_LOG); \
