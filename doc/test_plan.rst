@@ -1,0 +1,147 @@
+Rainwater-PB test plan
+======================
+
+The slice is checked against a cycle-accurate reference model
+(``model/rwpb_slice_model.svh``). The model steps over every ``clk`` edge with
+what the ports accepted there, predicts every output for the cycle that
+follows, and keeps the register values that a ring read may return. One
+testbench (``tb/rainwater_pb_tb.sv``, top ``rainwater_pb_tb``) drives both
+clock domains at their signed-off periods, keeps the two address rules of the
+interface notes and compares the ports with the model in every cycle. The
+sign-off command runs its twelve runs on the RTL, on the synthesized and the
+final netlists from three random starts and from all ones, and for coverage
+and mutants. The testbench only uses the ports, so it runs unchanged on a
+netlist.
+
+Checks in every run
+-------------------
+
+* ``wr_ready``, ``req_ready``, ``commit_valid``, ``commit_addr``, ``rd_valid``
+  and ``rd_tag`` equal the model's values after every edge. ``rd_data`` equals
+  the model's for every read of a cell whose writes have committed.
+* While ``rd_valid`` is low, ``rd_data`` and ``rd_tag`` keep the values of the
+  last read, from the first read after each main reset.
+* The ready flops are low while their domain's reset pin is low.
+* Every ring frame leaves one ring cycle after it is taken, passed on or
+  answered as the specification gives.
+* A register read must match one snapshot of the model within the window that
+  the interface notes allow. All fields of one read must come from the same
+  snapshot. The counters and sticky bits are compared one cycle behind the
+  flags, because the register block counts registered events.
+* Each run ends by draining, so every accepted read has returned and every
+  write has committed, and it fails if the case it was written for did not
+  occur.
+
+Runs
+----
+
+Each run is ``+test=NAME +seed=N`` in ``design.json``.
+
+================  ========  =================================================  ======================================
+test              seeds     stimulus                                           must reach
+================  ========  =================================================  ======================================
+``workload``      1         256 cells preloaded, then one write and one read   the write and read rates, the read
+                            every two cycles for 4,000 cycles, with ring       latency and the power window, printed
+                            reads                                              as FIGURE lines
+``patterns``      2         THRESHOLD stepped between 0 and 8 under mixed      all 15 erasure patterns
+                            traffic
+``expiry``        3, 12     back-to-back reads against write bursts at         a read waiting with three banks
+                            THRESHOLD 0 to 4                                   expired
+``backpressure``  4         full-rate traffic at THRESHOLD 8, 2, 0 and 255,    both ready flops low, WAITS past
+                            then 6,000 cycles of waits at THRESHOLD 0          4,096
+``ring``          5         CONTROL written and read back, writes to the       400 frames out
+                            counters, STATUS set and cleared, writes in
+                            consecutive ring cycles, frames for other slices,
+                            random back-to-back frames
+``resets``        6, 11     each reset alone and both together in traffic, a   six accesses on each link and six
+                            long ``rst_n`` under ring reads, CONTROL and       frames in the first cycle after a
+                            STATUS writes with a reset at every offset around  reset
+                            their crossing, ``test_mode``
+``same_address``  7         two or three writes to one cell 0 to 4 cycles      no case of its own
+                            apart, then reads of it, and reads beside writes
+                            to other cells
+``random``        8, 9, 10  30 random spans of traffic, THRESHOLD changes,     no case of its own
+                            resets of either domain, clears and ring traffic
+================  ========  =================================================  ======================================
+
+Own tests
+---------
+
+The sign-off command does not measure these, so the Makefile runs them in the
+simulator and judges them by the PASS or FAIL line that each prints.
+
+======================  ======================================  ===========================  ============================================
+target                  test                                    design                       checks
+======================  ======================================  ===========================  ============================================
+``scan``                ``tests/scan/scan_shift_tb.sv``         final A0 netlist             every chain is flushed
+``xprop``               ``tests/xprop/reset_xprop_tb.sv``       final A0 netlist, from X     no control output unknown after both resets
+``full-flag``           ``tests/full_flag/full_flag_tb.sv``     A0 RTL                       ports, bank choice, full flags and STATUS
+                                                                                             against the model, with full banks
+``a1-full-flag``        its patched copy                        A1 RTL (``build/a1/src``)    the same, with full banks unreadable
+``a1-netlist-tests``    ``scan`` and ``xprop``                  final A1 netlist             as for A0
+======================  ======================================  ===========================  ============================================
+
+Forced internal state
+---------------------
+
+A full flag cannot be set from the ports with this bank choice (see the
+specification, Age timer and flags), so FULL, FULL_SEEN and late change 1 are
+never exercised by the main testbench. The full-flag test reaches them by
+forcing the tracker's ``bank_drain`` bit of chosen banks low from an idle
+start. Those banks take a piece of every write until the credits run out,
+and the tracker then raises their full flags itself. The test tells the model
+which drains are held back (``held_back``), so the model follows the queues,
+timers and commits exactly.
+
+We do not force ``full_q`` directly. It is the top bit of the occupancy code,
+so a forced flag makes the tracker count five entries that the bank does not
+hold. The bank is then drained with an empty queue, its head runs past its
+tail, the commit counts rise past ``WQ_DEPTH`` and the tracker's own
+assertions fail.
+
+The test fills each bank alone, then banks 1, 2 and 5 and banks 0, 1 and 3
+together, keeps them full for ten ring cycles and reads STATUS before letting
+them go under traffic. In A0 the three full banks leave six readable, and
+some read takes a full bank. In A1 they leave three readable, so the head read
+waits until they drain, and no full bank is ever read.
+
+The main testbench may not reach inside the design, and the sign-off command
+cannot take this test as an ``[[extra_bench]]``. Its mutant runs build every
+testbench against the flattened design, where ``dut.u_tracker`` does not
+exist, and an extra testbench would neither run on netlists nor count at a
+release.
+
+A0 and A1
+---------
+
+A1 is checked with patched copies of the model and of both testbenches,
+which ``make a1-source`` writes into ``build/a1/src`` from
+``eco/a1_bench.patch``.
+
+* The model treats a full bank as unreadable and keeps WAIT_SEEN as a third
+  sticky bit.
+* The ring run also checks WAIT_SEEN: clear after reset, set by the waits,
+  cleared alone by its own mask bit. It then clears EXPIRED_SEEN and
+  WAIT_SEEN six times and reads STATUS in every ring cycle while the first
+  waits set them again, so that a WAIT_SEEN captured at the wrong time shows
+  against the other fields of the same read.
+* The full-flag test expects no full bank in the read set.
+
+=====================================  =========================  ===========================
+check                                  A0                         A1
+=====================================  =========================  ===========================
+twelve runs on the RTL and netlists    ``rainwater_pb.toml``      ``rainwater_pb_a1.toml``
+coverage and mutants                   the same                   the same, patched RTL
+full-flag test                         ``make full-flag``         ``make a1-full-flag``
+scan and reset tests on the netlist    ``make scan xprop``        ``make a1-netlist-tests``
+=====================================  =========================  ===========================
+
+Open points
+-----------
+
+* The read-data hold check fails on the RTL that loads the output register at
+  every edge. It passes once the output register is clock-gated.
+* The full-flag test runs outside the sign-off command, so a drawn mutant of
+  the full-flag logic still survives there.
+* In A0 a single full bank is left out of every read anyway, because it holds
+  the most entries. Only the case with three full banks tells A0 from A1.
