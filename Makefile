@@ -195,9 +195,9 @@ xprop: $(FINAL_NETLIST) $(CELL_MODELS) tests/xprop/reset_xprop_tb.sv
 
 # FULL-FLAG TEST
 # No sequence at the ports fills a write queue, so this RTL test holds banks back from draining
-# until the tracker raises their full flags, and checks the bank choice, the full flags and
-# STATUS against the model in every cycle. It reaches inside the design, which the sign-off
-# bench may not. A1 runs its patched copy (eco/eco.mk).
+# until the tracker raises their full flags. Ports, bank choice and full flags are checked
+# against the model in every cycle, and STATUS while the banks are full. It reaches inside the
+# design, which the sign-off bench may not. A1 runs its patched copy (eco/eco.mk).
 FULL_FLAG_SOURCE = .
 FULL_FLAG_RTL = $(RTL)
 FULL_FLAG_LOG = $(SIM_DIR)/full_flag.log

@@ -117,8 +117,8 @@ module full_flag_tb;
   // HELD-BACK DRAINS
   // A full flag cannot be set from the ports, so stalled banks are kept from draining until
   // their queues hold WQ_DEPTH entries and the tracker raises the flag itself. Forcing full_q
-  // alone would not do: it is the top bit of the occupancy code, and the tracker would then
-  // drain a queue that is empty.
+  // alone would not do, because it is the top bit of the occupancy code and the tracker would
+  // then drain an empty queue.
   logic [5:0] stalled = '0;
 
   for (genvar b = 0; b < 6; b++) begin : g_stall
