@@ -1,8 +1,8 @@
-A1 reference model and testbench: full banks are unreadable in the model, and STATUS bit 2 (WAIT_SEEN) is predicted and checked.
+A1 reference model and testbenches: full banks are unreadable in the model and in the full-flag test, and STATUS bit 2 (WAIT_SEEN) is predicted and checked.
 
 --- a/model/rwpb_slice_model.svh
 +++ b/model/rwpb_slice_model.svh
-@@ -78,10 +78,10 @@
+@@ -79,10 +79,10 @@
    logic [15:0] reads;
    logic [15:0] waits;
    logic [15:0] expiries;
@@ -17,7 +17,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
  
    // TOTALS
    longint cycle;
-@@ -100,7 +100,7 @@
+@@ -102,7 +102,7 @@
      max_occupancy = 0;
      max_expired_banks = 0;
      wait_cycles = 0;
@@ -26,7 +26,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
        sticky_unknown[s] = 0;
        sticky_set_in_window[s] = 0;
        sticky_clear_until[s] = 0;
-@@ -142,7 +142,7 @@
+@@ -144,7 +144,7 @@
      reads = 0;
      waits = 0;
      expiries = 0;
@@ -35,7 +35,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
        sticky[s] = 0;
        sticky_set_in_window[s] = 0;
      end
-@@ -161,7 +161,7 @@
+@@ -163,7 +163,7 @@
    endfunction
  
    function void status_cleared(logic [31:0] mask, realtime deadline);
@@ -44,7 +44,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
        if (mask[s]) begin
          sticky_unknown[s] = 1;
          if (deadline > sticky_clear_until[s]) sticky_clear_until[s] = deadline;
-@@ -209,7 +209,7 @@
+@@ -211,7 +211,7 @@
      cycle++;
      if (in_reset) begin
        reset_state();
@@ -53,7 +53,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
        return;
      end
  
-@@ -223,7 +223,7 @@
+@@ -225,7 +225,7 @@
        head = request;
      end
      readable = 0;
@@ -62,7 +62,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
      issued = head.valid && readable >= 4;
      waited = head.valid && !issued;
      left_first = -1;
-@@ -348,6 +348,7 @@
+@@ -350,6 +350,7 @@
      wait_cycles += longint'(waited);
      update_sticky(0, any_expired, now);
      update_sticky(1, any_full, now);
@@ -70,7 +70,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
    endfunction
  
    // REGISTER VALUES NOW, WITH THE BITS THAT CANNOT BE PREDICTED
-@@ -360,8 +361,8 @@
+@@ -362,8 +363,8 @@
      end
      value[REG_CONTROL] = 32'(threshold);
      unknown[REG_CONTROL] = (threshold_other >= 0 && threshold_other != threshold) ? 32'hFF : 32'h0;
@@ -83,16 +83,18 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
      value[REG_COUNT_WAIT] = {expiries, waits};
 --- a/tb/rainwater_pb_tb.sv
 +++ b/tb/rainwater_pb_tb.sv
-@@ -439,7 +439,7 @@
-     realtime     low;
-     case (index)
-       REG_CONTROL: fields = '{32'h0000_00FF};
--      REG_STATUS: fields = '{32'h0000_0001, 32'h0000_0002, 32'h0000_3F00, 32'h003F_0000};
-+      REG_STATUS: fields = '{32'h0000_0001, 32'h0000_0002, 32'h0000_0004, 32'h0000_3F00, 32'h003F_0000};
-       default: fields = '{32'h0000_FFFF, 32'hFFFF_0000};
-     endcase
-     zero_bits = 32'hFFFF_FFFF;
-@@ -635,6 +635,13 @@
+@@ -465,8 +465,8 @@
+         lags = '{0};
+       end
+       REG_STATUS: begin
+-        fields = '{32'h0000_0001, 32'h0000_0002, 32'h0000_3F00, 32'h003F_0000};
+-        lags = '{1, 1, 0, 0};
++        fields = '{32'h0000_0001, 32'h0000_0002, 32'h0000_0004, 32'h0000_3F00, 32'h003F_0000};
++        lags = '{1, 1, 1, 0, 0};
+       end
+       default: begin
+         fields = '{32'h0000_FFFF, 32'hFFFF_0000};
+@@ -664,6 +664,13 @@
      end
    endtask
  
@@ -106,7 +108,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
    task automatic clear_status(logic [31:0] mask);
      ring_write(REG_STATUS, mask);
    endtask
-@@ -887,6 +894,7 @@
+@@ -916,6 +923,7 @@
      ring_read(REG_CONTROL, value);
      if (value !== 32'd8) fail($sformatf("CONTROL reads %h after reset", value));
      check_status(0, 0);
@@ -114,7 +116,7 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
  
      // CONTROL written, read at once and after 16 ring cycles
      repeat (4) begin
-@@ -944,6 +952,13 @@
+@@ -973,6 +981,32 @@
      for (int index = 0; index < 4; index++) ring_read(index, value);
      check_status(1, 0);
  
@@ -125,6 +127,36 @@ A1 reference model and testbench: full banks are unreadable in the model, and ST
 +    check_wait_seen(0);
 +    check_status(1, 0);
 +
++    // STATUS read in every ring cycle while the first waits after a clear set WAIT_SEEN, so
++    // that the snapshots around the set are read whole
++    set_threshold(0);
++    repeat (6) begin
++      longint waits_before;
++      clear_status(32'h0000_0005);
++      check_wait_seen(0);
++      waits_before = model.wait_cycles;
++      repeat (12) ring_queue.push_back('{{CMD_READ, 4'd0, 2'(REG_STATUS), 32'($urandom)}, 0});
++      wait_cycles(int'($urandom_range(40)));
++      traffic(60, 100);
++      for (int i = 0; i < 500 && model.wait_cycles == waits_before; i++) wait_cycles(1);
++      require(model.wait_cycles > waits_before, "a wait after WAIT_SEEN was cleared");
++      traffic(0, 0);
++      ring_settle();
++      drain();
++    end
++    set_threshold(3);
++
      // frames for other slices and responses, with register reads among them
      ring_random_percent = 70;
      ring_poll_every = 3;
+--- a/tests/full_flag/full_flag_tb.sv
++++ b/tests/full_flag/full_flag_tb.sv
+@@ -5,7 +5,7 @@
+   import rwpb_model_pkg::*;
+ 
+   // A full bank leaves the read set in A1 and stays readable in A0.
+-  localparam bit FULL_UNREADABLE = 1'b0;
++  localparam bit FULL_UNREADABLE = 1'b1;
+ 
+   localparam int ERROR_LIMIT = 10;
+   localparam int PRELOAD = 160;
