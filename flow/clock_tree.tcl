@@ -19,6 +19,10 @@ proc input_of {inst} {
   return ""
 }
 
+proc timing_pin {term} {
+  return [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+}
+
 proc output_of {inst} {
   foreach term [$inst getITerms] {
     if {[$term isOutputSignal]} {
@@ -28,37 +32,65 @@ proc output_of {inst} {
   return ""
 }
 
-# The clock port behind a net, through the buffers and inverters of the tree.
-proc clock_port {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set net [[input_of [$driver getInst]] getNet]
+# CLOCK ARRIVAL
+# Midway between the early and late arrival of the rising clk edge at a pin, in ps.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
   }
-  if {$net eq "NULL"} {
-    return ""
-  }
-  return [[lindex [$net getBTerms] 0] getName]
+  utl::error FLW 964 "no clk arrival at [get_full_name $pin]"
 }
 
-# LEAF BUFFERS
-# A leaf is a cell of the tree that drives register clock pins.
-set leaves {}
-foreach inst [$block getInsts] {
-  set pin [$inst findITerm CLK]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-  set driver [driver_of [$pin getNet]]
-  if {$driver eq ""} continue
-  set leaf [$driver getInst]
-  if {[dict exists $leaves $leaf]} continue
-  dict set leaves $leaf [clock_port [$pin getNet]]
+proc mean_register_arrival {corner} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property [get_property $cell liberty_cell] name]]} continue
+    set total [expr {$total + [clock_arrival $pin $corner]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# TREE NETS
+# Every net of the clk tree above the clock gates, with the pin that drives it.
+set tree_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [output_of $inst]
+    if {$out eq "" || [$out getNet] eq "NULL"} continue
+    lappend tree_nets [list [$out getNet] $out]
+    lappend pending [$out getNet]
+  }
 }
 
 # SRAM CLOCK PINS
-# Each macro gets a buffer of the leaf's own cell beside its clock pin, fed from the same net as
-# the nearest clk leaf, so that the macro is clocked with the registers around it.
+# Each macro gets a buffer beside its clock pin, fed from the tree net that clocks it
+# SRAM_CLOCK_LEAD ps (at SS) before the registers' mean, give or take SRAM_CLOCK_SPREAD. That
+# lead covers the SRAM inputs' hold, which the write data would otherwise get from a buffer on
+# each pin, and the SRAM input paths have the setup slack to give it.
+estimate_parasitics -placement
+set corners {slow fast}
+foreach corner $corners {
+  set mean($corner) [mean_register_arrival $corner]
+}
+set lead $::env(SRAM_CLOCK_LEAD)
+set spread $::env(SRAM_CLOCK_SPREAD)
+set buffer_master [$db findMaster $::env(CLOCK_ROOT_BUFFER)]
+set candidates {}
+foreach entry $tree_nets {
+  lassign $entry net out
+  lappend candidates [list $net $out [clock_arrival [timing_pin $out] slow]]
+}
+
 set hung 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -67,30 +99,57 @@ foreach inst [$block getInsts] {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set best 1e18
-  dict for {leaf clock} $leaves {
-    if {$clock ne "clk"} continue
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
+
+  # Nearest tree nets first, among those early enough to leave time for the buffer
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net out arrival
+    if {$arrival > $mean(slow) - $lead} continue
+    lassign [[$out getInst] getLocation] driver_x driver_y
+    lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net $arrival]
   }
-  if {$nearest eq ""} {
-    utl::error FLW 961 "no clk leaf buffer for [$inst getName]"
-  }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_$hung]
-  set net [odb::dbNet_create $block sram_clock_net_$hung]
-  [input_of $buffer] connect [[input_of $nearest] getNet]
-  [output_of $buffer] connect $net
-  $pin connect $net
+  set ranked [lsort -integer -index 0 $ranked]
+
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$hung]
+  set clock_net [odb::dbNet_create $block sram_clock_net_$hung]
+  [output_of $buffer] connect $clock_net
+  $pin connect $clock_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  set sram_pin [timing_pin $pin]
+  set chosen ""
+  set best ""
+  foreach candidate [lrange $ranked 0 11] {
+    lassign $candidate distance net
+    set input [input_of $buffer]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set early [expr {$mean(slow) - [clock_arrival $sram_pin slow]}]
+    if {$best eq "" || abs($early - $lead) < abs([lindex $best 1] - $lead)} {
+      set best [list $net $early]
+    }
+    if {abs($early - $lead) <= $spread} {
+      set chosen $net
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen [lindex $best 0]
+    [input_of $buffer] disconnect
+    [input_of $buffer] connect $chosen
+    estimate_parasitics -placement
+  }
+  set lines {}
+  foreach corner $corners {
+    lappend lines [format "%s %.1f ps" $corner [expr {$mean($corner) - [clock_arrival $sram_pin $corner]}]]
+  }
+  utl::info FLW 962 "[$inst getName] clocked from [$chosen getName], ahead of the registers by [join $lines {, }]"
   incr hung
 }
-utl::info FLW 962 "hung $hung SRAM clock pins on the clk tree"
+utl::info FLW 963 "hung $hung SRAM clock pins on the clk tree"
 
 # SMALL CLOCKS
 # The tree builder can leave a clock with few registers on its port net. Such a clock gets one

@@ -12,8 +12,10 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
 # FLOORPLAN
-# The outline is worked out from the synthesized area in outline.tcl.
-export TARGET_UTILIZATION = 0.48
+# The frozen outline (um). outline.tcl checks it against the macro stack.
+export DIE_WIDTH = 265.626
+export DIE_HEIGHT = 189.0
+export CORE_MARGIN = 2.16
 export MIDDLE_CHANNEL = 16
 export SPARE_SHARE = 0.032
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)outline.tcl
@@ -67,6 +69,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(CTS_SKEW_ARGS)
 export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
+# The SRAM clocks lead the registers by 55 ps at SS (about 35 at FF), within 15.
+export SRAM_CLOCK_LEAD = 55
+export SRAM_CLOCK_SPREAD = 15
 
 # TIMING REPAIR AFTER THE TREE
 # The hold margin covers the gap between the layout's estimate and the extracted wires, which

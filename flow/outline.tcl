@@ -4,7 +4,7 @@ set db [ord::get_db]
 
 # AREA AT FIRST PLACEMENT
 # Besides the synthesized cells, the first placement holds the scan flops (larger than the
-# flops they replace), the spare groups and the taps, so all three are counted here.
+# flops they replace) and the spare groups, so both are counted in the expected utilization.
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -22,47 +22,30 @@ foreach inst [$block getInsts] {
   }
 }
 set spare_area [expr {$::env(SPARE_SHARE) * $cell_area}]
-
-# CORE HEIGHT
-# Two macro rows and the middle channel set the height. The row count is chosen so that both
-# the south row (R0, MY) and the north row (MX, R180) sit flush with the core and keep their
-# M4 pins on the 48 nm track grid.
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set macro_master [$db findMaster fakeram_256x128]
-set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set rows [expr {int(ceil((2 * $macro_height + $::env(MIDDLE_CHANNEL)) / $row_height))}]
-while {abs(fmod(round(($rows * $row_height - $macro_height) * 1000), 48) - 24) > 0.5} {
-  incr rows
-}
-set core_height [expr {$rows * $row_height}]
-
-# CORE WIDTH
-# About eleven taps at 25 um and the end caps of five row pieces in each row
-set taps_per_row 20
-set tap_width [expr {[[$db findMaster $::env(TAP_CELL_NAME)] getWidth] / double($dbu)}]
-set tap_area [expr {$rows * $taps_per_row * $tap_width * $row_height}]
-set placed_area [expr {$cell_area + $scan_growth + $spare_area + $tap_area}]
-set core_width [expr {($placed_area + $macro_area) / ($::env(TARGET_UTILIZATION) * $core_height)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set placed_area [expr {$cell_area + $scan_growth + $spare_area}]
 
 # OUTLINE
-# The margin is a multiple of both the row height and the M4 pitch, so the macro rows stay on track.
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# The outline was frozen at the RTL freeze (48% at the first placement then) and is taken as
+# fixed numbers. The core height holds two macro rows and the middle channel, and the margin
+# keeps both macro rows on the M4 track grid.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set margin $::env(CORE_MARGIN)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set macro_height [expr {[[$db findMaster fakeram_256x128] getHeight] / double($dbu)}]
+if {$core_height < 2 * $macro_height + $::env(MIDDLE_CHANNEL)} {
+  utl::error FLW 931 "core height $core_height um leaves no room for two macro rows"
+}
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-puts [format "outline: cells %.0f um2, scan growth %.0f, spares %.0f, taps %.0f, macros %.0f" \
-  $cell_area $scan_growth $spare_area $tap_area $macro_area]
-puts [format "outline: core %.2f x %.2f um (%d rows), die %.2f x %.2f um, aspect %.2f" \
-  $core_width $core_height $rows $die_width $die_height [expr {$core_width / $core_height}]]
+set utilization [expr {($placed_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, scan growth %.0f, spares %.0f, macros %.0f" \
+  $cell_area $scan_growth $spare_area $macro_area]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, expected utilization %.1f%% before taps" \
+  $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 # A1 HOOK REGISTERS
 # Nothing reads these two registers in A0, so the floorplan's dead-logic sweep would remove

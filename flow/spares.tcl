@@ -216,10 +216,26 @@ proc source_inst {net} {
   }
 }
 
+# A gated flop counts as a main-clock flop, since every gate is open in shift.
+proc main_clock_net {net} {
+  while {1} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      return $net
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+}
+
 set chain_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-  if {[[$inst findITerm CLK] getNet] ne $clock_net} continue
+  if {[main_clock_net [[$inst findITerm CLK] getNet]] ne $clock_net} continue
   set out [[$inst findITerm QN] getNet]
   if {$out eq "NULL"} continue
   set successor ""

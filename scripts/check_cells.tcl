@@ -35,6 +35,44 @@ dict for {vt count} $counts {
   puts [format "INFO %s cells: %d (%.1f%%)" $vt $count [expr {$cells ? 100.0 * $count / $cells : 0}]]
 }
 
+# FLOPS BEHIND A CLOCK GATE
+# A flop is gated when a clock gate drives its clock net, directly or through the tree's buffers.
+proc gated {net} {
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set name [[$driver getMaster] getName]
+    if {[string match ICG* $name]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $name]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set flops 0
+set gated_flops 0
+set gates 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match ICG* $name]} {
+    incr gates
+  }
+  if {![regexp {^(SDF|DFF)} $name]} continue
+  incr flops
+  incr gated_flops [gated [[$inst findITerm CLK] getNet]]
+}
+puts [format "INFO clock gates: %d; flops behind a gate: %d of %d (%.1f%%)" \
+  $gates $gated_flops $flops [expr {$flops ? 100.0 * $gated_flops / $flops : 0}]]
+
 set share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 100.0}]
 if {$cells > 0 && $share <= 28.0} {
   puts [format "PASS SLVT share: %.1f%% of %d cells, target at most 28%%" $share $cells]

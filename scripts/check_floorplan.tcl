@@ -72,7 +72,8 @@ foreach line [split [read $config] \n] {
 }
 close $config
 foreach {key expected} {
-  TARGET_UTILIZATION 0.48 RESERVED_TRACK_STEP 3 MAX_ROUTING_LAYER M7 MAIN_SCAN_CHAINS 8 MACRO_KEEPOUT 2
+  DIE_WIDTH 265.626 DIE_HEIGHT 189.0 CORE_MARGIN 2.16 RESERVED_TRACK_STEP 3 MAX_ROUTING_LAYER M7
+  MAIN_SCAN_CHAINS 8 MACRO_KEEPOUT 2
 } {
   set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]
   check "setting $key" [expr {$value eq $expected}] "$value, target $expected"
@@ -101,11 +102,20 @@ foreach inst [$block getInsts] {
 # The final design is read with FINAL=1. Its fill and its missing routing obstructions are not
 # faults, so utilization and the obstructions are judged on the placed design alone.
 set final [expr {[info exists ::env(FINAL)] && $::env(FINAL)}]
+# The outline is the frozen one, sized for 48% at the first placement before clock gating took
+# the write queues' multiplexers out. More than that would mean that the design has grown.
+set die [$block getDieArea]
+check "outline" [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == 265626 * $dbu / 1000
+  && [$die yMax] == 189000 * $dbu / 1000 && [$core xMin] == 2160 * $dbu / 1000 && [$core yMin] == 2160 * $dbu / 1000}] \
+  [format "die %.3f x %.3f um, core %.3f x %.3f um, frozen die 265.626 x 189.000 um" \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 set utilization [expr {100 * $cell_area / $core_area}]
 if {$final} {
   puts [format "NOTE utilization: %.1f%% of the core with fill, judged on the placed design" $utilization]
 } else {
-  check "utilization" [expr {abs($utilization - 48) <= 1.5}] [format "%.1f%% of the core, target 48%% within 1.5" $utilization]
+  check "utilization" [expr {$utilization <= 49.5}] \
+    [format "%.1f%% of the frozen core at the first placement, at most 48%% within 1.5" $utilization]
 }
 set aspect [expr {[$core dx] / double([$core dy])}]
 check "aspect" [expr {$aspect >= 1.3 && $aspect <= 1.6}] [format "%.2f, target about 1.5" $aspect]

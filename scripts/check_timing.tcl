@@ -61,8 +61,10 @@ foreach clock {clk ring_clk} {
       check "$clock arrival" 0 "no arrival at [get_full_name $pin]"
       continue
     }
+    set cell_name [get_property [$pin instance] ref_name]
+    if {[string match ICG* $cell_name]} continue
     set latest [expr {max($latest, $late)}]
-    if {[get_property [$pin instance] ref_name] in $macro_masters} {
+    if {$cell_name in $macro_masters} {
       lappend macros [list [expr {($late + $early) / 2}] [get_full_name $pin]]
     } else {
       lappend registers [list [expr {($late + $early) / 2}] [get_full_name $pin]]
@@ -92,6 +94,22 @@ foreach clock {clk ring_clk} {
   foreach item [lsort -real -index 0 $macros] {
     lassign $item arrival pin
     puts [format "INFO $clock macro %s: %.1f ps, %+.1f from the register mean" $pin $arrival [expr {$arrival - $mean}]]
+  }
+}
+
+# CLOCK GATES
+# Each gate's enable keeps 100 ps of setup slack at the slow corner, because the gate is
+# clocked ahead of its registers by its own delay and the branch below it.
+if {$corner eq "slow"} {
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  set enables [get_pins -quiet -of_objects $gates -filter "lib_pin_name == ENA"]
+  set paths [find_timing_paths -to $enables -path_delay max -group_path_count 1]
+  if {[llength $gates] == 0 || [llength $paths] == 0} {
+    check "gating" 0 "[llength $gates] clock gates, [llength $paths] enable paths"
+  } else {
+    set path [lindex $paths 0]
+    check "gating" [expr {[get_property $path slack] >= 100.0}] [format "%d gates, worst enable slack %.1f ps, from %s to %s, target at least 100" \
+      [llength $gates] [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
 
