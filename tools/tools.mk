@@ -27,3 +27,7 @@ SIMULATE = poppy sim -nospecify --threads 4 --seed 1
 # instantiates resolve and no cell becomes a top.
 SIMULATE_RTL = $(SIMULATE) --timescale 1ns/1ps \
   -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Netlist tests take the cells that Liberty describes from the written models, and the clock
+# gates, which Liberty gives no function, from the kit's own models as a library.
+SIMULATE_NETLIST = $(SIMULATE) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
