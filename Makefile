@@ -184,12 +184,12 @@ $(CELL_MODELS):
 	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 scan: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan/scan_shift_tb.sv
-	$(SIMULATE) $(NETLIST_SIM) tests/scan/scan_shift_tb.sv --top scan_shift_tb > $(SIM_DIR)/scan.log 2>&1; \
+	$(SIMULATE_NETLIST) $(NETLIST_SIM) tests/scan/scan_shift_tb.sv --top scan_shift_tb > $(SIM_DIR)/scan.log 2>&1; \
 	  status=$$?; grep -E "^chain|^SCAN" $(SIM_DIR)/scan.log; \
 	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SIM_DIR)/scan.log
 
 xprop: $(FINAL_NETLIST) $(CELL_MODELS) tests/xprop/reset_xprop_tb.sv
-	$(SIMULATE) $(NETLIST_SIM) tests/xprop/reset_xprop_tb.sv --top reset_xprop_tb > $(SIM_DIR)/xprop.log 2>&1; \
+	$(SIMULATE_NETLIST) $(NETLIST_SIM) tests/xprop/reset_xprop_tb.sv --top reset_xprop_tb > $(SIM_DIR)/xprop.log 2>&1; \
 	  status=$$?; grep -E "^cycle|^XPROP" $(SIM_DIR)/xprop.log; \
 	  [ $$status -eq 0 ] && grep -q "^XPROP PASS" $(SIM_DIR)/xprop.log
 

@@ -9,52 +9,90 @@ changes to the architecture were reviewed the same way (see Changed plan).
 First review
 ------------
 
-=====  ==================================================  ========  ====================================================  ==================================================
-ID     failing case                                        severity  fix                                                   covered by
-=====  ==================================================  ========  ====================================================  ==================================================
-DR-1   A read that must wait while ``req_ready`` (a flop)   high      two-entry request buffer, ``req_ready`` registered    bench run ``test=expiry``: back-to-back reads
-       is still high lets the next read in with no place             from the held count, bypass when the buffer is        while three or more banks expire, every tag
-       to go, so one tag never returns                                empty                                                 returns once and in order
-DR-2   ``rst_n`` falls 300 ps after an edge with            high      ready flops cleared asynchronously by their           bench run ``test=resets``: each reset asserted
-       ``wr_valid`` high; a synchronous ``wr_ready`` stays           domain's reset, outside the scan chains               mid-cycle with valid high; assertion that no
-       high to the next edge and the cell is dropped                                                                        transfer is accepted in reset
-DR-3   Late change 1 costs two spare stages and up to       high      at least 120 ps of loop slack at SS on the routed     loop slack in the A0 timing record; trial of
-       28 um of wire each way, about 95 to 115 ps, against           database, six spare groups within 5 um of the         change 1 on a copy of routed A0
-       the 60 ps first kept                                           flags, full flags kept through synthesis
-DR-4   Multi-cut M6 to M8 power stacks land on M7 as wide   high      M8 straps over M6 straps, single-cut stacks on        floorplan check of the reserved tracks (signal
-       shapes and break about 17% of the reserved tracks              unreserved tracks, supply shapes counted in the       and supply shapes); sign-off ir result
-                                                                      check
-DR-5   The first outline gave 45% and a 3:2 core at 48%     medium    core height fixed at 184 um by the macros, width      floorplan check of utilization at the first
-       is shorter than the 184 um macro stack                         from 48% utilization                                  placement
-DR-6   ``scan_en`` held constant in every mode leaves the   medium    ``func`` holds ``scan_en`` and ``test_mode`` at 0,    early sign-off in both modes; full timing run
-       enable and the shift paths untimed                             ``shift`` holds only ``test_mode`` and times          in ``shift``
-                                                                      ``scan_en``
-DR-7   A read after the first of two writes to one          medium    a read is sent only after every commit of its         bench run ``test=same_address``; bench assertion
-       address commits can mix pieces of both cells                   address; outcome listed in the interface notes        on the address rules
-DR-8   A one-cycle wait seen by the 10 ns ring domain is    medium    the sticky WAIT_SEEN flop is a ``clk`` spare; A0      trial of change 2 on a copy of routed A0 and its
-       caught about one time in ten                                   carries the clear and snapshot hooks                  bench run
-DR-9   A depth of 3 with one more register on the credit    medium    the credit round trip is derived; the depth is        bench run ``test=workload`` (goal on
-       return gives 3/7 of a cell a cycle, 233 Gb/s                   chosen only among depths that sustain 270 Gb/s        ``bench_write_gbps``)
-DR-10  The plan put the horizontal buses over the macros    low       plan text corrected                                   congestion map at the first global route
-       on M5, which is vertical; only M6 runs horizontally
-=====  ==================================================  ========  ====================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A read that must wait while ``req_ready`` (a flop) is still high lets the next read in with no place to go, so one tag never returns
+     - high
+     - two-entry request buffer, ``req_ready`` registered from the held count, bypass when the buffer is empty
+     - bench run ``test=expiry``: back-to-back reads while three or more banks expire, every tag returns once and in order
+   * - DR-2
+     - ``rst_n`` falls 300 ps after an edge with ``wr_valid`` high; a synchronous ``wr_ready`` stays high to the next edge and the cell is dropped
+     - high
+     - ready flops cleared asynchronously by their domain's reset, outside the scan chains
+     - bench run ``test=resets``: each reset asserted mid-cycle with valid high; assertion that no transfer is accepted in reset
+   * - DR-3
+     - Late change 1 costs two spare stages and up to 28 um of wire each way, about 95 to 115 ps, against the 60 ps first kept
+     - high
+     - at least 120 ps of loop slack at SS on the routed database, six spare groups within 5 um of the flags, full flags kept through synthesis
+     - loop slack in the A0 timing record; trial of change 1 on a copy of routed A0
+   * - DR-4
+     - Multi-cut M6 to M8 power stacks land on M7 as wide shapes and break about 17% of the reserved tracks
+     - high
+     - M8 straps over M6 straps, single-cut stacks on unreserved tracks, supply shapes counted in the check
+     - floorplan check of the reserved tracks (signal and supply shapes); sign-off ir result
+   * - DR-5
+     - The first outline gave 45% and a 3:2 core at 48% is shorter than the 184 um macro stack
+     - medium
+     - core height fixed at 184 um by the macros, width from 48% utilization
+     - floorplan check of utilization at the first placement
+   * - DR-6
+     - ``scan_en`` held constant in every mode leaves the enable and the shift paths untimed
+     - medium
+     - ``func`` holds ``scan_en`` and ``test_mode`` at 0, ``shift`` holds only ``test_mode`` and times ``scan_en``
+     - early sign-off in both modes; full timing run in ``shift``
+   * - DR-7
+     - A read after the first of two writes to one address commits can mix pieces of both cells
+     - medium
+     - a read is sent only after every commit of its address; outcome listed in the interface notes
+     - bench run ``test=same_address``; bench assertion on the address rules
+   * - DR-8
+     - A one-cycle wait seen by the 10 ns ring domain is caught about one time in ten
+     - medium
+     - the sticky WAIT_SEEN flop is a ``clk`` spare; A0 carries the clear and snapshot hooks
+     - trial of change 2 on a copy of routed A0 and its bench run
+   * - DR-9
+     - A depth of 3 with one more register on the credit return gives 3/7 of a cell a cycle, 233 Gb/s
+     - medium
+     - the credit round trip is derived; the depth is chosen only among depths that sustain 270 Gb/s
+     - bench run ``test=workload`` (goal on ``bench_write_gbps``)
+   * - DR-10
+     - The plan put the horizontal buses over the macros on M5, which is vertical; only M6 runs horizontally
+     - low
+     - plan text corrected
+     - congestion map at the first global route
 
 Second review of the plan
 -------------------------
 
 Two cases were found by a second reading of the plan and the requirements.
 
-======  ==================================================  ========  ====================================================  ==================================================
-case    failing case                                        severity  fix                                                   covered by
-======  ==================================================  ========  ====================================================  ==================================================
-R2-1    The STATUS clear crossed as a toggle reset by        high      the clear is a strobe flop that resets to 0 and is    bench run ``test=resets``: ring reset alone after
-        ``ring_rst_n``. After an odd number of clears, a              high for each ring cycle after a write; the main      one and after two clears leaves a set sticky bit
-        ring reset alone moves the toggle and clears a                domain acts on its falling edge, and the staged       set
-        sticky bit that the ring never cleared                        mask is not reset
-R2-2    The ring had no ready output. A frame sent in the   high      ``ring_ready`` output, a flop cleared                 bench run ``test=resets``: ``ring_ready`` timing
-        first ring edges after ``ring_rst_n`` rises is                asynchronously by the ring reset; the master sends    and a frame in its first high cycle
-        dropped by the synchronously reset frame register             only while every slice's ``ring_ready`` is high
-======  ==================================================  ========  ====================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The STATUS clear crossed as a toggle reset by ``ring_rst_n``. After an odd number of clears, a ring reset alone moves the toggle and clears a sticky bit that the ring never cleared
+     - high
+     - the clear is a strobe flop that resets to 0 and is high for each ring cycle after a write; the main domain acts on its falling edge, and the staged mask is not reset
+     - bench run ``test=resets``: ring reset alone after one and after two clears leaves a set sticky bit set
+   * - R2-2
+     - The ring had no ready output. A frame sent in the first ring edges after ``ring_rst_n`` rises is dropped by the synchronously reset frame register
+     - high
+     - ``ring_ready`` output, a flop cleared asynchronously by the ring reset; the master sends only while every slice's ``ring_ready`` is high
+     - bench run ``test=resets``: ``ring_ready`` timing and a frame in its first high cycle
 
 Changed plan
 ------------
@@ -64,34 +102,60 @@ strobe crossings, the snapshot handshake, the commit-based write credit, the
 request buffer's ready rule, the bank choice order and the reset behaviour)
 were reviewed against the requirements by a reviewer who had no part in them.
 
-=====  ==================================================  ========  ====================================================  ==================================================
-ID     failing case                                        severity  fix                                                   covered by
-=====  ==================================================  ========  ====================================================  ==================================================
-CR-1   ``req_ready`` built from the held count without      high      ``held_next`` and ``credit_next`` count the           bench run ``test=expiry`` (reads back to back
-       the request accepted at the same edge lets a third             transfer accepted at the same edge; that path is      while reads wait) and ``test=backpressure``
-       read in while two wait, and it is lost; five writes            timed against the port budget
-       get in against four credits the same way
-CR-2   With both resets at minimum length, a strobe flop    high      a strobe fall counts only after the main domain has   bench run ``test=resets`` from random states;
-       that powers up high falls after the main domain                seen it low since its reset; the staged value is      gate-level runs from random starts
-       leaves reset and loads a random THRESHOLD                      otherwise ignored
-CR-3   A main reset during a snapshot clears the            medium    the main side's acknowledge has no reset and          bench run ``test=resets`` (main reset in each
-       acknowledge, so a request already answered looks               follows the request; no capture while in reset        cycle of a snapshot)
-       new and the capture races the ring's copy load
-CR-4   The A1 hooks are constant or unread and would be     medium    the hook registers are marked keep and kept by the    synthesis log; the hook registers in the netlist
-       removed by synthesis                                           synthesis script
-CR-5   The 120 ps kept for change 1 covers only the loop,   medium    120 ps is required on every path that starts at an    timing record of the routed A0 database
-       while ``readable`` also feeds the bank command                 expired or full flag
-       registers, the pattern register and ``req_ready``
-CR-6   A ring reset just after a second write applies       low       the staged value loads only while the ring domain is  bench run ``test=resets``
-       the write whose response was dropped                           out of reset
-CR-7   The interface notes and the specification differ     low       wording aligned: expiry at timer >= THRESHOLD; a      bench runs read the specification's wording
-       on expiry at THRESHOLD 0, on reads after a clear               cleared bit may set again; valids high when
-       and on valids in flight at a reset                             ``rst_n`` falls complete their cycle
-CR-8   A reset of one slice's ring drops frames of other    low       ``ring_rst_n`` is common to the ring; after a reset   none: a property of the ring master
-       slices in its registers with no response                       of one slice the master times out and resends
-CR-9   Hold repair at the SRAM inputs (about 58 ps at the   low       allowed for in the cell budget; buffers in the pin    cell count of the routed A0 database
-       fast corner) adds up to 1,656 buffers                          channels
-=====  ==================================================  ========  ====================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - ``req_ready`` built from the held count without the request accepted at the same edge lets a third read in while two wait, and it is lost; five writes get in against four credits the same way
+     - high
+     - ``held_next`` and ``credit_next`` count the transfer accepted at the same edge; that path is timed against the port budget
+     - bench run ``test=expiry`` (reads back to back while reads wait) and ``test=backpressure``
+   * - CR-2
+     - With both resets at minimum length, a strobe flop that powers up high falls after the main domain leaves reset and loads a random THRESHOLD
+     - high
+     - a strobe fall counts only after the main domain has seen it low since its reset; the staged value is otherwise ignored
+     - bench run ``test=resets`` from random states; gate-level runs from random starts
+   * - CR-3
+     - A main reset during a snapshot clears the acknowledge, so a request already answered looks new and the capture races the ring's copy load
+     - medium
+     - the main side's acknowledge has no reset and follows the request; no capture while in reset
+     - bench run ``test=resets`` (main reset in each cycle of a snapshot)
+   * - CR-4
+     - The A1 hooks are constant or unread and would be removed by synthesis
+     - medium
+     - the hook registers are marked keep and kept by the synthesis script
+     - synthesis log; the hook registers in the netlist
+   * - CR-5
+     - The 120 ps kept for change 1 covers only the loop, while ``readable`` also feeds the bank command registers, the pattern register and ``req_ready``
+     - medium
+     - 120 ps is required on every path that starts at an expired or full flag
+     - timing record of the routed A0 database
+   * - CR-6
+     - A ring reset just after a second write applies the write whose response was dropped
+     - low
+     - the staged value loads only while the ring domain is out of reset
+     - bench run ``test=resets``
+   * - CR-7
+     - The interface notes and the specification differ on expiry at THRESHOLD 0, on reads after a clear and on valids in flight at a reset
+     - low
+     - wording aligned: expiry at timer >= THRESHOLD; a cleared bit may set again; valids high when ``rst_n`` falls complete their cycle
+     - bench runs read the specification's wording
+   * - CR-8
+     - A reset of one slice's ring drops frames of other slices in its registers with no response
+     - low
+     - ``ring_rst_n`` is common to the ring; after a reset of one slice the master times out and resends
+     - none: a property of the ring master
+   * - CR-9
+     - Hold repair at the SRAM inputs (about 58 ps at the fast corner) adds up to 1,656 buffers
+     - low
+     - allowed for in the cell budget; buffers in the pin channels
+     - cell count of the routed A0 database
 
 Found during verification
 -------------------------
@@ -99,21 +163,113 @@ Found during verification
 The reference model and the testbench, written from the specification, found
 these weaknesses of the specification itself.
 
-=====  ==================================================  ========  ====================================================  ==================================================
-ID     failing case                                        severity  fix or reason for none                                covered by
-=====  ==================================================  ========  ====================================================  ==================================================
-V-1    With a rotating pointer over single banks, a tie     high      the tie-break is a pair pointer that steps through    bench run ``test=patterns`` requires all fifteen
-       always leaves out two adjacent banks, so the six               the fifteen patterns
-       patterns of banks two or four apart never occur and
-       their decoder rows are unreachable
-V-2    A full flag is never set from the ports: a bank      medium    none; the bank choice drains the fullest bank, and    listed in the specification; mutants on the
-       that holds every uncommitted cell is the fullest               the flags are kept because late change 1 asks for     flags are listed as survivors that no port
-                                                                                                                            reaches
-       and is drained at the next issue (largest                      them
-       occupancy 3 in 1.2 million model cycles)
-V-3    No bank goes more than 4 cycles without a drain,     low       none; THRESHOLD 1 to 4 exercises the timer, and the   bench runs ``test=expiry`` at THRESHOLD 4 and
-       so the reset THRESHOLD of 8 never expires a bank               reset value stays as the plan's bound                 below
-V-4    A read answered just after a ring reset returns a    low       the interface notes allow a snapshot from before      bench run ``test=resets``
-       snapshot from before the reset, older than the                 the reset for 12 ring cycles after ``ring_ready``
-       8 ring cycles first stated                                     rises
-=====  ==================================================  ========  ====================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V-1
+     - With a rotating pointer over single banks, a tie always leaves out two adjacent banks, so the six patterns of banks two or four apart never occur and their decoder rows are unreachable
+     - high
+     - the tie-break is a pair pointer that steps through the fifteen patterns
+     - bench run ``test=patterns`` requires all fifteen
+   * - V-2
+     - A full flag is never set from the ports: a bank that holds every uncommitted cell is the fullest and is drained at the next issue (largest occupancy 3 in 1.2 million model cycles)
+     - medium
+     - none; the bank choice drains the fullest bank, and the flags are kept because late change 1 asks for them
+     - listed in the specification; mutants on the flags are listed as survivors that no port reaches
+   * - V-3
+     - No bank goes more than 4 cycles without a drain, so the reset THRESHOLD of 8 never expires a bank
+     - low
+     - none; THRESHOLD 1 to 4 exercises the timer, and the reset value stays as the plan's bound
+     - bench runs ``test=expiry`` at THRESHOLD 4 and below
+   * - V-4
+     - A read answered just after a ring reset returns a snapshot from before the reset, older than the 8 ring cycles first stated
+     - low
+     - the interface notes allow a snapshot from before the reset for 12 ring cycles after ``ring_ready`` rises
+     - bench run ``test=resets``
+
+
+Clock gating
+------------
+
+The clock-gating plan (the gated groups and their enables, the test enable, the
+clock tree through the gates and the early SRAM clocks), the frozen outline and
+the corrected planned size were reviewed against the requirements by a reviewer
+who had no part in them and who was given only the requirements and the
+changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - CG-1
+     - WAITS sits behind a gate opened only by ``read_wait_q``, which reset holds low, so its
+       synchronous clear never gets an edge: after a main reset in traffic COUNT_WAIT still reads
+       the old count, and it stays unknown from power-up
+     - high
+     - the gate also opens while the main domain is in reset
+     - bench register reads against the reference model after main resets; the RTL with the reset
+       term removed fails the bench (see the clock-gating run record)
+   * - CG-2
+     - The plan gave the WAITS group 32 flops; WAITS is 16 bits, and EXPIRIES behind the same
+       gate would lose the counts of cycles without a wait
+     - medium
+     - only the 16 WAITS flops are gated; EXPIRIES stays on the free clock
+     - bench register reads of COUNT_WAIT against the model
+   * - CG-3
+     - An SRAM clock taken one or two levels above the leaves can land below a clock gate in a
+       bank channel, where almost every flop is gated; the SRAM then misses the edges at which
+       that gate is shut, and reads or writes are lost
+     - medium
+     - the SRAM clocks are taken only from nets above the gates, and the cell check fails an SRAM
+       whose clock comes through a gate
+     - cell check of the final layout; gate-level bench runs
+   * - CG-4
+     - Clock gating removes the write queues' multiplexers after the outline was frozen, so the
+       utilization at the first placement falls below the 48% that set the outline
+     - medium
+     - none: the outline is frozen in the sign-off limits (``die_area_um2``); the utilization at
+       the first placement is reported against it
+     - floorplan check (utilization line); sign-off goal ``die_area_um2``
+   * - CG-5
+     - The snapshot gate's enable was only "request differs from acknowledge", and neither has a
+       reset, so a long main reset captures the reset values, against the rule that the main
+       domain does not capture in reset
+     - low
+     - the capture condition includes the main domain being out of reset
+     - bench run ``test=resets`` (main reset in each cycle of a snapshot)
+   * - CG-6
+     - A read in the syndrome stage when ``rst_n`` falls loads the output register at the next edge
+       while ``rd_valid`` is cleared, so ``rd_data`` changes without a read leaving
+     - low
+     - the interface notes leave ``rd_data`` and ``rd_tag`` undefined from the fall of ``rst_n``
+       until the first read after it
+     - bench hold check of ``rd_data`` and ``rd_tag``, restarted at each main reset
+   * - CG-7
+     - The reason given for leaving the port registers ungated (no room in the port budget) is
+       wrong: a gate would have about 440 ps there
+     - low
+     - reason corrected: no logic may stand between a pin and its flop, and a gate opened by the
+       ready flop alone would be open in nearly every cycle
+     - none: a reason in the specification
+   * - CG-8
+     - The syndrome register's 920 flops and eight gates could not be derived from its stated
+       contents
+     - low
+     - the contents are listed (the coefficients are held as eight multiples each)
+     - none: a count in the specification
+   * - CG-9
+     - The corrected planned size gave no figure
+     - low
+     - the specification and README give the synthesized and placed cell counts with their run
+     - README targets table

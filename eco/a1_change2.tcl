@@ -62,42 +62,19 @@ set next [spare_gate nor2 $x $y a1_wait_seen_next [dict create A $reset B $hold_
 move_pin [$flop findITerm D] $next
 
 # SNAPSHOT OF WAIT_SEEN
-# In A0 the snapshot bit is loaded with 0, so its D is AND2(snapshot, ~capture). A1 loads
-# WAIT_SEEN at a capture: D = AO22(old D, old D, t, t) with t = NOR2(~wait_seen, ~capture).
+# The snapshot bit is clocked by the snapshot's gate and loaded with 0 in A0, so its D is a tie
+# cell's output. A1 loads WAIT_SEEN instead, from an inverter of the sticky flop's QN.
 set snapshot_d [[$snapshot findITerm D] getNet]
-set hold_gate ""
+set tie ""
 foreach pin [$snapshot_d getITerms] {
   if {[$pin isOutputSignal]} {
-    set hold_gate [$pin getInst]
+    set tie [$pin getInst]
   }
 }
-if {$hold_gate eq "" || ![string match AND2* [[$hold_gate getMaster] getName]]} {
-  utl::error FLW 967 "the D of snapshot_wait_seen is not driven by an AND2"
-}
-
-# The AND2's other input, beside the snapshot bit itself (an inverter of its QN), is ~capture.
-set snapshot_n [[$snapshot findITerm QN] getNet]
-set capture_n ""
-foreach pin {A B} {
-  set net [[$hold_gate findITerm $pin] getNet]
-  set own 0
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match INV* [[[$driver getInst] getMaster] getName]] \
-          && [[[$driver getInst] findITerm A] getNet] eq $snapshot_n} {
-      set own 1
-    }
-  }
-  if {!$own} {
-    set capture_n $net
-  }
-}
-
-if {$capture_n eq ""} {
-  utl::error FLW 968 "the capture input of the snapshot_wait_seen AND2 is not found"
+if {$tie eq "" || ![string match TIELO* [[$tie getMaster] getName]]} {
+  utl::error FLW 967 "the D of snapshot_wait_seen is not tied low"
 }
 
 lassign [centre $snapshot] x y
-set load [spare_gate nor2 $x $y a1_snapshot_load [dict create A $wait_seen_n B $capture_n]]
-set snapshot_next [spare_gate ao22 $x $y a1_snapshot_next \
-  [dict create A1 $snapshot_d A2 $snapshot_d B1 $load B2 $load]]
+set snapshot_next [spare_gate inv $x $y a1_snapshot_next [dict create A $wait_seen_n]]
 move_pin [$snapshot findITerm D] $snapshot_next

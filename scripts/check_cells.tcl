@@ -73,12 +73,38 @@ foreach inst [$block getInsts] {
 puts [format "INFO clock gates: %d; flops behind a gate: %d of %d (%.1f%%)" \
   $gates $gated_flops $flops [expr {$flops ? 100.0 * $gated_flops / $flops : 0}]]
 
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  upvar #0 passed passed failed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
 set share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 100.0}]
-if {$cells > 0 && $share <= 28.0} {
-  puts [format "PASS SLVT share: %.1f%% of %d cells, target at most 28%%" $share $cells]
-  puts "1 passed, 0 failed"
-} else {
-  puts [format "FAIL SLVT share: %.1f%% of %d cells, target at most 28%%" $share $cells]
-  puts "0 passed, 1 failed"
+check "SLVT share" [expr {$cells > 0 && $share <= 28.0}] [format "%.1f%% of %d cells, target at most 28%%" $share $cells]
+
+# SRAM CLOCKS
+# A macro behind a clock gate would miss the edges at which the gate is shut.
+set macros 0
+set behind {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macros
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL" || [gated $net]} {
+    lappend behind [$inst getName]
+  }
+}
+check "SRAM clocks" [expr {$macros == 12 && [llength $behind] == 0}] \
+  "$macros macros, [llength $behind] clocked through a gate or unclocked [lrange $behind 0 2]"
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
   exit 1
 }
