@@ -73,6 +73,27 @@ proc location {inst} {
   return [list $x $y]
 }
 
+# Flops of one clock gate follow each other, so that few shift paths cross between branches
+# of the tree, whose clocks differ by their derates as well as their skew and would each need
+# hold buffers. Within a half, gates follow their flops' mean height.
+proc grouped {units decreasing} {
+  set groups {}
+  foreach unit $units {
+    dict lappend groups [lindex $unit 3] $unit
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set height [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 2}]] / double([llength $members])}]
+    lappend keyed [list $height $gate $members]
+  }
+  set direction [expr {$decreasing ? "-decreasing" : "-increasing"}]
+  set ordered {}
+  foreach group [lsort $direction -real -index 0 $keyed] {
+    lappend ordered {*}[lsort $direction -real -index 2 [lindex $group 2]]
+  }
+  return $ordered
+}
+
 proc chain_order {units chains} {
   set units [lsort -real -index 1 $units]
   set count [llength $units]
@@ -81,8 +102,8 @@ proc chain_order {units chains} {
     set stripe [lrange $units [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
     set stripe [lsort -real -index 1 $stripe]
     set half [expr {[llength $stripe] / 2}]
-    set west [lsort -real -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-    set east [lsort -decreasing -real -index 2 [lrange $stripe $half end]]
+    set west [grouped [lrange $stripe 0 [expr {$half - 1}]] 0]
+    set east [grouped [lrange $stripe $half end] 1]
     set members {}
     foreach unit [concat $west $east] {
       lappend members {*}[lindex $unit 0]
@@ -103,7 +124,12 @@ dict for {inst clock} $domain {
   if {[dict exists $second_stage $inst]} {
     lappend members [dict get $second_stage $inst]
   }
-  dict lappend units $clock [list $members {*}[location $inst]]
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  set gate ""
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [[$driver getInst] getName]
+  }
+  dict lappend units $clock [list $members {*}[location $inst] $gate]
 }
 set chains [concat [chain_order [dict get $units clk] $::env(MAIN_SCAN_CHAINS)] [chain_order [dict get $units ring_clk] 1]]
 
