@@ -16,9 +16,11 @@ global_route -start_incremental
 set touched {}
 set used {}
 
+# A register is a flop whose name matches; a tie cell can carry its register's name too.
 proc register {pattern} {
   global block
   foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
     if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
       return $inst
     }
