@@ -70,6 +70,42 @@ foreach inst [$block getInsts] {
   incr flops
   incr gated_flops [gated [[$inst findITerm CLK] getNet]]
 }
+# GATE PLACEMENT
+# Distance from each gate to the mean place of the flops below it, through the tree's buffers.
+proc gated_sinks {net} {
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+      lappend sinks {*}[gated_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[regexp {^(SDF|DFF)} $name]} {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+set distances {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+  if {[llength $sinks] == 0} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [$inst getLocation] x y
+  lappend distances [expr {(abs($x - $sum_x / [llength $sinks]) + abs($y - $sum_y / [llength $sinks])) / $dbu}]
+}
+if {[llength $distances] > 0} {
+  puts [format "INFO gate placement: mean %.1f um, largest %.1f um from the mean place of the gate's flops" \
+    [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [lindex [lsort -real $distances] end]]
+}
+
 puts [format "INFO clock gates: %d; flops behind a gate: %d of %d (%.1f%%)" \
   $gates $gated_flops $flops [expr {$flops ? 100.0 * $gated_flops / $flops : 0}]]
 
