@@ -19,3 +19,9 @@ signoff_a0_hooks_first,sign-off,130.7,0,1.2,0,0,,,,,a0_rebuild_hooks.rst
 signoff_a0_hooks,sign-off,107.2,0,13.7,0,0,23760,42303,130.1,49.7,a0_rebuild_hooks.rst
 signoff_a1,sign-off,107.2,0,13.7,0,0,23760,42303,96.3,49.7,a1_respin.rst
 clean_signoff,sign-off,107.2,0,13.7,0,0,23760,42303,96.3,49.7,clean_signoff.rst
+synthesis_cg,synthesis,-33.5,-49.1,,,,20971.2,25172,,,clock_gating.rst
+cts_cg_location_stitch,clock tree,63.6,0,19.2,,not routed,,,,,clock_gating.rst
+cts_cg_gate_stitch,clock tree,126.3,0,20.0,,not routed,,,,47.6,clock_gating.rst
+signoff_cg,sign-off,166.8,0,8.9,0 (69 gcells over derating),0,23238,38047,185.4,47.6,clock_gating.rst
+decks_cg,sign-off decks,,,,,0,,,,,clock_gating.rst
+a1_cg_eco,ECO route,,,,,,,,,,clock_gating.rst
