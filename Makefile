@@ -14,7 +14,7 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 include tools/tools.mk
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
-  signoff check-final check-cells check-timing scan xprop views routed-picture
+  signoff check-final check-cells check-timing scan xprop views copy-views routed-picture
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -194,11 +194,18 @@ xprop: $(FINAL_NETLIST) $(CELL_MODELS) tests/xprop/reset_xprop_tb.sv
 	  [ $$status -eq 0 ] && grep -q "^XPROP PASS" $(SIM_DIR)/xprop.log
 
 # HAND-OFF VIEWS
-# GDS, abstract, a timing model for each corner, netlist, parasitics and the constraints of both
-# modes. The models are written from constraints without input drivers, which would otherwise
-# count into every arc.
+# GDS, abstract, a timing model for each corner, netlist, parasitics, the constraints of both
+# modes and the spare-cell map, all from the final layout. The models are written from
+# constraints without input drivers, which would otherwise count into every arc.
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/rainwater_pb, .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv)
+COMMITTED_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv)
+REBUILT_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib)
+
+# The first line of the abstract, the models and the constraints names the target and script
+# that wrote them. It takes the place of the layout tool's stamp, which names the tool's build,
+# so that a view built again from the same layout equals the committed copy.
+stamp = sed -i -e '1i $(1)' -e '1,2{/generated-by:\|^. libraries:/d}' $@
 
 views: $(VIEW_FILES)
 
@@ -214,18 +221,26 @@ $(VIEWS)/rainwater_pb.spef: $(FINAL_SPEF)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rainwater_pb_%.sdc: constraints/rainwater_pb_%.sdc
+# The delivered constraints stand alone: the port delays are written by the timer, counted
+# from a named register clock pin, so they need no helper script.
+$(VIEWS)/rainwater_pb_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) constraints/rainwater_pb_%.sdc flow/constraints_view.tcl
 	mkdir -p $(VIEWS)
-	cp $< $@
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/rainwater_pb_$*.sdc OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_RUN) flow/constraints_view.tcl > $(VIEWS)/constraints_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/constraints_$*.log; exit 1; }
+	$(call stamp,# Written by make views with flow/constraints_view.tcl)
 
 # The spare-cell map lists every spare with its place and the nets on its pins.
 $(VIEWS)/rainwater_pb_spares.csv: $(FINAL_DEF) scripts/spare_map.tcl
 	mkdir -p $(VIEWS)
-	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/spare_map.tcl > $(VIEWS)/spare_map.log 2>&1
+	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/spare_map.tcl > $(VIEWS)/spare_map.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/spare_map.log; exit 1; }
 
 $(VIEWS)/rainwater_pb.lef: $(FINAL_DEF) flow/abstract.tcl
 	mkdir -p $(VIEWS)
-	DEF=$(FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1
+	DEF=$(FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/abstract.log; exit 1; }
+	$(call stamp,# Written by make views with flow/abstract.tcl)
 
 $(VIEWS)/model.sdc: constraints/rainwater_pb_func.sdc
 	mkdir -p $(VIEWS)
@@ -233,7 +248,14 @@ $(VIEWS)/model.sdc: constraints/rainwater_pb_func.sdc
 
 $(VIEWS)/rainwater_pb_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS)/model.sdc flow/timing_model.tcl
 	CORNER=$(shell echo $* | tr a-z A-Z) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(VIEWS)/model.sdc LIBERTY=$@ \
-	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/timing_model.tcl > $(VIEWS)/model_$*.log 2>&1
+	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/timing_model.tcl > $(VIEWS)/model_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/model_$*.log; exit 1; }
+	$(call stamp,/* Written by make views with flow/timing_model.tcl */)
+
+# The committed copies in views/ are refreshed from the build with this target.
+copy-views: $(COMMITTED_VIEWS)
+	mkdir -p views
+	cp $^ views/
 
 # ROUTED PICTURE
 routed-picture: $(FINAL_DEF)
