@@ -13,7 +13,8 @@ A1_PATCHES := $(foreach change,$(A1_CHANGES),eco/a1_$(change).patch) eco/a1_benc
 A1_STAMP := $(A1_SOURCE)/patched.stamp
 A1_RTL := $(addprefix $(A1_SOURCE)/,$(RTL))
 
-.PHONY: a1-source a1-synth a1-eco a1-layout a1-equiv a1-timing a1-compare a1-function a1 a1-netlist-tests a1-signoff
+.PHONY: a1-source a1-synth a1-eco a1-layout a1-equiv a1-timing a1-compare a1-function a1 a1-netlist-tests a1-signoff \
+  a1-views
 
 a1-source: $(A1_STAMP)
 
@@ -69,6 +70,39 @@ $(A1_FINAL_DEF): $(A1_ODB)
 $(A1_FINAL_GDS): $(A1_FINAL_DEF)
 	$(LAYOUT) FLOW_VARIANT=$(A1_VARIANT) do-gds
 
+# A1 VIEWS
+# The A1 GDS, its spare-cell map and the layer comparison with A0. Pins and base layers are
+# those of A0, so the abstract and the timing models stay A0's.
+A1_VIEWS := $(A1_DIR)/views
+A1_VIEW := $(A1_VIEWS)/rainwater_pb_$(A1_VARIANT)
+A1_LAYERS := $(A1_VIEW)_layers.txt
+A1_VIEW_FILES := $(A1_VIEW).gds $(A1_VIEW)_spares.csv $(A1_LAYERS)
+A1_COMMITTED_VIEWS := $(A1_VIEW)_spares.csv
+
+a1-views: $(A1_VIEW_FILES)
+
+copy-views: $(A1_COMMITTED_VIEWS)
+
+$(A1_VIEW).gds: $(A1_FINAL_GDS)
+	mkdir -p $(A1_VIEWS)
+	cp $< $@
+
+# A spare that a change took has other nets on its pins than in A0's map, and the ECO log names
+# the change that took it. The map is written only where both say the same.
+$(A1_VIEW)_spares.csv: $(A1_FINAL_DEF) $(VIEWS)/rainwater_pb_spares.csv scripts/spare_map.tcl scripts/spare_changes.py
+	mkdir -p $(A1_VIEWS)
+	DEF=$(A1_FINAL_DEF) MAP=$(A1_VIEWS)/spares_all.csv FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/spare_map.tcl \
+	  > $(A1_VIEWS)/spare_map.log 2>&1 || { tail -3 $(A1_VIEWS)/spare_map.log; exit 1; }
+	python3 scripts/spare_changes.py $(VIEWS)/rainwater_pb_spares.csv $(A1_VIEWS)/spares_all.csv $(A1_REPORTS)/eco.log \
+	  A1 > $@ || { rm -f $@; exit 1; }
+
+# Every layer of the two GDS files, XORed. The report is written whatever it finds, and
+# a1-compare judges it.
+$(A1_LAYERS): $(FINAL_GDS) $(A1_FINAL_GDS) eco/compare_layers.py
+	mkdir -p $(A1_VIEWS)
+	$(PYTHON_EXE) eco/compare_layers.py $(FINAL_GDS) $(A1_FINAL_GDS) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $@; \
+	  grep -q "layers compared" $@ || { rm -f $@; exit 1; }
+
 # A1 EQUIVALENCE
 # The routed A1 netlist, spares and chains included, against the patched RTL.
 A1_ROUTED_NETLIST := $(A1_RESULTS)/routed_equiv.v
@@ -81,7 +115,7 @@ a1-equiv: $(A1_ROUTED_NETLIST) $(A1_NETLIST)
 
 # A1 TIMING AND LAYERS
 # The flag paths and the bank-choice loop at SS, in A0 and in A1, with each one's extracted
-# parasitics. Then a per-layer XOR of the two GDS files.
+# parasitics. The layer comparison passes where no base layer differs.
 a1-timing: $(A1_FINAL_DEF)
 	for variant in base $(A1_VARIANT); do \
 	  ODB=$(FLOW_DIR)/results/asap7/rainwater_pb/$$variant/6_final.odb \
@@ -92,10 +126,9 @@ a1-timing: $(A1_FINAL_DEF)
 	  grep -E "^(FLAG|LOOP)" $(A1_REPORTS)/flag_timing_$$variant.log | sed "s/^/$$variant: /"; \
 	done
 
-a1-compare: $(A1_FINAL_GDS)
-	$(PYTHON_EXE) eco/compare_layers.py $(FINAL_GDS) $(A1_FINAL_GDS) \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(A1_REPORTS)/layers.txt; \
-	  status=$$?; cat $(A1_REPORTS)/layers.txt; exit $$status
+a1-compare: $(A1_LAYERS)
+	cat $<
+	grep -q " 0 base layers differ" $<
 
 # A1 SIGN-OFF, FUNCTIONAL
 a1-function: $(A1_STAMP)
