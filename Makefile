@@ -14,7 +14,7 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 include tools/tools.mk
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
-  signoff check-final check-cells check-timing scan xprop views copy-views routed-picture
+  signoff check-final check-cells check-timing scan xprop views copy-views check-views routed-picture
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -135,7 +135,7 @@ picture: $(RESULTS)/3_place.odb
 # SIGN-OFF
 # The sign-off command judges the final layout in both modes at every corner; the project's own
 # checks cover the targets that it does not measure. Every check runs, and any failure fails.
-OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop
+OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views
 
 # A0 first, then the A1 respin built on it; both run whatever the other's verdict.
 signoff:
@@ -256,6 +256,45 @@ $(VIEWS)/rainwater_pb_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS)/model.sdc flow/
 copy-views: $(COMMITTED_VIEWS)
 	mkdir -p views
 	cp $^ views/
+
+# VIEWS CHECK
+# The abstract's pins, layers and reserved M7 tracks; each model's ports and arcs, and its input
+# setup and hold against the timer on the delivered netlist and parasitics at the same corner;
+# each delivered SDC read on the delivered netlist, against the project's own SDC on the final
+# layout. The timer runs once a corner and mode, so make -j runs them side by side.
+VIEW_CHECK := $(FLOW_DIR)/check_views
+VIEW_CORNERS := SS TT FF
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/ports_$(corner).tsv) \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEW_CHECK)/delivered_$(mode)_$(corner).tsv \
+  $(VIEW_CHECK)/reference_$(mode)_$(corner).tsv))
+CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --timing $(VIEW_CHECK) --def $(FINAL_DEF) \
+  --interface doc/interface.rst --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+TIMER := sta -no_splash -exit
+split = $(word $(2),$(subst _, ,$(1)))
+
+$(VIEW_CHECK)/ports_%.tsv: $(VIEWS)/rainwater_pb.v $(VIEWS)/rainwater_pb.spef $(VIEWS)/rainwater_pb_func.sdc scripts/port_timing.tcl
+	mkdir -p $(VIEW_CHECK)
+	CORNER=$* NETLIST=$(VIEWS)/rainwater_pb.v SPEF=$(VIEWS)/rainwater_pb.spef SDC=$(VIEWS)/rainwater_pb_func.sdc \
+	  OUT=$@ FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/port_timing.tcl > $(VIEW_CHECK)/ports_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEW_CHECK)/ports_$*.log; exit 1; }
+
+$(VIEW_CHECK)/delivered_%.tsv: $(VIEWS)/rainwater_pb.v $(VIEWS)/rainwater_pb.spef $(VIEWS)/rainwater_pb_func.sdc \
+    $(VIEWS)/rainwater_pb_shift.sdc scripts/sdc_timing.tcl
+	mkdir -p $(VIEW_CHECK)
+	CORNER=$(call split,$*,2) NETLIST=$(VIEWS)/rainwater_pb.v SPEF=$(VIEWS)/rainwater_pb.spef \
+	  SDC=$(VIEWS)/rainwater_pb_$(call split,$*,1).sdc OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(TIMER) scripts/sdc_timing.tcl > $(VIEW_CHECK)/delivered_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEW_CHECK)/delivered_$*.log; exit 1; }
+
+$(VIEW_CHECK)/reference_%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(SDC) scripts/sdc_timing.tcl
+	mkdir -p $(VIEW_CHECK)
+	CORNER=$(call split,$*,2) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/rainwater_pb_$(call split,$*,1).sdc \
+	  OUT=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/sdc_timing.tcl > $(VIEW_CHECK)/reference_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEW_CHECK)/reference_$*.log; exit 1; }
+
+check-views: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py doc/interface.rst
+	$(CHECK_VIEWS) > $(VIEW_CHECK)/check_views.log; \
+	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(VIEW_CHECK)/check_views.log; exit $$status
 
 # ROUTED PICTURE
 routed-picture: $(FINAL_DEF)

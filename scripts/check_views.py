@@ -1,0 +1,444 @@
+import argparse
+import bisect
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+MODEL_TOLERANCE = 2.0  # ps, model constraint against the timer
+SDC_TOLERANCE = 3.0  # ps, delivered SDC against the project's
+
+
+class Checks:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+
+
+def short(items, count=4):
+    items = list(items)
+    if not items:
+        return ""
+    more = f" and {len(items) - count} more" if len(items) > count else ""
+    return f" ({', '.join(items[:count])}{more})"
+
+
+# INTERFACE NOTES
+# The port table gives each port's direction, width and edge. Its columns are found from the
+# rule lines above and below the header.
+def interface_ports(path):
+    lines = Path(path).read_text().splitlines()
+    header = next(index for index, line in enumerate(lines) if line.split()[:2] == ["port", "dir"])
+    columns = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[header - 1])]
+    ports = {}
+    for line in lines[header + 2:]:
+        if line.startswith("="):
+            break
+        name, direction, width, _, edge = (line[start:end].strip() for start, end in columns[:5])
+        ports[name.strip("`")] = {"direction": {"in": "input", "out": "output"}[direction], "width": int(width),
+                                  "edge": edge}
+    return ports
+
+
+def flow_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def layer_widths(path):
+    widths = {}
+    layer = None
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"LAYER (\S+)\s*$", line)
+        if match:
+            layer = match.group(1)
+        match = re.match(r"\s*WIDTH ([\d.]+) ;", line)
+        if match and layer and layer not in widths:
+            widths[layer] = float(match.group(1))
+    return widths
+
+
+def macro_size(path):
+    match = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", Path(path).read_text())
+    return float(match.group(1)), float(match.group(2))
+
+
+# FINAL DEF
+# The die, the M7 track grid, the SRAM places and the ports. Reading stops at the nets.
+def read_def(path):
+    layout = {"tracks": {}, "macros": {}, "ports": {}}
+    section = None
+    port = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                layout["dbu"] = int(words[3])
+            elif words[0] == "DIEAREA":
+                layout["die"] = [int(words[i]) for i in (2, 3, 6, 7)]
+            elif words[0] == "TRACKS" and words[1] == "X":
+                layout["tracks"][words[8]] = (int(words[2]), int(words[4]), int(words[6]))
+            elif words[0] in ("COMPONENTS", "PINS"):
+                section = words[0]
+            elif words[0] == "END" and words[1] in ("COMPONENTS", "PINS"):
+                section = None
+            elif words[0] in ("NETS", "SPECIALNETS"):
+                break
+            elif section == "COMPONENTS" and words[0] == "-" and "fakeram_256x128" in words:
+                at = words.index("(")
+                layout["macros"][words[1].replace("\\", "")] = (int(words[at + 1]), int(words[at + 2]))
+            elif section == "PINS" and words[0] == "-":
+                port = words[1].replace("\\", "")
+                layout["ports"][port] = None
+            if section == "PINS" and port and "DIRECTION" in words:
+                layout["ports"][port] = words[words.index("DIRECTION") + 1]
+    return layout
+
+
+# ABSTRACT
+def read_lef(path):
+    pins = {}
+    obstructions = {}
+    size = None
+    pin = None
+    direction = None
+    use = None
+    shapes = None
+    layer = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif key == "PIN":
+                pin = words[1]
+                direction = None
+                use = "SIGNAL"
+                shapes = []
+            elif key == "DIRECTION" and pin:
+                direction = words[1]
+            elif key == "USE" and pin:
+                use = words[1]
+            elif key == "END" and pin and len(words) > 1 and words[1] == pin:
+                pins[pin] = {"direction": direction, "use": use, "shapes": shapes}
+                pin = None
+            elif key == "OBS":
+                shapes = None
+                pin = None
+            elif key == "LAYER":
+                layer = words[1]
+            elif key == "RECT":
+                box = tuple(float(value) for value in words[1:5])
+                if pin:
+                    shapes.append((layer, box))
+                else:
+                    obstructions.setdefault(layer, []).append(box)
+    return size, pins, obstructions
+
+
+# TIMING MODEL
+def read_liberty(path):
+    text = Path(path).read_text()
+    templates = {}
+    for match in re.finditer(r"lu_table_template\((\w+)\) \{(.*?)\n  \}", text, re.S):
+        indexes = re.findall(r'index_\d\("([^"]*)"\)', match.group(2))
+        templates[match.group(1)] = [[float(value) for value in index.split(",")] for index in indexes]
+    cell = re.search(r"\n  cell\s*\(\"?(\w+)\"?\)", text)
+    pins = {}
+    for block in re.split(r'\n    pin\("', text)[1:]:
+        name = block.split('"', 1)[0]
+        direction = re.search(r"direction : (\w+);", block).group(1)
+        arcs = []
+        for timing in re.split(r"\n      timing\(\) \{", block)[1:]:
+            related = re.search(r'related_pin : "(\w+)";', timing)
+            kind = re.search(r"timing_type : (\w+);", timing)
+            # The first value of each constraint table, which lies at zero slew on both axes
+            first = {}
+            for edge, template, values in re.findall(
+                    r"(rise|fall)_constraint\((\w+)\) \{\s*values\(\"([^\"]*)\"", timing):
+                at_zero = all(index[0] == 0 for index in templates.get(template, []))
+                first[edge] = float(values.split(",")[0]) if at_zero else None
+            arcs.append({
+                "related": related.group(1) if related else None,
+                "type": kind.group(1) if kind else "combinational",
+                "early": "sdf_cond :" in timing,
+                "first": first,
+            })
+        pins[name] = {"direction": direction, "arcs": arcs}
+    return (cell.group(1) if cell else None), pins
+
+
+# DELIVERED CONSTRAINTS
+# The timer writes one command a port, with continued lines for exceptions.
+def read_sdc(path):
+    text = Path(path).read_text().replace("\\\n", " ")
+    constraints = {"clocks": {}, "inputs": {}, "outputs": {}, "constant": set(), "bounded": set(), "no_hold": set()}
+    for line in text.splitlines():
+        ports = re.findall(r"get_ports \{([^}]*)\}", line)
+        clock = re.search(r"-clock \[get_clocks \{(\S+)\}\]", line)
+        if line.startswith("create_clock"):
+            name = re.search(r"-name (\S+)", line).group(1)
+            for port in ports:
+                constraints["clocks"][port] = name
+        elif line.startswith("set_input_delay") and clock:
+            for port in ports:
+                constraints["inputs"].setdefault(port, set()).add(clock.group(1))
+        elif line.startswith("set_output_delay") and clock:
+            for port in ports:
+                constraints["outputs"].setdefault(port, set()).add(clock.group(1))
+        elif line.startswith("set_case_analysis"):
+            constraints["constant"].update(ports)
+        elif line.startswith("set_max_delay") and "-from" in line:
+            constraints["bounded"].update(ports)
+        elif line.startswith("set_false_path -hold"):
+            constraints["no_hold"].update(ports)
+    return constraints
+
+
+def read_table(path):
+    rows = [line.split("\t") for line in Path(path).read_text().splitlines() if line]
+    return rows[0], rows[1:]
+
+
+def read_figures(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        key, _, value = line.partition("\t")
+        figures.setdefault(key, []).append(value)
+    return figures
+
+
+def check_abstract(checks, abstract, layout, interface, settings, widths, sram):
+    size, pins, obstructions = abstract
+    dbu = layout["dbu"]
+    die = [value / dbu for value in layout["die"]]
+    checks.check("lef outline", size is not None and abs(size[0] - die[2]) < 1e-3 and abs(size[1] - die[3]) < 1e-3,
+                 f"{size[0]} x {size[1]} um, die {die[2]} x {die[3]} um" if size else "no SIZE")
+
+    signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    buses = {}
+    for name, pin in signals.items():
+        buses.setdefault(re.sub(r"\[\d+\]$", "", name), []).append(pin["direction"].lower())
+    faults = [f"{name} not in the notes" for name in sorted(set(buses) - set(interface))]
+    for name, port in sorted(interface.items()):
+        found = buses.get(name, [])
+        if len(found) != port["width"] or set(found) != {port["direction"]}:
+            faults.append(f"{name} {port['direction']} {port['width']} in the notes, {len(found)} pins "
+                          f"{'/'.join(sorted(set(found)))} in the abstract")
+    ports = {name for name in layout["ports"] if name not in ("VDD", "VSS")}
+    missing = sorted(ports - set(signals))
+    extra = sorted(set(signals) - ports)
+    checks.check("lef ports", not faults and not missing and not extra,
+                 f"{len(signals)} signal pins in {len(buses)} ports, {len(faults)} unlike the interface notes"
+                 f"{short(faults, 3)}, {len(missing)} layout ports missing{short(missing)}, {len(extra)} extra"
+                 f"{short(extra)}")
+
+    # North and south pins lie in the channel between the SRAM columns of banks 2 and 3.
+    width = sram[0] * dbu
+    bank_2 = [x for name, (x, y) in layout["macros"].items() if name.startswith("g_bank[2]")]
+    bank_3 = [x for name, (x, y) in layout["macros"].items() if name.startswith("g_bank[3]")]
+    channel = ((max(bank_2) + width) / dbu, min(bank_3) / dbu) if bank_2 and bank_3 else None
+    misplaced = []
+    for name, pin in sorted(signals.items()):
+        target = interface.get(re.sub(r"\[\d+\]$", "", name), {}).get("edge")
+        found = set()
+        for layer, (x_min, y_min, x_max, y_max) in pin["shapes"]:
+            if x_min <= 0:
+                found.add("west")
+            if x_max >= die[2]:
+                found.add("east")
+            if y_max >= die[3]:
+                found.add("north")
+            if y_min <= 0:
+                found.add("south")
+            if target in ("north", "south") and channel and not channel[0] <= (x_min + x_max) / 2 <= channel[1]:
+                found.add("outside the B2|B3 channel")
+        if found != {target}:
+            misplaced.append(f"{name} on {' and '.join(sorted(found)) or 'no edge'}, target {target}")
+    checks.check("lef pin edges", not misplaced and channel is not None,
+                 f"{len(signals)} signal pins, {len(misplaced)} misplaced{short(misplaced, 3)}")
+
+    # Signals stay on M2 to M7, and the supply pins are M9 straps only.
+    levels = {f"M{level}": level for level in range(1, 10)}
+    high = sorted({name for name, pin in signals.items()
+                   for layer, box in pin["shapes"] if levels.get(layer, 99) > 7 or levels.get(layer, 0) < 2})
+    used = sorted({layer for pin in signals.values() for layer, box in pin["shapes"]})
+    checks.check("lef signal pin layers", not high and signals,
+                 f"on {' '.join(used)}, {len(high)} off M2 to M7{short(high, 3)}")
+    supply = {name: sorted({layer for layer, box in pin["shapes"]}) for name, pin in pins.items()
+              if pin["use"] in ("POWER", "GROUND")}
+    counts = {name: len(pin["shapes"]) for name, pin in pins.items() if name in supply}
+    checks.check("lef supply pins",
+                 sorted(supply) == ["VDD", "VSS"] and all(layers == ["M9"] for layers in supply.values()),
+                 ", ".join(f"{name} {counts[name]} shapes on {' '.join(layers)}"
+                           for name, layers in sorted(supply.items())))
+
+    # Every third M7 track from the west is reserved for the chip's through-routes, so no M7
+    # shape of the abstract may reach into it.
+    start, count, step = layout["tracks"]["M7"]
+    stride = int(settings["RESERVED_TRACK_STEP"])
+    reserved = [(start + index * step) / dbu for index in range(0, count, stride)]
+    half = widths["M7"] / 2
+    shapes = [("OBS", box) for box in obstructions.get("M7", [])]
+    shapes += [(name, box) for name, pin in pins.items() for layer, box in pin["shapes"] if layer == "M7"]
+    hits = []
+    for owner, (x_min, y_min, x_max, y_max) in shapes:
+        index = bisect.bisect_right(reserved, x_min - half + 1e-6)
+        if index < len(reserved) and reserved[index] - half < x_max - 1e-6:
+            hits.append(f"{owner} {x_min} {y_min} {x_max} {y_max} over the track at x = {reserved[index]:.3f}")
+    checks.check("lef reserved M7 tracks", not hits and shapes,
+                 f"{len(reserved)} of {count} tracks reserved, {len(shapes)} M7 shapes, {len(hits)} on a reserved "
+                 f"track{short(hits, 2)}")
+
+
+def check_model(checks, corner, lib_path, lef_pins, constraints, ports_path):
+    cell, pins = read_liberty(lib_path)
+    checks.check(f"{corner} model cell", cell == "rainwater_pb", f"cell {cell}")
+    missing = sorted(set(lef_pins) - set(pins))
+    extra = sorted(set(pins) - set(lef_pins))
+    turned = sorted(name for name in set(pins) & set(lef_pins)
+                    if pins[name]["direction"] != lef_pins[name]["direction"].lower())
+    checks.check(f"{corner} model ports", not missing and not extra and not turned,
+                 f"{len(pins)} pins, {len(missing)} missing{short(missing)}, {len(extra)} extra{short(extra)}, "
+                 f"{len(turned)} with another direction{short(turned)}")
+
+    clock_ports = {name: port for port, name in constraints["clocks"].items()}
+    faults = []
+    counts = {"clock": 0, "input": 0, "reset": 0, "output": 0, "constant": 0}
+    for name, pin in sorted(pins.items()):
+        kinds = {(arc["related"], arc["type"]) for arc in pin["arcs"]}
+        if name in constraints["clocks"]:
+            counts["clock"] += 1
+            wanted = {(None, "min_clock_tree_path"), (None, "max_clock_tree_path"), (name, "min_pulse_width")}
+        elif name in constraints["constant"]:
+            counts["constant"] += 1
+            wanted = set()
+        elif name in constraints["inputs"]:
+            counts["input"] += 1
+            wanted = set()
+            for clock in constraints["inputs"][name]:
+                wanted.add((clock_ports[clock], "setup_rising"))
+                if name not in constraints["no_hold"]:
+                    wanted.add((clock_ports[clock], "hold_rising"))
+        elif name in constraints["bounded"]:
+            counts["reset"] += 1
+            wanted = set()
+            if not any(kind.startswith(("setup_", "recovery_")) for related, kind in kinds):
+                faults.append(f"{name} has no setup or recovery arc")
+        elif name in constraints["outputs"]:
+            counts["output"] += 1
+            wanted = {(clock_ports[clock], "rising_edge") for clock in constraints["outputs"][name]}
+            for clock in constraints["outputs"][name]:
+                groups = [arc["early"] for arc in pin["arcs"] if arc["related"] == clock_ports[clock]]
+                if sorted(set(groups)) != [False, True]:
+                    faults.append(f"{name} lacks an early or a late clock-to-output group")
+        else:
+            faults.append(f"{name} is not constrained in the SDC")
+            continue
+        for related, kind in sorted(wanted - kinds, key=str):
+            faults.append(f"{name} has no {kind} arc{' to ' + related if related else ''}")
+    checks.check(f"{corner} model arcs", not faults,
+                 ", ".join(f"{count} {kind}" for kind, count in counts.items())
+                 + f" ports, {len(faults)} faults{short(faults, 3)}")
+
+    # Setup and hold at each input against the timer on the delivered netlist and parasitics,
+    # both at zero input and clock slew.
+    header, rows = read_table(ports_path)
+    compared = 0
+    worst = (0.0, "")
+    off = []
+    for row in rows:
+        record = dict(zip(header, row))
+        port = record["port"]
+        for kind in ("setup", "hold"):
+            arcs = [arc for arc in pins.get(port, {"arcs": []})["arcs"]
+                    if arc["type"] == f"{kind}_rising" and arc["related"] == clock_ports.get(record["clock"])]
+            for edge in ("rise", "fall"):
+                timer = record[f"{kind}_{edge}"]
+                model = arcs[0]["first"].get(edge) if arcs else None
+                if timer == "-" and model is None:
+                    continue
+                if timer == "-" or model is None:
+                    off.append(f"{port} {kind} {edge}: model {'none' if model is None else model}, timer {timer}")
+                    continue
+                compared += 1
+                difference = model - float(timer)
+                if abs(difference) > abs(worst[0]):
+                    worst = (difference, f"{port} {kind} {edge}")
+                if abs(difference) > MODEL_TOLERANCE:
+                    off.append(f"{port} {kind} {edge}: model {model:.2f}, timer {float(timer):.2f} ps")
+    checks.check(f"{corner} model input timing", not off and compared > 0,
+                 f"{compared} setup and hold values, largest difference {worst[0]:+.2f} ps ({worst[1]}), "
+                 f"{len(off)} beyond {MODEL_TOLERANCE} ps{short(off, 3)}")
+
+
+def check_constraints(checks, timing):
+    for mode in MODES:
+        for corner in ("SS", "FF"):
+            delivered = read_figures(timing / f"delivered_{mode}_{corner}.tsv")
+            reference = read_figures(timing / f"reference_{mode}_{corner}.tsv")
+            warnings = delivered.get("warning", [])
+            checks.check(f"{mode} SDC read at {corner}", delivered["warnings"] == ["0"],
+                         f"{len(warnings)} warnings{short(warnings, 2)}")
+            for kind in ("setup", "hold"):
+                ours = float(delivered[kind][0])
+                theirs = float(reference[kind][0])
+                checks.check(f"{mode} SDC {kind} at {corner}", abs(ours - theirs) <= SDC_TOLERANCE,
+                             f"worst slack {ours:+.2f} ps, {theirs:+.2f} ps from the project's SDC, "
+                             f"within {SDC_TOLERANCE} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--timing", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--interface", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--lef")
+    parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH in place of the built one")
+    arguments = parser.parse_args()
+
+    views = Path(arguments.views)
+    timing = Path(arguments.timing)
+    platform = Path(arguments.platform)
+    lef_path = arguments.lef or views / "rainwater_pb.lef"
+    libraries = {corner: views / f"rainwater_pb_{corner.lower()}.lib" for corner in CORNERS}
+    libraries.update(item.split("=", 1) for item in arguments.liberty)
+
+    checks = Checks()
+    abstract = read_lef(lef_path)
+    check_abstract(checks, abstract, read_def(arguments.def_path), interface_ports(arguments.interface),
+                   flow_settings(arguments.config), layer_widths(platform / "lef/asap7_tech_1x_201209.lef"),
+                   macro_size(platform / "lef/fakeram_256x128.lef"))
+
+    lef_pins = {name: pin for name, pin in abstract[1].items() if pin["use"] not in ("POWER", "GROUND")}
+    constraints = read_sdc(views / "rainwater_pb_func.sdc")
+    for corner in CORNERS:
+        check_model(checks, corner, libraries[corner], lef_pins, constraints, timing / f"ports_{corner}.tsv")
+    check_constraints(checks, timing)
+
+    print(f"{checks.passed} passed, {checks.failed} failed")
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
