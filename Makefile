@@ -14,7 +14,7 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 include tools/tools.mk
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
-  signoff check-final check-cells check-timing scan xprop views copy-views check-views routed-picture
+  signoff check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -295,6 +295,31 @@ $(VIEW_CHECK)/reference_%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(SDC) scripts/sdc_tim
 check-views: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py doc/interface.rst
 	$(CHECK_VIEWS) > $(VIEW_CHECK)/check_views.log; \
 	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(VIEW_CHECK)/check_views.log; exit $$status
+
+# Bad copies of the views, each of which the check must fail: an M7 obstruction across a
+# reserved track, a model without one setup arc, a model with one setup value 20 ps off, and
+# constraints that name a port the netlist does not have.
+VIEW_FAULTS := $(VIEW_CHECK)/faults
+
+check-views-faults: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py scripts/view_faults.py scripts/sdc_timing.tcl
+	mkdir -p $(VIEW_FAULTS)/timing
+	python3 scripts/view_faults.py $(VIEWS) $(FINAL_DEF) $(VIEW_FAULTS)
+	cp $(VIEW_TIMING) $(VIEW_FAULTS)/timing/
+	CORNER=SS NETLIST=$(VIEWS)/rainwater_pb.v SPEF=$(VIEWS)/rainwater_pb.spef SDC=$(VIEW_FAULTS)/unmatched_port_func.sdc \
+	  OUT=$(VIEW_FAULTS)/timing/delivered_func_SS.tsv FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/sdc_timing.tcl \
+	  > $(VIEW_FAULTS)/unmatched_port_timing.log 2>&1
+	status=0; \
+	for fault in reserved_track:--lef=$(VIEW_FAULTS)/reserved_track.lef \
+	    missing_arc:--liberty=SS=$(VIEW_FAULTS)/missing_arc_ss.lib \
+	    setup_off:--liberty=FF=$(VIEW_FAULTS)/setup_off_ff.lib \
+	    unmatched_port:--timing=$(VIEW_FAULTS)/timing; do \
+	  name=$${fault%%:*}; \
+	  $(CHECK_VIEWS) $${fault#*:} > $(VIEW_FAULTS)/$$name.log; \
+	  result=$$?; \
+	  grep "^FAIL" $(VIEW_FAULTS)/$$name.log | sed "s/^/$$name: /"; \
+	  if [ $$result -eq 0 ]; then echo "$$name: not caught"; status=1; fi; \
+	done; \
+	exit $$status
 
 # ROUTED PICTURE
 routed-picture: $(FINAL_DEF)

@@ -1,0 +1,54 @@
+import re
+import sys
+from pathlib import Path
+
+
+def setup_group(text, port):
+    start = text.index(f'\n    pin("{port}") {{')
+    match = re.compile(r'\n      timing\(\) \{\n        related_pin : "\w+";\n        timing_type : setup_rising;.*?\n      \}',
+                       re.S).search(text, start)
+    return match
+
+
+def main():
+    views, def_path, out = (Path(argument) for argument in sys.argv[1:4])
+
+    # RESERVED TRACK
+    # One M7 obstruction, 2 um tall, right on a reserved track in the middle of the block.
+    with open(def_path) as layout:
+        for line in layout:
+            words = line.split()
+            if words[:2] == ["TRACKS", "X"] and words[-2] == "M7":
+                start, count, step = int(words[2]), int(words[4]), int(words[6])
+                break
+    x = (start + 3 * (count // 6) * step) / 1000
+    lines = (views / "rainwater_pb.lef").read_text().split("\n")
+    obstructions = lines.index("  OBS")
+    layer = next(index for index in range(obstructions, len(lines)) if lines[index].split()[:2] == ["LAYER", "M7"])
+    lines.insert(layer + 1, f"        RECT  {x - 0.016:.3f} 94 {x + 0.016:.3f} 96 ;")
+    (out / "reserved_track.lef").write_text("\n".join(lines))
+    print(f"reserved_track.lef: M7 obstruction over the track at x = {x:.3f} um")
+
+    # MISSING ARC
+    text = (views / "rainwater_pb_ss.lib").read_text()
+    group = setup_group(text, "wr_data[5]")
+    (out / "missing_arc_ss.lib").write_text(text[:group.start()] + text[group.end():])
+    print("missing_arc_ss.lib: no setup arc at wr_data[5]")
+
+    # SETUP OFF
+    text = (views / "rainwater_pb_ff.lib").read_text()
+    group = setup_group(text, "wr_valid")
+    values = re.compile(r'rise_constraint\(\w+\) \{\s*values\("([-\d.]+)').search(text, group.start())
+    changed = f"{float(values.group(1)) + 20:.2f}"
+    (out / "setup_off_ff.lib").write_text(text[:values.start(1)] + changed + text[values.end(1):])
+    print(f"setup_off_ff.lib: rising setup of wr_valid {values.group(1)} ps made {changed} ps")
+
+    # UNMATCHED PORT
+    text = (views / "rainwater_pb_func.sdc").read_text()
+    line = "set_load -pin_load 10.0000 [get_ports {rd_data[511]}]"
+    (out / "unmatched_port_func.sdc").write_text(text.replace(line, line.replace("511", "512")))
+    print("unmatched_port_func.sdc: the load of rd_data[511] set on rd_data[512]")
+
+
+if __name__ == "__main__":
+    main()
