@@ -135,13 +135,15 @@ picture: $(RESULTS)/3_place.odb
 # SIGN-OFF
 # The sign-off command judges the final layout in both modes at every corner; the project's own
 # checks cover the targets that it does not measure. Every check runs, and any failure fails.
+# Note that make -n runs these recipes too, sign-off runs included, because they call make.
 OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views
 
-# A0 first, then the A1 respin built on it; both run whatever the other's verdict.
+# A0 first, then the A1 respin built on it; both run whatever the other's verdict. The views
+# come first, because the sign-off run compares the committed ones with them.
 signoff:
 	$(MAKE) -k signoff-a0 a1-signoff
 
-signoff-a0: $(FINAL_GDS) $(FINAL_NETLIST)
+signoff-a0: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
 	status=0; \
 	signoff run signoff/rainwater_pb.toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

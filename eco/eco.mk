@@ -139,15 +139,15 @@ a1: a1-function a1-equiv a1-timing a1-compare
 
 # A1 SIGN-OFF
 # The whole sign-off run of the A1 layout against its own configuration, whose frozen table
-# holds it to routed A0, then the ECO's proof, timing and layer comparison and the two netlist
-# tests on the A1 netlist.
+# holds it to routed A0 and whose rebuilt table compares A0's committed abstract and models,
+# then the ECO's proof, timing and layer comparison and the two netlist tests on the A1 netlist.
 A1_SIM_DIR := $(A1_DIR)/sim
 
 a1-netlist-tests: $(A1_FINAL_GDS) $(CELL_MODELS)
 	mkdir -p $(A1_SIM_DIR)
 	$(MAKE) -k scan xprop FINAL_NETLIST=$(A1_RESULTS)/6_final.v SIM_DIR=$(A1_SIM_DIR) CELL_MODELS=$(CELL_MODELS)
 
-a1-signoff: $(A1_FINAL_GDS) $(A1_NETLIST) $(A1_STAMP)
+a1-signoff: $(A1_FINAL_GDS) $(A1_NETLIST) $(A1_STAMP) $(A1_VIEW_FILES) $(REBUILT_VIEWS)
 	status=0; \
 	signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) --out $(BUILD)/signoff/a1 || status=1; \
 	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests || status=1; \
