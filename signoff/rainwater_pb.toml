@@ -45,6 +45,23 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
 
+# The committed abstract and timing models equal the ones that make views writes from this layout.
+[[rebuilt]]
+committed = "views/rainwater_pb.lef"
+built = "build/views/rainwater_pb.lef"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_ss.lib"
+built = "build/views/rainwater_pb_ss.lib"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_tt.lib"
+built = "build/views/rainwater_pb_tt.lib"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_ff.lib"
+built = "build/views/rainwater_pb_ff.lib"
+
 [power]
 workload = "test=workload,seed=1"
 from_ns = "window_start_ns"            # the sustained window of the workload run

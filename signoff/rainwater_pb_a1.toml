@@ -56,6 +56,24 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
 
+# A1 keeps the pins and base layers of A0, and is delivered with A0's abstract and timing models,
+# which must equal the ones that make views writes from the A0 layout.
+[[rebuilt]]
+committed = "views/rainwater_pb.lef"
+built = "build/views/rainwater_pb.lef"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_ss.lib"
+built = "build/views/rainwater_pb_ss.lib"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_tt.lib"
+built = "build/views/rainwater_pb_tt.lib"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_ff.lib"
+built = "build/views/rainwater_pb_ff.lib"
+
 [power]
 workload = "test=workload,seed=1"
 from_ns = "window_start_ns"            # the sustained window of the workload run
