@@ -7,27 +7,116 @@ and is handed over as a hard macro.
 Views
 -----
 
-``make views`` writes every view into ``build/views``. All of them come from the
-signed-off layout of the same commit.
+``make views`` writes the A0 views into ``build/views`` and ``make a1-views``
+the A1 views into ``build/a1/views``, each from the layout that its sign-off
+run judges. ``make signoff`` builds both sets before it runs. The abstract, the
+timing models, the constraints and both spare-cell maps are also committed in
+``views/``, and every sign-off run compares the committed abstract and models
+with the ones just built.
 
-=============================  ==========================================================
-file                           content
-=============================  ==========================================================
-``rainwater_pb.gds``           layout, SRAMs as black boxes (the kit has no SRAM layout)
-``rainwater_pb.lef``           abstract, with the reserved M7 tracks left open
-``rainwater_pb_ss.lib``        timing model at SS, and ``_tt`` and ``_ff`` at the other
-                               corners, each written in a session of its own from
-                               constraints without input drivers
-``rainwater_pb.v``             final netlist, scan chains and spares included
-``rainwater_pb.spef``          extracted parasitics
-``rainwater_pb_func.sdc``      constraints of the functional mode, and ``_shift`` of the
-                               scan shift mode
-``rainwater_pb_spares.csv``    spare-cell map: group, kind, cell, place and pin nets of
-                               each spare, for later metal changes
-=============================  ==========================================================
+================================  ========  ==================================================
+file                              revision  content
+================================  ========  ==================================================
+``rainwater_pb.gds``              A0        layout, SRAMs as black boxes (the kit has no SRAM
+                                            layout)
+``rainwater_pb.lef``              A0, A1    abstract: signal pins, the M9 supply straps, and
+                                            every shape of the layout as an obstruction as
+                                            drawn, so that the reserved M7 tracks stay open
+``rainwater_pb_ss.lib``           A0, A1    timing model at SS, and ``_tt`` and ``_ff`` at
+                                            the other corners
+``rainwater_pb.v``                A0        final netlist, scan chains and spares included
+``rainwater_pb.spef``             A0        parasitics extracted by the layout flow
+``rainwater_pb_func.sdc``         A0        constraints of the functional mode, and
+                                            ``_shift`` of the scan shift mode
+``rainwater_pb_spares.csv``       A0        spare-cell map
+``rainwater_pb_a1.gds``           A1        layout after the metal-only respin
+``rainwater_pb_a1_spares.csv``    A1        spare-cell map, with the spares that each A1
+                                            change took
+``rainwater_pb_a1_layers.txt``    A1        per-layer XOR of the A0 and A1 GDS files
+================================  ========  ==================================================
 
-The A1 GDS and its layer comparison with A0 come from ``make a1-layout
-a1-compare``.
+The first line of the abstract, the models and the constraints names the make
+target and the script that wrote the file. Times are in ps and capacitances in
+fF, as in the ASAP7 Liberty files.
+
+A1 is delivered with the abstract and timing models of A0. Its pins, outline
+and base layers are those of A0, which the A1 sign-off run checks, and its M7
+wires keep off the reserved tracks as well. Its flag paths are slower than
+A0's (``runs/a1_respin.rst``), which the A0 models do not show.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with one corner loaded, from the
+functional constraints without their input drivers. The models leave the input
+drivers, the port budgets and the clock uncertainty to the top.
+
+* Every input on ``clk`` or ``ring_clk`` has a setup and a hold arc to its
+  clock.
+* Every output has a clock-to-output arc from its clock, with the early times
+  in the group that carries an ``sdf_cond``.
+* ``clk`` and ``ring_clk`` have their clock tree paths, minimum pulse width and
+  minimum period.
+* ``rst_n`` and ``ring_rst_n`` have a setup arc alone, from their bounded
+  release delay.
+* ``scan_en`` and ``test_mode`` have no arc, because the functional mode holds
+  them at 0.
+
+Constraints
+~~~~~~~~~~~
+
+The delivered SDC files are written by the timer after the project's
+constraints have been read on the final layout with the clocks propagated, so
+they need no helper script. Port budgets count from the mean clock arrival at
+the port registers. In the delivered files, each port delay names the register
+clock pin nearest that mean at SS with ``-reference_pin``, so the delays stay
+right at the other corners too. The files also set the input drivers, the
+output loads, the derates (twice the derate on the SRAMs) and the exceptions.
+
+Spare-cell map
+~~~~~~~~~~~~~~
+
+One row a spare: its group, kind, instance, cell, centre in um, and the nets on
+its pins. A spare whose output is unconnected, or a spare flop whose D is on
+its group's tie net, is free. The A1 map adds the column ``used_by``
+(``A1 change 1`` or ``A1 change 2``). A spare is marked where the nets on its
+pins differ from the A0 map, and the map is written only if the ECO's own list
+of the spares that each change took says the same. The CSV files carry no
+comment line.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs with ``make signoff``. It reads the views as the chip
+team reads them: the abstract and models as text, and the netlist, parasitics
+and delivered SDC in OpenSTA with the kit's Liberty and the SRAM's.
+
+================================  ==========================================================
+item                              rule
+================================  ==========================================================
+abstract outline                  equals the die of the final layout
+abstract ports                    each port of the interface notes with its direction and
+                                  width, and no other
+pin edges                         each signal pin on the edge that the interface notes give,
+                                  north and south pins inside the B2|B3 channel
+pin layers                        signal pins on M2 to M7, supply pins on M9 alone
+reserved M7 tracks                no M7 obstruction or pin over any reserved track
+model ports                       the pins of the abstract, with the same directions
+model arcs                        as listed under Timing models, at every corner
+model input timing                setup and hold of every input within 2 ps of the timer on
+                                  the delivered netlist and parasitics at the same corner,
+                                  at zero slew and without clock uncertainty
+SDC read                          each delivered SDC at SS and FF with no warning, so every
+                                  object it names exists
+SDC slack                         worst setup and hold within 3 ps of the project's own SDC
+                                  on the final layout, in both modes at SS and FF
+================================  ==========================================================
+
+``make check-views-faults`` runs the check on four bad copies (an M7
+obstruction over a reserved track, a model without one setup arc, a model with
+one setup value 20 ps off, an SDC that names a port the netlist lacks), each of
+which must fail. The results on the current layout are in
+``runs/views_check.rst``.
 
 Placement and routing at the top
 --------------------------------
