@@ -46,6 +46,8 @@ def main():
     # UNMATCHED PORT
     text = (views / "rainwater_pb_func.sdc").read_text()
     line = "set_load -pin_load 10.0000 [get_ports {rd_data[511]}]"
+    if line not in text:
+        sys.exit(f"no line '{line}' in the delivered SDC")
     (out / "unmatched_port_func.sdc").write_text(text.replace(line, line.replace("511", "512")))
     print("unmatched_port_func.sdc: the load of rd_data[511] set on rd_data[512]")
 
