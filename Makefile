@@ -14,7 +14,8 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 include tools/tools.mk
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
-  signoff check-final check-cells check-timing scan xprop views routed-picture full-flag
+  signoff check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
+  full-flag
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -135,13 +136,15 @@ picture: $(RESULTS)/3_place.odb
 # SIGN-OFF
 # The sign-off command judges the final layout in both modes at every corner; the project's own
 # checks cover the targets that it does not measure. Every check runs, and any failure fails.
-OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop
+# Note that make -n runs these recipes too, sign-off runs included, because they call make.
+OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views
 
-# A0 first, then the A1 respin built on it; both run whatever the other's verdict.
+# A0 first, then the A1 respin built on it; both run whatever the other's verdict. The views
+# come first, because the sign-off run compares the committed ones with them.
 signoff:
 	$(MAKE) -k signoff-a0 a1-signoff
 
-signoff-a0: $(FINAL_GDS) $(FINAL_NETLIST)
+signoff-a0: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
 	status=0; \
 	signoff run signoff/rainwater_pb.toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
@@ -213,11 +216,18 @@ full-flag a1-full-flag:
 	  [ $$status -eq 0 ] && grep -q "^FULL FLAG PASS" $(FULL_FLAG_LOG)
 
 # HAND-OFF VIEWS
-# GDS, abstract, a timing model for each corner, netlist, parasitics and the constraints of both
-# modes. The models are written from constraints without input drivers, which would otherwise
-# count into every arc.
+# GDS, abstract, a timing model for each corner, netlist, parasitics, the constraints of both
+# modes and the spare-cell map, all from the final layout. The models are written from
+# constraints without input drivers, which would otherwise count into every arc.
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/rainwater_pb, .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv)
+COMMITTED_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv)
+REBUILT_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib)
+
+# The first line of the abstract, the models and the constraints names the target and script
+# that wrote them. It takes the place of the layout tool's stamp, which names the tool's build,
+# so that a view built again from the same layout equals the committed copy.
+stamp = sed -i -e '1i $(1)' -e '1,2{/generated-by:\|^. libraries:/d}' $@
 
 views: $(VIEW_FILES)
 
@@ -233,18 +243,26 @@ $(VIEWS)/rainwater_pb.spef: $(FINAL_SPEF)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rainwater_pb_%.sdc: constraints/rainwater_pb_%.sdc
+# The delivered constraints stand alone: the port delays are written by the timer, counted
+# from a named register clock pin, so they need no helper script.
+$(VIEWS)/rainwater_pb_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) constraints/rainwater_pb_%.sdc flow/constraints_view.tcl
 	mkdir -p $(VIEWS)
-	cp $< $@
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/rainwater_pb_$*.sdc OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_RUN) flow/constraints_view.tcl > $(VIEWS)/constraints_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/constraints_$*.log; exit 1; }
+	$(call stamp,# Written by make views with flow/constraints_view.tcl)
 
 # The spare-cell map lists every spare with its place and the nets on its pins.
 $(VIEWS)/rainwater_pb_spares.csv: $(FINAL_DEF) scripts/spare_map.tcl
 	mkdir -p $(VIEWS)
-	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/spare_map.tcl > $(VIEWS)/spare_map.log 2>&1
+	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/spare_map.tcl > $(VIEWS)/spare_map.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/spare_map.log; exit 1; }
 
 $(VIEWS)/rainwater_pb.lef: $(FINAL_DEF) flow/abstract.tcl
 	mkdir -p $(VIEWS)
-	DEF=$(FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1
+	DEF=$(FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/abstract.log; exit 1; }
+	$(call stamp,# Written by make views with flow/abstract.tcl)
 
 $(VIEWS)/model.sdc: constraints/rainwater_pb_func.sdc
 	mkdir -p $(VIEWS)
@@ -252,7 +270,78 @@ $(VIEWS)/model.sdc: constraints/rainwater_pb_func.sdc
 
 $(VIEWS)/rainwater_pb_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS)/model.sdc flow/timing_model.tcl
 	CORNER=$(shell echo $* | tr a-z A-Z) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(VIEWS)/model.sdc LIBERTY=$@ \
-	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/timing_model.tcl > $(VIEWS)/model_$*.log 2>&1
+	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/timing_model.tcl > $(VIEWS)/model_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/model_$*.log; exit 1; }
+	$(call stamp,/* Written by make views with flow/timing_model.tcl */)
+
+# The committed copies in views/ are refreshed from the build with this target.
+copy-views: $(COMMITTED_VIEWS)
+	mkdir -p views
+	cp $^ views/
+
+# VIEWS CHECK
+# The abstract's pins, layers and reserved M7 tracks; each model's ports and arcs, and its input
+# setup and hold against the timer on the delivered netlist and parasitics at the same corner;
+# each delivered SDC read on the delivered netlist, against the project's own SDC on the final
+# layout. The timer runs once a corner and mode, so make -j runs them side by side.
+VIEW_CHECK := $(FLOW_DIR)/check_views
+VIEW_CORNERS := SS TT FF
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/ports_$(corner).tsv) \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEW_CHECK)/delivered_$(mode)_$(corner).tsv \
+  $(VIEW_CHECK)/reference_$(mode)_$(corner).tsv))
+CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --timing $(VIEW_CHECK) --def $(FINAL_DEF) \
+  --interface doc/interface.rst --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+TIMER := sta -no_splash -exit
+split = $(word $(2),$(subst _, ,$(1)))
+
+$(VIEW_CHECK)/ports_%.tsv: $(VIEWS)/rainwater_pb.v $(VIEWS)/rainwater_pb.spef $(VIEWS)/rainwater_pb_func.sdc scripts/port_timing.tcl
+	mkdir -p $(VIEW_CHECK)
+	CORNER=$* NETLIST=$(VIEWS)/rainwater_pb.v SPEF=$(VIEWS)/rainwater_pb.spef SDC=$(VIEWS)/rainwater_pb_func.sdc \
+	  OUT=$@ FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/port_timing.tcl > $(VIEW_CHECK)/ports_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEW_CHECK)/ports_$*.log; exit 1; }
+
+$(VIEW_CHECK)/delivered_%.tsv: $(VIEWS)/rainwater_pb.v $(VIEWS)/rainwater_pb.spef $(VIEWS)/rainwater_pb_func.sdc \
+    $(VIEWS)/rainwater_pb_shift.sdc scripts/sdc_timing.tcl
+	mkdir -p $(VIEW_CHECK)
+	CORNER=$(call split,$*,2) NETLIST=$(VIEWS)/rainwater_pb.v SPEF=$(VIEWS)/rainwater_pb.spef \
+	  SDC=$(VIEWS)/rainwater_pb_$(call split,$*,1).sdc OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(TIMER) scripts/sdc_timing.tcl > $(VIEW_CHECK)/delivered_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEW_CHECK)/delivered_$*.log; exit 1; }
+
+$(VIEW_CHECK)/reference_%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(SDC) scripts/sdc_timing.tcl
+	mkdir -p $(VIEW_CHECK)
+	CORNER=$(call split,$*,2) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/rainwater_pb_$(call split,$*,1).sdc \
+	  OUT=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/sdc_timing.tcl > $(VIEW_CHECK)/reference_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEW_CHECK)/reference_$*.log; exit 1; }
+
+check-views: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py doc/interface.rst
+	$(CHECK_VIEWS) > $(VIEW_CHECK)/check_views.log; \
+	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(VIEW_CHECK)/check_views.log; exit $$status
+
+# Bad copies of the views, each of which the check must fail: an M7 obstruction across a
+# reserved track, a model without one setup arc, a model with one setup value 20 ps off, and
+# constraints that name a port the netlist does not have.
+VIEW_FAULTS := $(VIEW_CHECK)/faults
+
+check-views-faults: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py scripts/view_faults.py scripts/sdc_timing.tcl
+	mkdir -p $(VIEW_FAULTS)/timing
+	python3 scripts/view_faults.py $(VIEWS) $(FINAL_DEF) $(VIEW_FAULTS)
+	cp $(VIEW_TIMING) $(VIEW_FAULTS)/timing/
+	CORNER=SS NETLIST=$(VIEWS)/rainwater_pb.v SPEF=$(VIEWS)/rainwater_pb.spef SDC=$(VIEW_FAULTS)/unmatched_port_func.sdc \
+	  OUT=$(VIEW_FAULTS)/timing/delivered_func_SS.tsv FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/sdc_timing.tcl \
+	  > $(VIEW_FAULTS)/unmatched_port_timing.log 2>&1
+	status=0; \
+	for fault in reserved_track:--lef=$(VIEW_FAULTS)/reserved_track.lef \
+	    missing_arc:--liberty=SS=$(VIEW_FAULTS)/missing_arc_ss.lib \
+	    setup_off:--liberty=FF=$(VIEW_FAULTS)/setup_off_ff.lib \
+	    unmatched_port:--timing=$(VIEW_FAULTS)/timing; do \
+	  name=$${fault%%:*}; \
+	  $(CHECK_VIEWS) $${fault#*:} > $(VIEW_FAULTS)/$$name.log; \
+	  result=$$?; \
+	  grep "^FAIL" $(VIEW_FAULTS)/$$name.log | sed "s/^/$$name: /"; \
+	  if [ $$result -eq 0 ]; then echo "$$name: not caught"; status=1; fi; \
+	done; \
+	exit $$status
 
 # ROUTED PICTURE
 routed-picture: $(FINAL_DEF)
