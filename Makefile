@@ -58,7 +58,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/rainwater_pb_func.sdc
 # their own stage.
 CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl
 FINISH_SOURCES := flow/final_rc.tcl
-VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl
+VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl flow/constraints_view.tcl
 FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
 
 $(RESULTS)/flow.stamp: $(FLOW_SOURCES) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
@@ -137,16 +137,17 @@ picture: $(RESULTS)/3_place.odb
 # The sign-off command judges the final layout in both modes at every corner; the project's own
 # checks cover the targets that it does not measure. Every check runs, and any failure fails.
 # Note that make -n runs these recipes too, sign-off runs included, because they call make.
-OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views
+OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag
 
 # A0 first, then the A1 respin built on it; both run whatever the other's verdict. The views
 # come first, because the sign-off run compares the committed ones with them.
+# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
 signoff:
 	$(MAKE) -k signoff-a0 a1-signoff
 
 signoff-a0: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
 	status=0; \
-	signoff run signoff/rainwater_pb.toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/rainwater_pb.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -260,7 +261,8 @@ $(VIEWS)/rainwater_pb_spares.csv: $(FINAL_DEF) scripts/spare_map.tcl
 
 $(VIEWS)/rainwater_pb.lef: $(FINAL_DEF) flow/abstract.tcl
 	mkdir -p $(VIEWS)
-	DEF=$(FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
+	DEF=$(FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) RESERVED_TRACK_STEP=$$(sed -n 's/^export RESERVED_TRACK_STEP = //p' flow/config.mk) \
+	  $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEWS)/abstract.log; exit 1; }
 	$(call stamp,# Written by make views with flow/abstract.tcl)
 

@@ -157,6 +157,6 @@ a1-netlist-tests: $(A1_FINAL_GDS) $(CELL_MODELS)
 
 a1-signoff: $(A1_FINAL_GDS) $(A1_NETLIST) $(A1_STAMP) $(A1_VIEW_FILES) $(REBUILT_VIEWS)
 	status=0; \
-	signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) --out $(BUILD)/signoff/a1 || status=1; \
-	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests || status=1; \
+	signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/a1 || status=1; \
+	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests a1-full-flag || status=1; \
 	exit $$status
