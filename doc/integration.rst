@@ -19,9 +19,10 @@ file                              revision  content
 ================================  ========  ==================================================
 ``rainwater_pb.gds``              A0        layout, SRAMs as black boxes (the kit has no SRAM
                                             layout)
-``rainwater_pb.lef``              A0, A1    abstract: signal pins, the M9 supply straps, and
-                                            every shape of the layout as an obstruction as
-                                            drawn, so that the reserved M7 tracks stay open
+``rainwater_pb.lef``              A0, A1    abstract: signal pins, the M9 supply pins,
+                                            M1 to M6 obstructed over the die, M7 obstructed
+                                            but for the reserved tracks, and the M8 and M9
+                                            straps as drawn
 ``rainwater_pb_ss.lib``           A0, A1    timing model at SS, and ``_tt`` and ``_ff`` at
                                             the other corners
 ``rainwater_pb.v``                A0        final netlist, scan chains and spares included
