@@ -128,14 +128,19 @@ Placement and routing at the top
 * Every third M7 track is free over the whole block for the chip's
   through-routes. M8 and M9 carry only the block's power mesh.
 * The supply pins are M9 straps (VDD and VSS, 12 shapes each). The block's
-  own static drop is 1.27% with its pins as ideal sources. The chip's drop adds
-  to it, so the chip's budget for the 3% is 1.7% at the block's M9 pins.
+  own static drop is 1.02% with its pins as ideal sources and the workload's
+  power (run ``record_cg``). The chip's drop adds to it, so the chip's budget
+  for the 3% is 1.98% at the block's M9 pins.
 
 Timing at the top
 -----------------
 
-* Port budgets are counted from the mean clock arrival at the port registers,
-  so the timing models carry the block's clock insertion (about 213 ps at SS).
+* Port budgets are counted from the mean clock arrival at the registers, so
+  the timing models carry the block's clock insertion: 257 ps at SS, 198 ps at
+  TT and 166 ps at FF on average, 286 ps at the latest register at SS (run
+  ``record_cg``).
+* 72 clock gates sit inside the block. Their enables come from flops, and
+  ``scan_en`` opens all of them.
 * ``clk`` and ``ring_clk`` are asynchronous. Only the register ring crosses
   between them, inside the block.
 * Every figure on an SRAM path rests on the SRAM's typical-only model with a 10%
@@ -153,8 +158,11 @@ Ring and resets
 Scan
 ----
 
-Nine chains: 0 to 7 on ``clk`` and 8 on ``ring_clk``, 185 to 1,260 flops long.
-The scan flops have only an inverted output, so a chain may invert: chains 1,
-2, 4, 6, 7 and 8 invert and chains 0, 3 and 5 do not in the current layout.
-The reset synchronizers and the three ready flops are outside the chains.
-``test_mode`` high bypasses the reset synchronizers.
+Nine chains: 0 to 7 on ``clk`` and 8 on ``ring_clk``, 185 to 1,272 flops long.
+The scan flops have only an inverted output, so a chain may invert: chains 0,
+2, 3, 7 and 8 invert and chains 1, 4, 5 and 6 do not in the current layout
+(run ``record_cg``). The reset synchronizers and the three ready flops are
+outside the chains. ``test_mode`` high bypasses the reset synchronizers.
+``scan_en`` must stay high for the whole shift, because it also opens every
+clock gate; in capture each gate follows the enable that the chains loaded.
+Within a chain the flops of one clock gate follow each other.

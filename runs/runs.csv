@@ -24,4 +24,5 @@ cts_cg_location_stitch,clock tree,63.6,0,19.2,,not routed,,,,,clock_gating.rst
 cts_cg_gate_stitch,clock tree,126.3,0,20.0,,not routed,,,,47.6,clock_gating.rst
 signoff_cg,sign-off,166.8,0,8.9,0 (69 gcells over derating),0,23238,38047,185.4,47.6,clock_gating.rst
 decks_cg,sign-off decks,,,,,0,,,,,clock_gating.rst
-a1_cg_eco,ECO route,,,,,,,,,,clock_gating.rst
+record_cg,sign-off,166.8,0,8.9,0 (69 gcells over derating),0,23238,38047,185.4,47.6,views_check.rst
+record_cg_a1,sign-off,165.1,0,9.5,0,0,23238,38047,163.3,47.6,a1_respin_cg.rst
