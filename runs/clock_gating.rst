@@ -110,3 +110,19 @@ hold buffers are therefore gone from the SRAM inputs, not from the block as a wh
 
 All figures that pass through an SRAM rest on its typical-only model with the
 10% derate and are estimates.
+
+WAITS through its gate
+----------------------
+
+The design review found that a WAITS counter opened by ``read_wait_q`` alone
+never sees the edges of its synchronous clear (Design review, CG-1), so its
+gate also opens while the main domain is in reset. With that term taken out of
+a copy of the RTL, ``signoff run --only design,bench`` failed three runs, for
+example::
+
+   fail run/test=resets,seed=11: BENCH FAIL: 2 mismatches in resets, after: MISMATCH resets at
+   57843.217 ns, cycle 61339: register 3 reads 00000010, which matches no snapshot since
+   57693.1 ns (model now 00000000)
+
+and ``test=random`` with seeds 9 and 10 failed the same way. The RTL as
+committed passes all twelve runs.
