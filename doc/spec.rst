@@ -283,7 +283,9 @@ behind it. A random search of 1.2 million cycles of the reference model, over
 every threshold, found no occupancy above 3. FULL_SEEN, the FULL field and late
 change 1 therefore never act with this bank choice. They are kept because the
 requirements ask for change 1. Mutants of the full-flag logic cannot be
-caught from the ports.
+caught from the ports. The full-flag test reaches these flags by holding back
+the drains of chosen banks inside the design (Rainwater-PB test plan, Forced
+internal state).
 
 The choice and its update of occupancy, timers and flags form one
 register-to-register loop. Every path that starts at an expired or full flag
