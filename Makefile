@@ -13,6 +13,13 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 
 include tools/tools.mk
 
+# HAND-OFF VIEW FILES
+# Defined here, ahead of the sign-off rules whose prerequisites they are.
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/rainwater_pb, .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv)
+COMMITTED_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv)
+REBUILT_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib)
+
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
   signoff check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
   full-flag
@@ -220,10 +227,6 @@ full-flag a1-full-flag:
 # GDS, abstract, a timing model for each corner, netlist, parasitics, the constraints of both
 # modes and the spare-cell map, all from the final layout. The models are written from
 # constraints without input drivers, which would otherwise count into every arc.
-VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/rainwater_pb, .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv)
-COMMITTED_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv)
-REBUILT_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib)
 
 # The first line of the abstract, the models and the constraints names the target and script
 # that wrote them. It takes the place of the layout tool's stamp, which names the tool's build,
