@@ -129,7 +129,7 @@ Placement and routing at the top
   through-routes. M8 and M9 carry only the block's power mesh.
 * The supply pins are M9 straps (VDD and VSS, 12 shapes each). The block's
   own static drop is 1.02% with its pins as ideal sources and the workload's
-  power (run ``record_cg``). The chip's drop adds to it, so the chip's budget
+  power (run ``release_1_0``). The chip's drop adds to it, so the chip's budget
   for the 3% is 1.98% at the block's M9 pins.
 
 Timing at the top
@@ -138,7 +138,7 @@ Timing at the top
 * Port budgets are counted from the mean clock arrival at the registers, so
   the timing models carry the block's clock insertion: 257 ps at SS, 198 ps at
   TT and 166 ps at FF on average, 286 ps at the latest register at SS (run
-  ``record_cg``).
+  ``release_1_0``).
 * 72 clock gates sit inside the block. Their enables come from flops, and
   ``scan_en`` opens all of them.
 * ``clk`` and ``ring_clk`` are asynchronous. Only the register ring crosses
@@ -161,7 +161,7 @@ Scan
 Nine chains: 0 to 7 on ``clk`` and 8 on ``ring_clk``, 185 to 1,272 flops long.
 The scan flops have only an inverted output, so a chain may invert: chains 0,
 2, 3, 7 and 8 invert and chains 1, 4, 5 and 6 do not in the current layout
-(run ``record_cg``). The reset synchronizers and the three ready flops are
+(run ``release_1_0``). The reset synchronizers and the three ready flops are
 outside the chains. ``test_mode`` high bypasses the reset synchronizers.
 ``scan_en`` must stay high for the whole shift, because it also opens every
 clock gate; in capture each gate follows the enable that the chains loaded.

@@ -26,3 +26,6 @@ signoff_cg,sign-off,166.8,0,8.9,0 (69 gcells over derating),0,23238,38047,185.4,
 decks_cg,sign-off decks,,,,,0,,,,,clock_gating.rst
 record_cg,sign-off,166.8,0,8.9,0 (69 gcells over derating),0,23238,38047,185.4,47.6,views_check.rst
 record_cg_a1,sign-off,165.1,0,9.5,0,0,23238,38047,163.3,47.6,a1_respin_cg.rst
+release_first,sign-off (release),,,,,,,,,,release.rst
+release_1_0,sign-off (release),166.8,0,8.9,0 (69 gcells over derating),0,23238,38047,185.4,47.6,release.rst
+release_1_0_a1,sign-off (release),165.1,0,9.5,0,0,23238,38047,163.3,47.6,release.rst
