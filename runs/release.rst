@@ -14,8 +14,8 @@ with exit 0 in about 46 minutes on 8 threads (run ``release_1_0``).
    SIGNOFF PASS rainwater_pb: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS rainwater_pb_a1: 31 passed; not applicable: antenna, levels, faults
 
-The pending list (``signoff/pending``) is empty, so nothing was open at either
-release run.
+The project has no pending list (no ``signoff/pending`` or ``tb/pending``), so
+nothing was open at either release run.
 
 Main figures
 ------------
@@ -65,7 +65,9 @@ Not run
 * ``make check-views-faults`` and the own checks' bad-input runs, which are
   demonstrations and not part of ``make signoff`` (``runs/views_check.rst``,
   ``runs/own_checks_cg.rst``).
-* The continuous-integration script, which was run on its own
-  (CI_RESULT).
+* The continuous-integration script, which was run on its own: ``bash .ci/run``
+  in a fresh clone of commit 4478e73 with an empty ``HOME`` printed
+  ``5 passed, 0 failed`` (function, place, equiv, early, check-floorplan) in
+  about five minutes.
 * The sign-off DRC samples 103 of the die's 513 windows, as the command does
   by default.
