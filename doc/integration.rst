@@ -43,7 +43,8 @@ fF, as in the ASAP7 Liberty files.
 A1 is delivered with the abstract and timing models of A0. Its pins, outline
 and base layers are those of A0, which the A1 sign-off run checks, and its M7
 wires keep off the reserved tracks as well. Its flag paths are slower than
-A0's (``runs/a1_respin.rst``), which the A0 models do not show.
+A0's (run record A1 respin on the clock-gated A0, Timing), which the A0 models
+do not show.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -117,7 +118,7 @@ SDC slack                         worst setup and hold within 3 ps of the projec
 obstruction over a reserved track, a model without one setup arc, a model with
 one setup value 20 ps off, an SDC that names a port the netlist lacks), each of
 which must fail. The results on the current layout are in
-``runs/views_check.rst``.
+the run record Hand-off views of the clock-gated layout.
 
 Placement and routing at the top
 --------------------------------

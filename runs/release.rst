@@ -63,8 +63,8 @@ Not run
 -------
 
 * ``make check-views-faults`` and the own checks' bad-input runs, which are
-  demonstrations and not part of ``make signoff`` (``runs/views_check.rst``,
-  ``runs/own_checks_cg.rst``).
+  demonstrations and not part of ``make signoff`` (run records Hand-off views
+  of the clock-gated layout and Own checks added with clock gating).
 * The continuous-integration script, which was run on its own: ``bash .ci/run``
   in a fresh clone of commit 4478e73 with an empty ``HOME`` printed
   ``5 passed, 0 failed`` (function, place, equiv, early, check-floorplan) in
