@@ -273,3 +273,74 @@ changed specification.
      - low
      - the specification and README give the synthesized and placed cell counts with their run
      - README targets table
+
+SRAM clock gates
+----------------
+
+For release 1.1 each SRAM macro is clocked through a gate of its own, enabled by
+its command flop (specification, Clock gating, SRAM clocks). The changed plan was
+reviewed against the requirements by a reviewer who had no part in it and who
+was given only the requirements and the changed specification. The reviewer
+worked the first access after reset, back-to-back accesses of one macro and of
+the two macros of a bank, scan shift and capture, and ``test_mode`` through the
+plan edge by edge, and found no fault in them. The faults below were found in
+the budgets and the text around the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - SG-1
+     - The early-clock budget left out the gate's own delay: the x2 gate takes 108 to 115 ps at SS
+       into a macro clock pin (slew 181 to 195 ps against the macro's 227 ps limit), so a gate
+       hung where the macro pin used to hang clocks the macro 38 to 75 ps late, and every SRAM
+       input misses hold at FF by 17 to 36 ps
+     - medium
+     - the SRAM gates are the x5 cell (about 60 ps); the tree step hangs each gate's clock pin
+       on the net that makes the macro pin, not the gate pin, 40 to 70 ps early at SS, and
+       reports each macro's lead at SS and FF; the sections Enables and timing and Clock tree
+       say so
+     - tree step lead report; sign-off hold at FF; hold buffers ending at SRAM inputs
+       (run records)
+   * - SG-2
+     - A gate enable or test enable stuck at 1 changes no port value, so such a mutant survives
+       the sign-off bench
+     - medium
+     - the rule (every macro edge in ``func`` has ``ce_in`` high, every operation gets its edge)
+       is stated in the specification and checked at the twelve macro pins by an RTL test; the
+       locked sign-off bench cannot see it, which stays listed as a weakness
+     - ``make sram-gate`` and its fault runs ``make sram-gate-faults`` (enable tied high,
+       enable from the bank choice, no gate, test enable tied low: all caught)
+   * - SG-3
+     - With the idle-edge unknown gone, a capture one cycle late or from the other macro returns
+       stale data instead of unknown data, and the capture select was not specified
+     - low
+     - the select is specified (``capture_upper``, loaded at the edge of the operation); the RTL
+       test checks reads followed by an idle cycle, a write to the same macro and an access of
+       the other macro
+     - ``make sram-gate`` (back-to-back and data checks)
+   * - SG-4
+     - The power basis counted the rising edge only (17.1 mW for twelve macros, not 34.5), gave
+       no saving, and did not mark its figures as estimates
+     - low
+     - 1.345 pJ at each transition; saving about 20 mW (34.4 to 14.4 mW at five of twelve
+       macros a cycle); marked as estimates
+     - sign-off power check of release 1.1 (``macro_power_mw``)
+   * - SG-5
+     - An operation loaded before reset still clocks its macro at the first edge of reset, so
+       "no edge from the first edge of reset" is wrong by one edge; the same wording was wrong
+       for every gated group
+     - low
+     - corrected: no edge from the second edge of reset until the first operation after it
+     - ``make sram-gate`` (reset in traffic: operations from before the reset allowed at the
+       first edge only)
+   * - SG-6
+     - After a write, ``rd_out`` holds the row's previous contents, not the last read data
+     - low
+     - wording corrected
+     - none: a statement in the specification

@@ -512,10 +512,57 @@ Gated groups
      - 1
      - ``read_wait_q`` (a flop), or the main domain's reset, so that the counter's synchronous
        clear gets its edges
+   * - SRAM macro clock, one gate in each macro's wrapper (see SRAM clocks)
+     - ``rwpb_sram``
+     - one macro
+     - 12
+     - the macro's own command flop ``sram_ce[m]`` in the bank, the flop that drives its ``ce_in``
 
-About 72 gates and 8,800 flops in all; the exact count and the share of flops behind a gate
-are in the run records. Each gate drives one group, and no gate drives more
-than about 140 flops.
+About 84 gates (72 for flops, 12 for macros) and 8,800 flops in all; the exact count and the
+share of flops behind a gate are in the run records. Each gate drives one group, and no gate
+drives more than about 140 flops.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The macro's model charges 1.345 pJ of internal power at each clock
+transition, rising and falling, whether or not ``ce_in`` is high (2.69 pJ a
+cycle, 2.85 mW at the 943 ps period). In the power check's instance table of
+the sign-off run ``release_1_0`` (release 1.0, ungated macros) each of the
+twelve macros draws 2.87 mW of internal power, 34.5 mW in all, a third of the
+block's power. In the sustained workload about five of the twelve macros
+operate in a cycle (six pieces written every two cycles, and four banks read
+every two cycles), so most of those edges are idle. Gated, the macros should
+draw about 14.4 mW, a saving of about 20 mW. These figures rest on the
+macro's typical-only model and are estimates.
+
+Each macro is therefore clocked through a gate in its wrapper, whose enable is
+the bank's command flop for that macro (``sram_ce[0]`` or ``sram_ce[1]``), the
+same flop that drives the macro's ``ce_in``. The flop loads at edge n-1 and the
+gate's latch passes it while the clock is low, so the macro sees edge n
+exactly when it samples ``ce_in`` high at edge n. In ``func`` every rising edge
+at a macro's clock pin has ``ce_in`` high, and every operation gets its edge.
+The enable is never the bank choice itself, so the gate adds no flag path.
+Back-to-back operations of one macro keep the gate open over several edges.
+
+Reset clears the command flops at its first edge, so an operation loaded
+before reset completes at that edge. From the second edge of reset until the
+first operation after it, a macro sees no edge.
+
+Between operations ``rd_out`` now holds the word returned by the macro's last
+operation (for a write, the row's previous contents), where the model drove it
+unknown after an idle edge. The bank loads its read capture register only in
+the cycle after a read (``read_done``), and takes the macro from
+``capture_upper``, a flop loaded with the macro of the bank's last operation at
+the same edge as ``read_done``, so no visible value changes. A capture one
+cycle late, or from the other macro, no longer shows as unknown data, so the
+RTL test of the gates checks reads followed by an idle cycle, by a write to
+the same macro and by an access of the other macro.
+
+The gate is the x5 cell of the kit (``ICGx5_ASAP7_75t_R``, parameter ``DRIVE``
+of the wrapper). Into a macro's clock pin (about 25 fF) the x2 cell takes
+about 100 ps at SS and gives a slew near the macro's 227 ps limit; the x5 cell
+takes about 60 ps.
 
 Left ungated, with the reason:
 
@@ -540,9 +587,10 @@ Enables and timing
 
 Every enable is a flop output, or one gate from flop outputs (``push`` and
 ``tail[s]``). None depends on the bank choice, an expired flag or a full flag,
-so the gates add no flag path. A gate's clock pin is a sink of the ``clk`` tree
-and its registers hang below it, so the gate is clocked before its registers
-by its own delay and the branch below it, about 60 to 90 ps. The gating setup
+so the gates add no flag path. A register group's gate has its clock pin on the
+``clk`` tree and its registers hang below it, so the gate is clocked before its
+registers by its own delay and the branch below it, about 60 to 90 ps. An SRAM
+gate is clocked earlier still (see Clock tree). The gating setup
 check at SS keeps at least 100 ps of slack on every gate.
 
 Behaviour that a gate changes is limited to values that a valid bit
@@ -552,8 +600,8 @@ contents at every edge before. The interface notes give that as the outputs'
 behaviour, and the bench checks it.
 
 Reset does not pass through a gate. The enables are reset (or, for
-``queued`` and the tail, come from reset flops), so a gated group holds its
-value from the first edge of reset until its next load; those groups are data
+``queued`` and the tail, come from reset flops), so a gated group loads at the first edge of reset at most once more (for an
+enable that was high before reset) and then holds its value until its next load; those groups are data
 that a valid bit qualifies, and have no reset.
 
 Test
@@ -561,20 +609,25 @@ Test
 
 ``test_enable`` of every gate is the ``scan_en`` port. In shift (``scan_en``
 high) every gate is open, so every gated flop shifts at each edge with the
-chains. In capture (``scan_en`` low, ``test_mode`` high) each gate follows
+chains, and every macro sees every edge, as it did before its gate; the macros
+are not on a chain, and their contents are undefined after a shift. In capture (``scan_en`` low, ``test_mode`` high) each gate follows
 its functional enable, which the chains have just loaded; the latch inside
 the gate is not on a chain. In ``func`` the constraints hold ``scan_en`` at 0.
 
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree drives the registers, the clock pins of the gates and the
-trees below the gates, balanced together: skew at most 30 ps and insertion
-under 300 ps at every leaf at SS. Each gate is placed by the registers it
-drives. The SRAM clock pins are left off the tree while it is built and are
-then driven from the ungated part of the register tree (no clock gate in an
-SRAM's clock fan-in), from the net that clocks it 40 to 70 ps before the
-registers' mean at SS. Every
+The ``clk`` tree drives the registers, the clock pins of the register groups'
+gates and the trees below those gates, balanced together: skew at most 30 ps
+and insertion under 300 ps at every register at SS. Each such gate is placed by
+the registers it drives. The clock pins of the twelve SRAM gates are left off
+the tree while it is built. Each is then driven by a buffer of its own from the
+ungated part of the tree, from the net that makes the macro's clock pin, behind
+the gate's 60 ps, see the edge 40 to 70 ps before the registers' mean at SS
+(about 30 to 50 ps at FF, which the SRAM input hold rests on). The gate's own
+clock pin is then about 100 to 130 ps early. The tree step reports the lead of
+every macro at SS and FF. Each SRAM gate stands beside its macro's clock pin,
+and nothing else hangs on the gate's output. Every
 SRAM input pin needs about 58 ps of hold at the fast corner (50 ps of the
 macro's own and the 8 ps uncertainty); clocked with the registers, the write
 data took a hold buffer on most of its 1,536 pins. The early SRAM clock gives

@@ -118,21 +118,23 @@ module rwpb_bank #(
   logic [127:0] upper_rdata;
 
   rwpb_sram u_sram0 (
-    .clk   (clk),
-    .ce    (sram_ce[0]),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (sram_wdata),
-    .rdata (lower_rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (sram_ce[0]),
+    .we          (sram_we),
+    .addr        (sram_addr),
+    .wdata       (sram_wdata),
+    .rdata       (lower_rdata)
   );
 
   rwpb_sram u_sram1 (
-    .clk   (clk),
-    .ce    (sram_ce[1]),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (sram_wdata),
-    .rdata (upper_rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (sram_ce[1]),
+    .we          (sram_we),
+    .addr        (sram_addr),
+    .wdata       (sram_wdata),
+    .rdata       (upper_rdata)
   );
 
   // READ CAPTURE

@@ -126,19 +126,66 @@ set share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 100.0}]
 check "SLVT share" [expr {$cells > 0 && $share <= 28.0}] [format "%.1f%% of %d cells, target at most 28%%" $share $cells]
 
 # SRAM CLOCKS
-# A macro behind a clock gate would miss the edges at which the gate is shut.
+proc source_flop {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $name]} {
+      return [list [$inst getName] [$driver getMTerm] [expr {$inversions % 2}]]
+    }
+    if {[regexp {^INV} $name]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $name]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Each macro's clock pin is driven by a gate of its own, whose enable is the flop that drives the
+# macro's ce_in, and whose clock comes from the ungated tree.
 set macros 0
-set behind {}
+set wrong {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   incr macros
   set net [[$inst findITerm clk] getNet]
-  if {$net eq "NULL" || [gated $net]} {
-    lappend behind [$inst getName]
+  set gate ""
+  if {$net ne "NULL"} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+        set gate [$term getInst]
+      }
+    }
+  }
+  if {$gate eq "" || [llength [$net getITerms]] != 2} {
+    lappend wrong "[$inst getName] (no gate of its own)"
+    continue
+  }
+  set enable_source [source_flop [[$gate findITerm ENA] getNet]]
+  set ce_source [source_flop [[$inst findITerm ce_in] getNet]]
+  if {$enable_source eq "" || $enable_source ne $ce_source} {
+    lappend wrong "[$inst getName] (gate enable and ce_in not from one flop)"
+    continue
+  }
+  set clock [[$gate findITerm CLK] getNet]
+  if {$clock eq "NULL" || [gated $clock]} {
+    lappend wrong "[$inst getName] (gate clocked through another gate or unclocked)"
   }
 }
-check "SRAM clocks" [expr {$macros == 12 && [llength $behind] == 0}] \
-  "$macros macros, [llength $behind] clocked through a gate or unclocked [lrange $behind 0 2]"
+check "SRAM clocks" [expr {$macros == 12 && [llength $wrong] == 0}] \
+  "$macros macros, [llength $wrong] not behind a gate of their own that their command flop enables [lrange $wrong 0 2]"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
