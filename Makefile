@@ -22,7 +22,7 @@ REBUILT_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
   signoff check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
-  full-flag
+  full-flag sram-gate
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -144,7 +144,7 @@ picture: $(RESULTS)/3_place.odb
 # The sign-off command judges the final layout in both modes at every corner; the project's own
 # checks cover the targets that it does not measure. Every check runs, and any failure fails.
 # Note that make -n runs these recipes too, sign-off runs included, because they call make.
-OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag
+OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate
 
 # A0 first, then the A1 respin built on it; both run whatever the other's verdict. The views
 # come first, because the sign-off run compares the committed ones with them.
@@ -222,6 +222,20 @@ full-flag a1-full-flag:
 	  --top full_flag_tb > $(FULL_FLAG_LOG) 2>&1; \
 	  status=$$?; grep -E "^MISMATCH|^FULL FLAG|with a full bank" $(FULL_FLAG_LOG); \
 	  [ $$status -eq 0 ] && grep -q "^FULL FLAG PASS" $(FULL_FLAG_LOG)
+
+# SRAM GATE TEST
+# Each macro's clock pin and ce_in are watched inside the design: an edge at exactly the
+# clk edges with ce_in high (every edge in shift), none through reset until the first
+# operation, and the read data of back-to-back operations at the macro and at rd_data.
+SRAM_GATE_RTL = $(RTL)
+SRAM_GATE_LOG = $(SIM_DIR)/sram_gate.log
+
+sram-gate: $(RTL) tests/sram_gate/sram_gate_tb.sv
+	mkdir -p $(dir $(SRAM_GATE_LOG))
+	$(SIMULATE_RTL) $(SRAM_GATE_RTL) tb/models/fakeram_256x128.sv tests/sram_gate/sram_gate_tb.sv \
+	  --top sram_gate_tb > $(SRAM_GATE_LOG) 2>&1; \
+	  status=$$?; grep -E "^MISMATCH|^gates|^reset|^back to back|^data|^SRAM GATE" $(SRAM_GATE_LOG); \
+	  [ $$status -eq 0 ] && grep -q "^SRAM GATE PASS" $(SRAM_GATE_LOG)
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing model for each corner, netlist, parasitics, the constraints of both
