@@ -22,7 +22,7 @@ REBUILT_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
   signoff check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
-  full-flag sram-gate
+  full-flag sram-gate sram-gate-faults
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -236,6 +236,42 @@ sram-gate: $(RTL) tests/sram_gate/sram_gate_tb.sv
 	  --top sram_gate_tb > $(SRAM_GATE_LOG) 2>&1; \
 	  status=$$?; grep -E "^MISMATCH|^gates|^reset|^back to back|^data|^SRAM GATE" $(SRAM_GATE_LOG); \
 	  [ $$status -eq 0 ] && grep -q "^SRAM GATE PASS" $(SRAM_GATE_LOG)
+
+# Copies of the RTL with one fault each, every one of which the test must fail: the gate's
+# enable tied high, the enable taken from the bank choice ahead of the command flop, the
+# macro on clk without its gate, and test_enable tied low. A sed that changes nothing
+# stops the target, so a fault is never reported caught without being planted.
+SRAM_GATE_FAULTS := $(SIM_DIR)/sram_gate_faults
+CHOICE_LOWER := (read | drain) \& !command_addr[8]
+CHOICE_UPPER := (read | drain) \& command_addr[8]
+
+sram-gate-faults: $(RTL) tests/sram_gate/sram_gate_tb.sv
+	status=0; \
+	for fault in enable_high choice_enable ungated test_enable_low; do \
+	  copy=$(SRAM_GATE_FAULTS)/$$fault; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  cp -r rtl $$copy/; \
+	  case $$fault in \
+	    enable_high) sed -i 's/\.enable      (ce)/.enable      (1'"'"'b1)/' $$copy/rtl/rwpb_sram.sv ;; \
+	    choice_enable) \
+	      sed -i -e 's/\.enable      (ce)/.enable      (choice)/' \
+	        -e 's/^\(  input  logic         test_enable,.*\)/\1\n  input  logic         choice,/' $$copy/rtl/rwpb_sram.sv; \
+	      sed -i -e '/u_sram0 (/,/);/s/^\(    \.test_enable (test_enable),\)/\1\n    .choice      ($(CHOICE_LOWER)),/' \
+	        -e '/u_sram1 (/,/);/s/^\(    \.test_enable (test_enable),\)/\1\n    .choice      ($(CHOICE_UPPER)),/' \
+	        $$copy/rtl/rwpb_bank.sv ;; \
+	    ungated) sed -i 's/\.clk     (macro_clk)/.clk     (clk)/' $$copy/rtl/rwpb_sram.sv ;; \
+	    test_enable_low) sed -i 's/\.test_enable (test_enable),/.test_enable (1'"'"'b0),/' $$copy/rtl/rwpb_sram.sv ;; \
+	  esac; \
+	  if diff -rq rtl $$copy/rtl > /dev/null; then echo "$$fault: not planted"; status=1; continue; fi; \
+	  diff -r rtl $$copy/rtl > $$copy/fault.diff; \
+	  if $(MAKE) --no-print-directory sram-gate SRAM_GATE_RTL="$(addprefix $$copy/,$(RTL))" \
+	      SRAM_GATE_LOG=$$copy/sram_gate.log > $$copy/make.log 2>&1; then \
+	    echo "$$fault: not caught"; status=1; \
+	  else \
+	    echo "$$fault: caught ($$(grep -c "^MISMATCH" $$copy/sram_gate.log) mismatches, first: $$(grep -m1 "^MISMATCH" $$copy/sram_gate.log))"; \
+	  fi; \
+	done; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing model for each corner, netlist, parasitics, the constraints of both
