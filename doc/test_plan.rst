@@ -78,6 +78,8 @@ target                  test                                    design          
 ``full-flag``           ``tests/full_flag/full_flag_tb.sv``     A0 RTL                       ports, bank choice, full flags and STATUS
                                                                                              against the model, with full banks
 ``a1-full-flag``        its patched copy                        A1 RTL (``build/a1/src``)    the same, with full banks unreadable
+``sram-gate``           ``tests/sram_gate/sram_gate_tb.sv``     A0 RTL                       each macro's clock against its ``ce_in``,
+                                                                                             through resets, shift and capture
 ``a1-netlist-tests``    ``scan`` and ``xprop``                  final A1 netlist             as for A0
 ======================  ======================================  ===========================  ============================================
 
@@ -110,6 +112,114 @@ cannot take this test as an ``[[extra_bench]]``. Its mutant runs build every
 testbench against the flattened design, where ``dut.u_tracker`` does not
 exist, and an extra testbench would neither run on netlists nor count at a
 release.
+
+SRAM clock gates
+----------------
+
+Each of the twelve macros is clocked through its own gate in ``rwpb_sram``,
+whose enable is the bank's command flop that also drives the macro's ``ce_in``
+(specification, SRAM clocks). The main testbench sees only the ports, and a
+macro that takes an extra edge while idle changes nothing there, so the SRAM
+gate test (``make sram-gate``) watches the macros inside the design. It runs
+the RTL with the macro model and probes the clock, ``ce_in`` and data pins of
+``g_bank[b].u_bank.u_sram0.u_macro`` and ``u_sram1.u_macro``. The pins are
+sampled just before each ``clk`` edge, and every cycle is judged 1 ps after
+``clk`` falls.
+
+The test checks the following in every cycle and for every macro:
+
+* The macro clock rises at exactly the ``clk`` edges at which ``ce_in`` is
+  high, or at every edge while ``scan_en`` is high, and at no other. It rises
+  at most once a cycle, only at the time of the ``clk`` rise, and is low
+  whenever ``clk`` is low.
+* From the first edge with ``rst_n`` low until the macro's first operation
+  after the release, it gets no edge. At that first edge of reset only an
+  operation commanded before the reset may clock it. Every macro's first
+  operation after each reset must be clocked.
+* A read at the macro returns the row last written at its pins, and
+  ``rd_data`` returns the cell last committed. Cells are read only after their
+  commits and written only after their read data, as the interface's address
+  rules require.
+
+================================  ==========================================================
+phase                             stimulus
+================================  ==========================================================
+power-up                          ``rst_n`` low for 43 edges, then writes to both halves
+functional                        400 cycles of mixed traffic, 200 with every cell in
+                                  macro 0, 200 in macro 1 and 300 with the halves in turn
+reset while idle                  4 cycles after a drain
+reset in traffic                  5 cycles with operations in flight
+test mode                         ``test_mode`` high and ``scan_en`` low, 500 cycles
+scan                              30 shift bursts of 8 to 12 cycles under traffic, with 1
+                                  to 3 capture cycles between them
+reset after scan                  4 cycles in test mode (synchronizer bypassed), then
+                                  traffic in test mode and out of it
+================================  ==========================================================
+
+In the scan phase only the gates are judged. Shift loads every gated register,
+and the macros' contents are undefined after it, so the test forgets every cell
+at the reset that follows. The run fails unless it reaches all four resets
+with twelve clocked first operations each, macro edges and gated cycles in
+every mode, write then read, read then write and two reads on every macro, a
+read of macro 0 followed by macro 1 in every bank, and 1,000 reads checked at
+``rd_data`` and at the macros.
+
+At power-up the reset synchronizer and the command flops start unknown, and
+the internal reset clears the command flops only at the second edge. Each gate
+therefore passes an unknown value at the first two edges. No macro clock rises
+to 1 there. The test counts those edges and fails an unknown macro clock or
+``ce_in`` at any later edge.
+
+The changed RTL passes in under a second of run time:
+
+===========  ========  =============  =============
+mode         cycles    macro edges    gated cycles
+===========  ========  =============  =============
+functional   1,933     10,774         12,398
+test mode    745       4,240          4,700
+scan shift   300       3,600          0
+capture      129       570            978
+===========  ========  =============  =============
+
+==========================  ============  ==================  ======================
+reset                       gated edges   first operations    operations from
+                                          clocked             before the reset
+==========================  ============  ==================  ======================
+power-up                    714           12 of 12            0
+mid-run, idle               270           12 of 12            0
+mid-run, in traffic         129           12 of 12            6
+after scan, in test mode    246           12 of 12            0
+==========================  ============  ==================  ======================
+
+The macros saw 2,408 writes followed by a read, 2,442 reads followed by a
+write and 2,529 reads on consecutive edges (at least 156, 157 and 160 on every
+macro), and 1,350 reads of macro 0 followed by macro 1 (at least 192 in every
+bank). 2,292 reads were checked at ``rd_data`` and 9,184 at the macros. The
+same checks pass with the simulator's seeds 2 to 7.
+
+Bad copies
+~~~~~~~~~~
+
+``make sram-gate-faults`` copies the RTL into the build folder, plants one
+fault in each copy with sed, and runs the test on it. It prints ``caught`` or
+``not caught`` for each, and fails if any copy passes or if a sed changes
+nothing. Every fault was caught:
+
+====================  ==============================================  ===============================================
+fault                 change                                          first mismatch
+====================  ==============================================  ===============================================
+``enable_high``       the gate's enable tied to 1                     a macro clocked to 1 at the first edge of the
+                                                                      power-up reset
+``choice_enable``     the enable taken from the bank choice           bank 0 macro 1 clocked while idle, cycle 61
+                      (``(read | drain)`` and address bit 8),
+                      ahead of the command flop
+``ungated``           the macro clocked from ``clk``, past its gate   a macro clocked to 1 at the first edge of the
+                                                                      power-up reset
+``test_enable_low``   the gate's test enable tied to 0                bank 0 macro 0 missed the edge in shift, cycle
+                                                                      2,235
+====================  ==============================================  ===============================================
+
+Each faulty run stopped at the test's limit of 20 mismatches.
 
 A0 and A1
 ---------
@@ -145,3 +255,5 @@ Open points
   the full-flag logic still survives there.
 * In A0 a single full bank is left out of every read anyway, because it holds
   the most entries. Only the case with three full banks tells A0 from A1.
+* The SRAM gate test runs on the RTL only, so it does not see the gates'
+  placement or the early clock that the tree gives them.
