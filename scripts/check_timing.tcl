@@ -97,13 +97,16 @@ foreach clock {clk ring_clk} {
   }
 }
 
+# The worst path of each path group is found, and the worst of all is the first after sorting by
+# slack; the layout tool also times recovery checks, in a group of their own.
+
 # CLOCK GATES
 # Each gate's enable keeps 100 ps of setup slack at the slow corner, because the gate is
 # clocked ahead of its registers by its own delay and the branch below it.
 if {$corner eq "slow"} {
   set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
   set enables [get_pins -quiet -of_objects $gates -filter "lib_pin_name == ENA"]
-  set paths [find_timing_paths -to $enables -path_delay max -group_path_count 1]
+  set paths [find_timing_paths -to $enables -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $gates] == 0 || [llength $paths] == 0} {
     check "gating" 0 "[llength $gates] clock gates, [llength $paths] enable paths"
   } else {
@@ -118,7 +121,7 @@ if {$corner eq "slow"} {
 # corner, for the spare gates of late change 1.
 if {$corner eq "slow"} {
   set flags [get_cells -quiet {u_tracker.expired_q* u_tracker.full_q*}]
-  set paths [find_timing_paths -from $flags -path_delay max -group_path_count 1]
+  set paths [find_timing_paths -from $flags -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $flags] != 12 || [llength $paths] == 0} {
     check "flag paths" 0 "[llength $flags] flag registers, [llength $paths] paths"
   } else {
@@ -127,7 +130,7 @@ if {$corner eq "slow"} {
     check "flag paths" [expr {$slack >= 120.0}] [format "worst %.1f ps, from %s to %s, target at least 120" \
       $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     set tracker [get_cells -filter "ref_name =~ SDFH*" {u_tracker.*}]
-    set loop [lindex [find_timing_paths -from $flags -to $tracker -path_delay max] 0]
+    set loop [lindex [find_timing_paths -from $flags -to $tracker -path_delay max -sort_by_slack] 0]
     puts [format "INFO flag loop: %.1f ps, from %s to %s" [get_property $loop slack] \
       [get_full_name [get_property $loop startpoint]] [get_full_name [get_property $loop endpoint]]]
     report_checks -from $flags -path_delay max -fields {fanout cap slew} -digits 1
