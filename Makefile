@@ -123,7 +123,7 @@ PLACED_DEF := $(RESULTS)/3_place.def
 
 check-floorplan: $(RESULTS)/3_place.odb
 	DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # SIGN-OFF, EARLY AND FUNCTIONAL
@@ -134,6 +134,7 @@ function:
 	signoff run signoff/rainwater_pb.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # PICTURE
+# The open tool draws it: the layout tool takes the picture command but writes no file.
 picture: $(RESULTS)/3_place.odb
 	mkdir -p $(BUILD)/pictures
 	DEF=$(PLACED_DEF) PNG=$(BUILD)/pictures/placed_full.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
@@ -161,20 +162,22 @@ signoff-a0: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
 # OWN CHECKS OF THE FINAL LAYOUT
 # Pin edges, reserved M7 tracks, layers, chains and spares on the final design; the SLVT share;
 # clock skew, insertion delay and the tracker flag paths with the extracted wires.
+# The layout tool runs them. On the clock pins and register paths that the timing check measures
+# its timer agrees with the open one (tools/README.rst).
 check-final: $(FINAL_DEF)
 	FINAL=1 DEF=$(FINAL_DEF) FLOW_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_final.log 2>&1; \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_final.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|NOTE)|passed" $(FLOW_DIR)/check_final.log; exit $$status
 
 check-cells: $(FINAL_DEF)
-	DEF=$(FINAL_DEF) FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/check_cells.tcl > $(FLOW_DIR)/check_cells.log 2>&1; \
+	DEF=$(FINAL_DEF) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/check_cells.tcl > $(FLOW_DIR)/check_cells.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|INFO)|passed" $(FLOW_DIR)/check_cells.log; exit $$status
 
 check-timing: $(FINAL_DEF) $(FINAL_SPEF)
 	status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/rainwater_pb_func.sdc FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit scripts/check_timing.tcl > $(FLOW_DIR)/check_timing_$$corner.log 2>&1 || status=1; \
+	    $(LAYOUT_RUN) scripts/check_timing.tcl > $(FLOW_DIR)/check_timing_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|INFO)|passed" $(FLOW_DIR)/check_timing_$$corner.log | grep -v " macro "; \
 	done; \
 	exit $$status
@@ -259,7 +262,7 @@ $(VIEWS)/rainwater_pb_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) constraints/rainwater_pb
 # The spare-cell map lists every spare with its place and the nets on its pins.
 $(VIEWS)/rainwater_pb_spares.csv: $(FINAL_DEF) scripts/spare_map.tcl
 	mkdir -p $(VIEWS)
-	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/spare_map.tcl > $(VIEWS)/spare_map.log 2>&1 \
+	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/spare_map.tcl > $(VIEWS)/spare_map.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEWS)/spare_map.log; exit 1; }
 
 $(VIEWS)/rainwater_pb.lef: $(FINAL_DEF) flow/abstract.tcl

@@ -92,7 +92,7 @@ $(A1_VIEW).gds: $(A1_FINAL_GDS)
 # the change that took it. The map is written only where both say the same.
 $(A1_VIEW)_spares.csv: $(A1_FINAL_DEF) $(VIEWS)/rainwater_pb_spares.csv scripts/spare_map.tcl scripts/spare_changes.py
 	mkdir -p $(A1_VIEWS)
-	DEF=$(A1_FINAL_DEF) MAP=$(A1_VIEWS)/spares_all.csv FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/spare_map.tcl \
+	DEF=$(A1_FINAL_DEF) MAP=$(A1_VIEWS)/spares_all.csv FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/spare_map.tcl \
 	  > $(A1_VIEWS)/spare_map.log 2>&1 || { tail -3 $(A1_VIEWS)/spare_map.log; exit 1; }
 	python3 scripts/spare_changes.py $(VIEWS)/rainwater_pb_spares.csv $(A1_VIEWS)/spares_all.csv $(A1_REPORTS)/eco.log \
 	  A1 > $@ || { rm -f $@; exit 1; }
