@@ -4,7 +4,8 @@ SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) WQ_DEPTH=$(WQ_DEPTH) THREADS=$(THREADS) FLOW
   RTL_FILES="$(RTL)" gatesyn $(PROJECT)/tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
 
 # LAYOUT
-# The stock flow runs every OpenROAD step in laypnr, and so do the flow's own scripts.
+# The stock flow runs every OpenROAD step in laypnr, and so do the flow's own scripts and the
+# project's own checks of the layout and spare-cell maps.
 # laypnr's tree builder spends skew on setup slack unless -max_skew bounds it, so the bound
 # is the clock plan's skew target (ps).
 LAYOUT_TOOL = OPENROAD_EXE=/usr/local/bin/laypnr CTS_SKEW_ARGS='-max_skew 30'
