@@ -1,18 +1,26 @@
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The macros are taken off the clock while the tree is built, and clock_tree.tcl hangs them on
-# the register tree afterwards. Left on, they get a macro tree of their own that arrives well
-# before the registers, and the SRAM inputs then need far more hold buffers.
-set detached 0
+# EARLY SINKS
+# The SRAM clock pins and the port registers ask the tree for an earlier edge by a negative
+# latency, which the tree builder turns into skew and then takes away. Every SRAM input needs
+# about 58 ps of hold at FF, and the port registers take their inputs with a minimum delay of 0
+# from the registers' mean arrival; the lead gives both from the tree instead of from buffers.
+set sram_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-  $pin disconnect
-  incr detached
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins [get_pins "[$inst getName]/clk"]
+  }
 }
-utl::info FLW 960 "took $detached SRAM clock pins off the clock for the tree"
+set_clock_latency -$::env(SRAM_CLOCK_LEAD) $sram_pins
+
+set port_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp $::env(PORT_REGISTERS) [string map {\\ {}} [$inst getName]]]} {
+    lappend port_pins [get_pins "[$inst getName]/CLK"]
+  }
+}
+set_clock_latency -$::env(PORT_CLOCK_LEAD) $port_pins
+utl::info FLW 960 "[llength $sram_pins] SRAM clock pins $::env(SRAM_CLOCK_LEAD) ps early, [llength $port_pins] port registers $::env(PORT_CLOCK_LEAD) ps early"
 
 # CLOCK WIRES
 # The tree is routed from M4 up, so its estimate takes M5 rather than the platform's average.

@@ -1,35 +1,7 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
-
-proc driver_of {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return ""
-}
-
-proc input_of {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isInputSignal]} {
-      return $term
-    }
-  }
-  return ""
-}
 
 proc timing_pin {term} {
   return [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-}
-
-proc output_of {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return ""
 }
 
 # CLOCK ARRIVAL
@@ -54,102 +26,38 @@ proc mean_register_arrival {corner} {
   return [expr {$total / $count}]
 }
 
-# TREE NETS
-# Every net of the clk tree above the clock gates, with the pin that drives it.
-set tree_nets {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    set inst [$term getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set out [output_of $inst]
-    if {$out eq "" || [$out getNet] eq "NULL"} continue
-    lappend tree_nets [list [$out getNet] $out]
-    lappend pending [$out getNet]
-  }
-}
-
-# SRAM CLOCK PINS
-# Each macro gets a buffer beside its clock pin, fed from the tree net that clocks it
-# SRAM_CLOCK_LEAD ps (at SS) before the registers' mean, give or take SRAM_CLOCK_SPREAD. That
-# lead covers the SRAM inputs' hold, which the write data would otherwise get from a buffer on
-# each pin, and the SRAM input paths have the setup slack to give it.
+# EARLY SINKS
+# Leads at both corners against the registers' mean arrival, for the run record.
 estimate_parasitics -placement
-set corners {slow fast}
-foreach corner $corners {
+foreach corner {slow fast} {
   set mean($corner) [mean_register_arrival $corner]
 }
-set lead $::env(SRAM_CLOCK_LEAD)
-set spread $::env(SRAM_CLOCK_SPREAD)
-set buffer_master [$db findMaster $::env(CLOCK_ROOT_BUFFER)]
-set candidates {}
-foreach entry $tree_nets {
-  lassign $entry net out
-  lappend candidates [list $net $out [clock_arrival [timing_pin $out] slow]]
+proc lead {pin corner} {
+  upvar 1 mean mean
+  return [expr {$mean($corner) - [clock_arrival $pin $corner]}]
 }
-
-set hung 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  if {[$pin getNet] ne "NULL"} continue
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  # Nearest tree nets first, among those early enough to leave time for the buffer
-  set ranked {}
-  foreach candidate $candidates {
-    lassign $candidate net out arrival
-    if {$arrival > $mean(slow) - $lead} continue
-    lassign [[$out getInst] getLocation] driver_x driver_y
-    lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net $arrival]
-  }
-  set ranked [lsort -integer -index 0 $ranked]
-
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$hung]
-  set clock_net [odb::dbNet_create $block sram_clock_net_$hung]
-  [output_of $buffer] connect $clock_net
-  $pin connect $clock_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set sram_pin [timing_pin $pin]
-  set chosen ""
-  set best ""
-  foreach candidate [lrange $ranked 0 11] {
-    lassign $candidate distance net
-    set input [input_of $buffer]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    estimate_parasitics -placement
-    set early [expr {$mean(slow) - [clock_arrival $sram_pin slow]}]
-    if {$best eq "" || abs($early - $lead) < abs([lindex $best 1] - $lead)} {
-      set best [list $net $early]
-    }
-    if {abs($early - $lead) <= $spread} {
-      set chosen $net
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    set chosen [lindex $best 0]
-    [input_of $buffer] disconnect
-    [input_of $buffer] connect $chosen
-    estimate_parasitics -placement
-  }
-  set lines {}
-  foreach corner $corners {
-    lappend lines [format "%s %.1f ps" $corner [expr {$mean($corner) - [clock_arrival $sram_pin $corner]}]]
-  }
-  utl::info FLW 962 "[$inst getName] clocked from [$chosen getName], ahead of the registers by [join $lines {, }]"
-  incr hung
+  set pin [timing_pin [$inst findITerm clk]]
+  utl::info FLW 962 [format "%s clocked ahead of the registers by slow %.1f ps, fast %.1f ps" \
+    [$inst getName] [lead $pin slow] [lead $pin fast]]
 }
-utl::info FLW 963 "hung $hung SRAM clock pins on the clk tree"
+foreach corner {slow fast} {
+  set leads($corner) {}
+}
+foreach inst [$block getInsts] {
+  if {![regexp $::env(PORT_REGISTERS) [string map {\\ {}} [$inst getName]]]} continue
+  set pin [timing_pin [$inst findITerm CLK]]
+  foreach corner {slow fast} {
+    lappend leads($corner) [lead $pin $corner]
+  }
+}
+foreach corner {slow fast} {
+  set sorted [lsort -real $leads($corner)]
+  utl::info FLW 965 [format "%d port registers clocked ahead of the registers at %s by %.1f to %.1f ps, %.1f on average" \
+    [llength $sorted] $corner [lindex $sorted 0] [lindex $sorted end] \
+    [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]]
+}
 
 # SMALL CLOCKS
 # The tree builder can leave a clock with few registers on its port net. Such a clock gets one
@@ -189,9 +97,20 @@ unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports rst_n]
 set_input_delay -min 0 {*}[at_mean_arrival ring_clk] [get_ports ring_rst_n]
 
-# TIMING REPAIR AT BOTH CORNERS
+# FLAG PATHS
+# Late change 1 needs 120 ps of setup slack at SS on every path from the tracker's flags. The
+# layout times those paths against a limit FLAG_SETUP_MARGIN ps under the clock's, which the
+# repairs of the later stages keep too; sign-off times them against the clock alone.
+set flag_registers [get_cells {u_tracker.expired_q* u_tracker.full_q*}]
+set flag_limit [expr {[get_property [get_clocks clk] period] - 30 - $::env(FLAG_SETUP_MARGIN)}]
+set_max_delay $flag_limit -from $flag_registers
+
+# SETUP REPAIR
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# HOLD REPAIR AT BOTH CORNERS
+repair_timing_helper -hold
 detailed_placement
 check_placement
 estimate_parasitics -placement

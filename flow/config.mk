@@ -43,12 +43,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)spares.tcl
 export SPARE_COPIES = 2
-export SPARE_REACH = 18
+export SPARE_REACH = 16
 export SCAN_ENABLE_BIN = 25
 export SCAN_ENABLE_FANOUT = 40
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)placed.tcl
 export PLACE_SETUP_MARGIN = 60
 export PLACE_DENSITY = 0.45
+# Timing-driven placement weights nets by slack but keeps none of its trial buffers: with them
+# it left 4,685 buffers that the placed design did not need.
+export GPL_KEEP_OVERFLOW = 0
 export SKIP_REPORT_METRICS = 1
 
 # CORNERS
@@ -65,19 +68,24 @@ export FUNCTIONAL_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers keep the insertion delay under its 300 ps target: with LVT it reached 303 ps at
 # the latest sink. About 350 buffers add well under a point to the SLVT share.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(CTS_SKEW_ARGS)
-export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_ARGS)
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
-# The SRAM clocks lead the registers by 55 ps at SS (about 35 at FF), within 15.
-export SRAM_CLOCK_LEAD = 55
-export SRAM_CLOCK_SPREAD = 15
+# The tree builder clocks the SRAM pins 55 ps ahead of the registers (at SS, about 37 at FF),
+# and the write and request port registers 25 ps ahead (about 12 at FF).
+export SRAM_CLOCK_LEAD = 50
+export PORT_REGISTERS = ^u_write_in\.in_(addr|data|valid)|^u_tracker\.port_(request|valid)
+export PORT_CLOCK_LEAD = 20
 
 # TIMING REPAIR AFTER THE TREE
 # The hold margin covers the gap between the layout's estimate and the extracted wires, which
 # left 1 ps at FF with a margin of 10. Buffer removal is off, because it took the input buffer
 # off a port (wr_valid) and every port must meet a buffer.
-export SETUP_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 40
+# The paths from the tracker's flags are held to the clock less this much, and the 30 ps
+# uncertainty, from the tree on.
+export FLAG_SETUP_MARGIN = 130
 export HOLD_SLACK_MARGIN = 20
 export SKIP_BUFFER_REMOVAL = 1
 

@@ -153,8 +153,9 @@ proc source_flop {net} {
   return ""
 }
 
-# Each macro's clock pin is driven by a gate of its own, whose enable is the flop that drives the
-# macro's ce_in, and whose clock comes from the ungated tree.
+# Each macro's clock pin is driven by a gate of its own, directly or through buffers that drive
+# nothing else, whose enable is the flop that drives the macro's ce_in, and whose clock comes from
+# the ungated tree.
 set macros 0
 set wrong {}
 foreach inst [$block getInsts] {
@@ -162,14 +163,28 @@ foreach inst [$block getInsts] {
   incr macros
   set net [[$inst findITerm clk] getNet]
   set gate ""
-  if {$net ne "NULL"} {
+  set alone 1
+  while {$net ne "NULL" && $gate eq ""} {
+    if {[llength [$net getITerms]] != 2} {
+      set alone 0
+    }
+    set driver ""
     foreach term [$net getITerms] {
-      if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
-        set gate [$term getInst]
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
       }
     }
+    if {$driver eq ""} break
+    set name [[$driver getMaster] getName]
+    if {[string match ICG* $name]} {
+      set gate $driver
+    } elseif {[string match BUF* $name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
   }
-  if {$gate eq "" || [llength [$net getITerms]] != 2} {
+  if {$gate eq "" || !$alone} {
     lappend wrong "[$inst getName] (no gate of its own)"
     continue
   }

@@ -48,11 +48,14 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+# The port registers are clocked ahead of the others on purpose, so they are listed apart too.
+set port_registers [exec sed -n {s/^export PORT_REGISTERS = //p} $::env(FLOW_CONFIG)]
 set skew_target 30.0
 set insertion_target 300.0
 foreach clock {clk ring_clk} {
   set registers {}
   set macros {}
+  set ports {}
   set latest 0.0
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
     set late [get_property $pin arrival_max_rise]
@@ -66,6 +69,8 @@ foreach clock {clk ring_clk} {
     set latest [expr {max($latest, $late)}]
     if {$cell_name in $macro_masters} {
       lappend macros [list [expr {($late + $early) / 2}] [get_full_name $pin]]
+    } elseif {[regexp $port_registers [get_full_name [$pin instance]]]} {
+      lappend ports [expr {($late + $early) / 2}]
     } else {
       lappend registers [list [expr {($late + $early) / 2}] [get_full_name $pin]]
     }
@@ -91,6 +96,11 @@ foreach clock {clk ring_clk} {
     puts [format "INFO $clock insertion: %.1f ps at the latest sink" $latest]
   }
   set mean [expr {[tcl::mathop::+ {*}[lmap item $registers {lindex $item 0}]] / [llength $registers]}]
+  if {[llength $ports] > 0} {
+    set ports [lsort -real $ports]
+    puts [format "INFO $clock port registers: %d, %.1f to %.1f ps from the register mean" [llength $ports] \
+      [expr {[lindex $ports 0] - $mean}] [expr {[lindex $ports end] - $mean}]]
+  }
   foreach item [lsort -real -index 0 $macros] {
     lassign $item arrival pin
     puts [format "INFO $clock macro %s: %.1f ps, %+.1f from the register mean" $pin $arrival [expr {$arrival - $mean}]]
