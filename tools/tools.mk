@@ -8,7 +8,7 @@ SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) WQ_DEPTH=$(WQ_DEPTH) THREADS=$(THREADS) FLOW
 # project's own checks of the layout and spare-cell maps.
 # laypnr's tree builder spends skew on setup slack unless -max_skew bounds it, so the bound
 # is the clock plan's skew target (ps).
-LAYOUT_TOOL = OPENROAD_EXE=/usr/local/bin/laypnr CTS_SKEW_ARGS='-max_skew 30'
+LAYOUT_TOOL = OPENROAD_EXE=/usr/local/bin/laypnr CTS_SKEW_ARGS='-max_skew 30 -latency_as_skew'
 LAYOUT_RUN = /usr/local/bin/laypnr -exit
 
 # ECO ROUTING
