@@ -68,7 +68,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/rainwater_pb_func.sdc
 # The stock flow does not follow the hook scripts, so a change to any of them starts the
 # layout again from the floorplan. The hooks of the clock tree and the finish restart only
 # their own stage.
-CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl
+CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl flow/scan_order.tcl
 FINISH_SOURCES := flow/final_rc.tcl
 VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl flow/constraints_view.tcl
 FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk

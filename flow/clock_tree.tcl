@@ -78,6 +78,9 @@ foreach port {clk ring_clk} {
 }
 global_connect
 
+# SCAN ORDER
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
+
 # PORT BUDGETS FROM THE TREE
 # The constraints are read again now that the clocks are propagated, so that the port delays
 # count from the registers' mean arrival.

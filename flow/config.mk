@@ -72,8 +72,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_ARGS)
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
-# The tree builder clocks the SRAM pins 55 ps ahead of the registers (at SS, about 37 at FF),
-# and the write and request port registers 25 ps ahead (about 12 at FF).
+# The tree builder is asked to clock the SRAM pins 50 ps and the write and request port
+# registers 20 ps ahead of the registers' mean at SS.
 export SRAM_CLOCK_LEAD = 50
 export PORT_REGISTERS = ^u_write_in\.in_(addr|data|valid)|^u_tracker\.port_(request|valid)
 export PORT_CLOCK_LEAD = 20
