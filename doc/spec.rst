@@ -620,20 +620,44 @@ Clock tree
 The ``clk`` tree drives the registers, the clock pins of the register groups'
 gates and the trees below those gates, balanced together: skew at most 30 ps
 and insertion under 300 ps at every register at SS. Each such gate is placed by
-the registers it drives. The clock pins of the twelve SRAM gates are left off
-the tree while it is built. Each is then driven by a buffer of its own from the
-ungated part of the tree, from the net that makes the macro's clock pin, behind
-the gate's 60 ps, see the edge 40 to 70 ps before the registers' mean at SS
-(about 30 to 50 ps at FF, which the SRAM input hold rests on). The gate's own
-clock pin is then about 100 to 130 ps early. The tree step reports the lead of
-every macro at SS and FF. Each SRAM gate stands beside its macro's clock pin,
-and nothing else hangs on the gate's output. Every
-SRAM input pin needs about 58 ps of hold at the fast corner (50 ps of the
-macro's own and the 8 ps uncertainty); clocked with the registers, the write
-data took a hold buffer on most of its 1,536 pins. The early SRAM clock gives
-that hold from the tree, and the SRAM input paths, which are register to pin
-with a few gates, give up the same amount of setup slack; the SRAM read-out
-paths gain it.
+the registers it drives.
+
+Two kinds of sink are clocked early on purpose, and the tree builder builds
+their lead as part of the tree from a negative latency on their pins:
+
+* The twelve SRAM clock pins, behind their gates (the x5 gate and a buffer
+  below it take about 60 to 90 ps at SS), 50 ps before the registers' mean at
+  SS as asked; the layout reaches 35 to 45 ps at SS and 25 to 30 ps at FF.
+  Every SRAM input pin needs about 58 ps of hold at FF (50 ps of the macro's own
+  and the 8 ps uncertainty); clocked with the registers, the write data took a
+  hold buffer on most of its 1,536 pins. The early SRAM clock gives most of
+  that hold from the tree, and the SRAM input paths, which are register to pin
+  with a few gates, give up the same amount of setup slack; the SRAM read-out
+  paths gain it. A larger lead makes the rest of the tree later: asked for
+  55 ps, the latest register came to 308 ps at SS.
+* The write and request port registers (548 flops), 20 ps before the mean as
+  asked, 14 to 23 ps at SS and about 9 at FF. Their inputs have a minimum delay
+  of 0 from the registers' mean arrival (the port reference), and the late
+  derate on their own clock made nearly every one of them take a chain of hold
+  buffers (1,860 buffers at release 1.0). They are listed for sign-off as
+  registers clocked apart on purpose, and the skew target does not count them.
+
+The tree step reports the lead of every macro and the spread of the port
+registers' leads at SS and FF. Each SRAM gate stands beside its macro's clock
+pin, and nothing else hangs on the gate's output.
+
+Scan order
+~~~~~~~~~~
+
+The chains are stitched after the first placement, gate by gate within each
+stripe, and again once the tree stands: each chain then takes its own flops in
+the order in which a depth-first walk of the tree meets their leaves, so that
+a shift step stays under one leaf where it can, and otherwise passes to a
+sibling branch, whose clock shares most of its path. A synchronizer's second
+stage still follows its first, and each chain keeps its flops, its length and
+its port buffers. Shift paths between branches that share only the upper tree
+took 758 hold buffers before this second stitching and 77 after it (run
+records).
 
 Late changes
 ------------
