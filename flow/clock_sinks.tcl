@@ -22,6 +22,33 @@ foreach inst [$block getInsts] {
 set_clock_latency -$::env(PORT_CLOCK_LEAD) $port_pins
 utl::info FLW 960 "[llength $sram_pins] SRAM clock pins $::env(SRAM_CLOCK_LEAD) ps early, [llength $port_pins] port registers $::env(PORT_CLOCK_LEAD) ps early"
 
+# REGISTER GROUP GATES
+# Each register group's gate goes to the mean place of its flops, so that the branch below it
+# starts in the middle of its sinks. The placer pulls a gate toward its enable's driver, since
+# it leaves the high-fanout clock nets out, and put some of them over 60 um from their flops.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    set sink [$term getInst]
+    if {[[$sink getMaster] isBlock] || ![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} continue
+    lassign [$sink getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} continue
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr moved
+}
+detailed_placement
+check_placement
+utl::info FLW 969 "moved $moved register group gates to the mean place of their flops"
+
 # CLOCK WIRES
 # The tree is routed from M4 up, so its estimate takes M5 rather than the platform's average.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)

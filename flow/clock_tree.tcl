@@ -91,6 +91,10 @@ source $::env(FUNCTIONAL_SDC)
 # here. Its setup is left to the shift mode, whose 10 ns period the functional clock can't show.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+# Scan inputs take data only in the shift mode, at 10 ns, where sign-off times them, and the
+# chains are stitched by clock branch, not by distance. With scan_en free here, their setup
+# would otherwise be repaired at the functional period.
+set_false_path -setup -to [get_pins */SI]
 
 # RESET REMOVAL
 # The shift mode times the reset ports like data, with removal checks at the synchronizer flops,

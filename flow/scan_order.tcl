@@ -1,8 +1,8 @@
 # SCAN ORDER BY CLOCK BRANCH
 # Once the tree stands, each chain is stitched again in the order in which a walk of the tree
 # meets its flops, so that a shift step stays under one leaf where it can and otherwise goes
-# to the nearest branch. The flops of each chain stay the same, and a synchronizer's second
-# stage still follows its first.
+# to a sibling branch. The flops of each chain stay the same, its ends stay at its ports, and a
+# synchronizer's second stage still follows its first.
 set block [ord::get_db_block]
 
 proc net_driver {net} {
@@ -107,7 +107,10 @@ while {[dict exists $successor "scan_in\[$chains\]"]} {
     lassign [[lindex $unit 0] getLocation] x y
     lappend units [list [dict get $rank [$leaf getName]] $y $x $unit]
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $units]]]
+  # The first and last units stay where they were, beside the chain's scan ports, so that the
+  # paths from scan_in and to scan_out keep their length.
+  set middle [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lrange $units 1 end-1]]]]
+  set ordered [concat [list [lindex $units 0]] $middle [list [lindex $units end]]]
 
   # Stitching again
   # The chain keeps its port buffers: it starts on the net that fed its first scan input and
