@@ -47,7 +47,9 @@ export SPARE_REACH = 16
 export SCAN_ENABLE_BIN = 25
 export SCAN_ENABLE_FANOUT = 40
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)placed.tcl
-export PLACE_SETUP_MARGIN = 60
+# The placement estimate of setup lies 80 to 150 ps under sign-off's on this block, so the
+# repair after placement aims at no margin; the flag paths get theirs from the tree on.
+export PLACE_SETUP_MARGIN = 0
 export PLACE_DENSITY = 0.45
 # Timing-driven placement weights nets by slack but keeps none of its trial buffers: with them
 # it left 4,685 buffers that the placed design did not need.
@@ -82,7 +84,9 @@ export PORT_CLOCK_LEAD = 20
 # The hold margin covers the gap between the layout's estimate and the extracted wires, which
 # left 1 ps at FF with a margin of 10. Buffer removal is off, because it took the input buffer
 # off a port (wr_valid) and every port must meet a buffer.
-export SETUP_SLACK_MARGIN = 40
+# Setup after the tree is repaired to 10 ps of the layout's estimate, which left about 100 ps
+# at sign-off; the setup margin that the repairs used to keep (60 and 40 ps) went into cells.
+export SETUP_SLACK_MARGIN = 10
 # The paths from the tracker's flags are held to the clock less this much, and the 30 ps
 # uncertainty, from the tree on.
 export FLAG_SETUP_MARGIN = 130

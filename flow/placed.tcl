@@ -25,8 +25,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # TIMING REPAIR
-# Setup is repaired with a margin at placement, which gives the bank-choice loop its
-# 120 ps and leaves room for the clock tree. Repair may reach for LVT and SLVT cells, but not
+# Setup is repaired at placement to PLACE_SETUP_MARGIN; the bank-choice loop's 120 ps are
+# held from the tree on (clock_tree.tcl). Repair may reach for LVT and SLVT cells, but not
 # for the cells that the platform bars (this step runs in a session of its own).
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
