@@ -301,10 +301,12 @@ the budgets and the text around the change.
        hung where the macro pin used to hang clocks the macro 38 to 75 ps late, and every SRAM
        input misses hold at FF by 17 to 36 ps
      - medium
-     - the SRAM gates are the x5 cell (about 60 ps); the tree step hangs each gate's clock pin
-       on the net that makes the macro pin, not the gate pin, 40 to 70 ps early at SS, and
-       reports each macro's lead at SS and FF; the sections Enables and timing and Clock tree
-       say so
+     - the SRAM gates are the x5 cell (about 60 ps); the tree builder is asked for the lead at
+       the macro pin, not at the gate (50 ps at SS), and the tree step reports each macro's lead
+       at SS and FF; the sections Enables and timing and Clock tree say so. The layout reaches
+       35 to 49 ps at SS, partly under the 40 to 70 ps of the changed plan, because a larger
+       lead made the rest of the tree later than its 300 ps; the SRAM inputs take the rest of
+       their hold from buffers (run records)
      - tree step lead report; sign-off hold at FF; hold buffers ending at SRAM inputs
        (run records)
    * - SG-2

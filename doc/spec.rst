@@ -620,14 +620,15 @@ Clock tree
 The ``clk`` tree drives the registers, the clock pins of the register groups'
 gates and the trees below those gates, balanced together: skew at most 30 ps
 and insertion under 300 ps at every register at SS. Each such gate is placed by
-the registers it drives.
+the registers it drives: before the tree is built, each such gate moves to the
+mean place of its flops.
 
 Two kinds of sink are clocked early on purpose, and the tree builder builds
 their lead as part of the tree from a negative latency on their pins:
 
 * The twelve SRAM clock pins, behind their gates (the x5 gate and a buffer
   below it take about 60 to 90 ps at SS), 50 ps before the registers' mean at
-  SS as asked; the layout reaches 35 to 45 ps at SS and 25 to 30 ps at FF.
+  SS as asked; the layout reaches 35 to 49 ps at SS and 25 to 35 ps at FF.
   Every SRAM input pin needs about 58 ps of hold at FF (50 ps of the macro's own
   and the 8 ps uncertainty); clocked with the registers, the write data took a
   hold buffer on most of its 1,536 pins. The early SRAM clock gives most of
@@ -636,7 +637,7 @@ their lead as part of the tree from a negative latency on their pins:
   paths gain it. A larger lead makes the rest of the tree later: asked for
   55 ps, the latest register came to 308 ps at SS.
 * The write and request port registers (548 flops), 20 ps before the mean as
-  asked, 14 to 23 ps at SS and about 9 at FF. Their inputs have a minimum delay
+  asked, 9 to 21 ps at SS and about 7 at FF. Their inputs have a minimum delay
   of 0 from the registers' mean arrival (the port reference), and the late
   derate on their own clock made nearly every one of them take a chain of hold
   buffers (1,860 buffers at release 1.0). They are listed for sign-off as
@@ -656,8 +657,9 @@ a shift step stays under one leaf where it can, and otherwise passes to a
 sibling branch, whose clock shares most of its path. A synchronizer's second
 stage still follows its first, and each chain keeps its flops, its length and
 its port buffers. Shift paths between branches that share only the upper tree
-took 758 hold buffers before this second stitching and 77 after it (run
-records).
+took 758 hold buffers before this second stitching and 90 after it (run
+records). The chain's first and last flops keep their places beside the scan
+ports, so the paths from ``scan_in`` and to ``scan_out`` keep their length.
 
 Late changes
 ------------
