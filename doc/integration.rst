@@ -129,19 +129,20 @@ Placement and routing at the top
 * Every third M7 track is free over the whole block for the chip's
   through-routes. M8 and M9 carry only the block's power mesh.
 * The supply pins are M9 straps (VDD and VSS, 12 shapes each). The block's
-  own static drop is 1.02% with its pins as ideal sources and the workload's
-  power (run ``release_1_0``). The chip's drop adds to it, so the chip's budget
-  for the 3% is 1.98% at the block's M9 pins.
+  own static drop is 0.93% with its pins as ideal sources and the workload's
+  power (run ``record_1_1``). The chip's drop adds to it, so the chip's budget
+  for the 3% is 2.07% at the block's M9 pins.
 
 Timing at the top
 -----------------
 
 * Port budgets are counted from the mean clock arrival at the registers, so
-  the timing models carry the block's clock insertion: 257 ps at SS, 198 ps at
-  TT and 166 ps at FF on average, 286 ps at the latest register at SS (run
-  ``release_1_0``).
-* 72 clock gates sit inside the block. Their enables come from flops, and
-  ``scan_en`` opens all of them.
+  the timing models carry the block's clock insertion: 261 ps at SS on average
+  and 295 ps at the latest register at SS (run ``record_1_1``). The write and
+  request port registers are clocked 9 to 21 ps ahead of that mean at SS on
+  purpose, which the models' input hold times show.
+* 84 clock gates sit inside the block, 12 of them on the SRAM clocks. Their
+  enables come from flops, and ``scan_en`` opens all of them.
 * ``clk`` and ``ring_clk`` are asynchronous. Only the register ring crosses
   between them, inside the block.
 * Every figure on an SRAM path rests on the SRAM's typical-only model with a 10%
@@ -159,11 +160,13 @@ Ring and resets
 Scan
 ----
 
-Nine chains: 0 to 7 on ``clk`` and 8 on ``ring_clk``, 185 to 1,272 flops long.
-The scan flops have only an inverted output, so a chain may invert: chains 0,
-2, 3, 7 and 8 invert and chains 1, 4, 5 and 6 do not in the current layout
-(run ``release_1_0``). The reset synchronizers and the three ready flops are
+Nine chains: 0 to 7 on ``clk`` and 8 on ``ring_clk``, 185 to 1,266 flops long.
+The scan flops have only an inverted output, so a chain may invert: chains
+0, 1, 2, 5, 6 and 8 invert and chains 3, 4 and 7 do not in the current layout
+(run ``record_1_1``). The reset synchronizers and the three ready flops are
 outside the chains. ``test_mode`` high bypasses the reset synchronizers.
 ``scan_en`` must stay high for the whole shift, because it also opens every
-clock gate; in capture each gate follows the enable that the chains loaded.
-Within a chain the flops of one clock gate follow each other.
+clock gate and SRAM gate; in capture each gate follows the enable that the
+chains loaded. Within a chain the flops follow the clock tree's branches, and
+each chain starts and ends beside its scan ports; the SRAM contents are
+undefined after a shift, because every macro sees every shift edge.

@@ -34,14 +34,17 @@ The figure of 48,000 cells in the first plan was an estimate made before any
 synthesis. At ``WQ_DEPTH`` 5 the design is well under it, and the depth, not
 the cell count, is what the write rate fixes, so the planned size is corrected
 to the measured one rather than met by padding or cutting logic. With clock
-gating (see Clock gating) the sizes are these (sign-off run ``signoff_cg``):
+gating (see Clock gating) and the SRAM gates of release 1.1 the sizes are these
+(sign-off run ``record_1_1``; areas by the cells' LEF sizes):
 
 ==============================  ==========  =================
 netlist                         cells       area without SRAMs
 ==============================  ==========  =================
-synthesized                     25,160      4,117 um2
-placed and routed, A0           38,047      6,384 um2
+synthesized                     25,193      4,464 um2
+placed and routed, A0           33,513      6,037 um2
 ==============================  ==========  =================
+
+Release 1.0 routed 38,047 cells in 6,384 um2 (run ``release_1_0``).
 
 The routed count holds the scan flops, spares, clock trees and repair buffers,
 and leaves out taps and fill. The ceiling of 96,000 cells in the sign-off limits stays.

@@ -4,34 +4,34 @@ rainwater_pb,bench_read_latency_cycles,6
 rainwater_pb,bench_window_end_ns,4428.8
 rainwater_pb,bench_window_start_ns,656.8
 rainwater_pb,bench_write_gbps,271.5
-rainwater_pb,cell_area_um2,6383.81
+rainwater_pb,cell_area_um2,6037.45
 rainwater_pb,core_area_um2,48258
 rainwater_pb,die_area_um2,50203.3
-rainwater_pb,excepted_endpoints,20994
+rainwater_pb,excepted_endpoints,20960
 rainwater_pb,exceptions,15
-rainwater_pb,hold_slack_ns,0.008931
+rainwater_pb,hold_slack_ns,0.016279
 rainwater_pb,max_delays_ns,14.943
 rainwater_pb,period_ns,0.943
-rainwater_pb,power_mw,109.226
-rainwater_pb,setup_slack_ns,0.166762
-rainwater_pb,synth_cells,25160
-rainwater_pb,timed_endpoints,55407
-rainwater_pb,wire_length_um,695855
+rainwater_pb,power_mw,88.2951
+rainwater_pb,setup_slack_ns,0.134626
+rainwater_pb,synth_cells,25193
+rainwater_pb,timed_endpoints,55356
+rainwater_pb,wire_length_um,715341
 rainwater_pb_a1,bench_read_gbps,271.5
 rainwater_pb_a1,bench_read_latency_cycles,6
 rainwater_pb_a1,bench_window_end_ns,4428.8
 rainwater_pb_a1,bench_window_start_ns,656.8
 rainwater_pb_a1,bench_write_gbps,271.5
-rainwater_pb_a1,cell_area_um2,6383.81
+rainwater_pb_a1,cell_area_um2,6037.45
 rainwater_pb_a1,core_area_um2,48258
 rainwater_pb_a1,die_area_um2,50203.3
-rainwater_pb_a1,excepted_endpoints,20994
+rainwater_pb_a1,excepted_endpoints,20960
 rainwater_pb_a1,exceptions,15
-rainwater_pb_a1,hold_slack_ns,0.009535
+rainwater_pb_a1,hold_slack_ns,0.014918
 rainwater_pb_a1,max_delays_ns,14.943
 rainwater_pb_a1,period_ns,0.943
-rainwater_pb_a1,power_mw,109.227
-rainwater_pb_a1,setup_slack_ns,0.165137
-rainwater_pb_a1,synth_cells,25145
-rainwater_pb_a1,timed_endpoints,55411
-rainwater_pb_a1,wire_length_um,696042
+rainwater_pb_a1,power_mw,88.2955
+rainwater_pb_a1,setup_slack_ns,0.134383
+rainwater_pb_a1,synth_cells,25180
+rainwater_pb_a1,timed_endpoints,55360
+rainwater_pb_a1,wire_length_um,715453
