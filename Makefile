@@ -22,7 +22,7 @@ REBUILT_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
   signoff check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
-  full-flag sram-gate sram-gate-faults
+  full-flag sram-gate sram-gate-faults drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -412,6 +412,31 @@ routed-picture: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) PNG=$(BUILD)/pictures/routed_full.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/pictures/routed_picture.log 2>&1
 	pngquant --force --output $(BUILD)/pictures/routed.png 16 $(BUILD)/pictures/routed_full.png
+
+# DRC DRAWS
+# The sign-off run checks a draw of the die's windows; further seeds draw others. Each draw of
+# A0 and of A1 has its own folder, and the coverage lists the windows that the full runs and
+# the draws have checked between them, and fails while any window is left.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+DIE_SIZE = $(shell sed -n 's/^export DIE_WIDTH = //p' flow/config.mk) $(shell sed -n 's/^export DIE_HEIGHT = //p' flow/config.mk)
+
+drc-draws:
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/rainwater_pb.toml -j $(THREADS) --only drc --seed $$seed --out $(BUILD)/signoff/drc_a0_seed$$seed \
+	    > $(BUILD)/signoff/drc_a0_seed$$seed.log 2>&1; \
+	done
+
+a1-drc-draws:
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) --only drc --seed $$seed --out $(BUILD)/signoff/drc_a1_seed$$seed \
+	    > $(BUILD)/signoff/drc_a1_seed$$seed.log 2>&1; \
+	done
+
+drc-coverage:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $(BUILD)/signoff/full $(wildcard $(BUILD)/signoff/drc_a0_seed*[0-9])
+
+a1-drc-coverage:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $(BUILD)/signoff/a1 $(wildcard $(BUILD)/signoff/drc_a1_seed*[0-9])
 
 # CONTINUOUS INTEGRATION
 ci:

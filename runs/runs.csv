@@ -31,3 +31,5 @@ release_1_0,sign-off (release),166.8,0,8.9,0 (69 gcells over derating),0,23238,3
 release_1_0_a1,sign-off (release),165.1,0,9.5,0,0,23238,38047,163.3,47.6,release.rst
 record_1_1,sign-off,134.6,0,16.3,0 (1553 gcell edges over derating),0,22891,33513,283.8,47.2,power_area_recovery.rst
 record_1_1_a1,sign-off,134.4,0,14.9,0,0,22891,33513,273.1,47.2,power_area_recovery.rst
+release_1_1,sign-off (release),134.6,0,16.3,0 (1553 gcell edges over derating),0,22891,33513,283.8,47.2,release_1_1.rst
+release_1_1_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,release_1_1.rst

@@ -1,0 +1,57 @@
+DRC coverage
+============
+
+The sign-off DRC runs the flow's KLayout deck on 103 of the die's 513 windows
+of about 10 um, a draw that ``--seed`` changes. We ran further draws on the
+layouts of release 1.1 (commit a6383e9, the same layout as run ``record_1_1``)
+with ``make drc-draws`` and ``make a1-drc-draws`` (``signoff run --only drc
+--seed N``, each into its own folder, 4 threads, about 10 minutes a draw), and
+counted the windows that the full runs and the draws checked between them with
+``make drc-coverage`` and ``make a1-drc-coverage`` (``scripts/drc_windows.py``).
+
+The script finds each window's place from the shapes in the window's GDS,
+which the deck's clip keeps within a thin margin of the window; a window that
+holds few shapes can be placed on its neighbour, so a run's count can read one
+or two under its 103 windows, and the coverage is a close figure, not an exact
+one. The script fails while any window is left, and on a draw without a report.
+
+A0
+--
+
+===================  =======  ===========  =======  ===========
+run                  windows  new windows  markers  covered
+===================  =======  ===========  =======  ===========
+``record_1_1``       102      102          0        102 of 513
+seed 1               103      61           0        163
+seed 2               103      34           0        197
+seed 3               103      16           0        213
+seed 4               103      11           0        224
+seed 5               102      16           0        240
+===================  =======  ===========  =======  ===========
+
+Every draw passed with no marker outside the 16 or 17 rules that stock blocks
+break too. Each new draw added fewer windows than the one before, because the
+draws come back to the same windows: of the 273 windows that no draw reached,
+112 lie over the SRAM macros (of 144 such windows) and 54 on the die's edge.
+Covering every window this way would take many more draws, each adding a few,
+so the goal of a check on every window is open at 240 of 513 windows (47%).
+The macros are black boxes in the deck, so the windows over them hold only the
+block's wiring above M4 and its power grid.
+
+A1
+--
+
+===================  =======  ===========  =======  ===========
+run                  windows  new windows  markers  covered
+===================  =======  ===========  =======  ===========
+``record_1_1_a1``    102      102          0        102 of 513
+seed 1               103      61           0        163
+seed 2               103      34           0        197
+seed 3               103      16           0        213
+===================  =======  ===========  =======  ===========
+
+A seed draws the same windows on A1 as on A0, and the A1 draws passed with no
+marker in the same way. A1 is open at 213 of 513 windows (42%). Its layers
+below M2 equal A0's (the A1 layer comparison), so the windows that only the
+A0 draws reached hold the same cells and differ from A0's at most in the
+routing that the two changes moved.

@@ -1,0 +1,66 @@
+"""Windows of the die that sign-off DRC runs have checked, from the window GDS files they leave."""
+import glob
+import json
+import math
+import os
+import sys
+from collections import Counter
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+
+
+def windows(run, columns, rows, die_x, die_y):
+    found = set()
+    for path in glob.glob(os.path.join(run, "drc", "window*.gds")):
+        layout = db.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        # Each layer's shapes are clipped to the window and a thin margin, along one axis at
+        # least, so the window is the column and row that most layers' boxes centre on.
+        columns_seen, rows_seen = Counter(), Counter()
+        for index in layout.layer_indexes():
+            shapes = db.Region(top.begin_shapes_rec(index))
+            if shapes.is_empty():
+                continue
+            box = shapes.bbox().to_dtype(layout.dbu)
+            if box.width() <= 1.5 * WINDOW_UM:
+                columns_seen[int(box.center().x // (die_x / columns))] += 1
+            if box.height() <= 1.5 * WINDOW_UM:
+                rows_seen[int(box.center().y // (die_y / rows))] += 1
+        if not columns_seen or not rows_seen:
+            raise SystemExit(f"{path}: no layer places the window")
+        found.add((columns_seen.most_common(1)[0][0], rows_seen.most_common(1)[0][0]))
+    return found
+
+
+def main():
+    die_x, die_y = float(sys.argv[1]), float(sys.argv[2])
+    runs = sys.argv[3:]
+    columns = math.ceil(die_x / WINDOW_UM)
+    rows = math.ceil(die_y / WINDOW_UM)
+    total = columns * rows
+    covered = set()
+    status = 0
+    for run in runs:
+        seen = windows(run, columns, rows, die_x, die_y)
+        report_path = os.path.join(run, "report.json")
+        if not os.path.exists(report_path):
+            raise SystemExit(f"{run}: no report.json, so the draw did not finish")
+        report = json.load(open(report_path))
+        drc = report["checks"].get("drc", {})
+        figure = report["figures"].get("drc_violations")
+        markers = figure["value"] if isinstance(figure, dict) else figure
+        if not seen or drc.get("status") != "pass":
+            status = 1
+        new = len(seen - covered)
+        covered |= seen
+        print(f"{run}: {len(seen)} windows, {new} new, drc {drc.get('status')}, markers {markers}, "
+              f"covered {len(covered)} of {total}")
+    missing = total - len(covered)
+    print(f"COVERAGE {len(covered)} of {total} windows, {missing} never checked")
+    sys.exit(1 if status or missing else 0)
+
+
+main()
