@@ -40,3 +40,8 @@ Own checks, A0: floorplan 52 of 52, final layout 50 of 50, cells 2 of 2
 full-flag test and SRAM gate test. A1: ECO equivalent, flag paths 273.1 ps and
 the added loop 287.8 ps, 0 base layers differ (12 routing layers do), scan and
 reset tests, full-flag test. The A1 changes took 12 and 5 spare cells.
+
+The CI script (``bash .ci/run``, in a fresh clone of ce4d7b4 with an empty
+``HOME``) passed all of its five steps: the testbench with coverage and
+mutants, the flow through placement, equivalence of the placed netlist, the
+early sign-off and the floorplan check.
