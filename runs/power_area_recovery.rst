@@ -128,8 +128,7 @@ What failed or stayed open
   the SRAM inputs took 120 hold buffers (5 before).
 * Global routing ends with 1,553 gcell edges over the derated capacity (69 in
   release 1.0), none short of tracks, and the router and sign-off's routing
-  check find nothing; the placement without trial buffers packs the logic
-  more tightly.
+  check find nothing; the cause was not looked into.
 * The cell check still reports one gate 65 um from the mean place of the
   flops below it (8.8 um on average): the gates move to their flops before the
   tree, and the tree builder moves some of them again.
