@@ -27,7 +27,9 @@ set_design_rules -same_polarity
 
 # DESIGN
 read_rtl -top rainwater_pb -parameter WQ_DEPTH=$::env(WQ_DEPTH) {*}$::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff $root/constraints/rainwater_pb_func.sdc
+# The level's functional constraints: A0's, or a speed grade's (SYNTH_SDC).
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/rainwater_pb_func.sdc"}]
+read_sdc -read_dir /opt/signoff [file join $root $sdc]
 set_thread_count $::env(THREADS)
 
 # BUILD
