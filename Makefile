@@ -4,10 +4,27 @@ FLOW_HOME ?= /opt/orfs/flow
 WQ_DEPTH ?= 5
 THREADS ?= 8
 
+# LEVELS
+# GRADE names a speed grade: the same RTL, outline and pins with its own clock, constraints,
+# layout settings, build folders and views. Empty is A0 at 943 ps; g12 is the grade at 833 ps,
+# whose layout settings add to A0's (flow/g12.mk). Each level's sign-off configuration and
+# views are named after it.
+GRADE ?=
+LEVEL := rainwater_pb$(if $(GRADE),_$(GRADE))
+LEVEL_DIR := $(if $(GRADE),$(GRADE),wq$(WQ_DEPTH))
+FUNC_SDC := constraints/$(LEVEL)_func.sdc
+SHIFT_SDC := constraints/rainwater_pb_shift.sdc
+MODE_SDC_func := $(FUNC_SDC)
+MODE_SDC_shift := $(SHIFT_SDC)
+FLOW_CONFIGS := flow/config.mk $(if $(GRADE),flow/$(GRADE).mk)
+FLOW_CONFIG_FILE := $(lastword $(FLOW_CONFIGS))
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_DIR := $(BUILD)/signoff/$(if $(GRADE),$(GRADE),full)
+
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_DIR := $(BUILD)/synth/wq$(WQ_DEPTH)
+SYNTH_DIR := $(BUILD)/synth/$(LEVEL_DIR)
 NETLIST := $(SYNTH_DIR)/rainwater_pb.v
-FLOW_DIR := $(BUILD)/flow/wq$(WQ_DEPTH)
+FLOW_DIR := $(BUILD)/flow/$(LEVEL_DIR)
 RESULTS := $(FLOW_DIR)/results/asap7/rainwater_pb/base
 REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 
@@ -16,25 +33,25 @@ include tools/tools.mk
 # HAND-OFF VIEW FILES
 # Defined here, ahead of the sign-off rules whose prerequisites they are.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/rainwater_pb, .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv)
-COMMITTED_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv)
-REBUILT_VIEWS := $(addprefix $(VIEWS)/rainwater_pb, .lef _ss.lib _tt.lib _ff.lib)
+VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL), .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv)
+COMMITTED_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv)
+REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib)
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
-  signoff check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
+  signoff signoff-level signoff-g12 check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
   full-flag sram-gate sram-gate-faults drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) constraints/rainwater_pb_func.sdc tools/synth.tcl
+$(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)
 
 # CONSTRAINTS
 # Both modes are read against the synthesized netlist. A query that matches nothing or an
 # unconstrained endpoint stops the flow here.
-SDC := constraints/rainwater_pb_func.sdc constraints/rainwater_pb_shift.sdc
+SDC := $(FUNC_SDC) $(SHIFT_SDC)
 CONSTRAINTS_STAMP := $(SYNTH_DIR)/constraints.stamp
 
 constraints: $(CONSTRAINTS_STAMP)
@@ -55,14 +72,14 @@ XP_FAMILIES := A2O1A1I A2O1A1O1I AOI21 AOI211 AOI22 AOI221 AOI222 AOI31 AOI311 A
   AOI33 AOI331 AOI332 AOI333 FILLER HA INV MAJI NAND2 NAND3 NAND4 NAND5 NOR2 NOR3 NOR4 NOR5 O2A1O1I \
   OAI21 OAI211 OAI22 OAI221 OAI222 OAI31 OAI311 OAI32 OAI321 OAI322 OAI33 OAI331 OAI332 OAI333 XNOR2 XOR2
 DONT_USE := *x1p*_ASAP7* $(addsuffix xp*_ASAP7*,$(XP_FAMILIES)) SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
-LAYOUT := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+LAYOUT := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFIG_FILE) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_DIR) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_TOOL) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/rainwater_pb_func.sdc
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC)
 	mkdir -p $(RESULTS)
-	cp constraints/rainwater_pb_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	cp $(NETLIST) $@
 
 # The stock flow does not follow the hook scripts, so a change to any of them starts the
@@ -71,7 +88,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/rainwater_pb_func.sdc
 CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl flow/scan_order.tcl
 FINISH_SOURCES := flow/final_rc.tcl
 VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl flow/constraints_view.tcl
-FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
+FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS)
 
 $(RESULTS)/flow.stamp: $(FLOW_SOURCES) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
 	rm -f $(RESULTS)/[2-6]_* $(RESULTS)/1_synth.*
@@ -121,22 +138,22 @@ $(PLACED_NETLIST): $(RESULTS)/3_place.odb flow/netlist.tcl
 	ODB=$(RESULTS)/3_place.odb NETLIST=$@ $(LAYOUT_RUN) flow/netlist.tcl > $(FLOW_DIR)/netlist.log 2>&1
 
 equiv: $(PLACED_NETLIST)
-	$(EQUIVALENCE) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv/wq$(WQ_DEPTH) $(WQ_DEPTH) $(RTL)
+	$(EQUIVALENCE) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv/$(LEVEL_DIR) $(WQ_DEPTH) $(RTL)
 
 # FLOORPLAN AND SCAN CHECK
 PLACED_DEF := $(RESULTS)/3_place.def
 
 check-floorplan: $(RESULTS)/3_place.odb
-	DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	DEF=$(PLACED_DEF) FLOW_CONFIG="$(FLOW_CONFIGS)" FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # SIGN-OFF, EARLY AND FUNCTIONAL
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/rainwater_pb.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)_early
 
 function:
-	signoff run signoff/rainwater_pb.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)_function
 
 # PICTURE
 # The open tool draws it: the layout tool takes the picture command but writes no file.
@@ -152,15 +169,20 @@ picture: $(RESULTS)/3_place.odb
 # Note that make -n runs these recipes too, sign-off runs included, because they call make.
 OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate
 
-# A0 first, then the A1 respin built on it; both run whatever the other's verdict. The views
-# come first, because the sign-off run compares the committed ones with them.
-# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+# A0 first, then the A1 respin built on it, then the speed grade; each runs whatever the
+# others' verdicts. The views come first, because the sign-off run compares the committed ones
+# with them. SIGNOFF_FLAGS passes --release or --record to every sign-off run.
 signoff:
-	$(MAKE) -k signoff-a0 a1-signoff
+	$(MAKE) -k signoff-a0 a1-signoff signoff-g12
 
-signoff-a0: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
+signoff-a0: signoff-level
+
+signoff-g12:
+	$(MAKE) GRADE=g12 signoff-level
+
+signoff-level: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
 	status=0; \
-	signoff run signoff/rainwater_pb.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -170,7 +192,7 @@ signoff-a0: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
 # The layout tool runs them. On the clock pins and register paths that the timing check measures
 # its timer agrees with the open one (tools/README.rst).
 check-final: $(FINAL_DEF)
-	FINAL=1 DEF=$(FINAL_DEF) FLOW_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	FINAL=1 DEF=$(FINAL_DEF) FLOW_CONFIG="$(FLOW_CONFIGS)" FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_final.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|NOTE)|passed" $(FLOW_DIR)/check_final.log; exit $$status
 
@@ -181,7 +203,7 @@ check-cells: $(FINAL_DEF)
 check-timing: $(FINAL_DEF) $(FINAL_SPEF)
 	status=0; \
 	for corner in slow fast; do \
-	  CORNER=$$corner FLOW_CONFIG=flow/config.mk DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/rainwater_pb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  CORNER=$$corner FLOW_CONFIG="$(FLOW_CONFIGS)" DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_RUN) scripts/check_timing.tcl > $(FLOW_DIR)/check_timing_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|INFO)|passed" $(FLOW_DIR)/check_timing_$$corner.log | grep -v " macro "; \
 	done; \
@@ -190,8 +212,8 @@ check-timing: $(FINAL_DEF) $(FINAL_SPEF)
 # NETLIST TESTS
 # The final netlist runs with cell models written from Liberty and the SRAM's own model. The
 # scan test flushes every chain, and the reset test looks for unknown control outputs.
-SIM_DIR := $(BUILD)/sim
-CELL_MODELS := $(SIM_DIR)/cells.v
+SIM_DIR := $(BUILD)/sim$(if $(GRADE),/$(GRADE))
+CELL_MODELS := $(BUILD)/sim/cells.v
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -199,15 +221,17 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
 NETLIST_SIM := $(CELL_MODELS) tb/models/fakeram_256x128.sv $(FINAL_NETLIST)
 
 $(CELL_MODELS):
-	mkdir -p $(SIM_DIR)
+	mkdir -p $(dir $@)
 	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 scan: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan/scan_shift_tb.sv
+	mkdir -p $(SIM_DIR)
 	$(SIMULATE_NETLIST) $(NETLIST_SIM) tests/scan/scan_shift_tb.sv --top scan_shift_tb > $(SIM_DIR)/scan.log 2>&1; \
 	  status=$$?; grep -E "^chain|^SCAN" $(SIM_DIR)/scan.log; \
 	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SIM_DIR)/scan.log
 
 xprop: $(FINAL_NETLIST) $(CELL_MODELS) tests/xprop/reset_xprop_tb.sv
+	mkdir -p $(SIM_DIR)
 	$(SIMULATE_NETLIST) $(NETLIST_SIM) tests/xprop/reset_xprop_tb.sv --top reset_xprop_tb > $(SIM_DIR)/xprop.log 2>&1; \
 	  status=$$?; grep -E "^cycle|^XPROP" $(SIM_DIR)/xprop.log; \
 	  [ $$status -eq 0 ] && grep -q "^XPROP PASS" $(SIM_DIR)/xprop.log
@@ -293,48 +317,50 @@ stamp = sed -i -e '1i $(1)' -e '1,2{/generated-by:\|^. libraries:/d}' $@
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/rainwater_pb.gds: $(FINAL_GDS)
+$(VIEWS)/$(LEVEL).gds: $(FINAL_GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rainwater_pb.v: $(FINAL_NETLIST)
+$(VIEWS)/$(LEVEL).v: $(FINAL_NETLIST)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rainwater_pb.spef: $(FINAL_SPEF)
+$(VIEWS)/$(LEVEL).spef: $(FINAL_SPEF)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
 # The delivered constraints stand alone: the port delays are written by the timer, counted
 # from a named register clock pin, so they need no helper script.
-$(VIEWS)/rainwater_pb_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) constraints/rainwater_pb_%.sdc flow/constraints_view.tcl
+$(VIEWS)/$(LEVEL)_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) $(SDC) flow/constraints_view.tcl
 	mkdir -p $(VIEWS)
-	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/rainwater_pb_$*.sdc OUT=$@ FLOW_HOME=$(FLOW_HOME) \
-	  $(LAYOUT_RUN) flow/constraints_view.tcl > $(VIEWS)/constraints_$*.log 2>&1 \
-	  || { rm -f $@; tail -3 $(VIEWS)/constraints_$*.log; exit 1; }
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(MODE_SDC_$*) OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_RUN) flow/constraints_view.tcl > $(VIEWS)/$(LEVEL)_constraints_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/$(LEVEL)_constraints_$*.log; exit 1; }
 	$(call stamp,# Written by make views with flow/constraints_view.tcl)
 
 # The spare-cell map lists every spare with its place and the nets on its pins.
-$(VIEWS)/rainwater_pb_spares.csv: $(FINAL_DEF) scripts/spare_map.tcl
+$(VIEWS)/$(LEVEL)_spares.csv: $(FINAL_DEF) scripts/spare_map.tcl
 	mkdir -p $(VIEWS)
-	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/spare_map.tcl > $(VIEWS)/spare_map.log 2>&1 \
-	  || { rm -f $@; tail -3 $(VIEWS)/spare_map.log; exit 1; }
+	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/spare_map.tcl > $(VIEWS)/$(LEVEL)_spare_map.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/$(LEVEL)_spare_map.log; exit 1; }
 
-$(VIEWS)/rainwater_pb.lef: $(FINAL_DEF) flow/abstract.tcl
+$(VIEWS)/$(LEVEL).lef: $(FINAL_DEF) flow/abstract.tcl
 	mkdir -p $(VIEWS)
-	DEF=$(FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) RESERVED_TRACK_STEP=$$(sed -n 's/^export RESERVED_TRACK_STEP = //p' flow/config.mk) \
-	  $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
-	  || { rm -f $@; tail -3 $(VIEWS)/abstract.log; exit 1; }
+	DEF=$(FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) RESERVED_TRACK_STEP=$$(sed -n 's/^export RESERVED_TRACK_STEP = //p' $(FLOW_CONFIGS) | tail -1) \
+	  $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS)/$(LEVEL)_abstract.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/$(LEVEL)_abstract.log; exit 1; }
 	$(call stamp,# Written by make views with flow/abstract.tcl)
 
-$(VIEWS)/model.sdc: constraints/rainwater_pb_func.sdc
+MODEL_SDC := $(VIEWS)/$(if $(GRADE),$(GRADE)_)model.sdc
+
+$(MODEL_SDC): $(FUNC_SDC)
 	mkdir -p $(VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS)/rainwater_pb_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS)/model.sdc flow/timing_model.tcl
-	CORNER=$(shell echo $* | tr a-z A-Z) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(VIEWS)/model.sdc LIBERTY=$@ \
-	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/timing_model.tcl > $(VIEWS)/model_$*.log 2>&1 \
-	  || { rm -f $@; tail -3 $(VIEWS)/model_$*.log; exit 1; }
+$(VIEWS)/$(LEVEL)_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC) flow/timing_model.tcl
+	CORNER=$(shell echo $* | tr a-z A-Z) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(MODEL_SDC) LIBERTY=$@ \
+	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/timing_model.tcl > $(VIEWS)/$(LEVEL)_model_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(VIEWS)/$(LEVEL)_model_$*.log; exit 1; }
 	$(call stamp,/* Written by make views with flow/timing_model.tcl */)
 
 # The committed copies in views/ are refreshed from the build with this target.
@@ -353,27 +379,28 @@ VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/ports_$(corner).ts
   $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEW_CHECK)/delivered_$(mode)_$(corner).tsv \
   $(VIEW_CHECK)/reference_$(mode)_$(corner).tsv))
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --timing $(VIEW_CHECK) --def $(FINAL_DEF) \
-  --interface doc/interface.rst --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+  --interface doc/interface.rst --config $(FLOW_CONFIGS) --platform $(FLOW_HOME)/platforms/asap7 \
+  --name $(LEVEL) $(if $(GRADE),--pins-like views/rainwater_pb.lef)
 TIMER := sta -no_splash -exit
 split = $(word $(2),$(subst _, ,$(1)))
 
-$(VIEW_CHECK)/ports_%.tsv: $(VIEWS)/rainwater_pb.v $(VIEWS)/rainwater_pb.spef $(VIEWS)/rainwater_pb_func.sdc scripts/port_timing.tcl
+$(VIEW_CHECK)/ports_%.tsv: $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef $(VIEWS)/$(LEVEL)_func.sdc scripts/port_timing.tcl
 	mkdir -p $(VIEW_CHECK)
-	CORNER=$* NETLIST=$(VIEWS)/rainwater_pb.v SPEF=$(VIEWS)/rainwater_pb.spef SDC=$(VIEWS)/rainwater_pb_func.sdc \
+	CORNER=$* NETLIST=$(VIEWS)/$(LEVEL).v SPEF=$(VIEWS)/$(LEVEL).spef SDC=$(VIEWS)/$(LEVEL)_func.sdc \
 	  OUT=$@ FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/port_timing.tcl > $(VIEW_CHECK)/ports_$*.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEW_CHECK)/ports_$*.log; exit 1; }
 
-$(VIEW_CHECK)/delivered_%.tsv: $(VIEWS)/rainwater_pb.v $(VIEWS)/rainwater_pb.spef $(VIEWS)/rainwater_pb_func.sdc \
-    $(VIEWS)/rainwater_pb_shift.sdc scripts/sdc_timing.tcl
+$(VIEW_CHECK)/delivered_%.tsv: $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef $(VIEWS)/$(LEVEL)_func.sdc \
+    $(VIEWS)/$(LEVEL)_shift.sdc scripts/sdc_timing.tcl
 	mkdir -p $(VIEW_CHECK)
-	CORNER=$(call split,$*,2) NETLIST=$(VIEWS)/rainwater_pb.v SPEF=$(VIEWS)/rainwater_pb.spef \
-	  SDC=$(VIEWS)/rainwater_pb_$(call split,$*,1).sdc OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	CORNER=$(call split,$*,2) NETLIST=$(VIEWS)/$(LEVEL).v SPEF=$(VIEWS)/$(LEVEL).spef \
+	  SDC=$(VIEWS)/$(LEVEL)_$(call split,$*,1).sdc OUT=$@ FLOW_HOME=$(FLOW_HOME) \
 	  $(TIMER) scripts/sdc_timing.tcl > $(VIEW_CHECK)/delivered_$*.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEW_CHECK)/delivered_$*.log; exit 1; }
 
 $(VIEW_CHECK)/reference_%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(SDC) scripts/sdc_timing.tcl
 	mkdir -p $(VIEW_CHECK)
-	CORNER=$(call split,$*,2) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/rainwater_pb_$(call split,$*,1).sdc \
+	CORNER=$(call split,$*,2) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(MODE_SDC_$(call split,$*,1)) \
 	  OUT=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/sdc_timing.tcl > $(VIEW_CHECK)/reference_$*.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEW_CHECK)/reference_$*.log; exit 1; }
 
@@ -382,24 +409,26 @@ check-views: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py doc/interface.r
 	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(VIEW_CHECK)/check_views.log; exit $$status
 
 # Bad copies of the views, each of which the check must fail: an M7 obstruction across a
-# reserved track, a model without one setup arc, a model with one setup value 20 ps off, and
-# constraints that name a port the netlist does not have.
+# reserved track, a model without one setup arc, a model with one setup value 20 ps off,
+# constraints that name a port the netlist does not have, and an abstract with one pin moved
+# off A0's place.
 VIEW_FAULTS := $(VIEW_CHECK)/faults
 
 check-views-faults: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py scripts/view_faults.py scripts/sdc_timing.tcl
 	mkdir -p $(VIEW_FAULTS)/timing
-	python3 scripts/view_faults.py $(VIEWS) $(FINAL_DEF) $(VIEW_FAULTS)
+	python3 scripts/view_faults.py $(VIEWS) $(FINAL_DEF) $(VIEW_FAULTS) $(LEVEL)
 	cp $(VIEW_TIMING) $(VIEW_FAULTS)/timing/
-	CORNER=SS NETLIST=$(VIEWS)/rainwater_pb.v SPEF=$(VIEWS)/rainwater_pb.spef SDC=$(VIEW_FAULTS)/unmatched_port_func.sdc \
+	CORNER=SS NETLIST=$(VIEWS)/$(LEVEL).v SPEF=$(VIEWS)/$(LEVEL).spef SDC=$(VIEW_FAULTS)/unmatched_port_func.sdc \
 	  OUT=$(VIEW_FAULTS)/timing/delivered_func_SS.tsv FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/sdc_timing.tcl \
 	  > $(VIEW_FAULTS)/unmatched_port_timing.log 2>&1
 	status=0; \
 	for fault in reserved_track:--lef=$(VIEW_FAULTS)/reserved_track.lef \
 	    missing_arc:--liberty=SS=$(VIEW_FAULTS)/missing_arc_ss.lib \
 	    setup_off:--liberty=FF=$(VIEW_FAULTS)/setup_off_ff.lib \
-	    unmatched_port:--timing=$(VIEW_FAULTS)/timing; do \
+	    unmatched_port:--timing=$(VIEW_FAULTS)/timing \
+	    moved_pin:--lef=$(VIEW_FAULTS)/moved_pin.lef:--pins-like=views/rainwater_pb.lef; do \
 	  name=$${fault%%:*}; \
-	  $(CHECK_VIEWS) $${fault#*:} > $(VIEW_FAULTS)/$$name.log; \
+	  $(CHECK_VIEWS) $$(echo $${fault#*:} | tr : ' ') > $(VIEW_FAULTS)/$$name.log; \
 	  result=$$?; \
 	  grep "^FAIL" $(VIEW_FAULTS)/$$name.log | sed "s/^/$$name: /"; \
 	  if [ $$result -eq 0 ]; then echo "$$name: not caught"; status=1; fi; \
@@ -418,12 +447,14 @@ routed-picture: $(FINAL_DEF)
 # A0 and of A1 has its own folder, and the coverage lists the windows that the full runs and
 # the draws have checked between them, and fails while any window is left.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8
-DIE_SIZE = $(shell sed -n 's/^export DIE_WIDTH = //p' flow/config.mk) $(shell sed -n 's/^export DIE_HEIGHT = //p' flow/config.mk)
+DIE_SIZE = $(shell sed -n 's/^export DIE_WIDTH = //p' $(FLOW_CONFIGS) | tail -1) $(shell sed -n 's/^export DIE_HEIGHT = //p' $(FLOW_CONFIGS) | tail -1)
+
+DRC_NAME := $(if $(GRADE),$(GRADE),a0)
 
 drc-draws:
 	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/rainwater_pb.toml -j $(THREADS) --only drc --seed $$seed --out $(BUILD)/signoff/drc_a0_seed$$seed \
-	    > $(BUILD)/signoff/drc_a0_seed$$seed.log 2>&1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only drc --seed $$seed --out $(BUILD)/signoff/drc_$(DRC_NAME)_seed$$seed \
+	    > $(BUILD)/signoff/drc_$(DRC_NAME)_seed$$seed.log 2>&1; \
 	done
 
 a1-drc-draws:
@@ -433,7 +464,7 @@ a1-drc-draws:
 	done
 
 drc-coverage:
-	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $(BUILD)/signoff/full $(wildcard $(BUILD)/signoff/drc_a0_seed*[0-9])
+	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $(SIGNOFF_DIR) $(wildcard $(BUILD)/signoff/drc_$(DRC_NAME)_seed*[0-9])
 
 a1-drc-coverage:
 	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $(BUILD)/signoff/a1 $(wildcard $(BUILD)/signoff/drc_a1_seed*[0-9])

@@ -1,13 +1,14 @@
 # A1 SOURCES
 # The A1 RTL, model and testbench are a patched copy in the build folder. The checkout stays A0,
 # so that make still rebuilds the A0 database from it. A1_CHANGES can name one change alone,
-# which gets its own folder and layout variant.
+# which gets its own folder and layout variant. With GRADE set, the same changes are tried on
+# the grade's routed database, in the grade's own folders.
 A1_CHANGES ?= change1 change2
 empty :=
 space := $(empty) $(empty)
 A1_TAG := $(subst $(space),_,$(strip $(A1_CHANGES)))
 A1_SUFFIX := $(if $(filter-out change1_change2,$(A1_TAG)),_$(A1_TAG))
-A1_DIR := $(BUILD)/a1$(if $(A1_SUFFIX),/$(A1_TAG))
+A1_DIR := $(BUILD)/$(if $(GRADE),$(GRADE)/)a1$(if $(A1_SUFFIX),/$(A1_TAG))
 A1_SOURCE := $(A1_DIR)/src
 A1_PATCHES := $(foreach change,$(A1_CHANGES),eco/a1_$(change).patch) eco/a1_bench.patch
 A1_STAMP := $(A1_SOURCE)/patched.stamp
@@ -38,7 +39,7 @@ a1-synth: $(A1_NETLIST)
 
 $(A1_NETLIST): SYNTH_DIR = $(A1_SYNTH)
 $(A1_NETLIST): RTL = $(A1_RTL)
-$(A1_NETLIST): $(A1_STAMP) constraints/rainwater_pb_func.sdc tools/synth.tcl
+$(A1_NETLIST): $(A1_STAMP) $(FUNC_SDC) tools/synth.tcl
 	mkdir -p $(A1_SYNTH)
 	$(SYNTHESIZE)
 
@@ -82,7 +83,9 @@ A1_COMMITTED_VIEWS := $(A1_VIEW)_spares.csv
 
 a1-views: $(A1_VIEW_FILES)
 
+ifeq ($(GRADE),)
 copy-views: $(A1_COMMITTED_VIEWS)
+endif
 
 $(A1_VIEW).gds: $(A1_FINAL_GDS)
 	mkdir -p $(A1_VIEWS)
@@ -90,11 +93,11 @@ $(A1_VIEW).gds: $(A1_FINAL_GDS)
 
 # A spare that a change took has other nets on its pins than in A0's map, and the ECO log names
 # the change that took it. The map is written only where both say the same.
-$(A1_VIEW)_spares.csv: $(A1_FINAL_DEF) $(VIEWS)/rainwater_pb_spares.csv scripts/spare_map.tcl scripts/spare_changes.py
+$(A1_VIEW)_spares.csv: $(A1_FINAL_DEF) $(VIEWS)/$(LEVEL)_spares.csv scripts/spare_map.tcl scripts/spare_changes.py
 	mkdir -p $(A1_VIEWS)
 	DEF=$(A1_FINAL_DEF) MAP=$(A1_VIEWS)/spares_all.csv FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/spare_map.tcl \
 	  > $(A1_VIEWS)/spare_map.log 2>&1 || { tail -3 $(A1_VIEWS)/spare_map.log; exit 1; }
-	python3 scripts/spare_changes.py $(VIEWS)/rainwater_pb_spares.csv $(A1_VIEWS)/spares_all.csv $(A1_REPORTS)/eco.log \
+	python3 scripts/spare_changes.py $(VIEWS)/$(LEVEL)_spares.csv $(A1_VIEWS)/spares_all.csv $(A1_REPORTS)/eco.log \
 	  A1 > $@ || { rm -f $@; exit 1; }
 
 # Every layer of the two GDS files, XORed. The report is written whatever it finds, and
@@ -121,7 +124,7 @@ a1-timing: $(A1_FINAL_DEF)
 	for variant in base $(A1_VARIANT); do \
 	  ODB=$(FLOW_DIR)/results/asap7/rainwater_pb/$$variant/6_final.odb \
 	  SPEF=$(FLOW_DIR)/results/asap7/rainwater_pb/$$variant/6_final.spef \
-	  SDC=constraints/rainwater_pb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_RUN) eco/flag_timing.tcl > $(A1_REPORTS)/flag_timing_$$variant.log 2>&1 \
 	    || { tail -5 $(A1_REPORTS)/flag_timing_$$variant.log; exit 1; }; \
 	  grep -E "^(FLAG|LOOP)" $(A1_REPORTS)/flag_timing_$$variant.log | sed "s/^/$$variant: /"; \

@@ -63,14 +63,17 @@ proc wire_pieces {wire} {
 
 # FLOW SETTINGS
 # The settings that carry a target must hold that target's value.
+# FLOW_CONFIG lists the layout settings in the order that they are read; a later one holds.
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+foreach file $::env(FLOW_CONFIG) {
+  set config [open $file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
   }
+  close $config
 }
-close $config
 foreach {key expected} {
   DIE_WIDTH 265.626 DIE_HEIGHT 189.0 CORE_MARGIN 2.16 RESERVED_TRACK_STEP 3 MAX_ROUTING_LAYER M7
   MAIN_SCAN_CHAINS 8 MACRO_KEEPOUT 2

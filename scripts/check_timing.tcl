@@ -49,7 +49,8 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 # The port registers are clocked ahead of the others on purpose, so they are listed apart too.
-set port_registers [exec sed -n {s/^export PORT_REGISTERS = //p} $::env(FLOW_CONFIG)]
+# FLOW_CONFIG lists the layout settings in the order that they are read; the last one holds.
+set port_registers [lindex [split [exec sed -n {s/^export PORT_REGISTERS = //p} {*}$::env(FLOW_CONFIG)] \n] end]
 set skew_target 30.0
 set insertion_target 300.0
 foreach clock {clk ring_clk} {

@@ -48,12 +48,14 @@ def interface_ports(path):
     return ports
 
 
-def flow_settings(path):
+def flow_settings(paths):
+    # The layout settings files in the order that they are read; a later one holds.
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -308,6 +310,21 @@ def check_abstract(checks, abstract, layout, interface, settings, widths, sram):
                  f"track{short(hits, 2)}")
 
 
+def check_same_pins(checks, abstract, other_path):
+    # A speed grade drops into A0's sites, so each pin has A0's name, direction, layers and shapes.
+    other = read_lef(other_path)[1]
+    ours = abstract[1]
+    missing = sorted(set(other) - set(ours))
+    extra = sorted(set(ours) - set(other))
+    differ = sorted(name for name in set(ours) & set(other)
+                    if ours[name]["direction"] != other[name]["direction"]
+                    or sorted(ours[name]["shapes"]) != sorted(other[name]["shapes"]))
+    checks.check("lef pins equal to the reference", not missing and not extra and not differ and ours,
+                 f"{len(ours)} pins against {len(other)} in {Path(other_path).name}: {len(missing)} missing"
+                 f"{short(missing)}, {len(extra)} extra{short(extra)}, {len(differ)} with other direction or shapes"
+                 f"{short(differ)}")
+
+
 def check_model(checks, corner, lib_path, lef_pins, constraints, ports_path):
     cell, pins = read_liberty(lib_path)
     checks.check(f"{corner} model cell", cell == "rainwater_pb", f"cell {cell}")
@@ -411,17 +428,19 @@ def main():
     parser.add_argument("--timing", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--interface", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, nargs="+", help="layout settings files, in reading order")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--lef")
+    parser.add_argument("--name", default="rainwater_pb", help="the views' file name")
+    parser.add_argument("--pins-like", help="an abstract whose pins this one must equal")
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH in place of the built one")
     arguments = parser.parse_args()
 
     views = Path(arguments.views)
     timing = Path(arguments.timing)
     platform = Path(arguments.platform)
-    lef_path = arguments.lef or views / "rainwater_pb.lef"
-    libraries = {corner: views / f"rainwater_pb_{corner.lower()}.lib" for corner in CORNERS}
+    lef_path = arguments.lef or views / f"{arguments.name}.lef"
+    libraries = {corner: views / f"{arguments.name}_{corner.lower()}.lib" for corner in CORNERS}
     libraries.update(item.split("=", 1) for item in arguments.liberty)
 
     checks = Checks()
@@ -429,9 +448,11 @@ def main():
     check_abstract(checks, abstract, read_def(arguments.def_path), interface_ports(arguments.interface),
                    flow_settings(arguments.config), layer_widths(platform / "lef/asap7_tech_1x_201209.lef"),
                    macro_size(platform / "lef/fakeram_256x128.lef"))
+    if arguments.pins_like:
+        check_same_pins(checks, abstract, arguments.pins_like)
 
     lef_pins = {name: pin for name, pin in abstract[1].items() if pin["use"] not in ("POWER", "GROUND")}
-    constraints = read_sdc(views / "rainwater_pb_func.sdc")
+    constraints = read_sdc(views / f"{arguments.name}_func.sdc")
     for corner in CORNERS:
         check_model(checks, corner, libraries[corner], lef_pins, constraints, timing / f"ports_{corner}.tsv")
     check_constraints(checks, timing)
