@@ -727,3 +727,97 @@ floorplan check reports it against this outline.
   test pins on the south edge over it.
 * Signals use M1 to M7. Every third M7 track is left free across the whole
   block for the chip's through-routes, and M8 and M9 carry only power.
+
+Speed grade
+-----------
+
+The speed grade ``rainwater_pb_g12`` is the slice at 1.20 GHz for a faster
+line card. It is a level of its own beside A0 and A1, which keep their
+release 1.1 layouts and figures. It has the same top module, RTL and
+``WQ_DEPTH`` as A0 at release 1.1, and the same outline, pin positions, macro
+rows, power grid, reserved M7 tracks and scan chains, so that it drops into
+the chip's slice sites. Its cycle behaviour at the ports is A0's: no pipeline
+stage is added, and the locked testbench and reference model judge it as they
+stand, with the bench's clock at the grade's period.
+
+Clocks, modes and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =======================  ===================================
+item               A0                       speed grade
+=================  =======================  ===================================
+``clk``, func      943 ps                   833 ps (1.20 GHz at SS, 0.63 V, 100 C)
+``ring_clk``       10 ns                    10 ns
+shift              10 ns, both clocks       10 ns, both clocks
+uncertainty        30 ps setup, 8 ps hold   30 ps setup, 8 ps hold
+derate             5%, 10% on the SRAM      5%, 10% on the SRAM
+write link         380 ps                   336 ps
+read request       425 ps                   376 ps
+read data          470 ps                   416 ps
+commit             380 ps                   336 ps
+ring ports         4.0 ns                   4.0 ns
+scan ports         40% of the period        40% of the period
+reset, crossings   one ``clk`` period       one ``clk`` period
+=================  =======================  ===================================
+
+Each functional port budget keeps its share of the period, rounded up to the
+picosecond. The grade's functional constraints are its own file; the shift
+constraints are A0's, since shift runs at 10 ns in both. Setup is judged at SS
+and hold at SS and FF in both modes.
+
+The stage budget is about 630 ps of logic and wire: 833 ps less 30 ps of
+uncertainty, about 140 ps of clock-to-output and setup, and the 5% derate.
+Every setup slack of A0 falls by 110 ps at 833 ps, so A0's routed +135 ps
+becomes about +25 ps. The stages to close are the decoder's, from the
+syndrome registers through the GF multipliers to the output register, and
+the tracker loop, which keeps its 120 ps at SS for late change 1. The SRAM
+stages keep over 500 ps.
+
+Goals of the grade: 306 Gb/s each way (one cell every two cycles is
+307.3 Gb/s at 833 ps), read latency at most 8 cycles, die at most 50,210 um2,
+power at most 105 mW with 4.53 mW assumed for each SRAM (4 mW scaled with the
+access rate), standard-cell area at most 6,300 um2, SLVT at most 28% of the
+cells, static drop at most 3% on each rail.
+
+How the grade closes
+~~~~~~~~~~~~~~~~~~~~
+
+The grade closes its stages in the layout: the same synthesis script, run at
+833 ps in its own build folder, then placement, timing repair, the tree,
+routing and repair on the routed database, with sizing and threshold voltage
+on the stages that need them and the decoder placed where the six read buses
+meet. An RTL change for the grade would need a report that no layout change
+closes the path, would leave A0's netlist and sign-off unchanged, and would
+keep the cycle behaviour that the locked testbench checks; none is planned.
+
+Margins at SS are those of A0:
+
+* the tracker loop and every path from the full and expired flags keep at
+  least 120 ps of setup slack, for late change 1;
+* every clock gate's enable keeps at least 100 ps. The enables lose 110 ps
+  with the period (A0's 163.7 ps would become about 54 ps), so the gates
+  are placed on their enables' way to their flops where the mean place of the
+  flops leaves too little, and the enable paths are sized;
+* the clock tree keeps skew within 30 ps and insertion under 300 ps, and the
+  SRAM and port-register leads are A0's (asked 50 ps and 20 ps). A larger SRAM
+  lead would close nothing, since the SRAM stages keep over 500 ps, and would
+  take its picoseconds from the SRAM gates' enables.
+
+Spares are of A0's types, with the six change-1 groups at the flags. The grid
+is sized to at least 3% of the grade's own standard-cell area, not to A0's
+fixed 187.8 um2, which falls under 3% above about 6,260 um2; each type lies
+within 20 um of every tracker, queue and decoder cell. Both late changes are
+tried on a copy of the routed grade database by A0's scripts, as a trial and
+not a level: spares only, placement frozen, equivalence with the patched RTL,
+setup met at 833 ps on the changed loop, and the layer comparison clean.
+
+Views
+~~~~~
+
+The grade is delivered with its own GDS, abstract (its pins equal A0's in
+name, layer and shape), timing models at SS, TT and FF, netlist, parasitics,
+constraints of both modes at 833 ps and spare-cell map, each named
+``rainwater_pb_g12`` where A0's is named ``rainwater_pb``. The macro in the
+abstract and the cell in the models keep the module's name, ``rainwater_pb``,
+so a chip uses one grade or the other in a slice site, not both under one
+name.
