@@ -7,8 +7,8 @@ SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) WQ_DEPTH=$(WQ_DEPTH) T
 # The stock flow runs every OpenROAD step in laypnr, and so do the flow's own scripts and the
 # project's own checks of the layout and spare-cell maps.
 # laypnr's tree builder spends skew on setup slack unless -max_skew bounds it, so the bound
-# is the clock plan's skew target (ps).
-LAYOUT_TOOL = OPENROAD_EXE=/usr/local/bin/laypnr CTS_SKEW_ARGS='-max_skew 30 -latency_as_skew'
+# is the layout settings' CTS_MAX_SKEW (ps), which the stock flow expands.
+LAYOUT_TOOL = OPENROAD_EXE=/usr/local/bin/laypnr CTS_SKEW_ARGS='-max_skew $$(CTS_MAX_SKEW) -latency_as_skew'
 LAYOUT_RUN = /usr/local/bin/laypnr -exit
 
 # ECO ROUTING
