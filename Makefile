@@ -30,6 +30,21 @@ REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
 
 include tools/tools.mk
 
+# CONTENT STAMPS
+# A stage is redone when the content of a source changes, not its date, since a new checkout
+# dates every file anew. Each source stands in the rules as its stamp, a file holding its
+# checksum that is written again only when the checksum changes.
+STAMPS := $(BUILD)/content
+content = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum < $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $*"; fi
+
+.PHONY: FORCE
+FORCE:
+
 # HAND-OFF VIEW FILES
 # Defined here, ahead of the sign-off rules whose prerequisites they are.
 VIEWS := $(BUILD)/views
@@ -44,7 +59,7 @@ REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib)
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl
+$(NETLIST): $(call content,$(RTL) $(FUNC_SDC) tools/synth.tcl)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)
 
@@ -56,7 +71,7 @@ CONSTRAINTS_STAMP := $(SYNTH_DIR)/constraints.stamp
 
 constraints: $(CONSTRAINTS_STAMP)
 
-$(CONSTRAINTS_STAMP): $(NETLIST) $(SDC) flow/check_constraints.tcl
+$(CONSTRAINTS_STAMP): $(NETLIST) $(call content,$(SDC) flow/check_constraints.tcl)
 	for sdc in $(SDC); do \
 	  NETLIST=$(NETLIST) SDC=$$sdc FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/check_constraints.tcl \
 	    > $(SYNTH_DIR)/$$(basename $$sdc .sdc).log 2>&1 || { tail -3 $(SYNTH_DIR)/$$(basename $$sdc .sdc).log; exit 1; }; \
@@ -77,7 +92,7 @@ LAYOUT := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFI
   DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_TOOL) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC)
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(call content,$(FUNC_SDC))
 	mkdir -p $(RESULTS)
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	cp $(NETLIST) $@
@@ -90,7 +105,7 @@ FINISH_SOURCES := flow/final_rc.tcl
 VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl flow/constraints_view.tcl
 FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS)
 
-$(RESULTS)/flow.stamp: $(FLOW_SOURCES) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
+$(RESULTS)/flow.stamp: $(call content,$(FLOW_SOURCES)) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
 	rm -f $(RESULTS)/[2-6]_* $(RESULTS)/1_synth.*
 	touch $@
 
@@ -110,7 +125,7 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 gds: $(FINAL_GDS)
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SOURCES)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call content,$(CTS_SOURCES))
 	$(LAYOUT) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
@@ -119,7 +134,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FINAL_DEF): $(RESULTS)/5_route.odb $(FINISH_SOURCES)
+$(FINAL_DEF): $(RESULTS)/5_route.odb $(call content,$(FINISH_SOURCES))
 	$(LAYOUT) do-finish
 
 $(FINAL_GDS): $(FINAL_DEF)
@@ -134,7 +149,7 @@ $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DEF)
 # The last netlist of the flow, scan chains and spares included, against the RTL.
 PLACED_NETLIST := $(FLOW_DIR)/placed.v
 
-$(PLACED_NETLIST): $(RESULTS)/3_place.odb flow/netlist.tcl
+$(PLACED_NETLIST): $(RESULTS)/3_place.odb $(call content,flow/netlist.tcl)
 	ODB=$(RESULTS)/3_place.odb NETLIST=$@ $(LAYOUT_RUN) flow/netlist.tcl > $(FLOW_DIR)/netlist.log 2>&1
 
 equiv: $(PLACED_NETLIST)
@@ -331,7 +346,7 @@ $(VIEWS)/$(LEVEL).spef: $(FINAL_SPEF)
 
 # The delivered constraints stand alone: the port delays are written by the timer, counted
 # from a named register clock pin, so they need no helper script.
-$(VIEWS)/$(LEVEL)_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) $(SDC) flow/constraints_view.tcl
+$(VIEWS)/$(LEVEL)_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) $(call content,$(SDC) flow/constraints_view.tcl)
 	mkdir -p $(VIEWS)
 	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(MODE_SDC_$*) OUT=$@ FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_RUN) flow/constraints_view.tcl > $(VIEWS)/$(LEVEL)_constraints_$*.log 2>&1 \
@@ -339,12 +354,12 @@ $(VIEWS)/$(LEVEL)_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) $(SDC) flow/constraints_view
 	$(call stamp,# Written by make views with flow/constraints_view.tcl)
 
 # The spare-cell map lists every spare with its place and the nets on its pins.
-$(VIEWS)/$(LEVEL)_spares.csv: $(FINAL_DEF) scripts/spare_map.tcl
+$(VIEWS)/$(LEVEL)_spares.csv: $(FINAL_DEF) $(call content,scripts/spare_map.tcl)
 	mkdir -p $(VIEWS)
 	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/spare_map.tcl > $(VIEWS)/$(LEVEL)_spare_map.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEWS)/$(LEVEL)_spare_map.log; exit 1; }
 
-$(VIEWS)/$(LEVEL).lef: $(FINAL_DEF) flow/abstract.tcl
+$(VIEWS)/$(LEVEL).lef: $(FINAL_DEF) $(call content,flow/abstract.tcl)
 	mkdir -p $(VIEWS)
 	DEF=$(FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) RESERVED_TRACK_STEP=$$(sed -n 's/^export RESERVED_TRACK_STEP = //p' $(FLOW_CONFIGS) | tail -1) \
 	  $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS)/$(LEVEL)_abstract.log 2>&1 \
@@ -353,11 +368,11 @@ $(VIEWS)/$(LEVEL).lef: $(FINAL_DEF) flow/abstract.tcl
 
 MODEL_SDC := $(VIEWS)/$(if $(GRADE),$(GRADE)_)model.sdc
 
-$(MODEL_SDC): $(FUNC_SDC)
+$(MODEL_SDC): $(call content,$(FUNC_SDC))
 	mkdir -p $(VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS)/$(LEVEL)_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC) flow/timing_model.tcl
+$(VIEWS)/$(LEVEL)_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC) $(call content,flow/timing_model.tcl)
 	CORNER=$(shell echo $* | tr a-z A-Z) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(MODEL_SDC) LIBERTY=$@ \
 	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/timing_model.tcl > $(VIEWS)/$(LEVEL)_model_$*.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEWS)/$(LEVEL)_model_$*.log; exit 1; }
@@ -384,21 +399,21 @@ CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --timing $(VIEW_CH
 TIMER := sta -no_splash -exit
 split = $(word $(2),$(subst _, ,$(1)))
 
-$(VIEW_CHECK)/ports_%.tsv: $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef $(VIEWS)/$(LEVEL)_func.sdc scripts/port_timing.tcl
+$(VIEW_CHECK)/ports_%.tsv: $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef $(VIEWS)/$(LEVEL)_func.sdc $(call content,scripts/port_timing.tcl)
 	mkdir -p $(VIEW_CHECK)
 	CORNER=$* NETLIST=$(VIEWS)/$(LEVEL).v SPEF=$(VIEWS)/$(LEVEL).spef SDC=$(VIEWS)/$(LEVEL)_func.sdc \
 	  OUT=$@ FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/port_timing.tcl > $(VIEW_CHECK)/ports_$*.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEW_CHECK)/ports_$*.log; exit 1; }
 
 $(VIEW_CHECK)/delivered_%.tsv: $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef $(VIEWS)/$(LEVEL)_func.sdc \
-    $(VIEWS)/$(LEVEL)_shift.sdc scripts/sdc_timing.tcl
+    $(VIEWS)/$(LEVEL)_shift.sdc $(call content,scripts/sdc_timing.tcl)
 	mkdir -p $(VIEW_CHECK)
 	CORNER=$(call split,$*,2) NETLIST=$(VIEWS)/$(LEVEL).v SPEF=$(VIEWS)/$(LEVEL).spef \
 	  SDC=$(VIEWS)/$(LEVEL)_$(call split,$*,1).sdc OUT=$@ FLOW_HOME=$(FLOW_HOME) \
 	  $(TIMER) scripts/sdc_timing.tcl > $(VIEW_CHECK)/delivered_$*.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEW_CHECK)/delivered_$*.log; exit 1; }
 
-$(VIEW_CHECK)/reference_%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(SDC) scripts/sdc_timing.tcl
+$(VIEW_CHECK)/reference_%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(call content,$(SDC) scripts/sdc_timing.tcl)
 	mkdir -p $(VIEW_CHECK)
 	CORNER=$(call split,$*,2) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(MODE_SDC_$(call split,$*,1)) \
 	  OUT=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/sdc_timing.tcl > $(VIEW_CHECK)/reference_$*.log 2>&1 \

@@ -19,7 +19,7 @@ A1_RTL := $(addprefix $(A1_SOURCE)/,$(RTL))
 
 a1-source: $(A1_STAMP)
 
-$(A1_STAMP): $(A1_PATCHES) $(RTL) $(wildcard model/* tb/*.sv tb/models/* tests/full_flag/*)
+$(A1_STAMP): $(call content,$(A1_PATCHES) $(RTL) $(wildcard model/* tb/*.sv tb/models/* tests/full_flag/*))
 	rm -rf $(A1_SOURCE)
 	mkdir -p $(A1_SOURCE)/tests
 	cp -r rtl model tb $(A1_SOURCE)/
@@ -39,7 +39,7 @@ a1-synth: $(A1_NETLIST)
 
 $(A1_NETLIST): SYNTH_DIR = $(A1_SYNTH)
 $(A1_NETLIST): RTL = $(A1_RTL)
-$(A1_NETLIST): $(A1_STAMP) $(FUNC_SDC) tools/synth.tcl
+$(A1_NETLIST): $(A1_STAMP) $(call content,$(FUNC_SDC) tools/synth.tcl)
 	mkdir -p $(A1_SYNTH)
 	$(SYNTHESIZE)
 
@@ -57,7 +57,7 @@ A1_SCRIPTS := eco/a1.tcl $(foreach change,$(A1_CHANGES),eco/a1_$(change).tcl)
 a1-eco: $(A1_ODB)
 a1-layout: $(A1_FINAL_GDS)
 
-$(A1_ODB): $(FINAL_DEF) $(A1_SCRIPTS)
+$(A1_ODB): $(FINAL_DEF) $(call content,$(A1_SCRIPTS))
 	mkdir -p $(A1_RESULTS) $(A1_REPORTS)
 	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_final.sdc
@@ -93,7 +93,7 @@ $(A1_VIEW).gds: $(A1_FINAL_GDS)
 
 # A spare that a change took has other nets on its pins than in A0's map, and the ECO log names
 # the change that took it. The map is written only where both say the same.
-$(A1_VIEW)_spares.csv: $(A1_FINAL_DEF) $(VIEWS)/$(LEVEL)_spares.csv scripts/spare_map.tcl scripts/spare_changes.py
+$(A1_VIEW)_spares.csv: $(A1_FINAL_DEF) $(VIEWS)/$(LEVEL)_spares.csv $(call content,scripts/spare_map.tcl scripts/spare_changes.py)
 	mkdir -p $(A1_VIEWS)
 	DEF=$(A1_FINAL_DEF) MAP=$(A1_VIEWS)/spares_all.csv FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/spare_map.tcl \
 	  > $(A1_VIEWS)/spare_map.log 2>&1 || { tail -3 $(A1_VIEWS)/spare_map.log; exit 1; }
@@ -102,7 +102,7 @@ $(A1_VIEW)_spares.csv: $(A1_FINAL_DEF) $(VIEWS)/$(LEVEL)_spares.csv scripts/spar
 
 # Every layer of the two GDS files, XORed. The report is written whatever it finds, and
 # a1-compare judges it.
-$(A1_LAYERS): $(FINAL_GDS) $(A1_FINAL_GDS) eco/compare_layers.py
+$(A1_LAYERS): $(FINAL_GDS) $(A1_FINAL_GDS) $(call content,eco/compare_layers.py)
 	mkdir -p $(A1_VIEWS)
 	$(PYTHON_EXE) eco/compare_layers.py $(FINAL_GDS) $(A1_FINAL_GDS) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $@; \
 	  grep -q "layers compared" $@ || { rm -f $@; exit 1; }
@@ -111,7 +111,7 @@ $(A1_LAYERS): $(FINAL_GDS) $(A1_FINAL_GDS) eco/compare_layers.py
 # The routed A1 netlist, spares and chains included, against the patched RTL.
 A1_ROUTED_NETLIST := $(A1_RESULTS)/routed_equiv.v
 
-$(A1_ROUTED_NETLIST): $(A1_ODB) eco/equiv_netlist.tcl
+$(A1_ROUTED_NETLIST): $(A1_ODB) $(call content,eco/equiv_netlist.tcl)
 	ODB=$(A1_ODB) NETLIST=$@ $(LAYOUT_RUN) eco/equiv_netlist.tcl > $(A1_REPORTS)/netlist.log 2>&1
 
 a1-equiv: $(A1_ROUTED_NETLIST) $(A1_NETLIST)
