@@ -104,6 +104,14 @@ unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports rst_n]
 set_input_delay -min 0 {*}[at_mean_arrival ring_clk] [get_ports ring_rst_n]
 
+# With TEST_MODE_HOLD set, test_mode is left free for hold too. The shift mode does not hold
+# test_mode, so it times the synchronizers' bypass from each reset port straight to the
+# registers that the bypass resets, which the functional constraints turn off.
+if {[info exists ::env(TEST_MODE_HOLD)] && $::env(TEST_MODE_HOLD)} {
+  unset_case_analysis [get_ports test_mode]
+  set_false_path -setup -from [get_ports test_mode]
+}
+
 # FLAG PATHS
 # Late change 1 needs 120 ps of setup slack at SS on every path from the tracker's flags. The
 # layout times those paths against a limit FLAG_SETUP_MARGIN ps under the clock's, which the

@@ -71,6 +71,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers keep the insertion delay under its 300 ps target: with LVT it reached 303 ps at
 # the latest sink. About 350 buffers add well under a point to the SLVT share.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_MAX_SKEW = 30
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_ARGS)
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
