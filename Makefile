@@ -370,7 +370,7 @@ MODEL_SDC := $(VIEWS)/$(if $(GRADE),$(GRADE)_)model.sdc
 
 $(MODEL_SDC): $(call content,$(FUNC_SDC))
 	mkdir -p $(VIEWS)
-	grep -v set_driving_cell $< > $@
+	grep -v set_driving_cell $(FUNC_SDC) > $@
 
 $(VIEWS)/$(LEVEL)_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC) $(call content,flow/timing_model.tcl)
 	CORNER=$(shell echo $* | tr a-z A-Z) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(MODEL_SDC) LIBERTY=$@ \
