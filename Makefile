@@ -103,7 +103,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(call content,$(FUNC_SDC))
 CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl flow/scan_order.tcl
 FINISH_SOURCES := flow/final_rc.tcl
 VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl flow/constraints_view.tcl
-FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS)
+FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS) $(if $(GRADE),views/rainwater_pb.lef)
 
 $(RESULTS)/flow.stamp: $(call content,$(FLOW_SOURCES)) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
 	rm -f $(RESULTS)/[2-6]_* $(RESULTS)/1_synth.*

@@ -11,3 +11,7 @@ export CTS_MAX_SKEW = 27
 # The reset bypass paths of the shift mode get their hold delay in the layout (a removal miss
 # of 2.3 ps at FF from ring_rst_n to ring_ready in the first grade layout).
 export TEST_MODE_HOLD = 1
+
+# PINS
+# A0's committed abstract gives every pin's layer and place.
+export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef

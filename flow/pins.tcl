@@ -32,3 +32,34 @@ set_io_pin_constraint -region top:$channel -pin_names [get_ports {req_valid req_
 
 # RING AND TEST, SOUTH
 set_io_pin_constraint -region bottom:$channel -pin_names [get_ports {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] ring_ready scan_en test_mode scan_in[*] scan_out[*]}]
+
+# PINS OF A REFERENCE ABSTRACT
+# A speed grade drops into A0's sites, so with PIN_REFERENCE_LEF set each signal pin is placed
+# on the layer and at the centre of its shape in that abstract. The pin placer leaves placed
+# pins where they are.
+if {[info exists ::env(PIN_REFERENCE_LEF)] && $::env(PIN_REFERENCE_LEF) ne ""} {
+  set reference [open $::env(PIN_REFERENCE_LEF)]
+  set pin ""
+  set placed 0
+  foreach line [split [read $reference] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set layer "" }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ne "" && $pin ni {VDD VSS}} {
+          lassign [lrange $words 1 4] x_min y_min x_max y_max
+          place_pin -pin_name $pin -layer $layer -force_to_die_boundary \
+            -location [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]]
+          incr placed
+        }
+        set pin ""
+      }
+    }
+  }
+  close $reference
+  set expected [expr {[llength [$block getBTerms]] - 2}]
+  if {$placed != $expected} {
+    utl::error FLW 953 "$placed pins placed from $::env(PIN_REFERENCE_LEF), $expected expected"
+  }
+}
