@@ -26,7 +26,14 @@ utl::info FLW 960 "[llength $sram_pins] SRAM clock pins $::env(SRAM_CLOCK_LEAD) 
 # Each register group's gate goes to the mean place of its flops, so that the branch below it
 # starts in the middle of its sinks. The placer pulls a gate toward its enable's driver, since
 # it leaves the high-fanout clock nets out, and put some of them over 60 um from their flops.
+# With CLOCK_GATE_CELL set, each of those gates takes that cell first, so that it can drive the
+# leaf buffers of its branch itself, where the x2 cell needs a buffer level below it.
+set gate_master ""
+if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+}
 set moved 0
+set resized 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set sum_x 0
@@ -42,12 +49,16 @@ foreach inst [$block getInsts] {
     incr count
   }
   if {$count == 0} continue
+  if {$gate_master ne "" && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr resized
+  }
   $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   incr moved
 }
 detailed_placement
 check_placement
-utl::info FLW 969 "moved $moved register group gates to the mean place of their flops"
+utl::info FLW 969 "moved $moved register group gates to the mean place of their flops, $resized resized"
 
 # CLOCK WIRES
 # The tree is routed from M4 up, so its estimate takes M5 rather than the platform's average.

@@ -26,6 +26,33 @@ proc mean_register_arrival {corner} {
   return [expr {$total / $count}]
 }
 
+# TRUNK BUFFERS
+# With CLOCK_TRUNK_BUFFER set, every tree buffer that drives only other tree buffers and gates
+# takes that cell. The tree builder sizes its upper levels for its own estimate, and the grade's
+# first tree drove 34 fF from an x12 buffer at the second level, which every register waits for.
+if {[info exists ::env(CLOCK_TRUNK_BUFFER)] && $::env(CLOCK_TRUNK_BUFFER) ne ""} {
+  set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+  set trunks 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq [$trunk_master getName]} continue
+    set output [$inst findITerm Y]
+    set leaf 0
+    foreach term [[$output getNet] getITerms] {
+      if {$term eq $output} continue
+      set load [$term getInst]
+      if {![string match clkbuf_* [$load getName]] && ![string match ICG* [[$load getMaster] getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      $inst swapMaster $trunk_master
+      incr trunks
+    }
+  }
+  utl::info FLW 966 "$trunks trunk buffers of the clock trees made $::env(CLOCK_TRUNK_BUFFER)"
+}
+
 # EARLY SINKS
 # Leads at both corners against the registers' mean arrival, for the run record.
 estimate_parasitics -placement

@@ -5,9 +5,18 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SDC_FILE = $(FLOW_SCRIPTS)../constraints/rainwater_pb_g12_func.sdc
 
 # CLOCK TREE
-# The tree builder holds its own estimate of skew to this bound, and the first grade layout
-# came to 30.1 ps at SS with the extracted wires under a bound of 30.
-export CTS_MAX_SKEW = 27
+# The tree builder compares only its own skew with the bound and reports a reserve for routing
+# beside it, and the two together came within 0.3 ps of the routed skew at SS. The bound leaves
+# that reserve (about 16 ps) under the 30 ps target.
+export CTS_MAX_SKEW = 12
+# Each register group's gate is the x5 cell, and the upper tree levels the x24 buffer; with the
+# x2 gates of A0 the latest register came to 322 to 330 ps at SS.
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+# The SRAM clock pins are asked 45 ps ahead, not A0's 50: with 50 the latest register came to
+# 305 to 310 ps at SS, and with 45 to 292 ps. The SRAM inputs take the hold buffers for the
+# difference.
+export SRAM_CLOCK_LEAD = 45
 # The reset bypass paths of the shift mode get their hold delay in the layout (a removal miss
 # of 2.3 ps at FF from ring_rst_n to ring_ready in the first grade layout).
 export TEST_MODE_HOLD = 1
