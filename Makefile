@@ -33,14 +33,15 @@ include tools/tools.mk
 # CONTENT STAMPS
 # A stage is redone when the content of a source changes, not its date, since a new checkout
 # dates every file anew. Each source stands in the rules as its stamp, a file holding its
-# checksum that is written again only when the checksum changes.
+# checksum that is written again only when the checksum changes. Each make writes its own
+# temporary file, so that makes side by side can share the stamps.
 STAMPS := $(BUILD)/content
 content = $(patsubst %,$(STAMPS)/%.sha256,$(1))
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum < $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $*"; fi
+	@new=$@.$$$$; sha256sum < $* > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "changed: $*"; fi
 
 .PHONY: FORCE
 FORCE:
