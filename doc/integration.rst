@@ -139,8 +139,9 @@ Timing at the top
 * Port budgets are counted from the mean clock arrival at the registers, so
   the timing models carry the block's clock insertion: 261 ps at SS on average
   and 295 ps at the latest register at SS (run ``record_1_1``). The write and
-  request port registers are clocked 9 to 21 ps ahead of that mean at SS on
-  purpose, which the models' input hold times show.
+  request port registers are clocked 17 to 30 ps ahead of that mean at SS
+  (5 to 15 ps at FF) in the routed layout on purpose, which the models' input
+  hold times show.
 * 84 clock gates sit inside the block, 12 of them on the SRAM clocks. Their
   enables come from flops, and ``scan_en`` opens all of them.
 * ``clk`` and ``ring_clk`` are asynchronous. Only the register ring crosses

@@ -79,7 +79,7 @@ workload = "test=workload,seed=1"
 from_ns = "window_start_ns"            # the sustained window of the workload run
 to_ns = "window_end_ns"
 
-# The write and request port registers are clocked 20 to 30 ps ahead of the registers' mean at SS
+# The write and request port registers are clocked 17 to 30 ps ahead of the registers' mean at SS
 # on purpose, as in A0.
 [[timing.offset]]
 name = ["u_write_in.in_addr*", "u_write_in.in_data*", "u_write_in.in_valid*", "u_tracker.port_request*", "u_tracker.port_valid*"]
