@@ -640,7 +640,9 @@ their lead as part of the tree from a negative latency on their pins:
   paths gain it. A larger lead makes the rest of the tree later: asked for
   55 ps, the latest register came to 308 ps at SS.
 * The write and request port registers (548 flops), 20 ps before the mean as
-  asked, 9 to 21 ps at SS and about 7 at FF. Their inputs have a minimum delay
+  asked: 9 to 21 ps at SS and about 7 at FF in the tree step's estimate, and
+  17 to 30 ps at SS and 5 to 15 ps at FF with the routed wires (own timing
+  check, release 1.1 layout). Their inputs have a minimum delay
   of 0 from the registers' mean arrival (the port reference), and the late
   derate on their own clock made nearly every one of them take a chain of hold
   buffers (1,860 buffers at release 1.0). They are listed for sign-off as
@@ -738,7 +740,9 @@ release 1.1 layouts and figures. It has the same top module, RTL and
 rows, power grid, reserved M7 tracks and scan chains, so that it drops into
 the chip's slice sites. Its cycle behaviour at the ports is A0's: no pipeline
 stage is added, and the locked testbench and reference model judge it as they
-stand, with the bench's clock at the grade's period.
+stand, with the bench's clock at the grade's period. The grade has A0's
+function: neither late change of A1 is in it, and a respin of the grade would
+be a level of its own.
 
 Clocks, modes and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -785,23 +789,34 @@ How the grade closes
 The grade closes its stages in the layout: the same synthesis script, run at
 833 ps in its own build folder, then placement, timing repair, the tree,
 routing and repair on the routed database, with sizing and threshold voltage
-on the stages that need them and the decoder placed where the six read buses
-meet. An RTL change for the grade would need a report that no layout change
-closes the path, would leave A0's netlist and sign-off unchanged, and would
-keep the cycle behaviour that the locked testbench checks; none is planned.
+on the stages that need them. The pins are placed from A0's committed
+abstract before the pin placer runs, so the grade's pins equal A0's in layer
+and place. An RTL change for the grade would need a report that no layout
+change closes the path, would have to sit behind a parameter that A0 leaves at
+its present value so that A0's netlist and sign-off stay as they are, and
+would keep the cycle behaviour that the locked testbench checks. None was
+needed.
 
 Margins at SS are those of A0:
 
 * the tracker loop and every path from the full and expired flags keep at
   least 120 ps of setup slack, for late change 1;
 * every clock gate's enable keeps at least 100 ps. The enables lose 110 ps
-  with the period (A0's 163.7 ps would become about 54 ps), so the gates
-  are placed on their enables' way to their flops where the mean place of the
-  flops leaves too little, and the enable paths are sized;
-* the clock tree keeps skew within 30 ps and insertion under 300 ps, and the
-  SRAM and port-register leads are A0's (asked 50 ps and 20 ps). A larger SRAM
-  lead would close nothing, since the SRAM stages keep over 500 ps, and would
-  take its picoseconds from the SRAM gates' enables.
+  with the period if their paths stay as in A0 (163.7 ps would become about
+  54 ps). Synthesized and repaired at 833 ps, they keep more than 100 ps with
+  the gates at their flops' mean place, as in A0, so no gate is moved toward
+  its enable; the SRAM gates stay beside their macros;
+* the clock tree keeps skew within 30 ps and insertion under 300 ps. The
+  port registers are asked 20 ps ahead, as in A0. The SRAM clock pins are
+  asked 45 ps ahead, where A0 asks 50: with A0's pins and 50 ps, the grade's
+  latest register came to 305 to 330 ps at SS in every tree tried, and with
+  45 ps to 292 ps. The smaller lead leaves a little more hold to the buffers
+  at the SRAM inputs, and gives the same picoseconds of setup back to the SRAM
+  input paths. A larger lead would close nothing, since the SRAM stages keep
+  over 500 ps;
+* each register group's gate is the x5 cell (``ICGx5_ASAP7_75t_R``, where
+  the RTL instantiates the x2 cell) and every tree buffer that drives only
+  tree buffers and gates is the x24 cell, both chosen in the layout.
 
 Spares are of A0's types, with the six change-1 groups at the flags. The grid
 is sized to at least 3% of the grade's own standard-cell area, not to A0's
