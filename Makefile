@@ -55,7 +55,7 @@ REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib)
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
   signoff signoff-level signoff-g12 check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
-  full-flag sram-gate sram-gate-faults drc-draws a1-drc-draws drc-coverage a1-drc-coverage
+  full-flag sram-gate sram-gate-faults read-set read-set-faults drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -183,7 +183,7 @@ picture: $(RESULTS)/3_place.odb
 # The sign-off command judges the final layout in both modes at every corner; the project's own
 # checks cover the targets that it does not measure. Every check runs, and any failure fails.
 # Note that make -n runs these recipes too, sign-off runs included, because they call make.
-OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate
+OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate read-set
 
 # A0 first, then the A1 respin built on it, then the speed grade; each runs whatever the
 # others' verdicts. The views come first, because the sign-off run compares the committed ones
@@ -317,6 +317,42 @@ sram-gate-faults: $(RTL) tests/sram_gate/sram_gate_tb.sv
 	    echo "$$fault: not caught"; status=1; \
 	  else \
 	    echo "$$fault: caught ($$(grep -c "^MISMATCH" $$copy/sram_gate.log) mismatches, first: $$(grep -m1 "^MISMATCH" $$copy/sram_gate.log))"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# READ SET TEST
+# The tracker alone, with its expired flags forced to all 64 patterns while a read waits: the
+# read issues exactly when four banks are readable, and never reads an expired bank.
+READ_SET_RTL = $(RTL)
+READ_SET_LOG = $(SIM_DIR)/read_set.log
+
+read-set: $(RTL) tests/read_set/read_set_tb.sv
+	mkdir -p $(dir $(READ_SET_LOG))
+	$(SIMULATE_RTL) $(READ_SET_RTL) tests/read_set/read_set_tb.sv --top read_set_tb > $(READ_SET_LOG) 2>&1; \
+	  status=$$?; grep -E "^MISMATCH|^READ SET|cases" $(READ_SET_LOG) | head -5; \
+	  [ $$status -eq 0 ] && grep -q "^READ SET PASS" $(READ_SET_LOG)
+
+# Copies of the RTL with the test for three unreadable banks in either half cut to two banks,
+# each of which the test must fail. A sed that changes nothing stops the target.
+READ_SET_FAULTS := $(SIM_DIR)/read_set_faults
+
+read-set-faults: $(RTL) tests/read_set/read_set_tb.sv
+	status=0; \
+	for fault in low_three high_three; do \
+	  copy=$(READ_SET_FAULTS)/$$fault; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  cp -r rtl $$copy/; \
+	  case $$fault in \
+	    low_three) sed -i 's/assign low_three = &unreadable\[2:0\];/assign low_three = unreadable[0] \& unreadable[1] \& 1'"'"'b0;/' $$copy/rtl/rwpb_tracker.sv ;; \
+	    high_three) sed -i 's/assign high_three = &unreadable\[5:3\];/assign high_three = unreadable[3] \& unreadable[4] \& 1'"'"'b0;/' $$copy/rtl/rwpb_tracker.sv ;; \
+	  esac; \
+	  if diff -rq rtl $$copy/rtl > /dev/null; then echo "$$fault: not planted"; status=1; continue; fi; \
+	  if $(MAKE) --no-print-directory read-set READ_SET_RTL="$(addprefix $$copy/,$(RTL))" \
+	      READ_SET_LOG=$$copy/read_set.log > $$copy/make.log 2>&1; then \
+	    echo "$$fault: not caught"; status=1; \
+	  else \
+	    echo "$$fault: caught ($$(grep -c "^MISMATCH" $$copy/read_set.log) mismatches, first: $$(grep -m1 "^MISMATCH" $$copy/read_set.log))"; \
 	  fi; \
 	done; \
 	exit $$status
