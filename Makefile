@@ -488,11 +488,13 @@ check-views-faults: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py scripts/
 	exit $$status
 
 # ROUTED PICTURE
+ROUTED_PICTURE := $(BUILD)/pictures/$(if $(GRADE),$(GRADE)_)routed
+
 routed-picture: $(FINAL_DEF)
 	mkdir -p $(BUILD)/pictures
-	DEF=$(FINAL_DEF) PNG=$(BUILD)/pictures/routed_full.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/pictures/routed_picture.log 2>&1
-	pngquant --force --output $(BUILD)/pictures/routed.png 16 $(BUILD)/pictures/routed_full.png
+	DEF=$(FINAL_DEF) PNG=$(ROUTED_PICTURE)_full.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl > $(ROUTED_PICTURE)_picture.log 2>&1
+	pngquant --force --output $(ROUTED_PICTURE).png 16 $(ROUTED_PICTURE)_full.png
 
 # DRC DRAWS
 # The sign-off run checks a draw of the die's windows; further seeds draw others. Each draw of

@@ -346,3 +346,142 @@ the budgets and the text around the change.
      - low
      - wording corrected
      - none: a statement in the specification
+
+Speed grade
+-----------
+
+The speed grade (specification, Speed grade) was reviewed against the
+requirements by a reviewer who had no part in it and who was given only the
+requirements, the changed specification, the grade's locked limits and both
+functional constraint files. The reviewer compared the two constraint files
+line by line and found every scaled and unscaled figure as the limits give it.
+The stage budget, port budgets, spare sizing, utilization, throughput at the
+bench's period, latency in cycles and hold were worked and found sound. The
+faults below were found. The first trial layout of the grade was run before
+the section was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - SGR-1
+     - A0's routed slack of +135 ps leaves about +25 ps at 833 ps, so the tracker loop would
+       need up to 95 ps from sizing alone to keep 120 ps for late change 1; and an RTL change
+       that leaves A0's netlist unchanged cannot be made while the grade shares A0's RTL
+     - high
+     - the grade is synthesized at 833 ps, which A0's +135 ps did not reflect; the flag paths
+       are held to the clock less 160 ps in the layout as in A0. The specification now says
+       that an RTL change would have to sit behind a parameter that A0 leaves at its value
+     - own timing check on the routed grade: flag paths 207.8 ps (at least 120); the loop
+       by stage in the closure record
+   * - SGR-2
+     - Moving a gate toward its enable lengthens the branch below it, and the tree step moves
+       every gate back to its flops' mean place; the SRAM gates cannot move
+     - medium
+     - the gates stay at their flops' mean place and the SRAM gates beside their macros; the
+       enable paths are repaired with the rest at 833 ps, which left more than 100 ps
+     - own timing check: worst enable 128.3 ps at SS on the routed grade
+   * - SGR-3
+     - The grade has A0's function, without either late change, and keeps the cell name
+       ``rainwater_pb``, so a grade part and an A1 part differ at STATUS bit 2 and cannot be
+       told apart by name
+     - medium
+     - stated in the specification and the integration notes: the grade behaves as A0; the
+       late changes are a trial on a copy of the routed grade, and a grade respin would be a
+       level of its own
+     - none: a statement in the documents; the trial in the closure record
+   * - SGR-4
+     - Scaled port budgets move 44 to 54 ps of each link onto the chip's side, with the chip's
+       wiring unchanged
+     - medium
+     - the grade's port budgets are the locked limits; the integration notes give both
+       grades' budgets so the chip can check its side
+     - sign-off port timing of the grade (slack check in every mode and corner)
+   * - SGR-5
+     - Power rises from 88.3 to up to 105 mW on A0's grid, and the drop was not worked out
+     - medium
+     - A0's drop was 0.93%, which scaled by 1.19 stays far under 3%
+     - sign-off IR check on the grade: 1.79%
+   * - SGR-6
+     - The shift constraints are A0's, the functional ones source a helper script, and the
+       grade's scan order differs from A0's with no chain-order view
+     - low
+     - the delivered constraints are written by the timer with the port reference resolved,
+       so they need no helper; the shift view is written from A0's shift constraints on the
+       grade's layout; no chain-order view is delivered for either level (listed)
+     - views check (each delivered SDC read and timed on the delivered netlist)
+   * - SGR-7
+     - A grade miss would leave the whole sign-off open where A0 and A1 pass
+     - low
+     - none: the release signs off all three levels, and each has its own sign-off run and
+       verdict
+     - ``make signoff`` output per level
+   * - SGR-8
+     - The SRAM figures rest on a typical-only model and the macro's minimum period was not
+       quoted
+     - low
+     - the macro's minimum period is 157 ps in its model; SRAM path slacks are marked as
+       estimates
+     - sign-off minimum-period and pulse-width checks
+
+Speed grade clock tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's tree was then changed: the SRAM clock pins are asked 45 ps ahead
+where the plan kept A0's 50 ps, the register-group gates take the x5 cell and
+the upper tree the x24 buffer, all in the layout (specification, Speed grade,
+How the grade closes). The change was reviewed the same way, by a reviewer
+given the requirements and the changed specification. SRAM setup at 833 ps,
+the enable margin, the slew at the gates and the SRAM clock pins, the x5
+gate's function and test enable, and the late changes were worked and found
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - SGT-1
+     - 5 ps less lead leaves every SRAM input pin about 3.5 ps shorter of its 58 ps of hold at
+       FF, and the hold buffers that this costs were not counted
+     - medium
+     - counted on the routed grade: the SRAMs are 25 to 32 ps ahead at FF, and 6 hold
+       buffers end at SRAM inputs (120 in A0); hold is repaired at SS and FF after the tree
+     - sign-off hold at FF (+10.7 ps); the tree step's lead report; hold buffers by endpoint
+       in the closure record
+   * - SGT-2
+     - The benefit rested on one tree 8 ps under the limit, and 50 ps might fit with the new
+       cells alone
+     - medium
+     - both leads were built and routed on one placement with the x5 gates and x24 trunk:
+       305.4 ps at 50 ps, 292.1 ps at 45 ps
+     - closure record, runs v5 and v14
+   * - SGT-3
+     - A swap after the tree would leave each gated group about 40 ps early, and the placed
+       netlist that CI proves still has the x2 gates
+     - medium
+     - the gates are swapped before the tree is built and the trunk buffers right after it,
+       ahead of the skew report; sign-off's equivalence checks the routed netlist with the x5
+       gates. CI's proof of the placed netlist does not see the swap (listed)
+     - sign-off equiv and rtl checks of the grade; own timing check (skew 25.6 ps)
+   * - SGT-4
+     - Files borrowed from A0 may carry A0's figures: the shift constraints, the late-change
+       scripts' constraints, and the Views sentence "both modes at 833 ps"
+     - low
+     - the leads are layout settings and not in any constraint file; the trial times the
+       changed loop with the grade's constraints at 833 ps; the Views sentence is corrected
+     - trial's flag timing at 833 ps in the closure record
+   * - SGT-5
+     - The 105 mW goal had no routed figure behind it
+     - medium
+     - measured: 100.9 mW with 4.53 mW for each SRAM, clock 7.0 mW
+     - sign-off power check of the grade (run ``record_g12``)

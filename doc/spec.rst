@@ -831,7 +831,9 @@ Views
 
 The grade is delivered with its own GDS, abstract (its pins equal A0's in
 name, layer and shape), timing models at SS, TT and FF, netlist, parasitics,
-constraints of both modes at 833 ps and spare-cell map, each named
+constraints of both modes (functional at 833 ps, shift at 10 ns, written by
+the timer on the grade's layout with the port reference resolved) and
+spare-cell map, each named
 ``rainwater_pb_g12`` where A0's is named ``rainwater_pb``. The macro in the
 abstract and the cell in the models keep the module's name, ``rainwater_pb``,
 so a chip uses one grade or the other in a slice site, not both under one

@@ -1,0 +1,198 @@
+Speed grade closure
+===================
+
+The speed grade ``rainwater_pb_g12`` is A0's RTL laid out at 833 ps in A0's
+outline, with A0's pins (specification, Speed grade). It passed sign-off in
+run ``record_g12`` (``signoff run signoff/rainwater_pb_g12.toml --record`` at
+commit 17be83b): SIGNOFF PASS, 29 passed, with frozen, antenna, levels, faults
+and record not applicable. We built it with ``make GRADE=g12`` in its own
+synthesis, layout, view and sign-off folders, from the same synthesis script
+at 833 ps. No RTL change was needed.
+
+Results
+-------
+
+=================================  =============  ============  ==========
+figure (SS unless named)           A0 (1.1)       grade         grade goal
+=================================  =============  ============  ==========
+clock                              943 ps         833 ps
+setup slack                        +134.6 ps      +68.7 ps      >= 0
+hold slack, FF                     +16.3 ps       +10.7 ps      >= 0
+flag paths (own check)             283.8 ps       207.8 ps      >= 120
+gate enables (own check)           163.7 ps       128.3 ps      >= 100
+clk skew / insertion (own check)   25.9 / 295.2   25.6 / 292.1  30 / 300
+write and read                     271.5 Gb/s     307.3 Gb/s    >= 306
+read latency                       6 cycles       6 cycles      <= 8
+power                              88.3 mW        100.9 mW      <= 105
+cell area                          6,037.4 um2    6,042.5 um2   <= 6,300
+placed cells                       33,513         33,133
+SLVT share (own check)             2.4%           2.7%          <= 28%
+IR drop                            0.93%          1.79%         <= 3%
+spares (own check)                 3.11%          3.42%         >= 3%
+hold buffers                       1,398          1,970
+=================================  =============  ============  ==========
+
+Power counts 4 mW (A0) or 4.53 mW (grade) for each SRAM, as the limits say,
+and rests on the macro's typical-only model. The grade's power by group is
+macro 73.7, clock 7.0, sequential 10.3 and combinational 9.9 mW.
+
+Stages
+------
+
+Worst setup slack of each unit's endpoints at SS (``scripts/stage_slack.tcl``),
+on the placed grade with placement estimates and ideal clocks, and on the
+routed grade and routed A0 with their extracted wires:
+
+=========================  ============  ============  ===========
+stage                      grade placed  grade routed  A0 routed
+=========================  ============  ============  ===========
+decoder                    +110.7        +94.8         +143.3
+tracker                    +65.1         +108.6        +163.4
+banks and SRAM inputs      +83.6         +70.6         +185.0
+encoder                    +141.9        +130.9        +185.5
+write link                 +89.9         +68.2         +132.6
+commit                     +80.3         +120.1        +205.0
+registers and ring         +186.4        +109.0        +138.3
+=========================  ============  ============  ===========
+
+The plan expected the decoder's syndrome-to-output stage at about +25 ps.
+Synthesized and repaired at 833 ps it kept +95 ps, and the worst stage after
+routing is the write link's credit path from ``wr_valid``. The tracker loop
+was the worst stage at synthesis (-17.8 ps) and after placement (+65 ps) and
+kept 108.6 ps after routing, with 207.8 ps on every flag path. The repair
+after placement took the placed design from -50.6 to +65.1 ps (the flow's
+estimate), 8% of the period before the tree. No stage needed a placement
+region or RTL change.
+
+Levers
+------
+
+Each trial ran from the grade's committed settings; the variants of the tree
+kept one placement and changed only the tree stage.
+
+====  =========================================  =========  ====  =====  =====
+run   change                                     insertion  skew  setup  hold
+====  =========================================  =========  ====  =====  =====
+t1    A0's settings at 833 ps, own pins          292.4      30.1  +78.0  -2.3
+t2    test_mode free for hold; bound 27          293.4      29.3  +91.9  +11.0
+t3    pins from A0's abstract                    329.8      43.8
+t4    x24 trunk buffers                          322.3      38.0
+v4    x5 register gates                          304.7      39.7
+v5    bound 12                                   305.4      30.6
+v10   as v5 without the x24 trunk                309.9      27.0
+v14   as v5, SRAM lead 45 ps                     292.1      25.6  +68.7  +10.7
+====  =========================================  =========  ====  =====  =====
+
+Insertion and skew are the own timing check's at SS (ps); setup and hold are
+sign-off's (SS and FF) where a sign-off slack run was made. Run v14 is the
+grade as committed (run ``record_g12``).
+
+* **Removal in shift (t1).** Sign-off missed removal by 2.3 ps at FF in the
+  shift mode from ``ring_rst_n`` to ``ring_ready``. The path runs through the
+  synchronizer bypass, which the layout's constraints turned off with
+  ``test_mode`` at 0. The grade leaves ``test_mode`` free for hold in the
+  layout (``TEST_MODE_HOLD``).
+* **Pins (t3).** The pin placer put 1,194 of the grade's 1,198 pins off A0's
+  places. They are now placed from A0's committed abstract before the pin
+  placer runs (``PIN_REFERENCE_LEF``), and the views check compares the
+  grade's abstract with A0's pin by pin. With A0's pins the grade's tree came
+  out about 30 ps later than with its own.
+* **Tree (t4 to v14).** The grade's upper tree drove 34 fF from an x12 buffer,
+  and each gate's branch had a buffer level under an x2 gate. x24 trunk
+  buffers and x5 gates took the latest register from 330 to 305 ps. The tree
+  builder compares only its own skew with its bound and reports a routing
+  reserve of about 16 ps beside it; their sum was within 0.3 ps of the routed
+  skew, so the bound is 12 ps. At A0's SRAM lead of 50 ps no tree met 300 ps;
+  asking 45 ps gave 292.1 ps and 25.6 ps, with the SRAMs 35 to 42 ps ahead at
+  SS and 25 to 32 ps at FF. Only 6 hold buffers end at SRAM inputs (120 in
+  A0).
+* **Tried and left out.** A skew bound of 27 alone changed nothing (t2 built
+  the same tree as t1). ``-max_slew`` 25 and 18 ps (326 and 421 ps),
+  ``-distance_between_buffers 60`` (337 ps at the tree step), larger leaf
+  clusters (341 ps), x24 for every tree buffer (346 ps), the port lead at 15 ps (337 ps) and clocks routed from M5
+  (325 ps; it also changed the placement) all made the tree later.
+
+Congestion
+----------
+
+Global route ended A0 with 1,553 gcell edges over the derated capacity and
+the grade with 1,629, none over the tracks; detailed routing ended with no
+violation in both. We repeated global route on copies of both databases
+after the tree and counted the edges by layer and region. Nearly all are
+horizontal (M2, M4, M6) and lie in and beside the 16 um middle channel, one or
+two tracks over. In release 1.1 the placer moved the banks' capture registers
+into the middle channel (464 of 768, against 93 in release 1.0) and the
+decoder's input registers from the pin channels to the east region, so the
+768 read bits now run east along the channel. Without placement trial buffers
+(``GPL_KEEP_OVERFLOW = 0``) each input register is pulled to its loads in the
+decoder; that this setting moved them is inferred, not proven by a placement
+run. The scan links restitched in tree order add to it (without them, 675
+edges in A0). The channel runs at 85 to 97% of its derated capacity on M2, M4
+and M6, so the count is a threshold effect: a derating of 0.20 on M6 alone
+gives 153.
+
+It costs nothing that we could measure. The derating lengthens the global
+routes by 0.06% (A0) and 0.4% (grade); the worst setup and hold paths of A0
+use none of these edges, and the grade's nets that cross them are routed at
+their half-perimeter length. We left the cause as it is. The per-region counts
+came from scripts run on copies outside the repository, and are not
+reproduced by a make target.
+
+Late changes on the grade
+-------------------------
+
+Both A1 change scripts ran on a copy of the routed grade
+(``make GRADE=g12 a1-eco a1-layout a1-equiv a1-timing a1-compare``), as a
+trial and not a level.
+
+* Change 1 took 12 spare cells and change 2 took 5, placement frozen (the
+  script stops on any change of the cell count), 46 nets routed again.
+* The flag paths kept 132.7 ps at 833 ps through the added nets, the tracker
+  loop 112.0 ps, and hold through them 111.6 ps at SS.
+* Layer comparison: 42 layers compared, 0 base layers differ.
+* Equivalence with the patched RTL was **not proven**. Change 2 alone was
+  proven equivalent; change 1 alone, and both together, ended inconclusive
+  (exit 2: no relation found between the registers), also with A0's
+  synthesis hints. The change-1 script moves the readers of each expired
+  flag that feed the wait count (three or four a bank); in the grade's netlist
+  one of those readers may also feed other logic. The cause was not found,
+  and the trial stays a listed miss.
+
+DRC
+---
+
+The sign-off run drew its windows, and seeds 1 and 2 drew more
+(``make GRADE=g12 drc-draws DRC_SEEDS="1 2"``, ``make GRADE=g12
+drc-coverage``). DRC_RESULT
+
+Views
+-----
+
+The grade's views check (``make GRADE=g12 check-views``) passes 28 of 31
+items and **fails** three: the timing model's hold time for a falling
+``wr_valid`` is 5.2, 6.3 and 4.9 ps under the timer's at SS, TT and FF (the
+check allows 2 ps; A0's largest difference is 0.8 ps). The hold path runs
+through a full-adder cell of the write credit counter (``u_write_in.credit[2]``)
+from its carry output to its sum output, an arc that the model writer seems
+to treat apart from the timer; the cause was not confirmed. The model is optimistic by that much on that one arc; a chip that
+uses the grade's model should add 7 ps of hold on ``wr_valid``. Every other
+arc is within 2 ps, and the pins equal A0's.
+
+Build by content
+----------------
+
+A fresh clone of commit 17be83b built the grade (``make GRADE=g12 gds
+views``). With every tracked file touched, the same command ran nothing and
+none of the 136 built files changed. A comment added to
+``flow/clock_tree.tcl`` reran the tree, global route, route, finish, GDS and
+views (62 files), and no synthesis, floorplan or placement step. Restoring the
+file reran the same stages again, since the content changed back. A comment in
+``rtl/rwpb_ring.sv`` reran synthesis.
+
+Not run
+-------
+
+* The equivalence of the late-change trial (above).
+* A placement run that would show which setting moved the capture registers.
+* Gate-level simulation of the grade with timing (sign-off's gate simulation
+  has no cell delays).
