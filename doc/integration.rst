@@ -171,3 +171,39 @@ clock gate and SRAM gate; in capture each gate follows the enable that the
 chains loaded. Within a chain the flops follow the clock tree's branches, and
 each chain starts and ends beside its scan ports; the SRAM contents are
 undefined after a shift, because every macro sees every shift edge.
+
+Speed grade
+-----------
+
+The speed grade ``rainwater_pb_g12`` drops into the same slice site as A0: the
+same outline, pins (layer, place and size), power pins, reserved M7 tracks
+and ports. It has A0's function, without either late change of A1, and its
+views are named ``rainwater_pb_g12`` while the macro and the model cell keep the
+name ``rainwater_pb``, so a chip uses one grade or the other.
+
+===================================  ==============  ==============
+item                                 A0              speed grade
+===================================  ==============  ==============
+``clk`` at SS                        943 ps          833 ps
+write link, in and ``wr_ready``      380 ps          336 ps
+read request, in and ``req_ready``   425 ps          376 ps
+read data out                        470 ps          416 ps
+commit out                           380 ps          336 ps
+ring ports                           4.0 ns          4.0 ns
+scan ports, func and shift           40%             40%
+power (workload, SRAMs assumed)      88.3 mW         100.9 mW
+static IR drop of the block          0.93%           1.79%
+===================================  ==============  ==============
+
+Each functional budget is the share of the period that the block takes, so the
+chip's side of each link is shorter by 44 to 54 ps at the grade's period. The
+grade's clock insertion is 256 ps at SS on average and 292 ps at the latest
+register, and its port registers are clocked 18 to 33 ps ahead of that mean
+at SS (2 to 19 ps at FF) in the routed layout. Its nine scan chains follow its
+own clock tree, so their order and inversion differ from A0's; no
+chain-order view is delivered.
+
+The grade's timing model gives a hold time for a falling ``wr_valid`` 5 to
+6 ps under the timer's on the delivered netlist at each corner (run record
+Speed grade closure, Views). A chip that times the grade from its model
+should add 7 ps of hold on ``wr_valid``.
