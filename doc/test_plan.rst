@@ -80,6 +80,8 @@ target                  test                                    design          
 ``a1-full-flag``        its patched copy                        A1 RTL (``build/a1/src``)    the same, with full banks unreadable
 ``sram-gate``           ``tests/sram_gate/sram_gate_tb.sv``     A0 RTL                       each macro's clock against its ``ce_in``,
                                                                                              through resets, shift and capture
+``read-set``            ``tests/read_set/read_set_tb.sv``       A0 tracker RTL               read issue, wait and read set for all 64
+                                                                                             expired-flag patterns at every pair pointer
 ``a1-netlist-tests``    ``scan`` and ``xprop``                  final A1 netlist             as for A0
 ======================  ======================================  ===========================  ============================================
 
@@ -245,6 +247,22 @@ coverage and mutants                   the same                   the same, patc
 full-flag test                         ``make full-flag``         ``make a1-full-flag``
 scan and reset tests on the netlist    ``make scan xprop``        ``make a1-netlist-tests``
 =====================================  =========================  ===========================
+
+Read set
+--------
+
+The speed grade's mutation run drew a fault that no run caught: the test for
+three unreadable banks among banks 0 to 2 cut to two banks. No test had
+applied three expired banks in one half. ``make read-set`` drives the tracker
+alone and forces its expired flags, one read waiting at the head, first in
+the request register and then in the buffer. Every one of the 64 patterns is
+applied at every value of the pair pointer, with empty and with random
+queues, 1,920 cases in all. In each cycle the read must issue exactly when
+four banks are readable, read four banks and no expired one, and wait
+otherwise. ``make read-set-faults`` plants the cut on ``low_three`` and on
+``high_three``; the test fails both (30 mismatches each, the first on
+patterns 000111 and 111000). The flags are forced, not reached through the
+age timer, and the choice between readable banks is not checked here.
 
 Open points
 -----------
