@@ -55,3 +55,22 @@ marker in the same way. A1 is open at 213 of 513 windows (42%). Its layers
 below M2 equal A0's (the A1 layer comparison), so the windows that only the
 A0 draws reached hold the same cells and differ from A0's at most in the
 routing that the two changes moved.
+
+Speed grade
+-----------
+
+The grade's sign-off run ``record_g12`` and seeds 1 and 2 (``make GRADE=g12
+drc-draws DRC_SEEDS="1 2"``, then ``make GRADE=g12 drc-coverage``), on the
+grade's own layout:
+
+===================  =======  ===========  =======  ===========
+run                  windows  new windows  markers  covered
+===================  =======  ===========  =======  ===========
+``record_g12``       101      101          0        101 of 513
+seed 1               103      58           0        159
+seed 2               103      33           0        192
+===================  =======  ===========  =======  ===========
+
+The grade is open at 192 of 513 windows (37%), and ``make GRADE=g12
+drc-coverage`` fails for the 321 windows left. No further draws of A0 or A1
+were made for release 1.2.

@@ -163,7 +163,10 @@ DRC
 
 The sign-off run drew its windows, and seeds 1 and 2 drew more
 (``make GRADE=g12 drc-draws DRC_SEEDS="1 2"``, ``make GRADE=g12
-drc-coverage``). DRC_RESULT
+drc-coverage``). Each drew 101 or 103 of the die's 513 windows, with 0
+markers in every draw; between them they checked 192 windows (101, then 58
+and 33 new), and 321 were never checked. As for A0, later draws add fewer new
+windows, since the draw favours windows with more signal wiring.
 
 Views
 -----
