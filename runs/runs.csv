@@ -37,3 +37,6 @@ g12_t1,sign-off slack (grade),78.0,0,-2.3,,,22858,32724,196.9,47.2,speed_grade.r
 g12_t2,sign-off slack (grade),91.9,0,11.0,,,,,208.5,47.2,speed_grade.rst
 record_g12,sign-off (grade),68.7,0,10.7,0 (1629 gcell edges over derating),0,22896,33133,207.8,47.2,speed_grade.rst
 g12_a1_trial,late-change trial (grade),,,111.6,,,,,132.7,,speed_grade.rst
+release_1_2,sign-off (release),134.6,0,16.3,0 (1553 gcell edges over derating),0,22891,33513,283.8,47.2,release_1_2.rst
+release_1_2_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,release_1_2.rst
+release_1_2_g12,sign-off (release),68.7,0,10.7,0 (1629 gcell edges over derating),0,22896,33133,207.8,47.2,release_1_2.rst
