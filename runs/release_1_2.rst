@@ -46,3 +46,7 @@ The grade's views check **failed** three items, the model's hold for a falling
 make ended with exit 2. The mutation run of the grade's sign-off again left
 its one survivor (``low_three``), which the sign-off bench cannot reach and
 ``make read-set`` catches.
+
+The CI script (``bash .ci/run``, in a fresh clone of commit a6687e1, which
+differs from 9ce1184 only in documents and run records, with an empty
+``HOME``) passed all five of its steps in about 5 minutes.
