@@ -99,12 +99,13 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(call content,$(FUNC_SDC))
 	cp $(NETLIST) $@
 
 # The stock flow does not follow the hook scripts, so a change to any of them starts the
-# layout again from the floorplan. The hooks of the clock tree and the finish restart only
-# their own stage.
+# layout again from the floorplan. The hooks of the clock tree, the global route and the
+# finish restart only their own stage. The grade alone runs the global route's hook.
 CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl flow/scan_order.tcl
+GRT_SOURCES := flow/port_arcs.tcl
 FINISH_SOURCES := flow/final_rc.tcl
 VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl flow/constraints_view.tcl
-FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS) $(if $(GRADE),views/rainwater_pb.lef)
+FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS) $(if $(GRADE),views/rainwater_pb.lef)
 
 $(RESULTS)/flow.stamp: $(call content,$(FLOW_SOURCES)) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
 	rm -f $(RESULTS)/[2-6]_* $(RESULTS)/1_synth.*
@@ -129,7 +130,7 @@ gds: $(FINAL_GDS)
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call content,$(CTS_SOURCES))
 	$(LAYOUT) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(if $(GRADE),$(call content,$(GRT_SOURCES)))
 	$(LAYOUT) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb

@@ -24,3 +24,10 @@ export TEST_MODE_HOLD = 1
 # PINS
 # A0's committed abstract gives every pin's layer and place.
 export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef
+
+# SHORTEST PORT PATHS
+# An input whose shortest path runs through an arc between two output pins of one cell (a full
+# adder's carry to its sum) gets a hold delay cell ahead of that cell, because the hand-off
+# timing model does not follow such arcs (a falling wr_valid, 5 to 6 ps).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)port_arcs.tcl
+export PORT_ARC_DELAY_CELL = HB1xp67_ASAP7_75t_R
