@@ -76,33 +76,122 @@ proc only_count {net} {
   return 1
 }
 
-# Moves the counting readers of a net to readable (polarity 0, the flag's QN) or unreadable
-# (polarity 1). A buffer or inverter whose readers all count moves as a whole, so the repair's
-# buffering is kept.
-proc move_count_readers {net polarity readable unreadable} {
-  set moved 0
+# The counting readers of a net, each as {pin polarity}: readable (polarity 0, the flag's QN)
+# or unreadable (polarity 1). A buffer or inverter whose readers all count stands for them as a
+# whole, so the repair's buffering is kept.
+proc count_readers {net polarity} {
+  set found {}
   foreach load [$net getITerms] {
     if {![$load isInputSignal] || ![count_pin $load]} continue
     set cell [$load getInst]
     if {[is_buffer $cell]} {
       set out [[$cell findITerm Y] getNet]
       if {![only_count $out]} {
-        incr moved [move_count_readers $out [expr {$polarity ^ [is_inverter $cell]}] $readable $unreadable]
+        lappend found {*}[count_readers $out [expr {$polarity ^ [is_inverter $cell]}]]
         continue
       }
     }
-    move_pin $load [expr {$polarity ? $unreadable : $readable}]
-    incr moved
+    lappend found [list $load $polarity]
   }
-  return $moved
+  return $found
 }
 
+# The register and macro input pins that a cell's output reaches through logic
+proc reach {start} {
+  set visited [dict create $start 1]
+  set pending [list $start]
+  set ends [dict create]
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      foreach load [[$out getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+          dict set ends "[$cell getName]/[[$load getMTerm] getName]" 1
+          continue
+        }
+        if {![dict exists $visited $cell]} {
+          dict set visited $cell 1
+          lappend pending $cell
+        }
+      }
+    }
+  }
+  return [dict keys $ends]
+}
+
+# THE COUNTING READERS
+# Every counting reader ends in the count of readable banks, so each reaches the registers that
+# the count reaches, through the wait and the read issue. A reader that reaches any other
+# register is shared with logic that keeps the expired flag in the RTL: synthesis can merge
+# the OR of two expired flags for the count with the one for EXPIRED_SEEN, for example. Such a
+# reader keeps its inputs, and a spare gate builds its function from the new nets for the
+# readers of its output that count.
+set candidates {}
 for {set bank 0} {$bank < 6} {incr bank} {
   set expired [register "^u_tracker\\.expired_q\\\[$bank\\\]\\\$"]
   set full [register "^u_tracker\\.full_q\\\[$bank\\\]\\\$"]
   if {$expired eq "NULL" || $full eq "NULL"} {
     utl::error FLW 963 "the flags of bank $bank are missing"
   }
+  dict set flags $bank [list $expired $full]
+  foreach reader [count_readers [[$expired findITerm QN] getNet] 0] {
+    lappend candidates [list $bank {*}$reader]
+  }
+}
+set reaches [dict create]
+foreach candidate $candidates {
+  set cell [[lindex $candidate 1] getInst]
+  if {![dict exists $reaches $cell]} {
+    dict set reaches $cell [reach $cell]
+  }
+}
+set common_ends [dict create]
+set first 1
+dict for {cell ends} $reaches {
+  if {$first} {
+    foreach end $ends {
+      dict set common_ends $end 1
+    }
+    set first 0
+    continue
+  }
+  set here [dict create]
+  foreach end $ends {
+    dict set here $end 1
+  }
+  foreach end [dict keys $common_ends] {
+    if {![dict exists $here $end]} {
+      dict unset common_ends $end
+    }
+  }
+}
+proc outside_count {ends} {
+  global common_ends
+  set outside 0
+  foreach end $ends {
+    if {![dict exists $common_ends $end]} {
+      incr outside
+    }
+  }
+  return $outside
+}
+set shared [dict create]
+dict for {cell ends} $reaches {
+  set outside [outside_count $ends]
+  if {$outside > 0} {
+    dict set shared $cell $outside
+  }
+}
+
+# READABLE AND UNREADABLE NETS
+set shared_pins [dict create]
+for {set bank 0} {$bank < 6} {incr bank} {
+  lassign [dict get $flags $bank] expired full
   set expired_n [[$expired findITerm QN] getNet]
   set full_n [[$full findITerm QN] getNet]
 
@@ -113,7 +202,19 @@ for {set bank 0} {$bank < 6} {incr bank} {
   set unreadable [spare_gate nand2 $x $y a1_unreadable_$bank [dict create A $expired_n B $full_n]]
   set readable [spare_gate inv $x $y a1_readable_$bank [dict create A $unreadable]]
 
-  set moved [move_count_readers $expired_n 0 $readable $unreadable]
+  set moved 0
+  foreach candidate $candidates {
+    lassign $candidate reader_bank pin polarity
+    if {$reader_bank != $bank} continue
+    set cell [$pin getInst]
+    if {[dict exists $shared $cell]} {
+      # the spare gate takes the other polarity of the same bank
+      dict lappend shared_pins $cell [list [[$pin getMTerm] getName] [expr {$polarity ? $readable : $unreadable}]]
+      continue
+    }
+    move_pin $pin [expr {$polarity ? $unreadable : $readable}]
+    incr moved
+  }
   set reach 0
   foreach gate [lrange $used end-1 end] {
     lassign [centre [$block findInst $gate]] gx gy
@@ -121,4 +222,51 @@ for {set bank 0} {$bank < 6} {incr bank} {
   }
   utl::info FLW 964 [format "bank %d: %s, at most %.1f um from the flags, %d readers moved to the count" \
     $bank [join [lrange $used end-1 end] " and "] [expr {$reach / double($dbu)}] $moved]
+}
+
+# SHARED READERS
+# An OR2 of two flags is a NAND2 of their other polarity, and an AND2 a NOR2. The counting
+# readers of the shared gate's output move to the spare; its other readers keep it.
+set copies 0
+dict for {cell pins} $shared_pins {
+  set master [[$cell getMaster] getName]
+  set inputs [dict create]
+  foreach entry $pins {
+    dict set inputs {*}$entry
+  }
+  if {[regexp {^OR2x} $master]} {
+    set kind nand2
+  } elseif {[regexp {^AND2x} $master]} {
+    set kind nor2
+  } else {
+    utl::error FLW 973 "[$cell getName] ($master) reads the flags for the count and other logic, and no spare gate builds it"
+  }
+  if {[lsort [dict keys $inputs]] ne {A B}} {
+    utl::error FLW 973 "[$cell getName] ($master) reads the flags for the count and other logic, with inputs that are not flags"
+  }
+  lassign [centre $cell] x y
+  set output [[$cell findITerm Y] getNet]
+  set copy [spare_gate $kind $x $y a1_count_$copies $inputs]
+  set moved 0
+  set kept 0
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal]} continue
+    set reader [$load getInst]
+    if {[[$reader getMaster] isSequential] || [[$reader getMaster] isBlock]} {
+      incr kept
+      continue
+    }
+    set outside [outside_count [reach $reader]]
+    if {$outside == 0} {
+      move_pin $load $copy
+      incr moved
+    } elseif {[in_count $reader]} {
+      utl::error FLW 974 "[$reader getName] reads [$cell getName] for the count and other logic"
+    } else {
+      incr kept
+    }
+  }
+  utl::info FLW 975 [format "%s (%s) also reaches %d register inputs outside the count: %s builds it from the new nets for %d counting readers, %d readers keep it" \
+    [$cell getName] $master [dict get $shared $cell] [lindex $used end] $moved $kept]
+  incr copies
 }
