@@ -129,8 +129,8 @@ proc reach {start} {
 # the count reaches, through the wait and the read issue. A reader that reaches any other
 # register is shared with logic that keeps the expired flag in the RTL: synthesis can merge
 # the OR of two expired flags for the count with the one for EXPIRED_SEEN, for example. Such a
-# reader keeps its inputs, and a spare gate builds its function from the new nets for the
-# readers of its output that count.
+# reader is copied from a spare for the readers of its output that keep the expired flag
+# (SHARED READERS below).
 set candidates {}
 for {set bank 0} {$bank < 6} {incr bank} {
   set expired [register "^u_tracker\\.expired_q\\\[$bank\\\]\\\$"]
@@ -208,9 +208,7 @@ for {set bank 0} {$bank < 6} {incr bank} {
     if {$reader_bank != $bank} continue
     set cell [$pin getInst]
     if {[dict exists $shared $cell]} {
-      # the spare gate takes the other polarity of the same bank
-      dict lappend shared_pins $cell [list [[$pin getMTerm] getName] [expr {$polarity ? $readable : $unreadable}]]
-      continue
+      dict lappend shared_pins $cell [list [[$pin getMTerm] getName] [$pin getNet]]
     }
     move_pin $pin [expr {$polarity ? $unreadable : $readable}]
     incr moved
@@ -225,48 +223,54 @@ for {set bank 0} {$bank < 6} {incr bank} {
 }
 
 # SHARED READERS
-# An OR2 of two flags is a NAND2 of their other polarity, and an AND2 a NOR2. The counting
-# readers of the shared gate's output move to the spare; its other readers keep it.
+# A shared reader moves like the others, so that the count keeps its cell, and a spare AO22
+# builds the gate as it was, from the nets that it read before, for the readers that keep the
+# expired flag: an OR2 of a and b is AO22(a, a, b, b), and an AND2 is AO22(a, b, 0, 0) with B1
+# and B2 left on the group's tie net. The readers of the shared gate's output that reach a
+# register outside the count move to the spare.
 set copies 0
 dict for {cell pins} $shared_pins {
   set master [[$cell getMaster] getName]
-  set inputs [dict create]
+  set nets [dict create]
   foreach entry $pins {
-    dict set inputs {*}$entry
+    dict set nets {*}$entry
   }
+  if {[lsort [dict keys $nets]] ne {A B}} {
+    utl::error FLW 973 "[$cell getName] ($master) reads the flags for the count and other logic, with inputs that are not flags"
+  }
+  set a [dict get $nets A]
+  set b [dict get $nets B]
   if {[regexp {^OR2x} $master]} {
-    set kind nand2
+    set inputs [dict create A1 $a A2 $a B1 $b B2 $b]
   } elseif {[regexp {^AND2x} $master]} {
-    set kind nor2
+    set inputs [dict create A1 $a A2 $b]
   } else {
     utl::error FLW 973 "[$cell getName] ($master) reads the flags for the count and other logic, and no spare gate builds it"
   }
-  if {[lsort [dict keys $inputs]] ne {A B}} {
-    utl::error FLW 973 "[$cell getName] ($master) reads the flags for the count and other logic, with inputs that are not flags"
-  }
   lassign [centre $cell] x y
   set output [[$cell findITerm Y] getNet]
-  set copy [spare_gate $kind $x $y a1_count_$copies $inputs]
+  set copy [spare_gate ao22 $x $y a1_expired_$copies $inputs]
   set moved 0
   set kept 0
   foreach load [$output getITerms] {
     if {![$load isInputSignal]} continue
     set reader [$load getInst]
-    if {[[$reader getMaster] isSequential] || [[$reader getMaster] isBlock]} {
-      incr kept
-      continue
+    set master [$reader getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      set outside [outside_count [list "[$reader getName]/[[$load getMTerm] getName]"]]
+    } else {
+      set outside [outside_count [reach $reader]]
     }
-    set outside [outside_count [reach $reader]]
     if {$outside == 0} {
-      move_pin $load $copy
-      incr moved
-    } elseif {[in_count $reader]} {
+      incr kept
+    } elseif {![$master isSequential] && ![$master isBlock] && [in_count $reader]} {
       utl::error FLW 974 "[$reader getName] reads [$cell getName] for the count and other logic"
     } else {
-      incr kept
+      move_pin $load $copy
+      incr moved
     }
   }
-  utl::info FLW 975 [format "%s (%s) also reaches %d register inputs outside the count: %s builds it from the new nets for %d counting readers, %d readers keep it" \
-    [$cell getName] $master [dict get $shared $cell] [lindex $used end] $moved $kept]
+  utl::info FLW 975 [format "%s (%s) also reaches %d register inputs outside the count: it moves to the count, and %s builds it as it was for %d readers outside the count; %d readers keep it" \
+    [$cell getName] [[$cell getMaster] getName] [dict get $shared $cell] [lindex $used end] $moved $kept]
   incr copies
 }
