@@ -203,7 +203,9 @@ at SS (2 to 19 ps at FF) in the routed layout. Its nine scan chains follow its
 own clock tree, so their order and inversion differ from A0's; no
 chain-order view is delivered.
 
-The grade's timing model gives a hold time for a falling ``wr_valid`` 5 to
-6 ps under the timer's on the delivered netlist at each corner (run record
-Speed grade closure, Views). A chip that times the grade from its model
-should add 7 ps of hold on ``wr_valid``.
+The grade's timing models agree with the timer on the delivered netlist
+within 0.23 ps on every input setup and hold value at SS, TT and FF (run
+record Speed grade closure, Views). The grade's layout keeps each input's
+shortest path off the full adders' arcs from carry to sum output, which the
+model writer does not follow; one hold delay cell ahead of the write credit's
+adder does so for ``wr_valid``.

@@ -40,16 +40,16 @@ rainwater_pb_g12,bench_read_latency_cycles,6
 rainwater_pb_g12,bench_window_end_ns,3921.3
 rainwater_pb_g12,bench_window_start_ns,589.3
 rainwater_pb_g12,bench_write_gbps,307.3
-rainwater_pb_g12,cell_area_um2,6042.54
+rainwater_pb_g12,cell_area_um2,6031.5
 rainwater_pb_g12,core_area_um2,48258
 rainwater_pb_g12,die_area_um2,50203.3
 rainwater_pb_g12,excepted_endpoints,20994
 rainwater_pb_g12,exceptions,15
-rainwater_pb_g12,hold_slack_ns,0.010671
+rainwater_pb_g12,hold_slack_ns,0.009951
 rainwater_pb_g12,max_delays_ns,14.833
 rainwater_pb_g12,period_ns,0.833
-rainwater_pb_g12,power_mw,100.885
-rainwater_pb_g12,setup_slack_ns,0.068689
+rainwater_pb_g12,power_mw,100.85
+rainwater_pb_g12,setup_slack_ns,0.063348
 rainwater_pb_g12,synth_cells,25168
 rainwater_pb_g12,timed_endpoints,55407
-rainwater_pb_g12,wire_length_um,707377
+rainwater_pb_g12,wire_length_um,707710
