@@ -40,3 +40,8 @@ g12_a1_trial,late-change trial (grade),,,111.6,,,,,132.7,,speed_grade.rst
 release_1_2,sign-off (release),134.6,0,16.3,0 (1553 gcell edges over derating),0,22891,33513,283.8,47.2,release_1_2.rst
 release_1_2_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,release_1_2.rst
 release_1_2_g12,sign-off (release),68.7,0,10.7,0 (1629 gcell edges over derating),0,22896,33133,207.8,47.2,release_1_2.rst
+record_g12b,sign-off (grade),63.3,0,10.0,0 (914 gcell edges over derating),0,22885,32975,201.1,47.2,speed_grade.rst
+g12_a1_trial_b,late-change trial (grade),,,112.3,,,,,131.5,,speed_grade.rst
+release_1_2b,sign-off (release),134.6,0,16.3,0 (1553 gcell edges over derating),0,22891,33513,283.8,47.2,release_1_2.rst
+release_1_2b_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,release_1_2.rst
+release_1_2b_g12,sign-off (release),63.3,0,10.0,0 (914 gcell edges over derating),0,22885,32975,201.1,47.2,release_1_2.rst

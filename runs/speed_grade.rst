@@ -3,11 +3,19 @@ Speed grade closure
 
 The speed grade ``rainwater_pb_g12`` is A0's RTL laid out at 833 ps in A0's
 outline, with A0's pins (specification, Speed grade). It passed sign-off in
-run ``record_g12`` (``signoff run signoff/rainwater_pb_g12.toml --record`` at
-commit 17be83b): SIGNOFF PASS, 29 passed, with frozen, antenna, levels, faults
-and record not applicable. We built it with ``make GRADE=g12`` in its own
+run ``record_g12b`` (``make GRADE=g12 SIGNOFF_FLAGS=--record signoff-g12`` at
+commit 29df79d): SIGNOFF PASS, 29 passed, with frozen, antenna, levels, faults
+and record not applicable, and every own check passing. The first layout
+(run ``record_g12``, commit 17be83b) also passed sign-off, but its views check
+failed three items (Views, below); the layout since then adds one delay cell
+before global routing and is routed again from there. We built it with ``make GRADE=g12`` in its own
 synthesis, layout, view and sign-off folders, from the same synthesis script
 at 833 ps. No RTL change was needed.
+
+The routed grade of run ``record_g12b`` (``make GRADE=g12 routed-picture``):
+
+.. image:: g12_routed.png
+   :width: 480
 
 Results
 -------
@@ -16,44 +24,65 @@ Results
 figure (SS unless named)           A0 (1.1)       grade         grade goal
 =================================  =============  ============  ==========
 clock                              943 ps         833 ps
-setup slack                        +134.6 ps      +68.7 ps      >= 0
-hold slack, FF                     +16.3 ps       +10.7 ps      >= 0
-flag paths (own check)             283.8 ps       207.8 ps      >= 120
-gate enables (own check)           163.7 ps       128.3 ps      >= 100
-clk skew / insertion (own check)   25.9 / 295.2   25.6 / 292.1  30 / 300
+setup slack                        +134.6 ps      +63.3 ps      >= 0
+hold slack, FF                     +16.3 ps       +10.0 ps      >= 0
+flag paths (own check)             283.8 ps       201.1 ps      >= 120
+gate enables (own check)           163.7 ps       178.4 ps      >= 100
+clk skew / insertion (own check)   25.9 / 295.2   25.9 / 292.6  30 / 300
 write and read                     271.5 Gb/s     307.3 Gb/s    >= 306
 read latency                       6 cycles       6 cycles      <= 8
-power                              88.3 mW        100.9 mW      <= 105
-cell area                          6,037.4 um2    6,042.5 um2   <= 6,300
-placed cells                       33,513         33,133
-SLVT share (own check)             2.4%           2.7%          <= 28%
-IR drop                            0.93%          1.79%         <= 3%
+power                              88.3 mW        100.85 mW     <= 105
+cell area                          6,037.4 um2    6,031.5 um2   <= 6,300
+placed cells                       33,513         32,975
+SLVT share (own check)             2.4%           2.5%          <= 28%
+IR drop                            0.93%          1.76%         <= 3%
 spares (own check)                 3.11%          3.42%         >= 3%
-hold buffers                       1,398          1,970
+hold buffers                       1,398          1,820
 =================================  =============  ============  ==========
 
+The grade's column is run ``record_g12b``. The first layout (run
+``record_g12``) gave +68.7 ps, +10.7 ps, 207.8 ps, 128.3 ps, 25.6 / 292.1 ps,
+100.9 mW, 6,042.5 um2, 33,133 cells, 2.7%, 1.79% and 1,970 hold buffers; the
+two layouts share their placement and tree, and differ from global routing on.
 Power counts 4 mW (A0) or 4.53 mW (grade) for each SRAM, as the limits say,
 and rests on the macro's typical-only model. The grade's power by group is
-macro 73.7, clock 7.0, sequential 10.3 and combinational 9.9 mW.
+macro 73.7, clock 6.9, sequential 10.3 and combinational 9.9 mW.
 
 Stages
 ------
 
 Worst setup slack of each unit's endpoints at SS (``scripts/stage_slack.tcl``),
 on the placed grade with placement estimates and ideal clocks, and on the
-routed grade and routed A0 with their extracted wires:
+routed grade (runs ``record_g12`` and ``record_g12b``) and routed A0 with their
+extracted wires:
 
-=========================  ============  ============  ===========
-stage                      grade placed  grade routed  A0 routed
-=========================  ============  ============  ===========
-decoder                    +110.7        +94.8         +143.3
-tracker                    +65.1         +108.6        +163.4
-banks and SRAM inputs      +83.6         +70.6         +185.0
-encoder                    +141.9        +130.9        +185.5
-write link                 +89.9         +68.2         +132.6
-commit                     +80.3         +120.1        +205.0
-registers and ring         +186.4        +109.0        +138.3
-=========================  ============  ============  ===========
+=========================  ============  ============  ============  ===========
+stage                      grade placed  record_g12    record_g12b   A0 routed
+=========================  ============  ============  ============  ===========
+decoder                    +110.7        +94.8         +66.3         +143.3
+tracker                    +65.1         +108.6        +87.0         +163.4
+banks and SRAM inputs      +83.6         +70.6         +68.1         +185.0
+encoder                    +141.9        +130.9        +117.2        +185.5
+write link                 +89.9         +68.2         +61.6         +132.6
+commit                     +80.3         +120.1        +85.5         +205.0
+registers and ring         +186.4        +109.0        +111.2        +138.3
+=========================  ============  ============  ============  ===========
+
+The second route lost up to 34 ps per stage against the first (decoder,
+commit, tracker) on the same placement and tree: the repairs after global
+routing keep only their 10 ps setup margin, and above it the slack of a path
+follows the route. The write link's worst path in ``record_g12b`` runs from
+``wr_valid`` along the credit adders' carry chain and does not pass the added
+delay cell; the path through that cell keeps 127.2 ps at SS.
+
+The tracker's worst path in ``record_g12b`` (+87.0 ps) runs from a timer
+register to ``expired_rise``, and starts at no flag. The 120 ps that late
+change 1 needs applies to every path that starts at an expired or full flag
+(specification, Bank choice), which the own timing check measures: 201.1 ps.
+The specification's Speed grade section names the tracker loop beside those
+paths; read as every register-to-register path of the tracker, the grade
+keeps 87.0 ps there (108.6 ps in ``record_g12``), under 120 ps, on paths that
+no late change touches.
 
 The plan expected the decoder's syndrome-to-output stage at about +25 ps.
 Synthesized and repaired at 833 ps it kept +95 ps, and the worst stage after
@@ -81,11 +110,13 @@ v4    x5 register gates                          304.7      39.7
 v5    bound 12                                   305.4      30.6
 v10   as v5 without the x24 trunk                309.9      27.0
 v14   as v5, SRAM lead 45 ps                     292.1      25.6  +68.7  +10.7
+v15   as v14, port-path step before global route  292.6      25.9  +63.3  +10.0
 ====  =========================================  =========  ====  =====  =====
 
 Insertion and skew are the own timing check's at SS (ps); setup and hold are
 sign-off's (SS and FF) where a sign-off slack run was made. Run v14 is the
-grade as committed (run ``record_g12``).
+first committed grade (run ``record_g12``) and v15 the grade as committed now
+(run ``record_g12b``).
 
 * **Removal in shift (t1).** Sign-off missed removal by 2.3 ps at FF in the
   shift mode from ``ring_rst_n`` to ``ring_ready``. The path runs through the
@@ -131,6 +162,9 @@ edges in A0). The channel runs at 85 to 97% of its derated capacity on M2, M4
 and M6, so the count is a threshold effect: a derating of 0.20 on M6 alone
 gives 153.
 
+In run ``record_g12b`` the grade, on the same placement and tree, ended global
+route with 914 such edges, which fits the same threshold effect.
+
 It costs nothing that we could measure. The derating lengthens the global
 routes by 0.06% (A0) and 0.4% (grade); the worst setup and hold paths of A0
 use none of these edges, and the grade's nets that cross them are routed at
@@ -141,22 +175,37 @@ reproduced by a make target.
 Late changes on the grade
 -------------------------
 
-Both A1 change scripts ran on a copy of the routed grade
-(``make GRADE=g12 a1-eco a1-layout a1-equiv a1-timing a1-compare``), as a
-trial and not a level.
+Both A1 change scripts ran on a copy of the routed grade of run
+``record_g12b`` (``make GRADE=g12 a1-eco a1-equiv a1-layout a1-views a1-timing
+a1-compare``, run ``g12_a1_trial_b`` at commit 55827bb), as a trial and not a
+level.
 
-* Change 1 took 12 spare cells and change 2 took 5, placement frozen (the
-  script stops on any change of the cell count), 46 nets routed again.
-* The flag paths kept 132.7 ps at 833 ps through the added nets, the tracker
-  loop 112.0 ps, and hold through them 111.6 ps at SS.
+* Change 1 took 13 spare cells and change 2 took 5, placement frozen (the
+  script stops on any change of the cell count), 48 nets routed again.
+* Equivalence with the patched RTL: **EQUIVALENT** (exit 0, mode replace,
+  registers free, ``scan_en`` held at 0).
+* The worst flag path through the added nets keeps 131.5 ps of setup at SS
+  (833 ps), the tracker loop 86.9 ps (87.0 ps without the change), and hold
+  through the added nets 112.3 ps at SS.
 * Layer comparison: 42 layers compared, 0 base layers differ.
-* Equivalence with the patched RTL was **not proven**. Change 2 alone was
-  proven equivalent; change 1 alone, and both together, ended inconclusive
-  (exit 2: no relation found between the registers), also with A0's
-  synthesis hints. The change-1 script moves the readers of each expired
-  flag that feed the wait count (three or four a bank); in the grade's netlist
-  one of those readers may also feed other logic. The cause was not found,
-  and the trial stays a listed miss.
+
+The first trial (run ``g12_a1_trial``), on the layout of run ``record_g12``,
+ended without a proof
+(exit 2, no relation found between the registers). The checker's hints named
+``u_csr_cdc.expired_seen`` as the one undecided point. In the grade's netlist
+synthesis had merged the OR of the expired flags of banks 0 and 1 for the
+readable count with the one for EXPIRED_SEEN (``|expired_flags``), and the
+script, which moved every reader that reaches the wait register, moved that
+OR gate whole: a full bank 0 or 1 would then also have set EXPIRED_SEEN, a
+real difference from the patched RTL. The script now takes the registers
+that every counting reader reaches as the count's, and a reader that reaches
+any other register is shared: it moves to the count like the others, and a
+spare AO22 builds it as it was, from the nets it read before, for the readers
+outside the count. Two other ways were tried on the same layout, both
+EQUIVALENT but slower: a spare NAND2 building the OR from the readable nets
+for the count (95.7 ps through the added nets), and a spare AO22 doing the
+same (74.3 ps), since either put an x1 spare cell on the flag paths. On A0 no
+reader is shared, and the A1 database, netlist and ECO log come out unchanged.
 
 DRC
 ---
@@ -166,20 +215,35 @@ The sign-off run drew its windows, and seeds 1 and 2 drew more
 drc-coverage``). Each drew 101 or 103 of the die's 513 windows, with 0
 markers in every draw; between them they checked 192 windows (101, then 58
 and 33 new), and 321 were never checked. As for A0, later draws add fewer new
-windows, since the draw favours windows with more signal wiring.
+windows, since the draw favours windows with more signal wiring. These draws
+ran on the layout of run ``record_g12``; on the layout of run ``record_g12b``
+the sign-off draw and seeds 1 and 2 drew the same numbers again (101, then 58
+and 33 new, 192 of 513 windows), with 0 markers.
 
 Views
 -----
 
-The grade's views check (``make GRADE=g12 check-views``) passes 28 of 31
-items and **fails** three: the timing model's hold time for a falling
-``wr_valid`` is 5.2, 6.3 and 4.9 ps under the timer's at SS, TT and FF (the
-check allows 2 ps; A0's largest difference is 0.8 ps). The hold path runs
-through a full-adder cell of the write credit counter (``u_write_in.credit[2]``)
-from its carry output to its sum output, an arc that the model writer seems
-to treat apart from the timer; the cause was not confirmed. The model is optimistic by that much on that one arc; a chip that
-uses the grade's model should add 7 ps of hold on ``wr_valid``. Every other
-arc is within 2 ps, and the pins equal A0's.
+The grade's views check (``make GRADE=g12 check-views``) passes 31 of 31 items
+in run ``record_g12b``: every model input setup and hold value within 0.23 ps
+of the timer's at SS, TT and FF (the check allows 2 ps), and the abstract's
+pins equal to A0's.
+
+On the first layout (run ``record_g12``) the check failed three items: the
+timing model's hold time for a falling ``wr_valid`` was 5.2, 6.3 and 4.9 ps
+under the timer's at SS, TT and FF. The timer's shortest path ran from the
+write credit adder's input ``B`` to its carry output ``CON`` and from there to
+its sum output ``SN`` (``FAx1``, whose Liberty view has arcs from ``CON`` to
+``SN``); the layout tool's timer reports the same path, but its model writer
+appears not to follow arcs that start at an output pin. A new step before
+global routing (``flow/port_arcs.tcl``, grade only) finds each input whose
+shortest path at the slow or the fast corner, for a rising or a falling
+edge, runs between two output pins of one cell, and puts a hold delay cell
+(``HB1xp67``) ahead of that cell's input on the path. It found one input,
+``wr_valid`` falling, at both corners, and put one cell ahead of the adder's
+``B``; the shortest path of a falling ``wr_valid`` now ends at ``wr_ready``
+through another adder's own input-to-sum arc (145.3 ps of hold at SS). OpenROAD's model writer was tried as a stand-in
+on the first layout and put all 2,392 input values more than 2 ps from the
+timer's (up to 27 ps).
 
 Build by content
 ----------------
@@ -190,12 +254,15 @@ none of the 136 built files changed. A comment added to
 ``flow/clock_tree.tcl`` reran the tree, global route, route, finish, GDS and
 views (62 files), and no synthesis, floorplan or placement step. Restoring the
 file reran the same stages again, since the content changed back. A comment in
-``rtl/rwpb_ring.sv`` reran synthesis.
+``rtl/rwpb_ring.sv`` reran synthesis. At commit 074928a, a comment added to
+``flow/port_arcs.tcl`` reran the grade's global route, detailed route, fill,
+finish and GDS steps and its views, and no earlier stage, while A0's ``make
+views`` ran nothing; restoring the file reran the same steps, and every
+committed grade view came out equal to the rebuilt one.
 
 Not run
 -------
 
-* The equivalence of the late-change trial (above).
 * A placement run that would show which setting moved the capture registers.
 * Gate-level simulation of the grade with timing (sign-off's gate simulation
   has no cell delays).
