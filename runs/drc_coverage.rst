@@ -72,5 +72,8 @@ seed 2               103      33           0        192
 ===================  =======  ===========  =======  ===========
 
 The grade is open at 192 of 513 windows (37%), and ``make GRADE=g12
-drc-coverage`` fails for the 321 windows left. No further draws of A0 or A1
+drc-coverage`` fails for the 321 windows left. The grade's layout of run
+``record_g12b`` (one delay cell added before global routing, routed again)
+gave the same counts: the sign-off run 101 windows, seed 1 58 new and seed 2
+33 new, 192 of 513, 0 markers in each. No further draws of A0 or A1
 were made for release 1.2.
