@@ -207,5 +207,5 @@ The grade's timing models agree with the timer on the delivered netlist
 within 0.23 ps on every input setup and hold value at SS, TT and FF (run
 record Speed grade closure, Views). The grade's layout keeps each input's
 shortest path off the full adders' arcs from carry to sum output, which the
-model writer does not follow; one hold delay cell ahead of the write credit's
+model writer appears not to follow; one hold delay cell ahead of the write credit's
 adder does so for ``wr_valid``.

@@ -834,7 +834,12 @@ name, layer and shape), timing models at SS, TT and FF, netlist, parasitics,
 constraints of both modes (functional at 833 ps, shift at 10 ns, written by
 the timer on the grade's layout with the port reference resolved) and
 spare-cell map, each named
-``rainwater_pb_g12`` where A0's is named ``rainwater_pb``. The macro in the
+``rainwater_pb_g12`` where A0's is named ``rainwater_pb``. Each input's
+setup and hold in the timing models is within 2 ps of the timer's on the
+delivered netlist at each corner; where an input's shortest path would run
+through a cell's arc from one output to another (a full adder's carry to its
+sum), which the model writer drops, the layout puts a hold delay cell ahead of
+that cell. The macro in the
 abstract and the cell in the models keep the module's name, ``rainwater_pb``,
 so a chip uses one grade or the other in a slice site, not both under one
 name.

@@ -248,6 +248,15 @@ full-flag test                         ``make full-flag``         ``make a1-full
 scan and reset tests on the netlist    ``make scan xprop``        ``make a1-netlist-tests``
 =====================================  =========================  ===========================
 
+The change scripts are judged by the equivalence check of the patched
+layout against the patched RTL (``make a1-equiv``; ``make GRADE=g12 a1-equiv``
+for the trial on the grade). On the grade's first layout it ended without a
+proof where the change-1 script had moved a gate that synthesis shared
+between the readable count and EXPIRED_SEEN; the script now copies such a
+gate from a spare for the readers outside the count, and the check passes (run
+record Speed grade closure, Late changes on the grade). The trial on the grade
+is proven, not simulated.
+
 Read set
 --------
 
