@@ -291,11 +291,17 @@ the drains of chosen banks inside the design (Rainwater-PB test plan, Forced
 internal state).
 
 The choice and its update of occupancy, timers and flags form one
-register-to-register loop. Every path that starts at an expired or full flag
-(the loop, the bank command registers, the read pipeline's pattern register,
-``req_ready`` and the WAITS counter) keeps at least 120 ps of setup slack at SS
-on the routed A0 database, because late change 1 adds two spare-gate stages
-and up to 10 um of wire to each of them.
+register-to-register loop. The change-1 margin is held on the paths that late
+change 1 lengthens: every path that starts at an expired or full flag, through
+the read set and the bank choice to the timers, queue heads and flags, the bank
+command registers and the read pipeline's pattern register, and through the
+readable count to the ``req_ready`` forecast and the WAITS counter. Each keeps
+at least 120 ps of setup slack at SS on the routed database of every level,
+because late change 1 adds two spare-gate stages and up to 10 um of wire to
+each of them. The loop's other paths, which start at no flag (a timer to its
+own expiry flag, say), take the common setup margin: change 1 does not touch
+them. The project's timing check reports the change-1 paths as its flag-path
+figure.
 
 Ring slave
 ----------
@@ -774,7 +780,8 @@ uncertainty, about 140 ps of clock-to-output and setup, and the 5% derate.
 Every setup slack of A0 falls by 110 ps at 833 ps, so A0's routed +135 ps
 becomes about +25 ps. The stages to close are the decoder's, from the
 syndrome registers through the GF multipliers to the output register, and
-the tracker loop, which keeps its 120 ps at SS for late change 1. The SRAM
+the tracker loop, whose change-1 paths (see Age timer and flags) keep their
+120 ps at SS. The SRAM
 stages keep over 500 ps.
 
 Goals of the grade: 306 Gb/s each way (one cell every two cycles is
@@ -799,8 +806,9 @@ needed.
 
 Margins at SS are those of A0:
 
-* the tracker loop and every path from the full and expired flags keep at
-  least 120 ps of setup slack, for late change 1;
+* the change-1 paths, every path from the full and expired flags (see Age
+  timer and flags), keep at least 120 ps of setup slack; the loop's other
+  paths take the common margin;
 * every clock gate's enable keeps at least 100 ps. The enables lose 110 ps
   with the period if their paths stay as in A0 (163.7 ps would become about
   54 ps). Synthesized and repaired at 833 ps, they keep more than 100 ps with
@@ -843,3 +851,115 @@ that cell. The macro in the
 abstract and the cell in the models keep the module's name, ``rainwater_pb``,
 so a chip uses one grade or the other in a slice site, not both under one
 name.
+
+Narrow derivative
+-----------------
+
+The narrow derivative ``rainwater_pb_n80`` is the slice for a line-card chip
+whose column of sixteen slices is 20% narrower. It is a fourth level beside
+A0, A1 and the speed grade, which keep their release 1.2 layouts and figures.
+It has the same top module, RTL, ``WQ_DEPTH``, clocks, modes, port budgets,
+constraint files and function as A0 at release 1.1: the same synthesized
+netlist goes into a narrower site. The locked testbench and reference model
+judge it as they stand. A respin of the derivative would be a level of its
+own.
+
+Outline
+~~~~~~~
+
+The site is this level's own outline requirement. It replaces the 3:2 aspect
+and the 48% starting utilization of the requirements for the derivative
+alone, as the chip's narrower column demands; A0, A1 and the speed grade keep
+them. The project's floorplan check takes each level's outline, aspect and
+utilization from that level's layout settings and reports the derivative
+against its own figures.
+
+========  ===================  ==========
+outline   size (um)            area (um2)
+========  ===================  ==========
+die       212.49 x 189.00      40,161 (80% of A0's 50,203)
+core      208.17 x 184.68      38,445 (3,855 sites wide)
+margin    2.16 on every side
+========  ===================  ==========
+
+The macro rows, the middle channel and the core height are A0's, so only the
+width shrinks. A0's cells and macros at its first placement (about
+22,780 um2) fill about 59% of this core, against 47% in A0, and the free area
+between the macros falls from 31,404 to 21,591 um2. The block stays
+wire-bound: the congestion, not the cell area, decides whether the outline
+closes. The main horizontal flows are A0's bits over a shorter width: 512
+write bits east from the encoder to banks 2 to 5, and the read buses west to
+east into the decoder, on M6 over the macros and on M2 to M6 through the
+middle channel.
+
+Floorplan
+~~~~~~~~~
+
+A0's arrangement (three face-to-face pairs of 2 x 16.72 um around 20 um pin
+channels, 4 um gaps) takes 168.32 um of the core and leaves 19.87 um (368
+sites) for each of the west and east regions, against 46.44 um in A0. The
+first layout trial keeps that arrangement, with the macro script's floor for
+a side region made a setting of the level, and A0's placer density of 0.45.
+Its placement and global route, with their figures in the derivative's
+closure record, decide between narrower pin channels or gaps, a shifted pair,
+and part of the decoder's first stage in the B4|B5 channel; narrowing the
+B2|B3 channel also narrows the north and south pin regions and the tracker's
+room. Each region is given the room that its unit needs, from each unit's
+placed area measured in A0, at a density that the router can serve; the
+congestion map is read at every global route by layer and region.
+
+Pins
+~~~~
+
+The west and east edges keep A0's length, so the write link and read data
+pins take A0's positions along those edges and A0's layers, from A0's
+committed abstract, and the chip's wiring to those edges does not change.
+A0's north and south pins (x from 124.8 to 140.8 um) would lie over bank 3 in
+the narrow core, so those pins keep A0's order, layers and spacing and are
+moved as one group over the derivative's B2|B3 channel; the count of pins on
+each edge is checked. The views check compares the west and east pins with
+A0's abstract, and the north and south pins with the table in the Rainwater-PB
+integration notes.
+
+Power, tracks and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid, the reserved M7 tracks (every third, across the whole block),
+the layers (signals M1 to M7, power on M8 and M9), the scan chains (eight on
+``clk``, one on ``ring_clk``) and the clock structure are A0's, built for the
+new width by the same scripts. The twelve SRAMs keep their 48 mW in the same
+macros, but the other 40 mW or so of A0's 88 mW moves into 31% less free
+area, and into side regions 2.3 times denser if the encoder and decoder stay
+there; A0's 0.93% of static drop scaled by that factor is about 2.2%. The
+drop is judged from the layout, must stay within 3% on each rail, and the
+integration notes give the chip the rest of the 3% at the block's M9 pins.
+
+The margins at SS are A0's: every setup path met at 943 ps with 5% OCV and
+30 ps of uncertainty, hold at SS and FF in both modes, at least 120 ps on the
+change-1 paths (see Age timer and flags), every clock gate's enable 100 ps,
+skew within 30 ps and insertion under 300 ps, and the SRAM and port-register
+clock leads as in A0. Spares take at least 3% of the derivative's own
+standard-cell area, each type within 20 um of every tracker, queue and
+decoder cell, with the six change-1 groups at the flags. Both late changes
+are tried on a copy of the routed derivative by A0's scripts, as a trial and
+not a level: spares only, at most 30 gates each, placement frozen,
+equivalence with the patched RTL, the flag paths met at 943 ps, and the layer
+comparison clean.
+
+An RTL change for the derivative would need a report that no layout change
+closes the path, would have to leave A0's and the grade's netlists unchanged,
+and would keep the cycle behaviour that the locked testbench checks.
+
+Goals: 270 Gb/s each way, read latency at most 8 cycles, die at most
+40,162 um2, power at most 95 mW with 4 mW assumed for each SRAM, standard-cell
+area at most 6,100 um2, SLVT at most 28% of the cells, static drop at most 3%
+on each rail.
+
+Views
+~~~~~
+
+The derivative is delivered with its own GDS, abstract, timing models at SS,
+TT and FF, netlist, parasitics, constraints of both modes and spare-cell map,
+each named ``rainwater_pb_n80`` where A0's is named ``rainwater_pb``. The
+macro in the abstract and the cell in the models keep the module's name,
+``rainwater_pb``.
