@@ -5,14 +5,17 @@ WQ_DEPTH ?= 5
 THREADS ?= 8
 
 # LEVELS
-# GRADE names a speed grade: the same RTL, outline and pins with its own clock, constraints,
-# layout settings, build folders and views. Empty is A0 at 943 ps; g12 is the grade at 833 ps,
-# whose layout settings add to A0's (flow/g12.mk). Each level's sign-off configuration and
-# views are named after it.
+# GRADE names a level built beside A0 from the same RTL, with its own layout settings, build
+# folders and views. Empty is A0 at 943 ps. g12 is the speed grade at 833 ps, with its own clock,
+# constraints and synthesis, in A0's outline and pins (flow/g12.mk). n80 is the narrow
+# derivative, A0's synthesized netlist and constraints in a narrower site (flow/n80.mk). Each
+# level's layout settings add to A0's, and its sign-off configuration and views are named
+# after it.
 GRADE ?=
+CLOCK_LEVEL := $(filter g12,$(GRADE))
 LEVEL := rainwater_pb$(if $(GRADE),_$(GRADE))
 LEVEL_DIR := $(if $(GRADE),$(GRADE),wq$(WQ_DEPTH))
-FUNC_SDC := constraints/$(LEVEL)_func.sdc
+FUNC_SDC := constraints/rainwater_pb$(if $(CLOCK_LEVEL),_$(CLOCK_LEVEL))_func.sdc
 SHIFT_SDC := constraints/rainwater_pb_shift.sdc
 MODE_SDC_func := $(FUNC_SDC)
 MODE_SDC_shift := $(SHIFT_SDC)
@@ -22,7 +25,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_DIR := $(BUILD)/signoff/$(if $(GRADE),$(GRADE),full)
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_DIR := $(BUILD)/synth/$(LEVEL_DIR)
+SYNTH_DIR := $(BUILD)/synth/$(if $(CLOCK_LEVEL),$(CLOCK_LEVEL),wq$(WQ_DEPTH))
 NETLIST := $(SYNTH_DIR)/rainwater_pb.v
 FLOW_DIR := $(BUILD)/flow/$(LEVEL_DIR)
 RESULTS := $(FLOW_DIR)/results/asap7/rainwater_pb/base
@@ -53,8 +56,8 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL), .gds .lef _ss.lib _tt.lib _ff.lib .
 COMMITTED_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv)
 REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib)
 
-.PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan early function picture ci signoff-a0 \
-  signoff signoff-level signoff-g12 check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
+.PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan unit-area early function picture ci signoff-a0 \
+  signoff signoff-level signoff-g12 signoff-n80 check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
   full-flag sram-gate sram-gate-faults read-set read-set-faults drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
 # SYNTHESIS
@@ -165,6 +168,13 @@ check-floorplan: $(RESULTS)/3_place.odb
 	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(FLOW_DIR)/check_floorplan.log; exit $$status
 
+# UNIT AREA BY REGION
+# Each unit's placed cell area in each floorplan region, and each region's density.
+unit-area: $(RESULTS)/3_place.odb
+	python3 scripts/unit_area.py $(PLACED_DEF) $(FLOW_HOME)/platforms/asap7 \
+	  $$(sed -n 's/^export DIE_WIDTH = //p' $(FLOW_CONFIGS) | tail -1) > $(FLOW_DIR)/unit_area.txt; \
+	  status=$$?; cat $(FLOW_DIR)/unit_area.txt; exit $$status
+
 # SIGN-OFF, EARLY AND FUNCTIONAL
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)_early
@@ -186,16 +196,16 @@ picture: $(RESULTS)/3_place.odb
 # Note that make -n runs these recipes too, sign-off runs included, because they call make.
 OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate read-set
 
-# A0 first, then the A1 respin built on it, then the speed grade; each runs whatever the
-# others' verdicts. The views come first, because the sign-off run compares the committed ones
-# with them. SIGNOFF_FLAGS passes --release or --record to every sign-off run.
+# A0 first, then the A1 respin built on it, the speed grade and the narrow derivative; each
+# runs whatever the others' verdicts. The views come first, because the sign-off run compares
+# the committed ones with them. SIGNOFF_FLAGS passes --release or --record to every sign-off run.
 signoff:
-	$(MAKE) -k signoff-a0 a1-signoff signoff-g12
+	$(MAKE) -k signoff-a0 a1-signoff signoff-g12 signoff-n80
 
 signoff-a0: signoff-level
 
-signoff-g12:
-	$(MAKE) GRADE=g12 signoff-level
+signoff-g12 signoff-n80:
+	$(MAKE) GRADE=$(subst signoff-,,$@) signoff-level
 
 signoff-level: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
 	status=0; \
@@ -527,5 +537,20 @@ a1-drc-coverage:
 # CONTINUOUS INTEGRATION
 ci:
 	bash .ci/run
+
+# CONGESTION BY LAYER AND REGION
+# The global route's gcell edges over the derated and over the track capacity, by layer and by
+# region of the floorplan, whose totals must equal the router's own. It reads the database that
+# the last global route left and has no prerequisite, so that it never starts the layout.
+CONGESTION := $(FLOW_DIR)/congestion_by_region.txt
+
+.PHONY: congestion
+congestion:
+	mkdir -p $(FLOW_DIR)
+	rm -f $(CONGESTION)
+	ODB=$(RESULTS)/5_1_grt.odb LOG=$(FLOW_DIR)/logs/asap7/rainwater_pb/base/5_1_grt.log OUT=$(CONGESTION) \
+	  ROUTER_TOTAL_PATTERN='$(ROUTER_TOTAL_PATTERN)' THREADS=$(THREADS) \
+	  $(LAYOUT_RUN) scripts/congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1; \
+	  status=$$?; if [ -f $(CONGESTION) ]; then cat $(CONGESTION); else tail -2 $(FLOW_DIR)/congestion.log; fi; exit $$status
 
 include eco/eco.mk

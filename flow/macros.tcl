@@ -33,7 +33,8 @@ set pair_width [expr {2 * $macro_width + $pin_channel}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set side_region [expr {($core_right - $core_left - 3 * $pair_width - 2 * $pair_gap) / 2}]
 set side_region [expr {floor($side_region / $site_width) * $site_width}]
-if {$side_region < 20} {
+set side_floor [expr {[info exists ::env(SIDE_REGION_MIN)] ? $::env(SIDE_REGION_MIN) : 20}]
+if {$side_region < $side_floor} {
   utl::error FLW 903 "the west and east regions are only $side_region um wide"
 }
 

@@ -74,10 +74,16 @@ foreach file $::env(FLOW_CONFIG) {
   }
   close $config
 }
-foreach {key expected} {
-  DIE_WIDTH 265.626 DIE_HEIGHT 189.0 CORE_MARGIN 2.16 RESERVED_TRACK_STEP 3 MAX_ROUTING_LAYER M7
-  MAIN_SCAN_CHAINS 8 MACRO_KEEPOUT 2
-} {
+# A level with an outline of its own names its targets in its settings; A0's are the defaults.
+proc target {key default} {
+  upvar #0 settings settings
+  return [expr {[dict exists $settings $key] ? [dict get $settings $key] : $default}]
+}
+set die_target [target TARGET_DIE_WIDTH 265.626]
+foreach {key expected} [list \
+  DIE_WIDTH $die_target DIE_HEIGHT 189.0 CORE_MARGIN 2.16 RESERVED_TRACK_STEP 3 MAX_ROUTING_LAYER M7 \
+  MAIN_SCAN_CHAINS 8 MACRO_KEEPOUT 2 \
+] {
   set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]
   check "setting $key" [expr {$value eq $expected}] "$value, target $expected"
 }
@@ -105,23 +111,27 @@ foreach inst [$block getInsts] {
 # The final design is read with FINAL=1. Its fill and its missing routing obstructions are not
 # faults, so utilization and the obstructions are judged on the placed design alone.
 set final [expr {[info exists ::env(FINAL)] && $::env(FINAL)}]
-# The outline is the frozen one, sized for 48% at the first placement before clock gating took
-# the write queues' multiplexers out. More than that would mean that the design has grown.
+# A0's outline is the frozen one, sized for 48% at the first placement before clock gating took
+# the write queues' multiplexers out. More than that would mean that the design has grown. The
+# narrow derivative's site gives it 59.3% and an aspect of 1.13.
 set die [$block getDieArea]
-check "outline" [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == 265626 * $dbu / 1000
+set utilization_target [target TARGET_UTILIZATION 48]
+set aspect_target [target TARGET_ASPECT 1.5]
+check "outline" [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round($die_target * $dbu)
   && [$die yMax] == 189000 * $dbu / 1000 && [$core xMin] == 2160 * $dbu / 1000 && [$core yMin] == 2160 * $dbu / 1000}] \
-  [format "die %.3f x %.3f um, core %.3f x %.3f um, frozen die 265.626 x 189.000 um" \
+  [format "die %.3f x %.3f um, core %.3f x %.3f um, level's die %.3f x 189.000 um" \
     [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
-    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $die_target]
 set utilization [expr {100 * $cell_area / $core_area}]
 if {$final} {
   puts [format "NOTE utilization: %.1f%% of the core with fill, judged on the placed design" $utilization]
 } else {
-  check "utilization" [expr {$utilization <= 49.5}] \
-    [format "%.1f%% of the frozen core at the first placement, at most 48%% within 1.5" $utilization]
+  check "utilization" [expr {$utilization <= $utilization_target + 1.5}] \
+    [format "%.1f%% of the level's core at the first placement, at most %s%% within 1.5" $utilization $utilization_target]
 }
 set aspect [expr {[$core dx] / double([$core dy])}]
-check "aspect" [expr {$aspect >= 1.3 && $aspect <= 1.6}] [format "%.2f, target about 1.5" $aspect]
+check "aspect" [expr {$aspect >= $aspect_target - 0.2 && $aspect <= $aspect_target + 0.1}] \
+  [format "%.2f, the level's target about %s" $aspect $aspect_target]
 
 # MACROS
 # Bank b's macro 0 sits in the south row and macro 1 in the north row, flush with the core.
@@ -153,17 +163,22 @@ for {set pair 0} {$pair < 3} {incr pair} {
   set west [dict get $columns [expr {2 * $pair}]]
   set east [dict get $columns [expr {2 * $pair + 1}]]
   set channel [expr {([lindex $east 0] - [lindex $west 1]) / double($dbu)}]
-  check "pin channel B[expr {2 * $pair}]|B[expr {2 * $pair + 1}]" [expr {abs($channel - 20) <= 2}] [format "%.2f um, target about 20" $channel]
+  set channel_target [dict get $settings PIN_CHANNEL]
+  check "pin channel B[expr {2 * $pair}]|B[expr {2 * $pair + 1}]" [expr {abs($channel - $channel_target) <= 2}] \
+    [format "%.2f um, target about %s" $channel $channel_target]
   if {$pair < 2} {
     set next [dict get $columns [expr {2 * $pair + 2}]]
     set gap [expr {([lindex $next 0] - [lindex $east 1]) / double($dbu)}]
-    check "pair gap B[expr {2 * $pair + 1}]|B[expr {2 * $pair + 2}]" [expr {abs($gap - 4) <= 0.5}] [format "%.2f um, target 4" $gap]
+    set gap_target [dict get $settings PAIR_GAP]
+    check "pair gap B[expr {2 * $pair + 1}]|B[expr {2 * $pair + 2}]" [expr {abs($gap - $gap_target) <= 0.5}] \
+      [format "%.2f um, target %s" $gap $gap_target]
   }
 }
 set west_region [expr {([lindex [dict get $columns 0] 0] - [$core xMin]) / double($dbu)}]
 set east_region [expr {([$core xMax] - [lindex [dict get $columns 5] 1]) / double($dbu)}]
-check "side regions" [expr {abs($west_region - $east_region) <= 0.2 && $west_region >= 30}] \
-  [format "west %.1f um, east %.1f um" $west_region $east_region]
+set side_target [target TARGET_SIDE_REGION 30]
+check "side regions" [expr {abs($west_region - $east_region) <= 0.2 && min($west_region, $east_region) >= $side_target}] \
+  [format "west %.2f um, east %.2f um, target at least %s" $west_region $east_region $side_target]
 set middle [expr {([lindex [lsort -integer [lmap m $macros {[$m getBBox] yMin}]] end] - [lindex [lsort -integer [lmap m $macros {[$m getBBox] yMax}]] 0]) / double($dbu)}]
 check "middle channel" [expr {$middle >= 15 && $middle <= 18}] [format "%.2f um, target about 16" $middle]
 
@@ -232,6 +247,55 @@ foreach port [$block getBTerms] {
 }
 check "pin sides" [expr {[llength $misplaced] == 0 && $counted > 1000}] \
   "$counted signal pins, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+# PINS BY EDGE
+# A level whose pins come from a reference abstract has that abstract's count on each edge.
+if {[dict exists $settings PIN_REFERENCE_LEF]} {
+  set reference_file [string map {$(FLOW_SCRIPTS) flow/} [dict get $settings PIN_REFERENCE_LEF]]
+  set reference [open $reference_file]
+  set expected {west 0 east 0 north 0 south 0}
+  set pin ""
+  foreach line [split [read $reference] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      SIZE { set reference_width [lindex $words 1]; set reference_height [lindex $words 3] }
+      PIN { set pin [lindex $words 1] }
+      RECT {
+        if {$pin ne "" && $pin ni {VDD VSS}} {
+          lassign [lrange $words 1 4] x_min y_min x_max y_max
+          if {$y_min <= 0} {
+            dict incr expected south
+          } elseif {$y_max >= $reference_height} {
+            dict incr expected north
+          } elseif {$x_min <= 0} {
+            dict incr expected west
+          } else {
+            dict incr expected east
+          }
+        }
+        set pin ""
+      }
+    }
+  }
+  close $reference
+  set found {west 0 east 0 north 0 south 0}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    foreach pin [$port getBPins] {
+      set box [lindex [$pin getBoxes] 0]
+      if {[$box yMin] <= [$die yMin]} {
+        dict incr found south
+      } elseif {[$box yMax] >= [$die yMax]} {
+        dict incr found north
+      } elseif {[$box xMin] <= [$die xMin]} {
+        dict incr found west
+      } else {
+        dict incr found east
+      }
+    }
+  }
+  check "pins by edge" [expr {$found eq $expected}] "$found, reference $expected"
+}
 
 # LAYERS
 # Signals use M1 to M7, and M8 and M9 carry supply shapes only, with the supply pins on M9.
