@@ -10,9 +10,9 @@ Views
 ``make views`` writes the A0 views into ``build/views`` and ``make a1-views``
 the A1 views into ``build/a1/views``, each from the layout that its sign-off
 run judges. ``make signoff`` builds both sets before it runs. The abstract, the
-timing models, the constraints and both spare-cell maps are also committed in
-``views/``, and every sign-off run compares the committed abstract and models
-with the ones just built.
+timing models of A0 and of A1, the constraints and both spare-cell maps are
+also committed in ``views/``, and every sign-off run compares the committed
+abstract and models with the ones just built.
 
 ================================  ========  ==================================================
 file                              revision  content
@@ -23,7 +23,7 @@ file                              revision  content
                                             M1 to M6 obstructed over the die, M7 obstructed
                                             but for the reserved tracks, and the M8 and M9
                                             straps as drawn
-``rainwater_pb_ss.lib``           A0, A1    timing model at SS, and ``_tt`` and ``_ff`` at
+``rainwater_pb_ss.lib``           A0        timing model at SS, and ``_tt`` and ``_ff`` at
                                             the other corners
 ``rainwater_pb.v``                A0        final netlist, scan chains and spares included
 ``rainwater_pb.spef``             A0        parasitics extracted by the layout flow
@@ -31,6 +31,8 @@ file                              revision  content
                                             ``_shift`` of the scan shift mode
 ``rainwater_pb_spares.csv``       A0        spare-cell map
 ``rainwater_pb_a1.gds``           A1        layout after the metal-only respin
+``rainwater_pb_a1_ss.lib``        A1        timing model at SS written from the A1 layout,
+                                            and ``_tt`` and ``_ff`` at the other corners
 ``rainwater_pb_a1_spares.csv``    A1        spare-cell map, with the spares that each A1
                                             change took
 ``rainwater_pb_a1_layers.txt``    A1        per-layer XOR of the A0 and A1 GDS files
@@ -40,11 +42,40 @@ The first line of the abstract, the models and the constraints names the make
 target and the script that wrote the file. Times are in ps and capacitances in
 fF, as in the ASAP7 Liberty files.
 
-A1 is delivered with the abstract and timing models of A0. Its pins, outline
-and base layers are those of A0, which the A1 sign-off run checks, and its M7
-wires keep off the reserved tracks as well. Its flag paths are slower than
-A0's (run record A1 respin on the clock-gated A0, Timing), which the A0 models
-do not show.
+A1 has timing models of its own, written by ``make a1-views`` from its routed
+layout and its own parasitics, with the script and constraints of A0's models,
+because its metal changes reroute nets and its change 2 reaches the ring read
+path. Inside, the library is named after the corner and the cell
+``rainwater_pb``, as in A0's models, so a chip loads one revision's models or
+the other's. A1 is delivered with A0's abstract. Its pins, outline and base
+layers are those of A0, which the A1 sign-off run checks, and its M7 wires keep
+off the reserved tracks as well. The abstract that ``make a1-abstract`` writes
+from the A1 layout has the same pins and obstructions as
+``rainwater_pb.lef``: the two files differ in their first line alone, which
+names the target.
+
+``make a1-model-compare`` compares A1's models with A0's committed ones over
+every pin, arc and table value (``scripts/compare_models.py``). Both have the
+same pins and arcs, on the same index points within 0.0034 fF or ps (the
+first load point of three outputs is their own wire). The largest difference at each
+corner, A1's value less A0's:
+
+======  ================  ========================================  ==========
+corner  pin               arc                                       difference
+======  ================  ========================================  ==========
+SS      ``wr_data[481]``  setup to ``clk`` rising, rise constraint  -6.29 ps
+TT      ``wr_data[481]``  setup to ``clk`` rising, fall constraint  -3.94 ps
+FF      ``wr_data[481]``  setup to ``clk`` rising, fall constraint  -2.93 ps
+======  ================  ========================================  ==========
+
+Over its whole tables the setup of ``wr_data[481]`` falls by 4.9 to 6.3 ps at
+SS, 3.8 to 3.9 ps at TT and 2.8 to 2.9 ps at FF, and its hold grows by 4.4 to
+5.7 ps, 3.4 to 3.6 ps and 2.6 ps: in A1's parasitics the net from its input
+buffer to its hold delay cell is 1.1 fF lighter. Every other arc moves by at
+most 0.32 ps at SS (the hold of ``scan_in[4]``), 0.25 ps at TT and 0.20 ps at
+FF. A1's flag paths are slower than A0's (run record A1 respin on the
+clock-gated A0, Timing); they run between registers inside the block, and the
+models' minimum periods stay within 0.01 ps of A0's.
 
 Timing models
 ~~~~~~~~~~~~~

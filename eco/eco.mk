@@ -73,13 +73,19 @@ $(A1_FINAL_GDS): $(A1_FINAL_DEF)
 	$(LAYOUT) FLOW_VARIANT=$(A1_VARIANT) do-gds
 
 # A1 VIEWS
-# The A1 GDS, its spare-cell map and the layer comparison with A0. Pins and base layers are
-# those of A0, so the abstract and the timing models stay A0's.
+# The A1 GDS, its spare-cell map, the layer comparison with A0 and, for A0's A1, its own timing
+# models. Pins and base layers are those of A0, so the abstract stays A0's (a1-abstract shows
+# that A1's own equals it); the metal changes reroute nets and change 2 reaches the ring read
+# path, so the models are written from A1's routed layout.
 A1_VIEWS := $(A1_DIR)/views
 A1_VIEW := $(A1_VIEWS)/rainwater_pb_$(A1_VARIANT)
 A1_LAYERS := $(A1_VIEW)_layers.txt
-A1_VIEW_FILES := $(A1_VIEW).gds $(A1_VIEW)_spares.csv $(A1_LAYERS)
-A1_COMMITTED_VIEWS := $(A1_VIEW)_spares.csv
+A1_SPEF := $(A1_RESULTS)/6_final.spef
+A1_MODELS := $(if $(GRADE),,$(addprefix $(A1_VIEW),_ss.lib _tt.lib _ff.lib))
+A1_VIEW_FILES := $(A1_VIEW).gds $(A1_VIEW)_spares.csv $(A1_LAYERS) $(A1_MODELS)
+A1_COMMITTED_VIEWS := $(A1_VIEW)_spares.csv $(A1_MODELS)
+
+.PHONY: a1-abstract a1-model-compare
 
 a1-views: $(A1_VIEW_FILES)
 
@@ -99,6 +105,45 @@ $(A1_VIEW)_spares.csv: $(A1_FINAL_DEF) $(VIEWS)/$(LEVEL)_spares.csv $(call conte
 	  > $(A1_VIEWS)/spare_map.log 2>&1 || { tail -3 $(A1_VIEWS)/spare_map.log; exit 1; }
 	python3 scripts/spare_changes.py $(VIEWS)/$(LEVEL)_spares.csv $(A1_VIEWS)/spares_all.csv $(A1_REPORTS)/eco.log \
 	  A1 > $@ || { rm -f $@; exit 1; }
+
+# A1's timing models, one laypnr session a corner, with A0's script and model constraints (the
+# functional SDC without its input drivers) on A1's routed layout and its own parasitics.
+$(A1_SPEF): $(A1_FINAL_DEF)
+
+ifeq ($(GRADE),)
+$(A1_VIEW)_%.lib: $(A1_FINAL_DEF) $(A1_SPEF) $(MODEL_SDC) $(call content,flow/timing_model.tcl)
+	mkdir -p $(A1_VIEWS)
+	CORNER=$(shell echo $* | tr a-z A-Z) DEF=$(A1_FINAL_DEF) SPEF=$(A1_SPEF) SDC=$(MODEL_SDC) LIBERTY=$@ \
+	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) flow/timing_model.tcl > $(A1_VIEW)_model_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(A1_VIEW)_model_$*.log; exit 1; }
+	$(call stamp,/* Written by make a1-views with flow/timing_model.tcl */)
+
+# A1's abstract, written as A0's is, into a scratch file that is not delivered: its pins and
+# obstructions, all but the first line, must equal the committed A0 abstract that A1 is handed
+# over with.
+$(A1_VIEW).lef: $(A1_FINAL_DEF) $(call content,flow/abstract.tcl)
+	mkdir -p $(A1_VIEWS)
+	DEF=$(A1_FINAL_DEF) LEF=$@ FLOW_HOME=$(FLOW_HOME) RESERVED_TRACK_STEP=$$(sed -n 's/^export RESERVED_TRACK_STEP = //p' $(FLOW_CONFIGS) | tail -1) \
+	  $(LAYOUT_RUN) flow/abstract.tcl > $(A1_VIEW)_abstract.log 2>&1 \
+	  || { rm -f $@; tail -3 $(A1_VIEW)_abstract.log; exit 1; }
+	$(call stamp,# Written by make a1-abstract with flow/abstract.tcl)
+
+a1-abstract: $(A1_VIEW).lef
+	tail -n +2 views/rainwater_pb.lef > $(A1_VIEW)_a0_body.lef
+	tail -n +2 $< > $(A1_VIEW)_body.lef
+	diff $(A1_VIEW)_a0_body.lef $(A1_VIEW)_body.lef > $(A1_VIEW)_abstract.diff; \
+	  status=$$?; cat $(A1_VIEW)_abstract.diff; \
+	  [ $$status -eq 0 ] && echo "A1 abstract equals views/rainwater_pb.lef but its first line"; exit $$status
+
+# The largest difference of each corner's A1 model from A0's committed one, over every pin, arc
+# and table value.
+a1-model-compare: $(A1_MODELS)
+	status=0; \
+	for corner in ss tt ff; do \
+	  python3 scripts/compare_models.py views/rainwater_pb_$$corner.lib $(A1_VIEW)_$$corner.lib || status=1; \
+	done; \
+	exit $$status
+endif
 
 # Every layer of the two GDS files, XORed. The report is written whatever it finds, and
 # a1-compare judges it.
@@ -150,7 +195,7 @@ a1-full-flag: FULL_FLAG_LOG = $(A1_DIR)/sim/full_flag.log
 
 # A1 SIGN-OFF
 # The whole sign-off run of the A1 layout against its own configuration, whose frozen table
-# holds it to routed A0 and whose rebuilt table compares A0's committed abstract and models,
+# holds it to routed A0 and whose rebuilt table compares A0's committed abstract and A1's models,
 # then the ECO's proof, timing and layer comparison and the two netlist tests on the A1 netlist.
 A1_SIM_DIR := $(A1_DIR)/sim
 

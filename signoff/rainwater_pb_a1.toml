@@ -56,23 +56,25 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
 
-# A1 keeps the pins and base layers of A0, and is delivered with A0's abstract and timing models,
-# which must equal the ones that make views writes from the A0 layout.
+# A1 keeps the pins and base layers of A0, and is delivered with A0's abstract, which must equal
+# the one that make views writes from the A0 layout (make a1-abstract shows that the one written
+# from A1's layout has the same pins and obstructions). Its timing models are its own, written by
+# make a1-views from A1's routed layout and parasitics.
 [[rebuilt]]
 committed = "views/rainwater_pb.lef"
 built = "build/views/rainwater_pb.lef"
 
 [[rebuilt]]
-committed = "views/rainwater_pb_ss.lib"
-built = "build/views/rainwater_pb_ss.lib"
+committed = "views/rainwater_pb_a1_ss.lib"
+built = "build/a1/views/rainwater_pb_a1_ss.lib"
 
 [[rebuilt]]
-committed = "views/rainwater_pb_tt.lib"
-built = "build/views/rainwater_pb_tt.lib"
+committed = "views/rainwater_pb_a1_tt.lib"
+built = "build/a1/views/rainwater_pb_a1_tt.lib"
 
 [[rebuilt]]
-committed = "views/rainwater_pb_ff.lib"
-built = "build/views/rainwater_pb_ff.lib"
+committed = "views/rainwater_pb_a1_ff.lib"
+built = "build/a1/views/rainwater_pb_a1_ff.lib"
 
 [power]
 workload = "test=workload,seed=1"
