@@ -32,3 +32,8 @@ SIMULATE_RTL = $(SIMULATE) --timescale 1ns/1ps \
 # Netlist tests take the cells that Liberty describes from the written models, and the clock
 # gates, which Liberty gives no function, from the kit's own models as a library.
 SIMULATE_NETLIST = $(SIMULATE) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# CONGESTION
+# laypnr closes each global route with GRT-9010: the gcell edges over the derated capacity, their
+# overflow in tracks and, where any, the edges with more wires than free tracks.
+ROUTER_TOTAL_PATTERN = GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks(?:, and ([0-9]+) have more wires than free tracks)?
