@@ -57,7 +57,7 @@ COMMITTED_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _
 REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib)
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan unit-area early function picture ci signoff-a0 \
-  signoff signoff-level signoff-g12 signoff-n80 check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults routed-picture \
+  signoff signoff-level signoff-g12 signoff-n80 check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults pin-table routed-picture \
   full-flag sram-gate sram-gate-faults read-set read-set-faults drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
 # SYNTHESIS
@@ -443,7 +443,9 @@ VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/ports_$(corner).ts
   $(VIEW_CHECK)/reference_$(mode)_$(corner).tsv))
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --timing $(VIEW_CHECK) --def $(FINAL_DEF) \
   --interface doc/interface.rst --config $(FLOW_CONFIGS) --platform $(FLOW_HOME)/platforms/asap7 \
-  --name $(LEVEL) $(if $(GRADE),--pins-like views/rainwater_pb.lef)
+  --name $(LEVEL) $(PIN_CHECK_$(GRADE))
+PIN_CHECK_g12 := --pins-like views/rainwater_pb.lef
+PIN_CHECK_n80 := --pins-narrow views/rainwater_pb.lef --pin-table doc/integration.rst
 TIMER := sta -no_splash -exit
 split = $(word $(2),$(subst _, ,$(1)))
 
@@ -473,13 +475,13 @@ check-views: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py doc/interface.r
 
 # Bad copies of the views, each of which the check must fail: an M7 obstruction across a
 # reserved track, a model without one setup arc, a model with one setup value 20 ps off,
-# constraints that name a port the netlist does not have, and an abstract with one pin moved
-# off A0's place.
+# constraints that name a port the netlist does not have, an abstract with one pin moved
+# off A0's place, and for the narrow derivative notes that list clk one M5 pitch off.
 VIEW_FAULTS := $(VIEW_CHECK)/faults
 
 check-views-faults: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py scripts/view_faults.py scripts/sdc_timing.tcl
 	mkdir -p $(VIEW_FAULTS)/timing
-	python3 scripts/view_faults.py $(VIEWS) $(FINAL_DEF) $(VIEW_FAULTS) $(LEVEL)
+	python3 scripts/view_faults.py $(VIEWS) $(FINAL_DEF) $(VIEW_FAULTS) $(LEVEL) $(if $(filter n80,$(GRADE)),doc/integration.rst)
 	cp $(VIEW_TIMING) $(VIEW_FAULTS)/timing/
 	CORNER=SS NETLIST=$(VIEWS)/$(LEVEL).v SPEF=$(VIEWS)/$(LEVEL).spef SDC=$(VIEW_FAULTS)/unmatched_port_func.sdc \
 	  OUT=$(VIEW_FAULTS)/timing/delivered_func_SS.tsv FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/sdc_timing.tcl \
@@ -489,7 +491,8 @@ check-views-faults: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py scripts/
 	    missing_arc:--liberty=SS=$(VIEW_FAULTS)/missing_arc_ss.lib \
 	    setup_off:--liberty=FF=$(VIEW_FAULTS)/setup_off_ff.lib \
 	    unmatched_port:--timing=$(VIEW_FAULTS)/timing \
-	    moved_pin:--lef=$(VIEW_FAULTS)/moved_pin.lef:--pins-like=views/rainwater_pb.lef; do \
+	    moved_pin:--lef=$(VIEW_FAULTS)/moved_pin.lef$(if $(PIN_CHECK_$(GRADE)),,:--pins-like=views/rainwater_pb.lef) \
+	    $(if $(filter n80,$(GRADE)),table_pin:--pin-table=$(VIEW_FAULTS)/table_pin_notes.rst); do \
 	  name=$${fault%%:*}; \
 	  $(CHECK_VIEWS) $$(echo $${fault#*:} | tr : ' ') > $(VIEW_FAULTS)/$$name.log; \
 	  result=$$?; \
@@ -497,6 +500,12 @@ check-views-faults: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py scripts/
 	  if [ $$result -eq 0 ]; then echo "$$name: not caught"; status=1; fi; \
 	done; \
 	exit $$status
+
+# PIN TABLE
+# The north and south pins of the level's abstract, as the integration notes list them for the
+# narrow derivative.
+pin-table: $(VIEWS)/$(LEVEL).lef
+	python3 scripts/pin_table.py $<
 
 # ROUTED PICTURE
 ROUTED_PICTURE := $(BUILD)/pictures/$(if $(GRADE),$(GRADE)_)routed

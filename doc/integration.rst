@@ -240,3 +240,175 @@ record Speed grade closure, Views). The grade's layout keeps each input's
 shortest path off the full adders' arcs from carry to sum output, which the
 model writer appears not to follow; one hold delay cell ahead of the write credit's
 adder does so for ``wr_valid``.
+
+Narrow derivative
+-----------------
+
+The narrow derivative ``rainwater_pb_n80`` is A0's block, function and
+constraints in a site of 212.49 x 189.00 um for a chip whose column of slices
+is 20% narrower. Its macro rows, middle channel, power pins on M9, reserved M7
+tracks (every third from the west) and scan chains are built as A0's for the
+narrower width. Its views are named ``rainwater_pb_n80``, while the macro and
+the model cell keep the name ``rainwater_pb``: the derivative's views and
+A0's never share one library.
+
+Pins
+~~~~
+
+The west and east edges keep A0's length. The write link pins lie on the west
+edge and the read data pins on the east edge at A0's places along the edge and
+on A0's layer (M4), so the chip's wiring to those edges does not change. The
+north and south pins keep A0's order, layer (M5) and spacing, moved as one group
+by -26.592 um (554 pitches of M5) to lie over the derivative's B2|B3 channel,
+which runs from 96.19 to 116.19 um. The views check compares the west and east
+pins with A0's abstract and the north and south pins with this table, which
+``make GRADE=n80 pin-table`` prints from the derivative's abstract.
+
+=====================  =====  =====  ========
+pin                    edge   layer  x (um)
+=====================  =====  =====  ========
+``scan_in[0]``         south  M5     98.220
+``scan_out[0]``        south  M5     98.316
+``scan_in[1]``         south  M5     98.412
+``scan_out[1]``        south  M5     98.508
+``scan_in[2]``         south  M5     98.604
+``scan_out[2]``        south  M5     98.700
+``scan_in[3]``         south  M5     104.748
+``scan_en``            south  M5     104.844
+``ring_in_data[6]``    south  M5     104.940
+``ring_in_data[4]``    south  M5     105.036
+``ring_clk``           south  M5     105.132
+``ring_in_data[32]``   south  M5     105.228
+``scan_in[8]``         south  M5     105.324
+``scan_out[7]``        south  M5     105.420
+``scan_in[7]``         south  M5     105.516
+``scan_out[6]``        south  M5     105.612
+``scan_in[6]``         south  M5     105.708
+``scan_out[5]``        south  M5     105.804
+``scan_in[5]``         south  M5     105.900
+``scan_out[4]``        south  M5     105.996
+``scan_in[4]``         south  M5     106.092
+``scan_out[3]``        south  M5     106.188
+``ring_in_data[7]``    south  M5     106.284
+``ring_in_data[18]``   south  M5     106.380
+``ring_in_data[5]``    south  M5     106.476
+``ring_in_data[12]``   south  M5     106.572
+``ring_in_data[13]``   south  M5     106.668
+``ring_in_data[11]``   south  M5     106.764
+``ring_in_data[33]``   south  M5     106.860
+``ring_in_data[23]``   south  M5     106.956
+``clk``                north  M5     107.052
+``ring_in_data[22]``   south  M5     107.052
+``ring_in_data[3]``    south  M5     107.148
+``rst_n``              north  M5     107.148
+``ring_in_data[24]``   south  M5     107.244
+``ring_out_data[3]``   south  M5     107.340
+``ring_out_data[4]``   south  M5     107.436
+``ring_in_data[19]``   south  M5     107.532
+``ring_in_data[17]``   south  M5     107.628
+``ring_in_data[30]``   south  M5     107.724
+``ring_out_data[5]``   south  M5     107.820
+``ring_in_data[26]``   south  M5     107.916
+``ring_in_data[25]``   south  M5     108.012
+``ring_in_data[38]``   south  M5     108.108
+``ring_in_data[10]``   south  M5     108.204
+``ring_in_data[1]``    south  M5     108.300
+``ring_in_data[20]``   south  M5     108.396
+``ring_in_data[21]``   south  M5     108.492
+``ring_in_data[39]``   south  M5     108.588
+``ring_in_data[16]``   south  M5     108.684
+``ring_in_data[15]``   south  M5     108.780
+``ring_in_data[9]``    south  M5     108.876
+``ring_in_data[8]``    south  M5     108.972
+``ring_in_data[37]``   south  M5     109.068
+``ring_in_data[36]``   south  M5     109.164
+``ring_in_data[35]``   south  M5     109.260
+``ring_in_data[34]``   south  M5     109.356
+``ring_in_data[31]``   south  M5     109.452
+``ring_in_data[2]``    south  M5     109.548
+``ring_in_data[29]``   south  M5     109.644
+``ring_in_data[28]``   south  M5     109.740
+``ring_in_data[27]``   south  M5     109.836
+``ring_in_data[14]``   south  M5     109.932
+``ring_in_data[0]``    south  M5     110.028
+``ring_rst_n``         south  M5     110.124
+``test_mode``          south  M5     110.220
+``scan_out[8]``        south  M5     110.316
+``ring_ready``         south  M5     110.412
+``ring_in_valid``      south  M5     110.508
+``ring_out_data[21]``  south  M5     110.604
+``req_valid``          north  M5     110.700
+``ring_out_data[18]``  south  M5     110.700
+``req_tag[9]``         north  M5     110.796
+``ring_out_data[1]``   south  M5     110.796
+``req_tag[8]``         north  M5     110.892
+``ring_out_valid``     south  M5     110.892
+``req_tag[7]``         north  M5     110.988
+``ring_out_data[9]``   south  M5     110.988
+``req_tag[6]``         north  M5     111.084
+``ring_out_data[8]``   south  M5     111.084
+``req_tag[5]``         north  M5     111.180
+``ring_out_data[7]``   south  M5     111.180
+``req_tag[4]``         north  M5     111.276
+``ring_out_data[6]``   south  M5     111.276
+``req_tag[3]``         north  M5     111.372
+``ring_out_data[39]``  south  M5     111.372
+``req_tag[2]``         north  M5     111.468
+``ring_out_data[38]``  south  M5     111.468
+``req_tag[1]``         north  M5     111.564
+``ring_out_data[37]``  south  M5     111.564
+``req_tag[15]``        north  M5     111.660
+``ring_out_data[36]``  south  M5     111.660
+``req_tag[14]``        north  M5     111.756
+``ring_out_data[35]``  south  M5     111.756
+``req_tag[13]``        north  M5     111.852
+``ring_out_data[34]``  south  M5     111.852
+``req_tag[12]``        north  M5     111.948
+``ring_out_data[33]``  south  M5     111.948
+``req_tag[11]``        north  M5     112.044
+``ring_out_data[32]``  south  M5     112.044
+``req_tag[10]``        north  M5     112.140
+``ring_out_data[31]``  south  M5     112.140
+``req_tag[0]``         north  M5     112.236
+``ring_out_data[30]``  south  M5     112.236
+``req_ready``          north  M5     112.332
+``ring_out_data[2]``   south  M5     112.332
+``req_addr[8]``        north  M5     112.428
+``ring_out_data[29]``  south  M5     112.428
+``req_addr[7]``        north  M5     112.524
+``ring_out_data[28]``  south  M5     112.524
+``req_addr[6]``        north  M5     112.620
+``ring_out_data[27]``  south  M5     112.620
+``req_addr[5]``        north  M5     112.716
+``ring_out_data[26]``  south  M5     112.716
+``req_addr[4]``        north  M5     112.812
+``ring_out_data[25]``  south  M5     112.812
+``req_addr[3]``        north  M5     112.908
+``ring_out_data[24]``  south  M5     112.908
+``req_addr[2]``        north  M5     113.004
+``ring_out_data[23]``  south  M5     113.004
+``req_addr[1]``        north  M5     113.100
+``ring_out_data[22]``  south  M5     113.100
+``req_addr[0]``        north  M5     113.196
+``ring_out_data[20]``  south  M5     113.196
+``commit_valid``       north  M5     113.292
+``ring_out_data[19]``  south  M5     113.292
+``commit_addr[8]``     north  M5     113.388
+``ring_out_data[17]``  south  M5     113.388
+``commit_addr[7]``     north  M5     113.484
+``ring_out_data[16]``  south  M5     113.484
+``commit_addr[6]``     north  M5     113.580
+``ring_out_data[15]``  south  M5     113.580
+``commit_addr[5]``     north  M5     113.676
+``ring_out_data[14]``  south  M5     113.676
+``commit_addr[4]``     north  M5     113.772
+``ring_out_data[13]``  south  M5     113.772
+``commit_addr[3]``     north  M5     113.868
+``ring_out_data[12]``  south  M5     113.868
+``commit_addr[2]``     north  M5     113.964
+``ring_out_data[11]``  south  M5     113.964
+``commit_addr[1]``     north  M5     114.060
+``ring_out_data[10]``  south  M5     114.060
+``commit_addr[0]``     north  M5     114.156
+``ring_out_data[0]``   south  M5     114.156
+=====================  =====  =====  ========

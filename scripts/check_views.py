@@ -325,6 +325,62 @@ def check_same_pins(checks, abstract, other_path):
                  f"{short(differ)}")
 
 
+def pin_table(path):
+    # The north and south pins of a narrower level, one row a pin: name, edge, layer, centre x.
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^``(\S+)``\s+(north|south)\s+(M\d)\s+(-?[\d.]+)\s*$", line)
+        if match:
+            rows[match.group(1)] = (match.group(2), match.group(3), float(match.group(4)))
+    return rows
+
+
+def check_narrow_pins(checks, abstract, other_path, table_path):
+    # A narrower level keeps A0's west pins, its east pins at the same distance from the east
+    # edge, and its north and south pins at the places that the integration notes list.
+    other_size, other, _ = read_lef(other_path)
+    size, ours = abstract[0], abstract[1]
+    table = pin_table(table_path)
+    shift = size[0] - other_size[0]
+    edges = {}
+    faults = []
+    for name, pin in sorted(other.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if name not in ours:
+            faults.append(f"{name} missing")
+            continue
+        layer, (x_min, y_min, x_max, y_max) = pin["shapes"][0]
+        found = ours[name]["shapes"]
+        if y_min <= 0 or y_max >= other_size[1]:
+            edge = "south" if y_min <= 0 else "north"
+            row = table.get(name)
+            centre = row[2] if row else None
+            expected = [(layer, (round(centre - (x_max - x_min) / 2, 4), y_min, round(centre + (x_max - x_min) / 2, 4),
+                                 y_max))] if row else None
+            if row is None or row[0] != edge or row[1] != layer:
+                faults.append(f"{name} not listed as {edge} {layer} in the notes")
+                continue
+        elif x_min <= 0:
+            edge = "west"
+            expected = pin["shapes"]
+        else:
+            edge = "east"
+            expected = [(layer_name, (box[0] + shift, box[1], box[2] + shift, box[3])) for layer_name, box in pin["shapes"]]
+        edges[edge] = edges.get(edge, 0) + 1
+        same = len(found) == len(expected) and all(
+            a[0] == b[0] and all(abs(u - v) < 5e-4 for u, v in zip(a[1], b[1]))
+            for a, b in zip(sorted(found), sorted(expected)))
+        if ours[name]["direction"] != pin["direction"] or not same:
+            faults.append(f"{name} ({edge}) at {found[:1]}, expected {expected[:1]}")
+    extra = sorted(name for name in ours if name not in other)
+    listed = sum(1 for name in table if name in other)
+    checks.check("lef pins against the reference and the notes",
+                 not faults and not extra and ours and listed == len(table) == edges.get("north", 0) + edges.get("south", 0),
+                 f"{sum(edges.values())} signal pins by edge {edges}, east moved {shift:.3f} um, {len(table)} pins in the "
+                 f"notes' table, {len(faults)} faults{short(faults, 3)}, {len(extra)} extra{short(extra)}")
+
+
 def check_model(checks, corner, lib_path, lef_pins, constraints, ports_path):
     cell, pins = read_liberty(lib_path)
     checks.check(f"{corner} model cell", cell == "rainwater_pb", f"cell {cell}")
@@ -433,6 +489,8 @@ def main():
     parser.add_argument("--lef")
     parser.add_argument("--name", default="rainwater_pb", help="the views' file name")
     parser.add_argument("--pins-like", help="an abstract whose pins this one must equal")
+    parser.add_argument("--pins-narrow", help="an abstract whose west and east pins this narrower one keeps")
+    parser.add_argument("--pin-table", help="the notes that list a narrower level's north and south pins")
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH in place of the built one")
     arguments = parser.parse_args()
 
@@ -450,6 +508,8 @@ def main():
                    macro_size(platform / "lef/fakeram_256x128.lef"))
     if arguments.pins_like:
         check_same_pins(checks, abstract, arguments.pins_like)
+    if arguments.pins_narrow:
+        check_narrow_pins(checks, abstract, arguments.pins_narrow, arguments.pin_table)
 
     lef_pins = {name: pin for name, pin in abstract[1].items() if pin["use"] not in ("POWER", "GROUND")}
     constraints = read_sdc(views / f"{arguments.name}_func.sdc")

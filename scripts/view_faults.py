@@ -65,6 +65,18 @@ def main():
     (out / "moved_pin.lef").write_text("\n".join(lines))
     print(f"moved_pin.lef: wr_valid {lines[rect].strip()}")
 
+    # TABLE PIN
+    # For a level whose north and south pins the notes list, clk one M5 pitch east in a copy of
+    # the notes.
+    if len(sys.argv) > 5:
+        text = Path(sys.argv[5]).read_text()
+        row = re.search(r"^``clk``\s+north\s+M5\s+([\d.]+)\s*$", text, re.M)
+        if not row:
+            sys.exit(f"no row for clk in {sys.argv[5]}")
+        moved = f"{float(row.group(1)) + 0.048:.3f}"
+        (out / "table_pin_notes.rst").write_text(text[:row.start(1)] + moved + text[row.end(1):])
+        print(f"table_pin_notes.rst: clk listed at {moved} um, not {row.group(1)}")
+
 
 if __name__ == "__main__":
     main()
