@@ -103,9 +103,10 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(call content,$(FUNC_SDC))
 
 # The stock flow does not follow the hook scripts, so a change to any of them starts the
 # layout again from the floorplan. The hooks of the clock tree, the global route and the
-# finish restart only their own stage. The grade alone runs the global route's hook.
+# finish restart only their own stage. The grade and the derivative alone run the global route's
+# hooks.
 CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl flow/scan_order.tcl
-GRT_SOURCES := flow/port_arcs.tcl
+GRT_SOURCES := flow/port_arcs.tcl flow/route_slew.tcl
 FINISH_SOURCES := flow/final_rc.tcl
 VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl flow/constraints_view.tcl
 FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS) $(if $(GRADE),views/rainwater_pb.lef)

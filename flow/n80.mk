@@ -14,12 +14,31 @@ export TARGET_UTILIZATION = 59.3
 export TARGET_ASPECT = 1.13
 export TARGET_SIDE_REGION = 19
 
+# SPARES
+# The grid is sized at placement; repair and the tree add about 5% to the cells after it, which
+# took A0's 3.2% share to 2.99% of the derivative's final cell area in the first layout.
+export SPARE_SHARE = 0.035
+
 # PINS
 # West and east pins as in A0's committed abstract; the north and south pins move as one group
 # over this level's B2|B3 channel.
 export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef
 export PIN_REFERENCE_NARROW = 1
 
-# SHORTEST PORT PATHS
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)port_arcs.tcl
+# CLOCK TREE
+# The speed grade's gates and trunk buffers: with A0's x2 gates the derivative's latest register
+# came to 303.5 ps at SS in the first layout, and 285.0 ps with these. With A0's skew bound of 30
+# the routed skew came to 29.2 ps; with the grade's 12, to 20.7 ps, but the builder balanced with
+# 258 trunk buffers where it had used 105, and the latest register came to 324.2 ps.
+export CTS_MAX_SKEW = 20
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+
+# GLOBAL ROUTE
+# The repair after global routing keeps the slew limit with a 10% margin: the first layouts
+# left the net from one write-link input buffer, 77 um up the west region to its register, at
+# 325 ps against the 320 ps limit after detailed routing. The same step puts hold delay cells
+# off the shortest port paths through arcs between output pins, as for the grade.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_slew.tcl
+export GRT_SLEW_MARGIN = 10
 export PORT_ARC_DELAY_CELL = HB1xp67_ASAP7_75t_R
