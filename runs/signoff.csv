@@ -53,3 +53,21 @@ rainwater_pb_g12,setup_slack_ns,0.063348
 rainwater_pb_g12,synth_cells,25168
 rainwater_pb_g12,timed_endpoints,55407
 rainwater_pb_g12,wire_length_um,707710
+rainwater_pb_n80,bench_read_gbps,271.5
+rainwater_pb_n80,bench_read_latency_cycles,6
+rainwater_pb_n80,bench_window_end_ns,4428.8
+rainwater_pb_n80,bench_window_start_ns,656.8
+rainwater_pb_n80,bench_write_gbps,271.5
+rainwater_pb_n80,cell_area_um2,6047.9
+rainwater_pb_n80,core_area_um2,38444.8
+rainwater_pb_n80,die_area_um2,40160.6
+rainwater_pb_n80,excepted_endpoints,21012
+rainwater_pb_n80,exceptions,15
+rainwater_pb_n80,hold_slack_ns,0.001833
+rainwater_pb_n80,max_delays_ns,14.943
+rainwater_pb_n80,period_ns,0.943
+rainwater_pb_n80,power_mw,88.8633
+rainwater_pb_n80,setup_slack_ns,0.127185
+rainwater_pb_n80,synth_cells,25193
+rainwater_pb_n80,timed_endpoints,55434
+rainwater_pb_n80,wire_length_um,727085
