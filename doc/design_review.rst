@@ -485,3 +485,127 @@ sound.
      - medium
      - measured: 100.9 mW with 4.53 mW for each SRAM, clock 7.0 mW
      - sign-off power check of the grade (run ``record_g12``)
+
+Narrow derivative
+-----------------
+
+The narrow derivative (specification, Narrow derivative) was first reviewed
+with the plan, and five faults were found and fixed in the plan before the
+specification's section was written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N80-1
+     - The site is 1.12:1 and fills 59.3% of its core, so a floorplan check that holds every
+       level to 3:2 and 48% fails the derivative by construction, and one that skips it hides
+       the departure
+     - high
+     - the site is the derivative's own outline requirement; the floorplan check takes each
+       level's outline, aspect, utilization, channels and side-region floor from its
+       settings (``TARGET_*`` in ``flow/n80.mk``, A0's values by default)
+     - own floorplan check on the derivative: die 212.49 um, 59.4% at the first placement
+       (at most 59.3% within 1.5), aspect 1.13, side regions 19.87 and 19.98 um
+   * - N80-2
+     - A0's north and south pins (x 124.8 to 140.8 um) fall over bank 3 in the narrow core
+     - high
+     - west and east pins from A0's abstract, the east ones moved with the east edge; the
+       north and south group moved by a whole number of M5 pitches over the new B2|B3
+       channel; pins counted per edge
+     - own floorplan check (pins by edge 523, 529, 39, 105 as A0's) and the views check
+       against A0's abstract and the integration notes' table
+   * - N80-3
+     - Three pairs and two gaps leave 19.87 um per side region, under the macro script's
+       fixed floor of 20 um, so the first trial stops in the script
+     - medium
+     - the floor is a setting of the level (``SIDE_REGION_MIN = 19``)
+     - the derivative's first placement and global route (closure record, First floorplan)
+   * - N80-4
+     - The drop was estimated from the die's average density, not the side regions'
+     - medium
+     - the drop is judged from the routed layout and kept within 3% on each rail; the
+       integration notes give the chip the rest
+     - sign-off IR check on the derivative
+   * - N80-5
+     - The tracker margin was named both for the whole loop and for the paths that change 1
+       lengthens, so paths that change 1 never touches were listed as misses
+     - low
+     - the specification names the 120 ps for the change-1 paths on every level (Age timer
+       and flags); the loop's other paths take the common margin
+     - own timing check's flag-path figure on every level
+
+The specification's section was then given to one reviewer with no part in
+it, with only the requirements and the changed specification, hunting
+failing cases. The reviewer's findings and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - N80R-1
+     - The block may take the whole 3% of static drop, leaving the chip only the rest to
+       bring 16 slices' current to the M9 pins; the narrower grid has fewer vertical straps
+     - high
+     - the limit of 3% on each rail is the locked one and was not changed; the drop is
+       measured on the routed derivative, and the integration notes give the chip the
+       block's figure and the rest of the 3%
+     - sign-off IR check on the derivative and the integration notes (Narrow derivative)
+   * - N80R-2
+     - The move of the north and south pins had no coordinates and no grid rule, and might
+       land pins off track or on reserved M7 tracks
+     - medium
+     - the move is -26.592 um, 554 M5 pitches, and every such pin is on M5 (none on M7);
+       the B2|B3 channel keeps its 20 um; the integration notes list each pin's place
+     - own floorplan check (pin sides, reserved tracks) and the views check against the
+       notes' table, which fails when one pin is listed one pitch off
+   * - N80R-3
+     - The derivative's views section left out the grade's rules: models within 2 ps of the
+       timer, a hold delay cell ahead of carry-to-sum arcs, and constraints written on the
+       level's own layout
+     - medium
+     - the derivative runs the grade's port-path step before global routing and writes its
+       constraints and models from its own layout, as every level does
+     - views check on the derivative: input setup and hold within 0.25 ps of the timer at
+       every corner, constraints read on the delivered netlist within 3 ps
+   * - N80R-4
+     - The change-1 margin should be defined by start point (every expired and full flag),
+       and a full flag placed far from its spares would break the 10 um assumed for the wire
+     - medium
+     - the own timing check already takes every path from the twelve flag registers; the
+       spare groups stand within 5 um of each bank's expired or full flag. A rule for each
+       full flag alone was not added; the change-1 trial reports the slack through the
+       wires it added instead
+     - own timing check (flag paths); the derivative's change-1 trial in the closure record
+   * - N80R-5
+     - The cell-area goal of 6,100 um2 had about 1% of headroom over A0 and no estimate for
+       a denser placement
+     - medium
+     - each layout's cell area is recorded; a slew margin at every repair, which cost 2%,
+       was dropped for one at the repair after global routing alone
+     - sign-off cell area of the derivative; the levers table of the closure record
+   * - N80R-6
+     - Each side region at 0.45 takes about 1,650 um2, and the decoder alone needs about that,
+       so it spills into the B4|B5 channel, which already holds bank logic
+     - medium
+     - each unit's placed area by region is measured in A0 and in the derivative
+       (``make unit-area``), and the congestion is counted by layer and region at every
+       global route (``make congestion``)
+     - closure record, First floorplan and Congestion
+   * - N80R-7
+     - The derivative keeps the macro name ``rainwater_pb`` with another outline, so a tool
+       reading both abstracts into one database meets a duplicate macro
+     - low
+     - the views check reads each abstract on its own and checks its outline; the
+       integration notes say that the derivative's views and A0's never share a library
+     - views check (outline, pins against A0's abstract); integration notes

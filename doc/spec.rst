@@ -948,7 +948,37 @@ comparison clean.
 
 An RTL change for the derivative would need a report that no layout change
 closes the path, would have to leave A0's and the grade's netlists unchanged,
-and would keep the cycle behaviour that the locked testbench checks.
+and would keep the cycle behaviour that the locked testbench checks. None was
+needed.
+
+How the derivative closes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's netlist is A0's: the build takes A0's synthesized netlist,
+since the RTL, constraints and synthesis script are the same, so the two
+cannot differ. The first layout kept A0's arrangement with 19.87 um side
+regions and A0's placer density of 0.45. It placed 59.4% of the core, ended
+global routing with no gcell edge over its tracks and setup met, and routed
+with no violation. The placer moved about a third of the decoder
+(586 um2) into the B4|B5 channel by itself, and the vertical layers there
+carry most of the edges over the derated capacity. Narrower channels or gaps
+and a shifted pair were therefore not needed, and the arrangement is A0's.
+
+The layout differs from A0's in three settings:
+
+* each register group's gate is the x5 cell and each trunk buffer of the
+  tree the x24 cell, as in the speed grade, which keeps the latest register
+  under 300 ps at SS (303.5 ps with A0's cells); the skew bound stays loose,
+  because the grade's bound of 12 ps made the builder balance with 2.5 times
+  the trunk buffers and took the latest register to 324 ps;
+* the spare grid is sized at 3.5% of the placed cells, so that the spares
+  stay over 3% of the final cell area;
+* the repair after global routing keeps a 10% margin on the slew limit,
+  because detailed routing took one long write-link net from its input
+  buffer to 325 ps against the 320 ps limit. The same margin at every repair
+  grew the cells by 2%.
+
+The figures of the closing run are in the derivative's closure record.
 
 Goals: 270 Gb/s each way, read latency at most 8 cycles, die at most
 40,162 um2, power at most 95 mW with 4 mW assumed for each SRAM, standard-cell

@@ -257,6 +257,18 @@ gate from a spare for the readers outside the count, and the check passes (run
 record Speed grade closure, Late changes on the grade). The trial on the grade
 is proven, not simulated.
 
+Narrow derivative
+-----------------
+
+The derivative has A0's synthesized netlist, so its RTL tests are A0's. Its
+own sign-off run repeats the twelve runs, coverage and mutants on that RTL and
+runs the bench on its routed netlist, and ``make GRADE=n80 signoff-level``
+runs the scan and reset tests on its final netlist with A0's testbenches. Both
+change scripts are tried on a copy of its routed database (``make GRADE=n80
+a1-eco a1-equiv a1-layout a1-views a1-timing a1-compare``), judged by the
+equivalence check against the patched RTL; like the grade's, that trial is
+proven, not simulated.
+
 Read set
 --------
 
