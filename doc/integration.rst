@@ -252,6 +252,26 @@ narrower width. Its views are named ``rainwater_pb_n80``, while the macro and
 the model cell keep the name ``rainwater_pb``: the derivative's views and
 A0's never share one library.
 
+=================================  ==============  ==============
+item                               A0              derivative
+=================================  ==============  ==============
+die                                265.63 x 189.0  212.49 x 189.0
+``clk`` at SS, port budgets        as A0           the same
+power (workload, SRAMs assumed)    88.3 mW         88.9 mW
+static IR drop, VDD / VSS          0.93%           0.79% / 0.75%
+``clk`` insertion at SS, mean      261 ps          255 ps
+``clk`` insertion at SS, latest    295 ps          285 ps
+=================================  ==============  ==============
+
+The budgets, constraints and timing arcs are those of a block with A0's
+function and ports, but the models are the derivative's own, written from its
+layout, and its clock tree and port-register leads differ (the write and
+request port registers are clocked 15 to 26 ps ahead of the registers' mean at
+SS, 1 to 13 ps at FF). The block's static drop leaves 2.2% of the 3% to the
+chip on each rail at the block's M9 pins. The scan chains follow the
+derivative's own placement, so their order and inversion differ from A0's;
+no chain-order view is delivered.
+
 Pins
 ~~~~
 

@@ -45,3 +45,11 @@ g12_a1_trial_b,late-change trial (grade),,,112.3,,,,,131.5,,speed_grade.rst
 release_1_2b,sign-off (release),134.6,0,16.3,0 (1553 gcell edges over derating),0,22891,33513,283.8,47.2,release_1_2.rst
 release_1_2b_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,release_1_2.rst
 release_1_2b_g12,sign-off (release),63.3,0,10.0,0 (914 gcell edges over derating),0,22885,32975,201.1,47.2,release_1_2.rst
+n80_v1,layout (derivative),,,,0 (461 gcell edges over derating),0,,,301.7,,narrow_derivative.rst
+n80_v2,layout (derivative),,,,0 (431 gcell edges over derating),,,,259.1,59.4,narrow_derivative.rst
+n80_v3,layout (derivative),,,,,,,,263.7,59.4,narrow_derivative.rst
+n80_try4,sign-off (derivative),128.1,0,8.7,0 (431 gcell edges over derating),0,22903,,259.1,59.4,narrow_derivative.rst
+n80_v5,layout (derivative),,,,,,,,273.0,,narrow_derivative.rst
+n80_v5b,layout (derivative),,,,,,,,268.8,,narrow_derivative.rst
+record_n80,sign-off (derivative),127.2,0,1.8,0 (497 gcell edges over derating),0,22902,33161,275.6,59.4,narrow_derivative.rst
+n80_a1_trial,late-change trial (derivative),,,110.9,,,,,245.7,,narrow_derivative.rst

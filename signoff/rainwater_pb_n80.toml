@@ -69,9 +69,9 @@ workload = "test=workload,seed=1"
 from_ns = "window_start_ns"            # the sustained window of the workload run
 to_ns = "window_end_ns"
 
-# The write and request port registers are clocked ahead of the registers' mean at SS in the
-# routed layout, on purpose: their inputs have a minimum delay of 0 from that mean, and the lead
-# gives their hold from the tree instead of from buffers on 548 pins.
+# The write and request port registers are clocked 15 to 26 ps ahead of the registers' mean at SS
+# (1 to 13 ps at FF) in the routed layout, on purpose: their inputs have a minimum delay of 0 from
+# that mean, and the lead gives their hold from the tree instead of from buffers on 548 pins.
 [[timing.offset]]
 name = ["u_write_in.in_addr*", "u_write_in.in_data*", "u_write_in.in_valid*", "u_tracker.port_request*", "u_tracker.port_valid*"]
 reason = "port registers clocked ahead of the registers' mean for the hold of their inputs"
