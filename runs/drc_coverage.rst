@@ -77,3 +77,23 @@ drc-coverage`` fails for the 321 windows left. The grade's layout of run
 gave the same counts: the sign-off run 101 windows, seed 1 58 new and seed 2
 33 new, 192 of 513, 0 markers in each. No further draws of A0 or A1
 were made for release 1.2.
+
+Narrow derivative
+-----------------
+
+The derivative's sign-off run ``record_n80`` and seeds 1 and 2 (``make
+GRADE=n80 drc-draws DRC_SEEDS="1 2"``, then ``make GRADE=n80 drc-coverage``),
+on the layout of run ``record_n80``. Its die holds 418 windows, and the deck
+runs on 84 of them a draw:
+
+===================  =======  ===========  =======  ===========
+run                  windows  new windows  markers  covered
+===================  =======  ===========  =======  ===========
+``record_n80``       82       82           0        82 of 418
+seed 1               83       47           0        129
+seed 2               80       25           0        154
+===================  =======  ===========  =======  ===========
+
+Every draw passed with no marker outside the rules that stock blocks break
+too. The derivative is open at 154 of 418 windows (37%), and ``make GRADE=n80
+drc-coverage`` fails for the 264 windows left.

@@ -110,6 +110,12 @@ over the south macro row            0     0     0     1     31    5     37
 all others                          6     7     16    2     3     2     36
 ==================================  ====  ====  ====  ====  ====  ====  =====
 
+The first layout (v1), built again from its settings at commit c9d740b (the
+same global-route database, by its checksum), had the same pattern: 461
+edges over the derated capacity and none over the tracks, 176 over the north
+row (164 on M6), 178 in the B4|B5 channel (76 on M3, 55 on M5, 46 on M7) and
+56 in the middle channel at the B0|B1 channel.
+
 The M6 edges over the north row lie where the write bits and read buses
 cross the macros on M6, and the vertical edges in the B4|B5 channel where
 the decoder's cells in that channel sit. In A0 the middle channel held 684
@@ -183,7 +189,9 @@ level.
 DRC
 ---
 
-See the run record DRC coverage, Narrow derivative.
+The sign-off run and two further draws checked 154 of the die's 418 windows
+with no marker (run record DRC coverage, Narrow derivative); the derivative is
+open at that figure, as the other levels are at theirs.
 
 Views
 -----

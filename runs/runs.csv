@@ -53,3 +53,5 @@ n80_v5,layout (derivative),,,,,,,,273.0,,narrow_derivative.rst
 n80_v5b,layout (derivative),,,,,,,,268.8,,narrow_derivative.rst
 record_n80,sign-off (derivative),127.2,0,1.8,0 (497 gcell edges over derating),0,22902,33161,275.6,59.4,narrow_derivative.rst
 n80_a1_trial,late-change trial (derivative),,,110.9,,,,,245.7,,narrow_derivative.rst
+n80_drc_seed1,DRC draw (derivative),,,,,0,,,,,drc_coverage.rst
+n80_drc_seed2,DRC draw (derivative),,,,,0,,,,,drc_coverage.rst
