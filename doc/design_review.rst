@@ -574,7 +574,8 @@ failing cases. The reviewer's findings and what was done with each:
        timer, a hold delay cell ahead of carry-to-sum arcs, and constraints written on the
        level's own layout
      - medium
-     - the derivative runs the grade's port-path step before global routing and writes its
+     - the derivative runs the grade's port-path step before global routing, which found no
+       input whose shortest path runs through such an arc (0 delay cells), and writes its
        constraints and models from its own layout, as every level does
      - views check on the derivative: input setup and hold within 0.25 ps of the timer at
        every corner, constraints read on the delivered netlist within 3 ps

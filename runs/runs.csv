@@ -55,3 +55,7 @@ record_n80,sign-off (derivative),127.2,0,1.8,0 (497 gcell edges over derating),0
 n80_a1_trial,late-change trial (derivative),,,110.9,,,,,245.7,,narrow_derivative.rst
 n80_drc_seed1,DRC draw (derivative),,,,,0,,,,,drc_coverage.rst
 n80_drc_seed2,DRC draw (derivative),,,,,0,,,,,drc_coverage.rst
+release_1_3,sign-off (release),134.6,0,16.3,0 (967 gcell edges over derating),0,22891,33513,283.8,47.2,release_1_3.rst
+release_1_3_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,release_1_3.rst
+release_1_3_g12,sign-off (release),63.3,0,10.0,0 (914 gcell edges over derating),0,22885,32975,201.1,47.2,release_1_3.rst
+release_1_3_n80,sign-off (release),127.2,0,1.8,0 (497 gcell edges over derating),0,22902,33161,275.6,59.4,release_1_3.rst
