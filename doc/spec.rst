@@ -993,3 +993,163 @@ TT and FF, netlist, parasitics, constraints of both modes and spare-cell map,
 each named ``rainwater_pb_n80`` where A0's is named ``rainwater_pb``. The
 macro in the abstract and the cell in the models keep the module's name,
 ``rainwater_pb``.
+
+Memory derivative
+-----------------
+
+The memory derivative ``rainwater_pb_m64`` is the slice for a chip whose
+memory set offers the 256x64 macro (``fakeram_256x64``) and not the 256x128.
+It is a fifth level beside A0, A1, the speed grade and the narrow derivative,
+which keep their release 1.3 layouts and figures. It has A0's top module,
+function, ``WQ_DEPTH``, clocks, modes, port budgets, outline and pins, so it
+takes the same slice outline and pin positions on the chip. In the RTL only
+the SRAM wrapper changes, and the locked testbench and reference model judge
+the level as they stand, with the project's own behavioural model of the
+256x64 macro.
+
+Macro
+~~~~~
+
+=====================  ==================  ==================
+                       ``fakeram_256x128``  ``fakeram_256x64``
+=====================  ==================  ==================
+size (um)              16.72 x 84.0        16.72 x 42.0
+area (um2)             1,404.5             702.2
+signal pins            267                 139
+words x bits           256 x 128           256 x 64
+clock to output (typ)  218 ps              218 ps
+setup and hold (typ)   50 ps               50 ps
+energy a clock edge    1.345 pJ            1.345 pJ
+=====================  ==================  ==================
+
+Both macros have their signal pins on the west face on M4 (data low to high
+from the bottom, then address, ``we_in``, ``ce_in`` and ``clk`` at the top),
+M4 supply stripes across them, obstructions on M1 to M4, no write mask, no
+GDS and a typical-only Liberty view. The behavioural model
+(``tb/models/fakeram_256x64.sv``) is written from the Liberty view and the
+LEF pin list and behaves as the 256x128's: a write replaces the word,
+``rd_out`` shows the word held before the edge after every operation, and an
+edge with ``ce_in`` low leaves ``rd_out`` unknown.
+
+Wrapper and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's ``rwpb_sram`` is a file of its own (``rtl/m64/rwpb_sram.sv``)
+with A0's module name and ports, named only by this level's file list, so the
+bank and everything above it are A0's. Each of A0's twelve wrappers, one
+address half of one bank, holds two macros side by side in bits. Every access
+therefore clocks two macros: 24 macros, four in each bank.
+
+================  ==================================================
+instance          contents
+================  ==================================================
+``u_macro_low``   ``fakeram_256x64``, bits 63:0 of ``wdata``/``rdata``
+``u_macro_high``  ``fakeram_256x64``, bits 127:64
+``u_gate_low``    x5 clock gate into ``u_macro_low/clk``
+``u_gate_high``   x5 clock gate into ``u_macro_high/clk``
+================  ==================================================
+
+Both macros share ``addr``, ``we`` and ``ce``. Both gates take the wrapper's
+``ce``, the bank's registered command flop that drives ``ce_in``, as their
+enable and ``test_enable`` as their test enable, exactly as A0's single gate
+does (see SRAM clocks). There are 24 SRAM gates. One gate for both macros of
+a wrapper would drive two clock pins 42 um apart, about 56 fF against 25 fF;
+its delay at SS would rise from about 65 to about 110 ps and the far pin
+would add about 23 ps of wire, so the SRAM branch, already the latest of the
+tree with A0's insertion at 295 ps of 300, would grow by 40 to 65 ps. Each
+gate is placed beside its own clock pin, and every macro gets A0's SRAM
+clock lead (35 to 49 ps at SS).
+
+Floorplan and stacking
+~~~~~~~~~~~~~~~~~~~~~~
+
+A0's arrangement stays: two macro rows, the middle channel, three
+face-to-face pairs around 20 um pin channels, 4 um gaps and 46.44 um side
+regions. Each of A0's 84 um macro places holds a stack of the two 42 um
+macros of one address half, in the same column and with the same
+orientation (A0's orientation for that place), the low bits' macro against
+the core edge. The macro area stays 16,854 um2, and the core fill at the
+first placement stays about 47%.
+
+The two macros of a stack cannot abut. The lower macro's top M4 supply
+stripe and the upper macro's bottom one are 0.096 um wide, and M4 asks
+0.072 um of space beside a wire wider than 0.025 um, where abutted macros
+leave 0.048 um. The upper macro therefore sits one M4 pitch higher, at
+42.048 um above the lower one, still on the M4 track grid, which leaves
+0.096 um between the stripes. Each column's stack is 84.048 um tall, and the
+middle channel is 16.584 um (A0: 16.68). The macros have no GDS, so the
+sign-off DRC cannot see this space, and the floorplan check holds the gap on
+every stack from the macros' own supply shapes.
+
+Each pin-channel face now carries 278 signal pins over 84 um instead of 267:
+the second macro's address, enables and clock. The data pins of a queue's
+two bit halves lie beside their own macros, the low half's 128 data pins in
+the outer 42 um and the high half's in the inner 42 um.
+
+Constraints and settings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A0's constraints derate the SRAM by its library cell's name, so the level has
+its own ``func`` and ``shift`` constraint files, equal to A0's except that the
+SRAM's 10% derate names ``fakeram_256x64``. The synthesis, equivalence,
+outline, macro placement, power grid, abstract, timing model, constraint
+check and ECO timing scripts, and every own check, take the macro's name,
+LEF and Liberty from the level's layout settings (``SRAM_MACRO``), and the
+macro placement and the floorplan check take the stack from
+``MACRO_STACK`` and ``STACK_GAP``. A0's files keep their content, and A0's
+synthesized netlist is unchanged.
+
+Power and current
+~~~~~~~~~~~~~~~~~
+
+Every access clocks two macros, so the macros' modelled clock power, about
+17.3 mW of A0's 65.3 mW of SRAM power at release 1.1, doubles. The drop
+analysis takes 4 mW for each 256x64 macro, the requirements' figure for each
+SRAM macro, not halved with the width, because an access of either macro
+opens a full word line and runs the same decoder and timing circuits; for
+the drop this is the conservative choice. The expected workload power is
+A0's 88.3 mW plus 48 mW assumed and 17.3 mW modelled for the second twelve
+macros, about 154 mW, against a goal of 160 mW (A0's 95 mW plus the same
+65.3 mW).
+
+The site draws about 1.74 times A0's current through the same M9 pins. The
+block keeps the requirements' 3% for its own drop on each rail and no
+tighter target, because the grid's levers over the macro columns are M5 and
+M6 straps on the tracks that the write bits and read buses use. The chip's
+grid at the site must be sized for this level's current: the Rainwater-PB
+integration notes give the current on each rail at the M9 pins and the
+chip's share of the 3%, and the derivative's closure record gives the drop
+predicted before the first layout from the measured maps of A0, the speed
+grade and the narrow derivative.
+
+Margins and goals
+~~~~~~~~~~~~~~~~~
+
+The margins at SS are A0's: every setup path met at 943 ps with 5% OCV and
+30 ps of uncertainty, hold at SS and FF in both modes, at least 120 ps on the
+change-1 paths (see Age timer and flags), every clock gate's enable 100 ps,
+skew within 30 ps and insertion under 300 ps, and the SRAM and port-register
+clock leads, on all 24 macros. Spares take at least 3% of the derivative's
+own standard-cell area, each type within 20 um of every tracker, queue and
+decoder cell, with the six change-1 groups at the flags. Both late changes
+are tried on a copy of the routed derivative by A0's scripts, as a trial and
+not a level: spares only, at most 30 gates each, placement frozen,
+equivalence with the patched RTL, the flag paths met at 943 ps, and the layer
+comparison clean.
+
+Goals: 270 Gb/s each way, read latency at most 8 cycles, die at most
+50,210 um2 (A0's outline), power at most 160 mW with 4 mW assumed for each
+of the 24 macros, standard-cell area at most 6,100 um2, SLVT at most 28% of
+the cells, static drop at most 3% on each rail.
+
+An RTL change beyond the wrapper would need a report that no layout change
+closes the path, and would have to leave the netlists of A0 and the other
+levels unchanged.
+
+Views
+~~~~~
+
+The derivative is delivered with its own GDS, abstract (its pins equal
+A0's), timing models at SS, TT and FF, netlist, parasitics, constraints of
+both modes, spare-cell map and scan chain view, each named
+``rainwater_pb_m64`` where A0's is named ``rainwater_pb``.
