@@ -22,7 +22,7 @@ for vt in RVT LVT SLVT; do
     libs+=($(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*))
   done
 done
-libs+=($lib_dir/fakeram_256x128.lib)
+libs+=($lib_dir/${SRAM_MACRO:?}.lib)
 
 lib_args=()
 for lib in "${libs[@]}"; do

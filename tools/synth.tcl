@@ -10,7 +10,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 
 # CELLS
 # Flops must map to DFFHQN, whose scan twin SDFH replaces it after the floorplan.
