@@ -8,15 +8,20 @@ THREADS ?= 8
 # GRADE names a level built beside A0 from the same RTL, with its own layout settings, build
 # folders and views. Empty is A0 at 943 ps. g12 is the speed grade at 833 ps, with its own clock,
 # constraints and synthesis, in A0's outline and pins (flow/g12.mk). n80 is the narrow
-# derivative, A0's synthesized netlist and constraints in a narrower site (flow/n80.mk). Each
-# level's layout settings add to A0's, and its sign-off configuration and views are named
-# after it.
+# derivative, A0's synthesized netlist and constraints in a narrower site (flow/n80.mk). m64 is
+# the memory derivative: A0's function in A0's outline and pins with two 256x64 macros in place
+# of each 256x128, with its own SRAM wrapper, file list, constraints and synthesis
+# (flow/m64.mk). Each level's layout settings add to A0's, and its sign-off configuration and
+# views are named after it.
 GRADE ?=
 CLOCK_LEVEL := $(filter g12,$(GRADE))
+MEMORY_LEVEL := $(filter m64,$(GRADE))
+SYNTH_LEVEL := $(CLOCK_LEVEL)$(MEMORY_LEVEL)
 LEVEL := rainwater_pb$(if $(GRADE),_$(GRADE))
 LEVEL_DIR := $(if $(GRADE),$(GRADE),wq$(WQ_DEPTH))
-FUNC_SDC := constraints/rainwater_pb$(if $(CLOCK_LEVEL),_$(CLOCK_LEVEL))_func.sdc
-SHIFT_SDC := constraints/rainwater_pb_shift.sdc
+DESIGN_JSON := $(if $(MEMORY_LEVEL),designs/$(LEVEL).json,design.json)
+FUNC_SDC := constraints/rainwater_pb$(if $(SYNTH_LEVEL),_$(SYNTH_LEVEL))_func.sdc
+SHIFT_SDC := constraints/rainwater_pb$(if $(MEMORY_LEVEL),_$(MEMORY_LEVEL))_shift.sdc
 MODE_SDC_func := $(FUNC_SDC)
 MODE_SDC_shift := $(SHIFT_SDC)
 FLOW_CONFIGS := flow/config.mk $(if $(GRADE),flow/$(GRADE).mk)
@@ -24,8 +29,13 @@ FLOW_CONFIG_FILE := $(lastword $(FLOW_CONFIGS))
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_DIR := $(BUILD)/signoff/$(if $(GRADE),$(GRADE),full)
 
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_DIR := $(BUILD)/synth/$(if $(CLOCK_LEVEL),$(CLOCK_LEVEL),wq$(WQ_DEPTH))
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+SYNTH_DIR := $(BUILD)/synth/$(if $(SYNTH_LEVEL),$(SYNTH_LEVEL),wq$(WQ_DEPTH))
+
+# The level's SRAM macro and its simulation model. Every script that reads the macro's LEF or
+# Liberty takes its name from the environment.
+export SRAM_MACRO := $(shell sed -n 's/^export SRAM_MACRO = //p' $(FLOW_CONFIGS) | tail -1)
+SRAM_MODEL := tb/models/$(SRAM_MACRO).sv
 NETLIST := $(SYNTH_DIR)/rainwater_pb.v
 FLOW_DIR := $(BUILD)/flow/$(LEVEL_DIR)
 RESULTS := $(FLOW_DIR)/results/asap7/rainwater_pb/base
@@ -57,7 +67,7 @@ COMMITTED_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _
 REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib)
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan unit-area early function picture ci signoff-a0 \
-  signoff signoff-level signoff-g12 signoff-n80 check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults pin-table routed-picture \
+  signoff signoff-level signoff-g12 signoff-n80 signoff-m64 check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults pin-table routed-picture \
   full-flag sram-gate sram-gate-faults read-set read-set-faults drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
 # SYNTHESIS
@@ -197,15 +207,15 @@ picture: $(RESULTS)/3_place.odb
 # Note that make -n runs these recipes too, sign-off runs included, because they call make.
 OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate read-set
 
-# A0 first, then the A1 respin built on it, the speed grade and the narrow derivative; each
-# runs whatever the others' verdicts. The views come first, because the sign-off run compares
-# the committed ones with them. SIGNOFF_FLAGS passes --release or --record to every sign-off run.
+# A0 first, then the A1 respin built on it, the speed grade and the two derivatives; each runs
+# whatever the others' verdicts. The views come first, because the sign-off run compares the
+# committed ones with them. SIGNOFF_FLAGS passes --release or --record to every sign-off run.
 signoff:
-	$(MAKE) -k signoff-a0 a1-signoff signoff-g12 signoff-n80
+	$(MAKE) -k signoff-a0 a1-signoff signoff-g12 signoff-n80 signoff-m64
 
 signoff-a0: signoff-level
 
-signoff-g12 signoff-n80:
+signoff-g12 signoff-n80 signoff-m64:
 	$(MAKE) GRADE=$(subst signoff-,,$@) signoff-level
 
 signoff-level: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
@@ -246,7 +256,7 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
-NETLIST_SIM := $(CELL_MODELS) tb/models/fakeram_256x128.sv $(FINAL_NETLIST)
+NETLIST_SIM := $(CELL_MODELS) $(SRAM_MODEL) $(FINAL_NETLIST)
 
 $(CELL_MODELS):
 	mkdir -p $(dir $@)
@@ -277,7 +287,7 @@ full-flag: $(RTL) $(wildcard model/*) tests/full_flag/full_flag_tb.sv
 
 full-flag a1-full-flag:
 	mkdir -p $(dir $(FULL_FLAG_LOG))
-	$(SIMULATE_RTL) -I$(FULL_FLAG_SOURCE)/model $(FULL_FLAG_RTL) tb/models/fakeram_256x128.sv \
+	$(SIMULATE_RTL) -I$(FULL_FLAG_SOURCE)/model $(FULL_FLAG_RTL) $(SRAM_MODEL) \
 	  $(FULL_FLAG_SOURCE)/model/rwpb_model_pkg.sv $(FULL_FLAG_SOURCE)/tests/full_flag/full_flag_tb.sv \
 	  --top full_flag_tb > $(FULL_FLAG_LOG) 2>&1; \
 	  status=$$?; grep -E "^MISMATCH|^FULL FLAG|with a full bank" $(FULL_FLAG_LOG); \
@@ -292,7 +302,7 @@ SRAM_GATE_LOG = $(SIM_DIR)/sram_gate.log
 
 sram-gate: $(RTL) tests/sram_gate/sram_gate_tb.sv
 	mkdir -p $(dir $(SRAM_GATE_LOG))
-	$(SIMULATE_RTL) $(SRAM_GATE_RTL) tb/models/fakeram_256x128.sv tests/sram_gate/sram_gate_tb.sv \
+	$(SIMULATE_RTL) $(SRAM_GATE_RTL) $(SRAM_MODEL) tests/sram_gate/sram_gate_tb.sv \
 	  --top sram_gate_tb > $(SRAM_GATE_LOG) 2>&1; \
 	  status=$$?; grep -E "^MISMATCH|^gates|^reset|^back to back|^data|^SRAM GATE" $(SRAM_GATE_LOG); \
 	  [ $$status -eq 0 ] && grep -q "^SRAM GATE PASS" $(SRAM_GATE_LOG)
@@ -447,6 +457,7 @@ CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --timing $(VIEW_CH
   --name $(LEVEL) $(PIN_CHECK_$(GRADE))
 PIN_CHECK_g12 := --pins-like views/rainwater_pb.lef
 PIN_CHECK_n80 := --pins-narrow views/rainwater_pb.lef --pin-table doc/integration.rst
+PIN_CHECK_m64 := --pins-like views/rainwater_pb.lef
 TIMER := sta -no_splash -exit
 split = $(word $(2),$(subst _, ,$(1)))
 

@@ -7,7 +7,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_$name
   }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 read_db $::env(ODB)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1

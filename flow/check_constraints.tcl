@@ -5,7 +5,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 read_verilog $::env(NETLIST)
 link_design rainwater_pb
 

@@ -3,8 +3,10 @@ export DESIGN_NAME = rainwater_pb
 export PLATFORM = asap7
 export FLOW_SCRIPTS := $(dir $(lastword $(MAKEFILE_LIST)))
 export SDC_FILE = $(FLOW_SCRIPTS)../constraints/rainwater_pb_func.sdc
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The SRAM macro: every script takes its name, LEF and Liberty from here.
+export SRAM_MACRO = fakeram_256x128
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 
 # LIBRARIES
 # RVT comes first, so flops, ties and clock buffers are RVT; LVT and SLVT are for repair.

@@ -7,21 +7,29 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
 # MACROS BY BANK
-# Each bank holds two macros: the one for addresses 0 to 255 goes south, 256 to 511 north.
+# Each bank holds two address halves: the one for addresses 0 to 255 goes south, 256 to 511
+# north. A half is one macro, or a stack of MACRO_STACK macros by bits (u_macro_low for the low
+# bits, then u_macro_high).
+set stack [expr {[info exists ::env(MACRO_STACK)] ? $::env(MACRO_STACK) : 1}]
+set stack_gap [expr {[info exists ::env(STACK_GAP)] ? $::env(STACK_GAP) : 0}]
 set macros {}
+set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {g_bank\[([0-5])\]\.u_bank\.[^.]*?([01])[^.]*\.u_macro$} $name -> bank half]} {
+  if {![regexp {g_bank\[([0-5])\]\.u_bank\.[^.]*?([01])[^.]*\.u_macro(_low|_high)?$} $name -> bank half part]} {
     utl::error FLW 901 "macro [$inst getName] does not name its bank and half"
   }
-  dict set macros $bank $half $inst
+  set level [lsearch -exact {"" _low _high} $part]
+  set level [expr {$level == 2 ? 1 : 0}]
+  dict set macros $bank $half $level $inst
+  incr count
   set macro_width [expr {[$master getWidth] / double($dbu)}]
   set macro_height [expr {[$master getHeight] / double($dbu)}]
 }
-if {[dict size $macros] != 6} {
-  utl::error FLW 902 "expected six banks of two macros"
+if {[dict size $macros] != 6 || $count != 12 * $stack} {
+  utl::error FLW 902 "expected six banks of two halves of $stack macros, found $count macros"
 }
 
 # COLUMNS
@@ -40,17 +48,22 @@ if {$side_region < $side_floor} {
 
 # PLACEMENT
 # The pins lie on the macro's west face in R0, with address and control at its top, so the
-# west column of a pair is mirrored about y and the north row about x.
+# west column of a pair is mirrored about y and the north row about x. The macros of a stack
+# share the orientation, the low bits' macro against the core edge, each next one STACK_GAP
+# further in.
 set orientations {0 {0 MY 1 R180} 1 {0 R0 1 MX}}
+set stack_pitch [expr {$macro_height + $stack_gap}]
 dict for {bank halves} $macros {
   set pair [expr {$bank / 2}]
   set column [expr {$bank % 2}]
   set x [expr {$core_left + $side_region + $pair * ($pair_width + $pair_gap) + $column * ($macro_width + $pin_channel)}]
-  dict for {half inst} $halves {
-    set y [expr {$half == 0 ? $core_bottom : $core_top - $macro_height}]
-    set orientation [dict get $orientations $column $half]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
+  dict for {half levels} $halves {
+    dict for {level inst} $levels {
+      set y [expr {$half == 0 ? $core_bottom + $level * $stack_pitch : $core_top - $macro_height - $level * $stack_pitch}]
+      set orientation [dict get $orientations $column $half]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+      $inst setPlacementStatus FIRM
+    }
   }
 }
 

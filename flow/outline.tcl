@@ -33,7 +33,10 @@ set die_height $::env(DIE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
-set macro_height [expr {[[$db findMaster fakeram_256x128] getHeight] / double($dbu)}]
+set macro_height [expr {[[$db findMaster $::env(SRAM_MACRO)] getHeight] / double($dbu)}]
+if {[info exists ::env(MACRO_STACK)]} {
+  set macro_height [expr {$::env(MACRO_STACK) * $macro_height + ($::env(MACRO_STACK) - 1) * $::env(STACK_GAP)}]
+}
 if {$core_height < 2 * $macro_height + $::env(MIDDLE_CHANNEL)} {
   utl::error FLW 931 "core height $core_height um leaves no room for two macro rows"
 }

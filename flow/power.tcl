@@ -23,5 +23,5 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
 # The SRAMs bring VDD and VSS as M4 stripes; the core M5 straps cross them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MACRO) -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -3,7 +3,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$::env(SRAM_MACRO).lef
 
 # ONE CORNER
 # Each corner's model is written in a session of its own, because with several corners loaded
@@ -17,7 +17,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_$name
   }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 read_def $::env(DEF)
 read_spef $::env(SPEF)
 

@@ -79,7 +79,7 @@ def macro_size(path):
 
 # FINAL DEF
 # The die, the M7 track grid, the SRAM places and the ports. Reading stops at the nets.
-def read_def(path):
+def read_def(path, sram_macro):
     layout = {"tracks": {}, "macros": {}, "ports": {}}
     section = None
     port = None
@@ -100,7 +100,7 @@ def read_def(path):
                 section = None
             elif words[0] in ("NETS", "SPECIALNETS"):
                 break
-            elif section == "COMPONENTS" and words[0] == "-" and "fakeram_256x128" in words:
+            elif section == "COMPONENTS" and words[0] == "-" and sram_macro in words:
                 at = words.index("(")
                 layout["macros"][words[1].replace("\\", "")] = (int(words[at + 1]), int(words[at + 2]))
             elif section == "PINS" and words[0] == "-":
@@ -503,9 +503,13 @@ def main():
 
     checks = Checks()
     abstract = read_lef(lef_path)
-    check_abstract(checks, abstract, read_def(arguments.def_path), interface_ports(arguments.interface),
-                   flow_settings(arguments.config), layer_widths(platform / "lef/asap7_tech_1x_201209.lef"),
-                   macro_size(platform / "lef/fakeram_256x128.lef"))
+    settings = flow_settings(arguments.config)
+    if "SRAM_MACRO" not in settings:
+        sys.exit("check_views: the layout settings name no SRAM_MACRO")
+    sram_macro = settings["SRAM_MACRO"]
+    check_abstract(checks, abstract, read_def(arguments.def_path, sram_macro), interface_ports(arguments.interface),
+                   settings, layer_widths(platform / "lef/asap7_tech_1x_201209.lef"),
+                   macro_size(platform / f"lef/{sram_macro}.lef"))
     if arguments.pins_like:
         check_same_pins(checks, abstract, arguments.pins_like)
     if arguments.pins_narrow:

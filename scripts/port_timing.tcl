@@ -8,7 +8,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_$name
   }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 read_verilog $::env(NETLIST)
 link_design rainwater_pb
 read_spef $::env(SPEF)

@@ -8,7 +8,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_$name
   }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 
 # DELIVERED OR REFERENCE
 # The delivered constraints are read as the chip team reads them, on the delivered netlist with
@@ -21,7 +21,7 @@ if {[info exists ::env(NETLIST)]} {
   with_output_to_variable messages {read_sdc $::env(SDC)}
 } else {
   foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-                 asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef] {
+                 asap7sc7p5t_28_SL_1x_220121a.lef $::env(SRAM_MACRO).lef] {
     read_lef $platform/lef/$lef
   }
   read_def $::env(DEF)

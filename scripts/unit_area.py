@@ -1,6 +1,6 @@
 """Placed standard-cell area of each unit, by floorplan region.
 
-Usage: unit_area.py DEF PLATFORM_DIR [DIE_WIDTH]
+Usage: SRAM_MACRO=NAME unit_area.py DEF PLATFORM_DIR [DIE_WIDTH]
 
 Synthesis flattens the design, so only registers keep their unit's name. Every other cell is
 given to the unit of the first named register that its output reaches, searching forward
@@ -10,15 +10,18 @@ the three pin channels, the two pair gaps, and the middle channel between the ma
 each of those columns.
 """
 import gzip
+import os
 import re
 import sys
 from collections import defaultdict, deque
+
+SRAM_MACRO = os.environ.get("SRAM_MACRO") or sys.exit("unit_area: SRAM_MACRO is not set")
 
 
 def read_lefs(platform):
     sizes, outputs = {}, defaultdict(set)
     files = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-    files.append(f"{platform}/lef/fakeram_256x128.lef")
+    files.append(f"{platform}/lef/{SRAM_MACRO}.lef")
     for name in files:
         macro = pin = None
         for line in open(name):
@@ -86,14 +89,17 @@ def main():
             if ports:
                 fanout[driver].add("PIN")
 
-    macros = {name: entry for name, entry in components.items() if entry[0] == "fakeram_256x128"}
-    if len(macros) != 12:
-        sys.exit(f"unit_area: {len(macros)} macros found, 12 expected")
-    width, height = sizes["fakeram_256x128"]
+    # A stack of macros stands in each of the twelve places: one 256x128, or two 256x64.
+    macros = {name: entry for name, entry in components.items() if entry[0] == SRAM_MACRO}
+    if not macros or len(macros) % 12:
+        sys.exit(f"unit_area: {len(macros)} macros found, a multiple of 12 expected")
+    stack = len(macros) // 12
+    width, height = sizes[SRAM_MACRO]
     columns = sorted({round(x, 3) for _, x, _ in macros.values()})
     rows = sorted({round(y, 3) for _, _, y in macros.values()})
-    if len(columns) != 6 or len(rows) != 2:
-        sys.exit("unit_area: macros are not in six columns and two rows")
+    if len(columns) != 6 or len(rows) != 2 * stack:
+        sys.exit(f"unit_area: macros are not in six columns and two rows of {stack}")
+    rows = [rows[stack - 1], rows[stack]]
     bounds = [("west", 2.16, columns[0])]
     names = ["B0|B1", "gap B1|B2", "B2|B3", "gap B3|B4", "B4|B5"]
     for index in range(6):
@@ -137,7 +143,7 @@ def main():
         return found
 
     for name, (master, x, y) in components.items():
-        if master == "fakeram_256x128" or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        if master == SRAM_MACRO or master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         if name.startswith("spare_"):
             unit = "spares"

@@ -1,0 +1,18 @@
+# A0 SETTINGS
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# DESIGN
+# Two 256x64 macros for each of A0's 256x128, with constraints that derate them by name.
+export SDC_FILE = $(FLOW_SCRIPTS)../constraints/rainwater_pb_m64_func.sdc
+export SRAM_MACRO = fakeram_256x64
+
+# FLOORPLAN
+# Each of A0's macro places holds a stack of two halves in the same orientation. The upper half
+# sits one M4 pitch above the lower, since abutted their 0.096 um M4 supply stripes would stand
+# 0.048 um apart, under the 0.072 um that M4 asks beside a wide wire.
+export MACRO_STACK = 2
+export STACK_GAP = 0.048
+
+# PINS
+# A0's committed abstract gives every pin's layer and place.
+export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef
