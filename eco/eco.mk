@@ -43,6 +43,14 @@ $(A1_NETLIST): $(A1_STAMP) $(call content,$(FUNC_SDC) tools/synth.tcl)
 	mkdir -p $(A1_SYNTH)
 	$(SYNTHESIZE)
 
+# A1 EARLY SIGN-OFF
+# A1 is placed only as an ECO on the routed A0 database, which CI does not build, so its early
+# run reads the synthesized netlist of the patched RTL, where no taps are judged.
+.PHONY: a1-early
+
+a1-early: $(A1_NETLIST)
+	signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) --early $(A1_NETLIST) --out $(BUILD)/signoff/a1_early
+
 # A1 LAYOUT
 # The ECO scripts work on a copy of the routed A0 database and save it as the fill stage of
 # the layout variant a1, from which the stock flow's final report and GDS steps go on.
@@ -145,6 +153,30 @@ a1-model-compare: $(A1_MODELS)
 	exit $$status
 endif
 
+# A1 is delivered with the level's committed chain view. Change 2 takes a spare flop that is
+# already on a chain and changes only its D, so no chain changes. a1-chains traces A1's own
+# layout into a scratch view, which must equal the committed one in all but its first two lines,
+# and compares it with the scan test of the A1 netlist (a1-netlist-tests).
+A1_CHAINS := $(A1_VIEW)_chains.csv
+
+.PHONY: a1-chains
+
+$(A1_CHAINS): $(A1_FINAL_DEF) $(call content,scripts/chain_view.tcl)
+	mkdir -p $(A1_VIEWS)
+	DEF=$(A1_FINAL_DEF) VIEW=$@ LEVEL=rainwater_pb_$(A1_VARIANT) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/chain_view.tcl \
+	  > $(A1_VIEW)_chain_view.log 2>&1 || { rm -f $@; tail -3 $(A1_VIEW)_chain_view.log; exit 1; }
+	$(call stamp,# Written by make a1-chains with scripts/chain_view.tcl)
+
+a1-chains: $(A1_CHAINS) scripts/check_chains.py
+	tail -n +3 views/$(LEVEL)_chains.csv > $(A1_VIEW)_chains_committed_body.csv
+	tail -n +3 $< > $(A1_VIEW)_chains_body.csv
+	diff $(A1_VIEW)_chains_committed_body.csv $(A1_VIEW)_chains_body.csv > $(A1_VIEW)_chains.diff; \
+	  status=$$?; head -20 $(A1_VIEW)_chains.diff; \
+	  [ $$status -eq 0 ] && echo "A1 chains equal views/$(LEVEL)_chains.csv in all but the first two lines"; \
+	  python3 scripts/check_chains.py --netlist $(A1_RESULTS)/6_final.v $< $(A1_SIM_DIR)/scan.log \
+	    > $(A1_VIEW)_check_chains.log || status=1; \
+	  grep -E "^FAIL|^PASS chain|passed" $(A1_VIEW)_check_chains.log; exit $$status
+
 # Every layer of the two GDS files, XORed. The report is written whatever it finds, and
 # a1-compare judges it.
 $(A1_LAYERS): $(FINAL_GDS) $(A1_FINAL_GDS) $(call content,eco/compare_layers.py)
@@ -206,5 +238,5 @@ a1-netlist-tests: $(A1_FINAL_GDS) $(CELL_MODELS)
 a1-signoff: $(A1_FINAL_GDS) $(A1_NETLIST) $(A1_STAMP) $(A1_VIEW_FILES) $(REBUILT_VIEWS)
 	status=0; \
 	signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/a1 || status=1; \
-	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests a1-full-flag || status=1; \
+	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests a1-full-flag a1-chains || status=1; \
 	exit $$status

@@ -45,7 +45,8 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
 
-# The committed abstract and timing models equal the ones that make views writes from this layout.
+# The committed abstract, timing models and chain view equal the ones that make views writes from
+# this layout.
 [[rebuilt]]
 committed = "views/rainwater_pb.lef"
 built = "build/views/rainwater_pb.lef"
@@ -61,6 +62,10 @@ built = "build/views/rainwater_pb_tt.lib"
 [[rebuilt]]
 committed = "views/rainwater_pb_ff.lib"
 built = "build/views/rainwater_pb_ff.lib"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_chains.csv"
+built = "build/views/rainwater_pb_chains.csv"
 
 [power]
 workload = "test=workload,seed=1"

@@ -46,8 +46,8 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
 
-# The committed abstract and timing models of the derivative equal the ones that make views writes
-# from its layout.
+# The committed abstract, timing models and chain view of the derivative equal the ones that make
+# views writes from its layout.
 [[rebuilt]]
 committed = "views/rainwater_pb_n80.lef"
 built = "build/views/rainwater_pb_n80.lef"
@@ -63,6 +63,10 @@ built = "build/views/rainwater_pb_n80_tt.lib"
 [[rebuilt]]
 committed = "views/rainwater_pb_n80_ff.lib"
 built = "build/views/rainwater_pb_n80_ff.lib"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_n80_chains.csv"
+built = "build/views/rainwater_pb_n80_chains.csv"
 
 [power]
 workload = "test=workload,seed=1"
