@@ -35,6 +35,8 @@ SYNTH_DIR := $(BUILD)/synth/$(if $(SYNTH_LEVEL),$(SYNTH_LEVEL),wq$(WQ_DEPTH))
 # The level's SRAM macro and its simulation model. Every script that reads the macro's LEF or
 # Liberty takes its name from the environment.
 export SRAM_MACRO := $(shell sed -n 's/^export SRAM_MACRO = //p' $(FLOW_CONFIGS) | tail -1)
+export MACRO_STACK := $(or $(shell sed -n 's/^export MACRO_STACK = //p' $(FLOW_CONFIGS) | tail -1),1)
+STACK_GAP := $(shell sed -n 's/^export STACK_GAP = //p' $(FLOW_CONFIGS) | tail -1)
 SRAM_MODEL := tb/models/$(SRAM_MACRO).sv
 NETLIST := $(SYNTH_DIR)/rainwater_pb.v
 FLOW_DIR := $(BUILD)/flow/$(LEVEL_DIR)
@@ -62,11 +64,11 @@ FORCE:
 # HAND-OFF VIEW FILES
 # Defined here, ahead of the sign-off rules whose prerequisites they are.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL), .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv)
-COMMITTED_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv)
-REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib)
+VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL), .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv _chains.csv)
+COMMITTED_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv _chains.csv)
+REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _chains.csv)
 
-.PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan unit-area early function picture ci signoff-a0 \
+.PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan check-floorplan-faults unit-area early function picture ci signoff-a0 \
   signoff signoff-level signoff-g12 signoff-n80 signoff-m64 check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults pin-table routed-picture \
   full-flag sram-gate sram-gate-faults read-set read-set-faults drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
@@ -179,6 +181,21 @@ check-floorplan: $(RESULTS)/3_place.odb
 	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(FLOW_DIR)/check_floorplan.log; exit $$status
 
+# A copy of the placed layout with one stack's upper macro abutted on its lower one, which the
+# floorplan check must fail. A sed that changes nothing stops the target.
+STACK_FAULT := $(FLOW_DIR)/faults/abutted_stack.def
+
+check-floorplan-faults: $(RESULTS)/3_place.odb
+	mkdir -p $(dir $(STACK_FAULT))
+	python3 -c "import re, sys; text = open('$(PLACED_DEF)').read(); \
+	  match = re.search(r'(u_sram0\.u_macro_high \S+ \+ FIXED \( \d+ )(\d+)', text); \
+	  match or sys.exit('no upper macro to move'); \
+	  open('$(STACK_FAULT)', 'w').write(text[:match.start(2)] + str(int(match.group(2)) - round(1000 * $(STACK_GAP))) + text[match.end(2):])"
+	DEF=$(STACK_FAULT) FLOW_CONFIG="$(FLOW_CONFIGS)" FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/faults/abutted_stack.log 2>&1; \
+	  status=$$?; grep -E "^FAIL" $(FLOW_DIR)/faults/abutted_stack.log; \
+	  if [ $$status -eq 0 ]; then echo "abutted stack: not caught"; exit 1; fi
+
 # UNIT AREA BY REGION
 # Each unit's placed cell area in each floorplan region, and each region's density.
 unit-area: $(RESULTS)/3_place.odb
@@ -205,7 +222,7 @@ picture: $(RESULTS)/3_place.odb
 # The sign-off command judges the final layout in both modes at every corner; the project's own
 # checks cover the targets that it does not measure. Every check runs, and any failure fails.
 # Note that make -n runs these recipes too, sign-off runs included, because they call make.
-OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate read-set
+OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate read-set check-chains
 
 # A0 first, then the A1 respin built on it, the speed grade and the two derivatives; each runs
 # whatever the others' verdicts. The views come first, because the sign-off run compares the
@@ -296,28 +313,39 @@ full-flag a1-full-flag:
 # SRAM GATE TEST
 # Each macro's clock pin and ce_in are watched inside the design: an edge at exactly the
 # clk edges with ce_in high (every edge in shift), none through reset until the first
-# operation, and the read data of back-to-back operations at the macro and at rd_data.
+# operation, and the read data of back-to-back operations at the macro and at rd_data. In the
+# memory derivative each wrapper holds two macros, and SRAM_HALVES adds the checks that both
+# see the same edges, each through its own gate and with its own bits of the word.
 SRAM_GATE_RTL = $(RTL)
 SRAM_GATE_LOG = $(SIM_DIR)/sram_gate.log
+SRAM_GATE_DEFINES := $(if $(MEMORY_LEVEL),+define+SRAM_HALVES)
 
-sram-gate: $(RTL) tests/sram_gate/sram_gate_tb.sv
+sram-gate: $(RTL) $(SRAM_MODEL) tests/sram_gate/sram_gate_tb.sv
 	mkdir -p $(dir $(SRAM_GATE_LOG))
-	$(SIMULATE_RTL) $(SRAM_GATE_RTL) $(SRAM_MODEL) tests/sram_gate/sram_gate_tb.sv \
+	$(SIMULATE_RTL) $(SRAM_GATE_DEFINES) $(SRAM_GATE_RTL) $(SRAM_MODEL) tests/sram_gate/sram_gate_tb.sv \
 	  --top sram_gate_tb > $(SRAM_GATE_LOG) 2>&1; \
-	  status=$$?; grep -E "^MISMATCH|^gates|^reset|^back to back|^data|^SRAM GATE" $(SRAM_GATE_LOG); \
+	  status=$$?; grep -E "^MISMATCH|^gates|^reset|^back to back|^data|^halves|^SRAM GATE" $(SRAM_GATE_LOG); \
 	  [ $$status -eq 0 ] && grep -q "^SRAM GATE PASS" $(SRAM_GATE_LOG)
 
 # Copies of the RTL with one fault each, every one of which the test must fail: the gate's
 # enable tied high, the enable taken from the bank choice ahead of the command flop, the
-# macro on clk without its gate, and test_enable tied low. A sed that changes nothing
-# stops the target, so a fault is never reported caught without being planted.
+# macro on clk without its gate, and test_enable tied low. The memory derivative's faults
+# touch one macro or one gate of each wrapper, except the bank choice, which takes both
+# gates. They also swap the two macros' clocks or bits, hang the upper macro on the lower
+# gate, and swap the halves of the written or of the read word alone. A sed that changes
+# nothing stops the target, so a fault is never reported caught without being planted.
 SRAM_GATE_FAULTS := $(SIM_DIR)/sram_gate_faults
+SRAM_WRAPPER := $(filter %/rwpb_sram.sv,$(RTL))
 CHOICE_LOWER := (read | drain) \& !command_addr[8]
 CHOICE_UPPER := (read | drain) \& command_addr[8]
+SRAM_GATE_FAULT_NAMES := $(if $(MEMORY_LEVEL), \
+  low_enable_high choice_enable high_ungated high_test_enable_low clocks_swapped shared_gate bits_swapped \
+  write_bits_swapped read_bits_swapped, \
+  enable_high choice_enable ungated test_enable_low)
 
-sram-gate-faults: $(RTL) tests/sram_gate/sram_gate_tb.sv
+sram-gate-faults: $(RTL) $(SRAM_MODEL) tests/sram_gate/sram_gate_tb.sv
 	status=0; \
-	for fault in enable_high choice_enable ungated test_enable_low; do \
+	for fault in $(SRAM_GATE_FAULT_NAMES); do \
 	  copy=$(SRAM_GATE_FAULTS)/$$fault; \
 	  rm -rf $$copy; mkdir -p $$copy; \
 	  cp -r rtl $$copy/; \
@@ -325,12 +353,29 @@ sram-gate-faults: $(RTL) tests/sram_gate/sram_gate_tb.sv
 	    enable_high) sed -i 's/\.enable      (ce)/.enable      (1'"'"'b1)/' $$copy/rtl/rwpb_sram.sv ;; \
 	    choice_enable) \
 	      sed -i -e 's/\.enable      (ce)/.enable      (choice)/' \
-	        -e 's/^\(  input  logic         test_enable,.*\)/\1\n  input  logic         choice,/' $$copy/rtl/rwpb_sram.sv; \
+	        -e 's/^\(  input  logic         test_enable,.*\)/\1\n  input  logic         choice,/' $$copy/$(SRAM_WRAPPER); \
 	      sed -i -e '/u_sram0 (/,/);/s/^\(    \.test_enable (test_enable),\)/\1\n    .choice      ($(CHOICE_LOWER)),/' \
 	        -e '/u_sram1 (/,/);/s/^\(    \.test_enable (test_enable),\)/\1\n    .choice      ($(CHOICE_UPPER)),/' \
 	        $$copy/rtl/rwpb_bank.sv ;; \
 	    ungated) sed -i 's/\.clk     (macro_clk)/.clk     (clk)/' $$copy/rtl/rwpb_sram.sv ;; \
 	    test_enable_low) sed -i 's/\.test_enable (test_enable),/.test_enable (1'"'"'b0),/' $$copy/rtl/rwpb_sram.sv ;; \
+	    low_enable_high) sed -i '/u_gate_low (/,/);/s/\.enable      (ce)/.enable      (1'"'"'b1)/' $$copy/$(SRAM_WRAPPER) ;; \
+	    high_ungated) sed -i '/u_macro_high (/,/);/s/\.clk     (clk_high)/.clk     (clk)/' $$copy/$(SRAM_WRAPPER) ;; \
+	    high_test_enable_low) \
+	      sed -i '/u_gate_high (/,/);/s/\.test_enable (test_enable),/.test_enable (1'"'"'b0),/' $$copy/$(SRAM_WRAPPER) ;; \
+	    clocks_swapped) \
+	      sed -i '/\.clk     (clk_/{s/(clk_low)/(clk_swap)/;s/(clk_high)/(clk_low)/;s/(clk_swap)/(clk_high)/}' \
+	        $$copy/$(SRAM_WRAPPER) ;; \
+	    shared_gate) sed -i '/u_macro_high (/,/);/s/\.clk     (clk_high)/.clk     (clk_low)/' $$copy/$(SRAM_WRAPPER) ;; \
+	    bits_swapped) \
+	      sed -i -e '/u_macro_low (/,/);/s/\[63:0\]/[127:64]/' -e '/u_macro_high (/,/);/s/\[127:64\]/[63:0]/' \
+	        $$copy/$(SRAM_WRAPPER) ;; \
+	    write_bits_swapped) \
+	      sed -i -e '/u_macro_low (/,/);/s/wdata\[63:0\]/wdata[127:64]/' -e '/u_macro_high (/,/);/s/wdata\[127:64\]/wdata[63:0]/' \
+	        $$copy/$(SRAM_WRAPPER) ;; \
+	    read_bits_swapped) \
+	      sed -i -e '/u_macro_low (/,/);/s/rdata\[63:0\]/rdata[127:64]/' -e '/u_macro_high (/,/);/s/rdata\[127:64\]/rdata[63:0]/' \
+	        $$copy/$(SRAM_WRAPPER) ;; \
 	  esac; \
 	  if diff -rq rtl $$copy/rtl > /dev/null; then echo "$$fault: not planted"; status=1; continue; fi; \
 	  diff -r rtl $$copy/rtl > $$copy/fault.diff; \
@@ -381,12 +426,12 @@ read-set-faults: $(RTL) tests/read_set/read_set_tb.sv
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing model for each corner, netlist, parasitics, the constraints of both
-# modes and the spare-cell map, all from the final layout. The models are written from
-# constraints without input drivers, which would otherwise count into every arc.
+# modes, the spare-cell map and the scan chain view, all from the final layout. The models are
+# written from constraints without input drivers, which would otherwise count into every arc.
 
-# The first line of the abstract, the models and the constraints names the target and script
-# that wrote them. It takes the place of the layout tool's stamp, which names the tool's build,
-# so that a view built again from the same layout equals the committed copy.
+# The first line of the abstract, the models, the constraints and the chain view names the
+# target and script that wrote them. It takes the place of the layout tool's stamp, which names
+# the tool's build, so that a view built again from the same layout equals the committed copy.
 stamp = sed -i -e '1i $(1)' -e '1,2{/generated-by:\|^. libraries:/d}' $@
 
 views: $(VIEW_FILES)
@@ -417,6 +462,17 @@ $(VIEWS)/$(LEVEL)_spares.csv: $(FINAL_DEF) $(call content,scripts/spare_map.tcl)
 	mkdir -p $(VIEWS)
 	DEF=$(FINAL_DEF) MAP=$@ FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/spare_map.tcl > $(VIEWS)/$(LEVEL)_spare_map.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEWS)/$(LEVEL)_spare_map.log; exit 1; }
+
+# The chain view gives each scan chain's ports, clock, length and polarity and its flops in
+# shift order, traced from the scan ports on the final layout, and the flops outside the chains.
+.PHONY: chain-view
+chain-view: $(VIEWS)/$(LEVEL)_chains.csv
+
+$(VIEWS)/$(LEVEL)_chains.csv: $(FINAL_DEF) $(call content,scripts/chain_view.tcl)
+	mkdir -p $(VIEWS)
+	DEF=$(FINAL_DEF) VIEW=$@ LEVEL=$(LEVEL) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/chain_view.tcl \
+	  > $(VIEWS)/$(LEVEL)_chain_view.log 2>&1 || { rm -f $@; tail -3 $(VIEWS)/$(LEVEL)_chain_view.log; exit 1; }
+	$(call stamp,# Written by make chain-view with scripts/chain_view.tcl)
 
 $(VIEWS)/$(LEVEL).lef: $(FINAL_DEF) $(call content,flow/abstract.tcl)
 	mkdir -p $(VIEWS)
@@ -510,6 +566,65 @@ check-views-faults: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py scripts/
 	  result=$$?; \
 	  grep "^FAIL" $(VIEW_FAULTS)/$$name.log | sed "s/^/$$name: /"; \
 	  if [ $$result -eq 0 ]; then echo "$$name: not caught"; status=1; fi; \
+	done; \
+	exit $$status
+
+# SCAN CHAIN CHECK
+# Each chain's length and polarity in the chain view against the scan test's flush of the same
+# level's final netlist. A scan log older than that netlist fails, so make scan comes first.
+CHAIN_VIEW = $(VIEWS)/$(LEVEL)_chains.csv
+CHAIN_LOG = $(SIM_DIR)/scan.log
+CHAIN_NETLIST = $(FINAL_NETLIST)
+CHAIN_CHECK_LOG = $(FLOW_DIR)/check_chains.log
+CHECK_CHAINS = python3 scripts/check_chains.py --netlist $(CHAIN_NETLIST)
+
+.PHONY: check-chains check-chains-faults
+
+check-chains: $(CHAIN_VIEW) scripts/check_chains.py
+	mkdir -p $(dir $(CHAIN_CHECK_LOG))
+	$(CHECK_CHAINS) $(CHAIN_VIEW) $(CHAIN_LOG) > $(CHAIN_CHECK_LOG); \
+	  status=$$?; grep -E "^FAIL|^PASS chain|passed" $(CHAIN_CHECK_LOG); exit $$status
+
+# Bad inputs, each of which must fail. The check gets a view without the middle flop of chain 3,
+# a view one flop shorter that agrees with itself, a view with the polarity of chain 5 turned,
+# no log, a log cut before its last chain and a log older than the netlist. The view script gets
+# layouts with one flop's SI tied low, two new flops shifting into each other, an AND gate in a
+# shift path and scan_out[3] taken from the middle of its chain.
+CHAIN_FAULTS := $(FLOW_DIR)/chain_faults
+
+check-chains-faults: $(CHAIN_VIEW) $(FINAL_DEF) scripts/check_chains.py scripts/chain_faults.py scripts/chain_faults.tcl \
+    scripts/chain_view.tcl
+	rm -rf $(CHAIN_FAULTS)
+	mkdir -p $(CHAIN_FAULTS)
+	python3 scripts/chain_faults.py $(CHAIN_VIEW) $(CHAIN_LOG) $(CHAIN_NETLIST) $(CHAIN_FAULTS)
+	status=0; \
+	for fault in missing_flop:$(CHAIN_FAULTS)/missing_flop.csv:$(CHAIN_LOG) \
+	    short_chain:$(CHAIN_FAULTS)/short_chain.csv:$(CHAIN_LOG) \
+	    turned_polarity:$(CHAIN_FAULTS)/turned_polarity.csv:$(CHAIN_LOG) \
+	    no_log:$(CHAIN_VIEW):$(CHAIN_FAULTS)/no_scan.log \
+	    cut_log:$(CHAIN_VIEW):$(CHAIN_FAULTS)/cut_scan.log \
+	    stale_log:$(CHAIN_VIEW):$(CHAIN_FAULTS)/stale_scan.log; do \
+	  name=$${fault%%:*}; files=$${fault#*:}; \
+	  $(CHECK_CHAINS) $${files%%:*} $${files#*:} > $(CHAIN_FAULTS)/$$name.log; \
+	  result=$$?; \
+	  grep "^FAIL" $(CHAIN_FAULTS)/$$name.log | sed "s/^/$$name: /"; \
+	  if [ $$result -eq 0 ]; then echo "$$name: not caught"; status=1; fi; \
+	done; \
+	flop=$$(awk -F, '$$1 == "flop" && $$2 == 3 && $$3 == 600 { print $$4 }' $(CHAIN_VIEW)); \
+	for fault in tied_input loop unknown_cell open_end; do \
+	  if ! DEF=$(FINAL_DEF) FLOP="$$flop" FAULT=$$fault OUT=$(CHAIN_FAULTS)/$$fault.def FLOW_HOME=$(FLOW_HOME) \
+	      $(LAYOUT_RUN) scripts/chain_faults.tcl > $(CHAIN_FAULTS)/$${fault}_layout.log 2>&1; then \
+	    echo "$$fault: not planted"; tail -2 $(CHAIN_FAULTS)/$${fault}_layout.log; status=1; continue; \
+	  fi; \
+	  DEF=$(CHAIN_FAULTS)/$$fault.def VIEW=$(CHAIN_FAULTS)/$$fault.csv LEVEL=$(LEVEL) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_RUN) scripts/chain_view.tcl > $(CHAIN_FAULTS)/$$fault.log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "FLW-0980" $(CHAIN_FAULTS)/$$fault.log; then \
+	    echo "$$fault: $$(grep -m1 "FLW-0980" $(CHAIN_FAULTS)/$$fault.log)"; \
+	  else \
+	    echo "$$fault: not caught (exit $$result)"; tail -2 $(CHAIN_FAULTS)/$$fault.log; status=1; \
+	  fi; \
+	  rm -f $(CHAIN_FAULTS)/$$fault.def; \
 	done; \
 	exit $$status
 

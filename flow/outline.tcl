@@ -34,9 +34,9 @@ set margin $::env(CORE_MARGIN)
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 set macro_height [expr {[[$db findMaster $::env(SRAM_MACRO)] getHeight] / double($dbu)}]
-if {[info exists ::env(MACRO_STACK)]} {
-  set macro_height [expr {$::env(MACRO_STACK) * $macro_height + ($::env(MACRO_STACK) - 1) * $::env(STACK_GAP)}]
-}
+set stack [expr {[info exists ::env(MACRO_STACK)] ? $::env(MACRO_STACK) : 1}]
+set stack_gap [expr {[info exists ::env(STACK_GAP)] ? $::env(STACK_GAP) : 0}]
+set macro_height [expr {$stack * $macro_height + ($stack - 1) * $stack_gap}]
 if {$core_height < 2 * $macro_height + $::env(MIDDLE_CHANNEL)} {
   utl::error FLW 931 "core height $core_height um leaves no room for two macro rows"
 }

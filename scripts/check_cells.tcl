@@ -199,8 +199,9 @@ foreach inst [$block getInsts] {
     lappend wrong "[$inst getName] (gate clocked through another gate or unclocked)"
   }
 }
-check "SRAM clocks" [expr {$macros == 12 && [llength $wrong] == 0}] \
-  "$macros macros, [llength $wrong] not behind a gate of their own that their command flop enables [lrange $wrong 0 2]"
+set expected [expr {12 * $::env(MACRO_STACK)}]
+check "SRAM clocks" [expr {$macros == $expected && [llength $wrong] == 0}] \
+  "$macros macros of $expected, [llength $wrong] not behind a gate of their own that their command flop enables [lrange $wrong 0 2]"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

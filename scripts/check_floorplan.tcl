@@ -134,26 +134,92 @@ check "aspect" [expr {$aspect >= $aspect_target - 0.2 && $aspect <= $aspect_targ
   [format "%.2f, the level's target about %s" $aspect $aspect_target]
 
 # MACROS
-# Bank b's macro 0 sits in the south row and macro 1 in the north row, flush with the core.
-# Columns pair face to face with the pins toward the pair's channel: the west column of a
-# pair is MY (south) and R180 (north), the east column R0 and MX.
+# Bank b's address half 0 sits in the south row and half 1 in the north row, each a stack of
+# MACRO_STACK macros (one, or u_macro_low then u_macro_high), the first flush with the core and
+# each next one a macro height and STACK_GAP further in. Columns pair face to face with the pins
+# toward the pair's channel: the west column of a pair is MY (south) and R180 (north), the east
+# column R0 and MX, every macro of a stack alike.
+set stack [target MACRO_STACK 1]
+set stack_gap [expr {round([target STACK_GAP 0] * $dbu)}]
 set columns {}
+set stacks {}
+set rows {0 {} 1 {}}
 foreach inst $macros {
   set name [plain [$inst getName]]
-  if {![regexp {g_bank\[([0-5])\]\.u_bank\.[^.]*?([01])[^.]*\.u_macro$} $name -> bank half]} {
+  if {![regexp {g_bank\[([0-5])\]\.u_bank\.[^.]*?([01])[^.]*\.u_macro(_low|_high)?$} $name -> bank half part]} {
     check "macro name" 0 "$name names no bank"
     continue
   }
+  set level [expr {$part eq "_high" ? 1 : 0}]
   set box [$inst getBBox]
   set column [expr {$bank % 2}]
   set expected [dict get {0 {0 MY 1 R180} 1 {0 R0 1 MX}} $column $half]
   set orient [$inst getOrient]
-  set flush [expr {$half == 0 ? [$box yMin] - [$core yMin] : [$core yMax] - [$box yMax]}]
-  check "macro B$bank/$half" [expr {$orient eq $expected && abs($flush) <= 0.05 * $dbu && [$inst isFixed]}] \
-    "orientation $orient (target $expected), [microns $flush] um from the core edge"
+  set offset [expr {$level * ([$box dy] + $stack_gap)}]
+  set flush [expr {$half == 0 ? [$box yMin] - [$core yMin] - $offset : [$core yMax] - [$box yMax] - $offset}]
+  check "macro B$bank/$half$part" [expr {$orient eq $expected && abs($flush) <= 0.05 * $dbu && [$inst isFixed]}] \
+    "orientation $orient (target $expected), [microns $flush] um from its place in the stack"
   dict lappend columns $bank [$box xMin] [$box xMax]
+  dict set stacks $bank $half $level $inst
+  dict lappend rows $half $box
 }
-check "macro count" [expr {[llength $macros] == 12}] "[llength $macros] macros"
+check "macro count" [expr {[llength $macros] == 12 * $stack}] "[llength $macros] macros, target [expr {12 * $stack}]"
+
+# STACKING GAP
+# The macros bring no GDS, so the sign-off DRC cannot see the space between the M4 supply
+# stripes of two stacked macros. Each stack keeps STACK_GAP between its macros, and the facing
+# supply shapes on M4 at least the 0.072 um that M4 asks beside a wire wider than 0.025 um.
+proc supply_spans {inst} {
+  set spans {}
+  set box [$inst getBBox]
+  set height [$box dy]
+  set mirrored [expr {[$inst getOrient] in {MX R180}}]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M4"} continue
+        if {$mirrored} {
+          lappend spans [list [expr {[$box yMin] + $height - [$shape yMax]}] [expr {[$box yMin] + $height - [$shape yMin]}]]
+        } else {
+          lappend spans [list [expr {[$box yMin] + [$shape yMin]}] [expr {[$box yMin] + [$shape yMax]}]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+if {$stack > 1} {
+  set stripe_space [expr {round(0.072 * $dbu)}]
+  set pitch [[$tech findLayer M4] getPitch]
+  set faults {}
+  set closest {}
+  dict for {bank halves} $stacks {
+    dict for {half levels} $halves {
+      if {[dict size $levels] != $stack} {
+        lappend faults "B$bank/$half holds [dict size $levels] macros"
+        continue
+      }
+      set lower [dict get $levels 0]
+      set upper [dict get $levels 1]
+      if {[[$lower getBBox] yMin] > [[$upper getBBox] yMin]} {
+        lassign [list $upper $lower] lower upper
+      }
+      set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+      set same [expr {[[$lower getBBox] xMin] == [[$upper getBBox] xMin] && [$lower getOrient] eq [$upper getOrient]}]
+      set top [tcl::mathfunc::max {*}[lmap span [supply_spans $lower] {lindex $span 1}]]
+      set bottom [tcl::mathfunc::min {*}[lmap span [supply_spans $upper] {lindex $span 0}]]
+      set space [expr {$bottom - $top}]
+      lappend closest $space
+      if {$gap != $stack_gap || $gap < $pitch || $space < $stripe_space || !$same} {
+        lappend faults "B$bank/$half gap [microns $gap] um, stripes [microns $space] um apart"
+      }
+    }
+  }
+  set least [expr {[llength $closest] ? [microns [tcl::mathfunc::min {*}$closest]] : "none"}]
+  check "stacking gap" [expr {[llength $faults] == 0 && [llength $closest] == 12}] \
+    "[llength $closest] stacks, gap target [microns $stack_gap] um, facing M4 supply stripes at least $least um apart (rule 0.072), [llength $faults] faults [lrange $faults 0 3]"
+}
 set lefts {}
 for {set bank 0} {$bank < 6} {incr bank} {
   lappend lefts [lindex [dict get $columns $bank] 0]
@@ -179,7 +245,9 @@ set east_region [expr {([$core xMax] - [lindex [dict get $columns 5] 1]) / doubl
 set side_target [target TARGET_SIDE_REGION 30]
 check "side regions" [expr {abs($west_region - $east_region) <= 0.2 && min($west_region, $east_region) >= $side_target}] \
   [format "west %.2f um, east %.2f um, target at least %s" $west_region $east_region $side_target]
-set middle [expr {([lindex [lsort -integer [lmap m $macros {[$m getBBox] yMin}]] end] - [lindex [lsort -integer [lmap m $macros {[$m getBBox] yMax}]] 0]) / double($dbu)}]
+set south_top [tcl::mathfunc::max {*}[lmap box [dict get $rows 0] {$box yMax}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap box [dict get $rows 1] {$box yMin}]]
+set middle [expr {($north_bottom - $south_top) / double($dbu)}]
 check "middle channel" [expr {$middle >= 15 && $middle <= 18}] [format "%.2f um, target about 16" $middle]
 
 # KEEP-OUTS

@@ -106,6 +106,27 @@ foreach clock {clk ring_clk} {
     lassign $item arrival pin
     puts [format "INFO $clock macro %s: %.1f ps, %+.1f from the register mean" $pin $arrival [expr {$arrival - $mean}]]
   }
+
+  # CLOCK LEADS
+  # Every SRAM clock pin is clocked ahead of the registers' mean for the hold of its inputs, by
+  # at least 30 ps at SS and 20 ps at FF, and every port register ahead of it at both corners.
+  if {$clock eq "clk"} {
+    set least [expr {$corner eq "slow" ? 30.0 : 20.0}]
+    set leads [lsort -real [lmap item $macros {expr {$mean - [lindex $item 0]}}]]
+    set macro_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        incr macro_count
+      }
+    }
+    check "SRAM leads" [expr {[llength $leads] > 0 && [llength $leads] == $macro_count && [lindex $leads 0] >= $least}] \
+      [format "%d of %d macros, %.1f to %.1f ps ahead of the register mean at %s, target at least %.0f" [llength $leads] \
+        $macro_count [lindex $leads 0] [lindex $leads end] $corner $least]
+    set port_leads [lsort -real [lmap arrival $ports {expr {$mean - $arrival}}]]
+    check "port register leads" [expr {[llength $port_leads] > 0 && [lindex $port_leads 0] > 0}] \
+      [format "%d port registers, %.1f to %.1f ps ahead of the register mean at %s, target above 0" [llength $port_leads] \
+        [lindex $port_leads 0] [lindex $port_leads end] $corner]
+  }
 }
 
 # The worst path of each path group is found, and the worst of all is the first after sorting by

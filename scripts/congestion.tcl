@@ -40,7 +40,7 @@ set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {g_bank\[([0-9]+)\]\.u_bank\..*\.u_macro$} $name -> bank]} {
+  if {![regexp {g_bank\[([0-9]+)\]\.u_bank\..*\.u_macro(_low|_high)?$} $name -> bank]} {
     utl::error FLW 993 "macro $name names no bank"
   }
   set box [$inst getBBox]

@@ -3,7 +3,14 @@
 module sram_gate_tb;
 
   localparam int BANKS = 6;
-  localparam int MACROS = 12;               // macro 2b is bank b's lower macro, 2b+1 its upper
+  localparam int WRAPPERS = 12;             // wrapper 2b is bank b's lower address half, 2b+1 its upper
+`ifdef SRAM_HALVES
+  localparam int HALVES = 2;                // macros in a wrapper, bits 63:0 first
+`else
+  localparam int HALVES = 1;
+`endif
+  localparam int MACROS = WRAPPERS * HALVES;
+  localparam int WIDTH = 128 / HALVES;
   localparam int CELLS = 512;
   localparam int ROWS = 256;
   localparam int ERROR_LIMIT = 20;
@@ -86,34 +93,45 @@ module sram_gate_tb;
   );
 
   // MACRO PINS
-  wire [MACROS-1:0]        macro_clk;
-  wire [MACROS-1:0]        macro_ce;
-  wire [MACROS-1:0]        macro_we;
-  wire [MACROS-1:0][7:0]   macro_addr;
-  wire [MACROS-1:0][127:0] macro_wdata;
-  wire [MACROS-1:0][127:0] macro_rdata;
+  // Macro m sits in wrapper m / HALVES and holds bits (m % HALVES) * WIDTH upward.
+  wire [MACROS-1:0]            macro_clk;
+  wire [MACROS-1:0]            macro_ce;
+  wire [MACROS-1:0]            macro_we;
+  wire [MACROS-1:0][7:0]       macro_addr;
+  wire [MACROS-1:0][WIDTH-1:0] macro_wdata;
+  wire [MACROS-1:0][WIDTH-1:0] macro_rdata;
+
+`define PROBE_MACRO(index, path) \
+    assign macro_clk[index]   = dut.g_bank[b].u_bank.path.clk; \
+    assign macro_ce[index]    = dut.g_bank[b].u_bank.path.ce_in; \
+    assign macro_we[index]    = dut.g_bank[b].u_bank.path.we_in; \
+    assign macro_addr[index]  = dut.g_bank[b].u_bank.path.addr_in; \
+    assign macro_wdata[index] = dut.g_bank[b].u_bank.path.wd_in; \
+    assign macro_rdata[index] = dut.g_bank[b].u_bank.path.rd_out;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_probe
-    assign macro_clk[2*b]       = dut.g_bank[b].u_bank.u_sram0.u_macro.clk;
-    assign macro_ce[2*b]        = dut.g_bank[b].u_bank.u_sram0.u_macro.ce_in;
-    assign macro_we[2*b]        = dut.g_bank[b].u_bank.u_sram0.u_macro.we_in;
-    assign macro_addr[2*b]      = dut.g_bank[b].u_bank.u_sram0.u_macro.addr_in;
-    assign macro_wdata[2*b]     = dut.g_bank[b].u_bank.u_sram0.u_macro.wd_in;
-    assign macro_rdata[2*b]     = dut.g_bank[b].u_bank.u_sram0.u_macro.rd_out;
-    assign macro_clk[2*b + 1]   = dut.g_bank[b].u_bank.u_sram1.u_macro.clk;
-    assign macro_ce[2*b + 1]    = dut.g_bank[b].u_bank.u_sram1.u_macro.ce_in;
-    assign macro_we[2*b + 1]    = dut.g_bank[b].u_bank.u_sram1.u_macro.we_in;
-    assign macro_addr[2*b + 1]  = dut.g_bank[b].u_bank.u_sram1.u_macro.addr_in;
-    assign macro_wdata[2*b + 1] = dut.g_bank[b].u_bank.u_sram1.u_macro.wd_in;
-    assign macro_rdata[2*b + 1] = dut.g_bank[b].u_bank.u_sram1.u_macro.rd_out;
+`ifdef SRAM_HALVES
+    `PROBE_MACRO(4*b,     u_sram0.u_macro_low)
+    `PROBE_MACRO(4*b + 1, u_sram0.u_macro_high)
+    `PROBE_MACRO(4*b + 2, u_sram1.u_macro_low)
+    `PROBE_MACRO(4*b + 3, u_sram1.u_macro_high)
+`else
+    `PROBE_MACRO(2*b,     u_sram0.u_macro)
+    `PROBE_MACRO(2*b + 1, u_sram1.u_macro)
+`endif
   end
+
+`undef PROBE_MACRO
 
   // RESULTS
   int     errors = 0;
   longint cycle = 0;
 
   function automatic string macro_name(int m);
-    return $sformatf("bank %0d macro %0d", m / 2, m % 2);
+    int wrapper = m / HALVES;
+    string name = $sformatf("bank %0d macro %0d", wrapper / 2, wrapper % 2);
+    if (HALVES == 1) return name;
+    return {name, m % HALVES == 0 ? " low" : " high"};
   endfunction
 
   function automatic void fail(string message);
@@ -134,13 +152,13 @@ module sram_gate_tb;
   localparam int MODES = 4;
 
   bit                       in_scan_section = 0;
-  logic [MACROS-1:0]        ce_at_edge;
-  logic [MACROS-1:0]        we_at_edge;
-  logic [MACROS-1:0][7:0]   addr_at_edge;
-  logic [MACROS-1:0][127:0] wdata_at_edge;
-  logic                     scan_at_edge;
-  int                       mode_at_edge;
-  logic                     rst_n_at_edge;
+  logic [MACROS-1:0]            ce_at_edge;
+  logic [MACROS-1:0]            we_at_edge;
+  logic [MACROS-1:0][7:0]       addr_at_edge;
+  logic [MACROS-1:0][WIDTH-1:0] wdata_at_edge;
+  logic                         scan_at_edge;
+  int                           mode_at_edge;
+  logic                         rst_n_at_edge;
 
   function automatic void sample_edge();
     ce_at_edge = macro_ce;
@@ -153,6 +171,9 @@ module sram_gate_tb;
     else if (in_scan_section) mode_at_edge = CAPTURE;
     else if (test_mode === 1'b1) mode_at_edge = TEST;
     else mode_at_edge = FUNCTIONAL;
+`ifdef SRAM_HALVES
+    check_pins_at_edge();
+`endif
     open_reset_windows();
   endfunction
 
@@ -161,6 +182,8 @@ module sram_gate_tb;
   // glitch, and a rise to an unknown value is judged with the cycle.
   int rises [MACROS];
   int unknown_rises [MACROS];
+  bit probing = 0;                          // a gate's output is forced, see GATE PROBE
+  int probe_rises [MACROS];
 
   initial for (int m = 0; m < MACROS; m++) begin
     rises[m] = 0;
@@ -169,7 +192,9 @@ module sram_gate_tb;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_watch
     always @(posedge macro_clk[m]) begin
-      if (clk !== 1'b1 || $realtime != rise_time) begin
+      if (probing) begin
+        probe_rises[m]++;
+      end else if (clk !== 1'b1 || $realtime != rise_time) begin
         fail($sformatf("%s clock rose to %b with clk %b, %0.3f ns after its rise", macro_name(m),
                        macro_clk[m], clk, $realtime - rise_time));
       end else if (macro_clk[m] === 1'b1) begin
@@ -288,15 +313,15 @@ module sram_gate_tb;
   localparam int WRITE = 1;
   localparam int READ = 2;
 
-  int           last_operation [MACROS];
-  int           write_read [MACROS];
-  int           read_write [MACROS];
-  int           read_read [MACROS];
-  int           write_write [MACROS];
-  int           lower_upper [BANKS];        // read of macro 0, then of macro 1 at the next edge
-  logic [127:0] shadow [MACROS][ROWS];
-  bit           shadow_known [MACROS][ROWS];
-  longint       macro_reads = 0;            // reads checked at a macro's output
+  int               last_operation [MACROS];
+  int               write_read [MACROS];
+  int               read_write [MACROS];
+  int               read_read [MACROS];
+  int               write_write [MACROS];
+  int               lower_upper [BANKS];    // read of macro 0, then of macro 1 at the next edge
+  logic [WIDTH-1:0] shadow [MACROS][ROWS];
+  bit               shadow_known [MACROS][ROWS];
+  longint           macro_reads = 0;        // reads checked at a macro's output
 
   initial for (int m = 0; m < MACROS; m++) begin
     last_operation[m] = IDLE;
@@ -338,13 +363,16 @@ module sram_gate_tb;
     end
 
     for (int b = 0; b < BANKS; b++) begin
-      if (last_operation[2*b] == READ && operation[2*b + 1] == READ) lower_upper[b]++;
+      if (last_operation[2*b*HALVES] == READ && operation[(2*b + 1)*HALVES] == READ) lower_upper[b]++;
     end
     for (int m = 0; m < MACROS; m++) last_operation[m] = operation[m];
   endfunction
 
   always @(negedge clk) begin
     #0.001;
+`ifdef SRAM_HALVES
+    check_pins_after_edge();
+`endif
     for (int m = 0; m < MACROS; m++) begin
       judge_macro(m);
       rises[m] = 0;
@@ -354,6 +382,149 @@ module sram_gate_tb;
     mode_cycles[mode_at_edge]++;
     follow_operations();
   end
+
+`ifdef SRAM_HALVES
+  // MACRO HALVES
+  // Both macros of a wrapper take the wrapper's command at the same edges, each with its
+  // own bits of the word.
+  wire [WRAPPERS-1:0]        wrapper_ce;
+  wire [WRAPPERS-1:0]        wrapper_we;
+  wire [WRAPPERS-1:0][7:0]   wrapper_addr;
+  wire [WRAPPERS-1:0][127:0] wrapper_wdata;
+  wire [WRAPPERS-1:0][127:0] wrapper_rdata;
+
+`define PROBE_WRAPPER(index, path) \
+    assign wrapper_ce[index]    = dut.g_bank[b].u_bank.path.ce; \
+    assign wrapper_we[index]    = dut.g_bank[b].u_bank.path.we; \
+    assign wrapper_addr[index]  = dut.g_bank[b].u_bank.path.addr; \
+    assign wrapper_wdata[index] = dut.g_bank[b].u_bank.path.wdata; \
+    assign wrapper_rdata[index] = dut.g_bank[b].u_bank.path.rdata;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_wrapper_probe
+    `PROBE_WRAPPER(2*b,     u_sram0)
+    `PROBE_WRAPPER(2*b + 1, u_sram1)
+  end
+
+`undef PROBE_WRAPPER
+
+  longint paired_edges = 0;                 // wrapper edges seen by every macro of the wrapper
+  longint half_writes = 0;                  // writes checked at each macro's wd_in
+  longint half_reads = 0;                   // reads checked at each macro's rd_out
+
+  function automatic void check_pins_at_edge();
+    for (int m = 0; m < MACROS; m++) begin
+      int w = m / HALVES;
+      logic [WIDTH-1:0] own_bits = wrapper_wdata[w][(m % HALVES)*WIDTH +: WIDTH];
+
+      if (macro_ce[m] !== wrapper_ce[w] || macro_we[m] !== wrapper_we[w] || macro_addr[m] !== wrapper_addr[w]) begin
+        fail($sformatf("%s takes ce_in %b, we_in %b, addr_in %0d where its wrapper has %b, %b, %0d", macro_name(m),
+                       macro_ce[m], macro_we[m], macro_addr[m], wrapper_ce[w], wrapper_we[w], wrapper_addr[w]));
+      end
+      if (macro_wdata[m] !== own_bits) begin
+        fail($sformatf("%s wd_in is %h, its bits of the wrapper's word %h", macro_name(m), macro_wdata[m], own_bits));
+      end else if (wrapper_ce[w] === 1'b1 && wrapper_we[w] === 1'b1) begin
+        half_writes++;
+      end
+    end
+  endfunction
+
+  // Judged with the gate check, before the cycle's rises are cleared.
+  function automatic void check_pins_after_edge();
+    for (int w = 0; w < WRAPPERS; w++) begin
+      int low = w * HALVES;
+      bit same = 1;
+
+      for (int h = 1; h < HALVES; h++) begin
+        if (rises[low + h] != rises[low] || unknown_rises[low + h] != unknown_rises[low]) same = 0;
+      end
+      if (!same) begin
+        fail($sformatf("%s and %s rose %0d and %0d times to 1, %0d and %0d times to an unknown value",
+                       macro_name(low), macro_name(low + 1), rises[low], rises[low + 1], unknown_rises[low],
+                       unknown_rises[low + 1]));
+      end else if (rises[low] > 0) begin
+        paired_edges++;
+      end
+
+      for (int h = 0; h < HALVES; h++) begin
+        logic [WIDTH-1:0] own_bits = wrapper_rdata[w][h*WIDTH +: WIDTH];
+        if (macro_rdata[low + h] !== own_bits) begin
+          fail($sformatf("%s rd_out is %h, its bits of the wrapper's rdata %h", macro_name(low + h),
+                         macro_rdata[low + h], own_bits));
+        end else if (ce_at_edge[low + h] === 1'b1 && we_at_edge[low + h] === 1'b0) begin
+          half_reads++;
+        end
+      end
+    end
+  endfunction
+
+  // GATE PROBE
+  // Both gates of a wrapper carry the same waveform, so a macro clocked by the other half's
+  // gate passes every check above. Each gate's output is therefore forced high for a moment
+  // in an idle low phase of clk, and only the macro behind that gate may see the edge.
+  localparam int PROBE_PS = 50;
+
+  int   probe_gate = -1;
+  event probe_pulse;
+  int   gates_probed = 0;
+  int   gates_alone = 0;                    // gates that clocked their own macro and no other
+
+`define PROBE_GATE(index, path) \
+    always @(probe_pulse) if (probe_gate == index) begin \
+      force dut.g_bank[b].u_bank.path.gated_clk = 1'b1; \
+      #(PROBE_PS * 1ps); \
+      release dut.g_bank[b].u_bank.path.gated_clk; \
+    end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_gate_probe
+    `PROBE_GATE(4*b,     u_sram0.u_gate_low)
+    `PROBE_GATE(4*b + 1, u_sram0.u_gate_high)
+    `PROBE_GATE(4*b + 2, u_sram1.u_gate_low)
+    `PROBE_GATE(4*b + 3, u_sram1.u_gate_high)
+  end
+
+`undef PROBE_GATE
+
+  // The forced edge leaves the macro's rd_out unknown, so the previous edge must not have
+  // been a read, whose data the bank captures at the next edge.
+  task automatic probe_gates();
+    for (int g = 0; g < MACROS; g++) begin
+      int others = 0;
+
+      @(negedge clk);
+      #0.1;
+      if (ce_at_edge !== '0) begin
+        fail($sformatf("gate probe of %s in a cycle after an operation", macro_name(g)));
+        continue;
+      end
+      for (int m = 0; m < MACROS; m++) probe_rises[m] = 0;
+      probing = 1;
+      probe_gate = g;
+      -> probe_pulse;
+      #0.1;
+      probing = 0;
+      probe_gate = -1;
+      gates_probed++;
+
+      for (int m = 0; m < MACROS; m++) if (m != g) others += probe_rises[m];
+      if (probe_rises[g] != 1 || others != 0) begin
+        fail($sformatf("gate of %s forced high: its macro rose %0d times, the other macros %0d", macro_name(g),
+                       probe_rises[g], others));
+      end else begin
+        gates_alone++;
+      end
+    end
+  endtask
+
+  function automatic void report_halves();
+    $display("halves: %0d wrapper edges seen by both macros, %0d writes and %0d reads checked at each macro's own bits, %0d of %0d gates clocked their own macro alone",
+             paired_edges, half_writes, half_reads, gates_alone, MACROS);
+  endfunction
+
+  function automatic void require_halves();
+    require(gates_probed == MACROS, "every gate probed");
+    require(paired_edges > 1000 && half_writes > 1000 && half_reads > 1000, "edges, writes and reads on both halves");
+  endfunction
+`endif
 
   // PORT SCOREBOARD
   // Cells are read only after their writes have committed and written only after their
@@ -604,6 +775,9 @@ module sram_gate_tb;
              fewest(write_read), fewest(read_write), fewest(read_read), fewest(write_write), least_lower_upper);
     $display("data: %0d reads checked at rd_data, %0d commits, %0d macro reads checked against the written rows",
              reads_checked, commits, macro_reads);
+`ifdef SRAM_HALVES
+    report_halves();
+`endif
     if (errors == 0) begin
       $display("SRAM GATE PASS");
     end else begin
@@ -631,6 +805,9 @@ module sram_gate_tb;
     traffic(50, 100, UPPER_HALF, 200);
     traffic(40, 100, ALTERNATE, 300);
     drain();
+`ifdef SRAM_HALVES
+    probe_gates();
+`endif
 
     // reset while idle, then while the banks operate
     reset_pulse("mid-run idle", 4);
@@ -693,6 +870,9 @@ module sram_gate_tb;
             "write-read, read-write and read-read on every macro");
     for (int b = 0; b < BANKS; b++) require(lower_upper[b] > 0, $sformatf("macro 0 then macro 1 read in bank %0d", b));
     require(reads_checked > 1000 && macro_reads > 1000, "reads checked");
+`ifdef SRAM_HALVES
+    require_halves();
+`endif
     finish_run();
   end
 
