@@ -203,6 +203,12 @@ unit-area: $(RESULTS)/3_place.odb
 	  $$(sed -n 's/^export DIE_WIDTH = //p' $(FLOW_CONFIGS) | tail -1) > $(FLOW_DIR)/unit_area.txt; \
 	  status=$$?; cat $(FLOW_DIR)/unit_area.txt; exit $$status
 
+# Each unit's synthesized cells, area, registers, clock gates and macros, by the same attribution.
+.PHONY: unit-cells
+unit-cells: $(NETLIST)
+	python3 scripts/unit_cells.py $(NETLIST) $(FLOW_HOME)/platforms/asap7 > $(SYNTH_DIR)/unit_cells.txt; \
+	  status=$$?; cat $(SYNTH_DIR)/unit_cells.txt; exit $$status
+
 # SIGN-OFF, EARLY AND FUNCTIONAL
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)_early
