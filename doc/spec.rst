@@ -1096,14 +1096,22 @@ outline, macro placement, power grid, abstract, timing model, constraint
 check and ECO timing scripts, and every own check, take the macro's name,
 LEF and Liberty from the level's layout settings (``SRAM_MACRO``), and the
 macro placement and the floorplan check take the stack from
-``MACRO_STACK`` and ``STACK_GAP``. A0's files keep their content, and A0's
-synthesized netlist is unchanged.
+``MACRO_STACK`` and ``STACK_GAP``. The clock tree's step that
+asks the SRAM clock pins to be early finds the macros by class and stops
+unless it finds twelve places of ``MACRO_STACK`` macros, since a macro that
+it missed would take hold buffers on its inputs without a word. The scripts
+keep A0's values as their defaults: A0's synthesized netlist is unchanged,
+and A0's, A1's, the grade's and the narrow derivative's layouts must come out
+of a clean build equal to release 1.3's.
 
 Power and current
 ~~~~~~~~~~~~~~~~~
 
-Every access clocks two macros, so the macros' modelled clock power, about
-17.3 mW of A0's 65.3 mW of SRAM power at release 1.1, doubles. The drop
+Every access clocks two macros, so the macros' modelled power doubles: the
+energy of their clock edges and their leakage from the typical-only Liberty
+view, about 1.44 mW a macro and 17.3 mW of A0's 65.3 mW of SRAM power at
+release 1.1 (the rest is the 4 mW assumed for each macro). Every SRAM power
+and current figure in this section is an estimate on that view. The drop
 analysis takes 4 mW for each 256x64 macro, the requirements' figure for each
 SRAM macro, not halved with the width, because an access of either macro
 opens a full word line and runs the same decoder and timing circuits; for

@@ -11,6 +11,12 @@ foreach inst [$block getInsts] {
     lappend sram_pins [get_pins "[$inst getName]/clk"]
   }
 }
+# A query that misses a macro would leave its inputs to hold buffers without a word, so the
+# count must be the level's: twelve places of MACRO_STACK macros.
+set stack [expr {[info exists ::env(MACRO_STACK)] ? $::env(MACRO_STACK) : 1}]
+if {[llength $sram_pins] != 12 * $stack} {
+  utl::error FLW 961 "found [llength $sram_pins] SRAM clock pins, expected [expr {12 * $stack}]"
+}
 set_clock_latency -$::env(SRAM_CLOCK_LEAD) $sram_pins
 
 set port_pins {}
