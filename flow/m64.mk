@@ -16,3 +16,13 @@ export STACK_GAP = 0.048
 # PINS
 # A0's committed abstract gives every pin's layer and place.
 export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef
+
+# CLOCK TREE
+# The x5 register-group gates and x24 trunk buffers of the speed grade and the narrow derivative.
+# With A0's x2 gates the first layout's latest register came to 316.4 ps at SS, with 38.7 ps of
+# skew; with these and a skew bound of 20, to 305.7 ps and 37.8 ps. Neither meets its target,
+# and the bounds of 12 and 30, SRAM leads of 25 and 45 ps asked and leaf buffers sized by their
+# registers' arrival all came out worse (closure record, Clock tree).
+export CTS_MAX_SKEW = 20
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
