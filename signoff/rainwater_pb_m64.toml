@@ -46,8 +46,8 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
 
-# The committed abstract and timing models of the derivative equal the ones that make views writes
-# from its layout.
+# The committed abstract, timing models and chain view of the derivative equal the ones that make
+# views writes from its layout.
 [[rebuilt]]
 committed = "views/rainwater_pb_m64.lef"
 built = "build/views/rainwater_pb_m64.lef"
@@ -64,13 +64,17 @@ built = "build/views/rainwater_pb_m64_tt.lib"
 committed = "views/rainwater_pb_m64_ff.lib"
 built = "build/views/rainwater_pb_m64_ff.lib"
 
+[[rebuilt]]
+committed = "views/rainwater_pb_m64_chains.csv"
+built = "build/views/rainwater_pb_m64_chains.csv"
+
 [power]
 workload = "test=workload,seed=1"
 from_ns = "window_start_ns"            # the sustained window of the workload run
 to_ns = "window_end_ns"
 
-# The write and request port registers are clocked 15 to 26 ps ahead of the registers' mean at SS
-# (1 to 13 ps at FF) in the routed layout, on purpose: their inputs have a minimum delay of 0 from
+# The write and request port registers are clocked 21 to 36 ps ahead of the registers' mean at SS
+# (8 to 18 ps at FF) in the routed layout, on purpose: their inputs have a minimum delay of 0 from
 # that mean, and the lead gives their hold from the tree instead of from buffers on 548 pins.
 [[timing.offset]]
 name = ["u_write_in.in_addr*", "u_write_in.in_data*", "u_write_in.in_valid*", "u_tracker.port_request*", "u_tracker.port_valid*"]
