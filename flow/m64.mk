@@ -26,3 +26,7 @@ export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef
 export CTS_MAX_SKEW = 20
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+# The reset bypass paths of the shift mode get their hold delay in the layout, as in the speed
+# grade: the first routed derivative missed removal by 10.4 ps at FF from ring_rst_n to
+# u_ring.ring_ready in the shift mode.
+export TEST_MODE_HOLD = 1
