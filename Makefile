@@ -119,7 +119,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(call content,$(FUNC_SDC))
 # hooks.
 CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl flow/scan_order.tcl
 GRT_SOURCES := flow/port_arcs.tcl flow/route_slew.tcl
-FINISH_SOURCES := flow/final_rc.tcl
+FINISH_SOURCES := flow/final_rc.tcl flow/clock_vt.tcl
 VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl flow/constraints_view.tcl
 FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS) $(if $(GRADE),views/rainwater_pb.lef)
 

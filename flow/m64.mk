@@ -30,3 +30,11 @@ export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 # grade: the first routed derivative missed removal by 10.4 ps at FF from ring_rst_n to
 # u_ring.ring_ready in the shift mode.
 export TEST_MODE_HOLD = 1
+
+# FINISH
+# The routed tree is evened out by threshold voltage alone, with no cell moved and no wire
+# changed: every clock gate takes the SLVT cell, and a leaf buffer whose earliest register then
+# comes more than 10 ps before the registers' mean at SS the LVT cell. The tree builder had
+# left the gated registers up to 18 ps after the latest free one.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)clock_vt.tcl
+export CLOCK_VT_EARLY = 10

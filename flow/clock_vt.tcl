@@ -1,0 +1,108 @@
+source $::env(FLOW_SCRIPTS)/final_rc.tcl
+
+# CLOCK VT ECO
+# The routed tree is timed with extracted wires, and cells of the tree are swapped for another
+# threshold voltage of the same footprint, so that no cell moves and no wire changes. Every
+# clock gate takes the SLVT cell: the tree builder balances the gated branches against the free
+# ones only by its own estimate, and routing left the gated registers of the memory derivative
+# up to 18 ps after the latest free one. A leaf buffer whose earliest register then comes more
+# than CLOCK_VT_EARLY ps before the registers' mean takes the LVT cell.
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set parasitics $::env(RESULTS_DIR)/clock_vt.spef
+write_spef $parasitics
+read_spef $parasitics
+
+proc vt_twin {master vt} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] "_ASAP7_75t_$vt" name
+  set twin [[ord::get_db] findMaster $name]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    utl::error FLW 975 "[$master getName] has no $vt cell of its footprint"
+  }
+  return $twin
+}
+
+# The hook is sourced inside a procedure, so what the procedures below share is global.
+set ::macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::macro_masters [[$inst getMaster] getName]
+  }
+}
+
+# Midway between the early and late arrival of the rising clk edge at SS, as the timing check
+# takes it.
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set name [get_property [$pin instance] ref_name]
+    if {$name in $::macro_masters || [string match ICG* $name]} continue
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      utl::error FLW 978 "no clk arrival at [get_full_name $pin]"
+    }
+    dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2.0}]
+  }
+  return $arrivals
+}
+
+# The mean and the extremes leave out the port registers, which are clocked early on purpose,
+# as the timing check does.
+proc spread {arrivals} {
+  set values {}
+  dict for {pin arrival} $arrivals {
+    if {![regexp $::env(PORT_REGISTERS) $pin]} {
+      lappend values $arrival
+    }
+  }
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list $mean [lindex $values 0] [lindex $values end]]
+}
+
+set before [spread [register_arrivals]]
+
+# GATES
+set gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG*_ASAP7_75t_R [$master getName]] || [string match ICG*_ASAP7_75t_L [$master getName]]} {
+    $inst swapMaster [vt_twin $master SL]
+    incr gates
+  }
+}
+
+# EARLY LEAVES
+# The port registers are clocked early on purpose, so their leaves are left alone.
+set arrivals [register_arrivals]
+lassign [spread $arrivals] mean
+set slowed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF*_ASAP7_75t_SL [$master getName]]} continue
+  set earliest ""
+  set registers_only 1
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    if {![dict exists $arrivals [string map {\\ {}} $pin]] ||
+        [regexp $::env(PORT_REGISTERS) [string map {\\ {}} [[$term getInst] getName]]]} {
+      set registers_only 0
+      break
+    }
+    set arrival [dict get $arrivals [string map {\\ {}} $pin]]
+    set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+  }
+  if {$registers_only && $earliest ne "" && $earliest < $mean - $::env(CLOCK_VT_EARLY)} {
+    $inst swapMaster [vt_twin $master L]
+    utl::info FLW 979 [format "%s made LVT, earliest register %.1f ps" [$inst getName] $earliest]
+    incr slowed
+  }
+}
+
+set after [spread [register_arrivals]]
+utl::info FLW 976 [format "clock gates made SLVT: %d; early leaf buffers made LVT: %d" $gates $slowed]
+utl::info FLW 977 [format "register clock arrival at SS, mean, earliest and latest: %.1f, %.1f, %.1f ps before; %.1f, %.1f, %.1f ps after" \
+  {*}$before {*}$after]
