@@ -2,11 +2,9 @@ source $::env(FLOW_SCRIPTS)/final_rc.tcl
 
 # CLOCK VT ECO
 # The routed tree is timed with extracted wires, and cells of the tree are swapped for another
-# threshold voltage of the same footprint, so that no cell moves and no wire changes. Every
-# clock gate takes the SLVT cell: the tree builder balances the gated branches against the free
-# ones only by its own estimate, and routing left the gated registers of the memory derivative
-# up to 18 ps after the latest free one. A leaf buffer whose earliest register then comes more
-# than CLOCK_VT_EARLY ps before the registers' mean takes the LVT cell.
+# threshold voltage of the same footprint, so that no cell moves and no wire changes. The tree
+# builder balances the gated branches against the free ones only by its own estimate, and
+# routing left gated registers of the memory derivative up to 18 ps after the latest free one.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
@@ -62,14 +60,45 @@ proc spread {arrivals} {
   return [list $mean [lindex $values 0] [lindex $values end]]
 }
 
-set before [spread [register_arrivals]]
+set arrivals [register_arrivals]
+set before [spread $arrivals]
+lassign $before mean
 
-# GATES
+# LATE GATES
+# A register-group gate whose latest register comes more than CLOCK_VT_LATE ps after the mean
+# takes the SLVT cell. Only the late branches move, so the mean, which the port budgets count
+# from, moves little.
+proc branch_registers {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend pins {*}[branch_registers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend pins [string map {\\ {}} "[$inst getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+set plain_arrivals {}
+dict for {pin arrival} $arrivals {
+  dict set plain_arrivals [string map {\\ {}} $pin] $arrival
+}
 set gates 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match ICG*_ASAP7_75t_R [$master getName]] || [string match ICG*_ASAP7_75t_L [$master getName]]} {
+  if {![string match ICG*_ASAP7_75t_R [$master getName]]} continue
+  set latest ""
+  foreach pin [branch_registers [[$inst findITerm GCLK] getNet]] {
+    if {[dict exists $plain_arrivals $pin]} {
+      set arrival [dict get $plain_arrivals $pin]
+      set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
+    }
+  }
+  if {$latest ne "" && $latest > $mean + $::env(CLOCK_VT_LATE)} {
     $inst swapMaster [vt_twin $master SL]
+    utl::info FLW 974 [format "%s made SLVT, latest register %.1f ps" [$inst getName] $latest]
     incr gates
   }
 }
@@ -103,6 +132,6 @@ foreach inst [$block getInsts] {
 }
 
 set after [spread [register_arrivals]]
-utl::info FLW 976 [format "clock gates made SLVT: %d; early leaf buffers made LVT: %d" $gates $slowed]
+utl::info FLW 976 [format "late clock gates made SLVT: %d; early leaf buffers made LVT: %d" $gates $slowed]
 utl::info FLW 977 [format "register clock arrival at SS, mean, earliest and latest: %.1f, %.1f, %.1f ps before; %.1f, %.1f, %.1f ps after" \
   {*}$before {*}$after]

@@ -33,8 +33,10 @@ export TEST_MODE_HOLD = 1
 
 # FINISH
 # The routed tree is evened out by threshold voltage alone, with no cell moved and no wire
-# changed: every clock gate takes the SLVT cell, and a leaf buffer whose earliest register then
-# comes more than 10 ps before the registers' mean at SS the LVT cell. The tree builder had
-# left the gated registers up to 18 ps after the latest free one.
+# changed: a register-group gate whose latest register comes more than 12 ps after the
+# registers' mean at SS takes the SLVT cell, and a leaf buffer whose earliest register then
+# comes more than 10 ps before the mean the LVT cell. The tree builder had left the gated
+# registers up to 18 ps after the latest free one.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)clock_vt.tcl
+export CLOCK_VT_LATE = 12
 export CLOCK_VT_EARLY = 10
