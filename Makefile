@@ -279,19 +279,31 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
-NETLIST_SIM := $(CELL_MODELS) $(SRAM_MODEL) $(FINAL_NETLIST)
+NETLIST_SIM = $(CELL_MODELS) $(GATE_MODELS) $(SRAM_MODEL) $(FINAL_NETLIST)
 
 $(CELL_MODELS):
 	mkdir -p $(dir $@)
 	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
-scan: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan/scan_shift_tb.sv
+# The kit models its clock gates in RVT alone, and Liberty gives them no function, so the LVT and
+# SLVT gates that a level's clock Vt ECO uses are run-time copies of the RVT models, renamed.
+GATE_MODELS := $(BUILD)/sim/clock_gates_vt.v
+KIT_SEQ_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(GATE_MODELS): $(KIT_SEQ_MODELS)
+	mkdir -p $(dir $@)
+	for vt in L SL; do \
+	  awk '/^module ICG.*_ASAP7_75t_R /,/^endmodule/' $< | sed "s/_ASAP7_75t_R /_ASAP7_75t_$$vt /"; \
+	done > $@
+	grep -q "^module ICGx5_ASAP7_75t_SL " $@
+
+scan: $(FINAL_NETLIST) $(CELL_MODELS) $(GATE_MODELS) tests/scan/scan_shift_tb.sv
 	mkdir -p $(SIM_DIR)
 	$(SIMULATE_NETLIST) $(NETLIST_SIM) tests/scan/scan_shift_tb.sv --top scan_shift_tb > $(SIM_DIR)/scan.log 2>&1; \
 	  status=$$?; grep -E "^chain|^SCAN" $(SIM_DIR)/scan.log; \
 	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SIM_DIR)/scan.log
 
-xprop: $(FINAL_NETLIST) $(CELL_MODELS) tests/xprop/reset_xprop_tb.sv
+xprop: $(FINAL_NETLIST) $(CELL_MODELS) $(GATE_MODELS) tests/xprop/reset_xprop_tb.sv
 	mkdir -p $(SIM_DIR)
 	$(SIMULATE_NETLIST) $(NETLIST_SIM) tests/xprop/reset_xprop_tb.sv --top reset_xprop_tb > $(SIM_DIR)/xprop.log 2>&1; \
 	  status=$$?; grep -E "^cycle|^XPROP" $(SIM_DIR)/xprop.log; \
