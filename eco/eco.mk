@@ -74,8 +74,11 @@ $(A1_ODB): $(FINAL_DEF) $(call content,$(A1_SCRIPTS))
 	  || { tail -5 $(A1_REPORTS)/eco.log; exit 1; }
 	grep -E "FLW-09(6[0-9]|7[0-9])" $(A1_REPORTS)/eco.log
 
+# The final report of the respin takes the supply-layer settings alone: a level's clock Vt ECO
+# ran on its own routed database, and running it again here would swap cells, which a
+# metal-only respin may not.
 $(A1_FINAL_DEF): $(A1_ODB)
-	$(LAYOUT) FLOW_VARIANT=$(A1_VARIANT) do-6_report
+	$(LAYOUT) FLOW_VARIANT=$(A1_VARIANT) PRE_FINAL_REPORT_TCL=$(PROJECT)/flow/final_rc.tcl do-6_report
 
 $(A1_FINAL_GDS): $(A1_FINAL_DEF)
 	$(LAYOUT) FLOW_VARIANT=$(A1_VARIANT) do-gds
