@@ -53,6 +53,24 @@ rainwater_pb_g12,setup_slack_ns,0.063348
 rainwater_pb_g12,synth_cells,25168
 rainwater_pb_g12,timed_endpoints,55407
 rainwater_pb_g12,wire_length_um,707710
+rainwater_pb_m64,bench_read_gbps,271.5
+rainwater_pb_m64,bench_read_latency_cycles,6
+rainwater_pb_m64,bench_window_end_ns,4428.8
+rainwater_pb_m64,bench_window_start_ns,656.8
+rainwater_pb_m64,bench_write_gbps,271.5
+rainwater_pb_m64,cell_area_um2,6048.69
+rainwater_pb_m64,core_area_um2,48258
+rainwater_pb_m64,die_area_um2,50203.3
+rainwater_pb_m64,excepted_endpoints,20994
+rainwater_pb_m64,exceptions,15
+rainwater_pb_m64,hold_slack_ns,0.001173
+rainwater_pb_m64,max_delays_ns,14.943
+rainwater_pb_m64,period_ns,0.943
+rainwater_pb_m64,power_mw,153.546
+rainwater_pb_m64,setup_slack_ns,0.138494
+rainwater_pb_m64,synth_cells,25164
+rainwater_pb_m64,timed_endpoints,55647
+rainwater_pb_m64,wire_length_um,688646
 rainwater_pb_n80,bench_read_gbps,271.5
 rainwater_pb_n80,bench_read_latency_cycles,6
 rainwater_pb_n80,bench_window_end_ns,4428.8
