@@ -16,17 +16,21 @@ foreach {name inst} [list read_wait_q $read_wait wait_seen_clear $clear snapshot
 set read_wait_n [[$read_wait findITerm QN] getNet]
 set clear_n [[$clear findITerm QN] getNet]
 
-# The reset is the AND of the synchronizer's QN and the bypass term. Of the buffers that
+# The reset is the AND of the synchronizer's QN and the bypass term, one gate that reads QN:
+# an AND2, or an OA21 where synthesis merged the bypass term's OR into it. Of the buffers that
 # copy it, the one nearest the tracker drives the new gate.
-set reset_gate ""
+set reset_gates {}
 foreach reader [[[$stage2 findITerm QN] getNet] getITerms] {
-  if {[$reader isInputSignal] && [string match AND2* [[[$reader getInst] getMaster] getName]]} {
-    set reset_gate [$reader getInst]
+  set master [[[$reader getInst] getMaster] getName]
+  if {[$reader isInputSignal] && ![regexp {^(DFF|SDF)} $master]} {
+    lappend reset_gates [$reader getInst]
   }
 }
-if {$reset_gate eq ""} {
-  utl::error FLW 966 "the reset gate after u_main_reset.stage2 is not an AND2"
+if {[llength $reset_gates] != 1 ||
+    ![regexp {^(AND2|OA21)x} [[[lindex $reset_gates 0] getMaster] getName]]} {
+  utl::error FLW 966 "u_main_reset.stage2 drives [llength $reset_gates] gates, not one AND2 or OA21"
 }
+set reset_gate [lindex $reset_gates 0]
 lassign [centre $read_wait] tx ty
 set reset [[$reset_gate findITerm Y] getNet]
 set reset_distance 1e18
