@@ -610,3 +610,193 @@ failing cases. The reviewer's findings and what was done with each:
      - the views check reads each abstract on its own and checks its outline; the
        integration notes say that the derivative's views and A0's never share a library
      - views check (outline, pins against A0's abstract); integration notes
+
+Memory derivative
+-----------------
+
+The memory derivative (specification, Memory derivative) was first reviewed
+with the plan, and four faults were found and fixed in the plan before the
+specification's section was written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M64-1
+     - A0's constraints derate ``*/fakeram_256x128`` by name, which matches nothing in the
+       derivative, and the synthesis, equivalence, outline, macro placement, power grid,
+       abstract, timing model, constraint check and ECO timing scripts load or find the
+       256x128 by name, so the 24 new macros would get no derate, no place or no supply
+     - high
+     - the level has its own ``func`` and ``shift`` constraints, equal to A0's but for the
+       derate's cell name; every script takes the macro's name, LEF and Liberty from the
+       level's ``SRAM_MACRO`` setting, with A0's value as the default
+     - the derivative's constraint check (both modes match the design) and its sign-off
+       ``sdc``, ``constrained`` and ``grid`` checks; A0's synthesized netlist and routed DEF
+       unchanged (same checksums)
+   * - M64-2
+     - One gate for both macros of a wrapper drives two clock pins 42 um apart (about
+       56 fF), and makes the SRAM branch 40 to 65 ps longer where A0's insertion is 295 ps
+       of 300
+     - high
+     - one x5 gate per macro, the two of a wrapper enabled by its command flop, with A0's
+       SRAM lead asked on all 24 macros
+     - the SRAM gate test on the derivative's RTL (24 macros, nine bad wrappers caught), the
+       cell check (24 macros behind gates of their own) and the timing check's SRAM leads
+   * - M64-3
+     - The derivative draws about 1.74 times A0's current through the same M9 pins, and the
+       drop had been guessed without the grade's map
+     - medium
+     - the drop was predicted from the measured maps of A0, the grade and the narrow
+       derivative before the level had a drop figure; the block keeps 3% per rail; the
+       integration notes give the current per rail and the chip's share
+     - the derivative's closure record (prediction and measured drop), its sign-off IR check
+       and the integration notes
+   * - M64-4
+     - Abutted halves put two 0.096 um M4 supply stripes 0.048 um apart, under M4's
+       0.072 um beside a wide wire, and the macros have no GDS for the DRC to see it
+     - low
+     - each upper macro sits one M4 pitch higher (42.048 um above the lower one), taken from
+       the middle channel (16.584 um)
+     - the floorplan check's stacking gap from the macros' own M4 supply shapes (0.096 um
+       apart on all twelve stacks), which fails on an abutted stack
+       (``make GRADE=m64 check-floorplan-faults``)
+
+The specification's section was then given to one reviewer with no part in
+it, with only the requirements and the changed specification, hunting
+failing cases. The reviewer's findings and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M64R-1
+     - The block keeps the whole 3% of static drop, so a block at 2.9% would leave the chip
+       0.1% at 1.74 times A0's current
+     - medium
+     - not changed: the plan keeps 3% for the block, because the grid's levers over the
+       macro columns are M5 and M6 straps on the bus tracks. The measured drop, the current
+       on each rail at the M9 pins and the chip's share (3% less the measured drop) are in
+       the integration notes, as a split that the chip can size its grid for
+     - sign-off IR check on the derivative; integration notes, Memory derivative
+   * - M64R-2
+     - The tree's insertion with 24 early SRAM sinks was asserted, not shown; the clock
+       pins of a stack are 42 um apart, and 12 of the 24 sit 42 um from A0's gate place
+     - medium
+     - the first layout placed the 24 gates and built the tree; it missed (316.4 ps
+       insertion, 38.7 ps skew), and the grade's and the narrow derivative's x5 gates and
+       x24 trunk buffers brought it to 305.7 and 37.8 ps; four further tree settings came
+       out worse. Both stay open (README, Status)
+     - the own timing check on the derivative; the closure record, Clock tree
+   * - M64R-3
+     - The tree step that asks the SRAM pins to be early was not among the scripts that
+       take the macro from the settings; a query that misses macros would leave their
+       inputs to hold buffers without a word
+     - medium
+     - the step finds the macros by class and stops unless it finds twelve places of
+       ``MACRO_STACK`` macros (``FLW-0961``); it found 24 in every derivative layout
+     - the tree step's log; the timing check's SRAM leads on all 24 macros
+   * - M64R-4
+     - The shared scripts change, and only A0's netlist was to be guarded, so a refactor
+       could move A0's macros and break A1's metal-only premise
+     - medium
+     - every setting keeps A0's value as its default; A0 rebuilt from the changed scripts
+       gave the same routed DEF as release 1.3 (its GDS differs only in the time stamps of
+       its structures); the release run rebuilds A0, A1, the grade and the narrow derivative
+       and checks each against its release 1.3 record
+     - A0's rebuilt DEF checksum (closure record); the release run's record and rebuilt
+       checks
+   * - M64R-5
+     - The SRAM power figures rest on the typical-only view and were not marked as
+       estimates, and the 17.3 mW was not said to hold the leakage
+     - low
+     - the specification marks them as estimates and says that the 17.3 mW is the clock-edge
+       energy and the leakage of twelve macros (about 1.44 mW each)
+     - specification, Memory derivative, Power and current
+
+Memory derivative clock Vt ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of the derivative is evened out after routing by threshold voltage
+alone (specification, Memory derivative, How the derivative closes). That
+change was given to one reviewer with no part in it, with only the
+requirements and the changed specification. Its first text did not say that
+the tree's buffers are SLVT cells and that early sinks are left out, and
+several findings rest on the opposite reading; the answers give the measured
+figures of the closing layout (run ``record_m64``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M64T-1
+     - Taking the tree's leaf buffers to LVT makes early registers earlier, since LVT is faster
+       than RVT
+     - high
+     - no change: the tree's buffers are SLVT cells (``CTS_BUF_LIST``), so the LVT cell is the
+       slower one; the specification now says so. The earliest register moved from 245.2 to
+       249.0 ps
+     - own timing check, skew 27.7 ps at SS (38.1 before the ECO)
+   * - M64T-2
+     - An SLVT gate moves its group by 24 to 27 ps at SS and overshoots an error of 12 to
+       18 ps, so skew grows
+     - high
+     - measured: making every gate SLVT moved the gated registers by about 13 ps at SS (the
+       mean from 264.9 to 251.7 ps), since the gates drive x24 buffers at small load; the
+       rule takes only groups more than 12 ps late, and the latest register moved from 283.3
+       to 276.6 ps; the leaf rule runs after the gates are swapped
+     - own timing check at SS and FF (skew 27.7 and 21.5 ps)
+   * - M64T-3
+     - The leaf rule catches all 548 port registers, which are early on purpose, and widens
+       their lead
+     - high
+     - no change: the port registers and the SRAM clock pins were already left out of the
+       mean and of both rules; the specification now says so. Port-register leads 17.6 to
+       36.0 ps at SS and 6.3 to 18.1 ps at FF
+     - own timing check, port-register and SRAM leads
+   * - M64T-4
+     - Hold on paths from swapped branches cannot be repaired after the swap
+     - high
+     - the sign-off run times the swapped database in both modes at every corner: worst hold
+       +25.1 ps at SS and +1.2 ps at FF, on the ``wr_data[12]`` input path, which kept the
+       same +1.2 ps before the ECO. A first version that swapped all 96 gates moved the mean
+       by 13 ps and missed that path by 2.4 ps at FF; it was replaced by the late-branch rule
+     - sign-off slack check (run ``record_m64``); closure record, Clock tree
+   * - M64T-5
+     - The registers' mean moves by more than 1 ps and every lead counted from it shrinks;
+       the views must come from the swapped database
+     - medium
+     - measured: the mean moved 0.9 ps (264.9 to 264.0 ps); the SRAM leads are 33.8 to
+       53.3 ps at SS. The constraints, timing models and abstract are written from the final
+       database, after the swap
+     - own timing check; views check 31 of 31 (models within 0.5 ps of the timer)
+   * - M64T-6
+     - A swapped change-1 endpoint loses margin, and a late change would swap cells again,
+       which a metal-only respin may not
+     - medium
+     - the flag paths keep 280.0 ps on the swapped database; the respin's final report now
+       takes the supply-layer settings alone, so the step never runs on a late change
+     - own timing check (flag paths); the derivative's late-change trial (layer comparison)
+   * - M64T-7
+     - The swap list might change from build to build near the thresholds
+     - low
+     - the build repeats: the same layout came out at four and at eight threads, the step
+       lists every swapped cell in the final report's log, and a rebuild from a clean
+       checkout is compared with the record in the release run. The list is not a committed
+       setting (listed)
+     - the release run's record check

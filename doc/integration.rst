@@ -203,6 +203,60 @@ chains loaded. Within a chain the flops follow the clock tree's branches, and
 each chain starts and ends beside its scan ports; the SRAM contents are
 undefined after a shift, because every macro sees every shift edge.
 
+Scan chain view
+~~~~~~~~~~~~~~~
+
+Each level has a chain view in ``views/``, which ``make chain-view`` traces
+from the scan ports on the level's final layout (``scripts/chain_view.tcl``).
+The view follows every chain from ``scan_in[N]`` through the SI pins and the
+QN outputs of its flops to ``scan_out[N]``, passing buffers, inverters and
+lockup latches. The script stops with an error on a chain that misses its scan
+output, a scan flop on no chain, a loop, a fork or any other cell on a shift
+path. Every sign-off run compares the committed view with the one just built.
+
+The view is a CSV file. Its first line names the make target and script that
+wrote it, and the comment lines after it give the format. Each line below them
+is one record, and the first field gives its kind:
+
+=============  ==================================================================
+record         fields after the kind
+=============  ==================================================================
+``chain``      chain, scan-in port, scan-out port, clock, length in flops,
+               ``inverting`` or ``non-inverting`` from scan-in to scan-out
+``flop``       chain, position (1 next to scan-in), instance, cell, and 1 where
+               the flop holds the complement of the bit shifted in
+``lockup``     chain, position of the flop before the latch, instance, cell, clock
+``unscanned``  instance, cell, clock
+=============  ==================================================================
+
+A chain's flop records follow its chain record in shift order. Instance
+names are those of the final netlist, without escapes. ``scan_en`` is the
+shift enable of every chain, high to shift.
+
+Every level has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``, and no
+lockup latch. The seven flops outside the chains are the four reset
+synchronizer stages and the three ready flops. The inverters on the shift
+paths come in pairs, so a chain inverts exactly when its length is odd, and a
+flop holds the complement of the bit shifted in at every even position.
+
+=========  ================================  ======  ====================================================
+level      file                              flops   length of chains 0 to 8
+=========  ================================  ======  ====================================================
+A0, A1     ``rainwater_pb_chains.csv``       10,186  1,243  1,257  1,251  1,242  1,248  1,249  1,245  1,266  185
+g12        ``rainwater_pb_g12_chains.csv``   10,203  1,278  1,246  1,251  1,247  1,243  1,250  1,252  1,251  185
+n80        ``rainwater_pb_n80_chains.csv``   10,212  1,269  1,258  1,257  1,243  1,256  1,253  1,252  1,239  185
+m64        ``rainwater_pb_m64_chains.csv``   10,191  1,274  1,239  1,243  1,250  1,250  1,254  1,247  1,249  185
+=========  ================================  ======  ====================================================
+
+``make check-chains`` compares each chain's length and polarity in the view
+with the scan test's flush of the same level's final netlist, and fails on any
+difference or on a scan log that is missing, incomplete or older than the
+netlist. ``make check-chains-faults`` shows the check and the tracing script
+failing on bad inputs. A1 is delivered with A0's view. Change 2 takes a spare
+flop that is already on a chain and changes only its D, and ``make a1-chains``
+shows that the chains traced on the A1 layout equal A0's committed view and the
+A1 netlist's scan test.
+
 Speed grade
 -----------
 
@@ -231,8 +285,8 @@ chip's side of each link is shorter by 44 to 54 ps at the grade's period. The
 grade's clock insertion is 256 ps at SS on average and 292 ps at the latest
 register, and its port registers are clocked 18 to 33 ps ahead of that mean
 at SS (2 to 19 ps at FF) in the routed layout. Its nine scan chains follow its
-own clock tree, so their order and inversion differ from A0's; no
-chain-order view is delivered.
+own clock tree, so their order and inversion differ from A0's, and its own
+chain view gives them (Scan chain view).
 
 The grade's timing models agree with the timer on the delivered netlist
 within 0.23 ps on every input setup and hold value at SS, TT and FF (run
@@ -269,8 +323,8 @@ layout, and its clock tree and port-register leads differ (the write and
 request port registers are clocked 15 to 26 ps ahead of the registers' mean at
 SS, 1 to 13 ps at FF). The block's static drop leaves 2.2% of the 3% to the
 chip on each rail at the block's M9 pins. The scan chains follow the
-derivative's own placement, so their order and inversion differ from A0's;
-no chain-order view is delivered.
+derivative's own placement, so their order and inversion differ from A0's,
+and its own chain view gives them (Scan chain view).
 
 Pins
 ~~~~
@@ -432,3 +486,53 @@ pin                    edge   layer  x (um)
 ``commit_addr[0]``     north  M5     114.156
 ``ring_out_data[0]``   south  M5     114.156
 =====================  =====  =====  ========
+
+Memory derivative
+-----------------
+
+The memory derivative ``rainwater_pb_m64`` is A0's block, function,
+constraints, outline and pins for a chip whose memory set has the 256x64
+macro and not the 256x128. Each of A0's twelve macro places holds two
+``fakeram_256x64`` macros stacked in one column, the low bits' macro against
+the core edge and the high bits' one 42.048 um above it (one M4 pitch more
+than abutted, since the macros bring no GDS and their facing M4 supply stripes
+need 0.072 um between them). Each macro is clocked through a gate of its own.
+Its views are named ``rainwater_pb_m64``; the macro in its abstract and the
+cell in its models keep the name ``rainwater_pb``, so its views and A0's never
+share one library.
+
+=================================  ==============  ==============
+item                               A0              derivative
+=================================  ==============  ==============
+die, pins                          265.63 x 189.0  the same, pins equal to A0's
+``clk`` at SS, port budgets        as A0           the same
+SRAM macros                        12 x 256x128    24 x 256x64
+power (workload, SRAMs assumed)    88.3 mW         153.55 mW
+current on each rail at M9, TT     126.1 mA        219.4 mA
+static IR drop, VDD / VSS          0.86% / 0.93%   1.37% / 1.43%
+chip's share of 3%, VDD / VSS      2.14% / 2.07%   1.63% / 1.57%
+``clk`` insertion at SS, mean      261 ps          264 ps
+``clk`` insertion at SS, latest    295 ps          299 ps
+=================================  ==============  ==============
+
+The SRAM power and current are estimates on the macros' typical-only view,
+with 4 mW assumed for each macro. The chip's grid at the site must be sized
+for this level's current: a grid sized for A0's site, which A0 leaves 2.07%,
+would drop about 1.74 times as much with this block, some 3.6%, and the
+block itself leaves the chip 1.57% on VSS.
+
+The port registers are clocked 18 to 36 ps ahead of the registers' mean at SS
+and 6 to 18 ps at FF in the routed layout. The hold slack at FF is thin on the
+write link: the sign-off run reads +1.2 ps on ``wr_data[12]``, and the open
+timer reads the delivered netlist and constraints 3 ps lower, so a chip using
+the models should allow a few ps of hold on the write link. The tree's clock
+gates on its latest branches are SLVT cells and some leaf buffers LVT cells,
+set after routing (specification, Memory derivative, How the derivative
+closes); the models and the constraints are written after that step.
+
+The scan chains follow the derivative's own placement, nine chains with
+lengths 1,274, 1,239, 1,243, 1,250, 1,250, 1,254, 1,247, 1,249 and 185 flops
+(10,191 in all), given by its chain view ``rainwater_pb_m64_chains.csv``
+(Scan chain view). The late changes were tried on a copy of the routed
+derivative as on A0, so a respin of it would be built the same way
+(run record Memory derivative closure).

@@ -1154,6 +1154,36 @@ An RTL change beyond the wrapper would need a report that no layout change
 closes the path, and would have to leave the netlists of A0 and the other
 levels unchanged.
 
+How the derivative closes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No RTL change beyond the wrapper was needed. The layout differs from A0's in
+four settings:
+
+* each register-group gate is the x5 cell and each trunk buffer of the tree
+  the x24 cell, as in the speed grade and the narrow derivative, with a skew
+  bound of 20 ps;
+* the shift mode's reset bypass paths get their hold delay in the layout, as
+  in the speed grade;
+* after routing, the tree is evened out by threshold voltage alone, with no
+  cell moved and no wire changed. The gates are RVT cells and the tree's
+  buffers SLVT ones. A register-group gate whose latest register comes more
+  than 12 ps after the registers' mean at SS takes the SLVT cell of its
+  footprint, and then a leaf buffer whose earliest register comes more than
+  10 ps before the mean takes the slower LVT cell. The port registers and
+  the SRAM clock pins, which are early on purpose, are left out of the mean
+  and of both rules. The tree builder balances gated branches against free
+  ones only by its own estimate, and routing left gated registers of the
+  derivative up to 18 ps after the latest free one. Only late branches are
+  swapped, so the registers' mean, which the port budgets count from, moves
+  by less than 1 ps. The sign-off run, the views and the own checks all read
+  the database after the swap; a late change on the derivative never runs
+  the step again, since a metal-only respin may not swap cells;
+* the stacks and the level's macro (``MACRO_STACK``, ``STACK_GAP``,
+  ``SRAM_MACRO``).
+
+The figures of the closing run are in the derivative's closure record.
+
 Views
 ~~~~~
 

@@ -269,6 +269,56 @@ a1-eco a1-equiv a1-layout a1-views a1-timing a1-compare``), judged by the
 equivalence check against the patched RTL; like the grade's, that trial is
 proven, not simulated.
 
+Memory derivative
+-----------------
+
+The derivative's RTL differs from A0's in its SRAM wrapper alone, and the
+locked testbench judges it with the project's model of the 256x64 macro
+(``tb/models/fakeram_256x64.sv``). Its sign-off run repeats the twelve runs,
+coverage and mutants on its own RTL, and ``make GRADE=m64 signoff-level``
+runs the own tests on its RTL and final netlist, each with that model.
+
+``make GRADE=m64 sram-gate`` watches all 24 macros. Besides A0's checks for
+each macro (an edge exactly at the ``clk`` edges with ``ce_in`` high, every
+edge in shift, none through reset before the first operation, the read data
+of back-to-back operations at the macro and at ``rd_data``), it checks that:
+
+* both macros of a wrapper see the same edges in every cycle and mode;
+* each macro's ``ce_in``, ``we_in`` and ``addr_in`` equal the wrapper's;
+* the low macro writes and reads bits 63:0 of the word and the high macro
+  bits 127:64;
+* each macro is clocked through its own gate: each of the 24 gate outputs is
+  forced high for 50 ps in a quiet low phase, and only the macro behind it
+  may see the edge.
+
+``make GRADE=m64 sram-gate-faults`` plants nine bad wrappers, and the test
+fails each: one gate's enable tied high, both enables taken from the bank
+choice ahead of the command flop, the high macro on ``clk`` without its gate,
+one gate's test enable tied low, the two clocks swapped, the high macro on the
+low gate, both bit halves swapped, and the written or the read halves alone
+swapped. The check of the command pins was seen to fail once, on a copy with
+the high macro's ``addr_in[0]`` tied low, and is not among the planted
+faults. The full-flag and read-set tests reach only into the tracker and run
+unchanged on the derivative's RTL.
+
+The floorplan check holds the space between the stacked macros' M4 supply
+stripes, which the sign-off DRC cannot see without the macros' GDS.
+``make GRADE=m64 check-floorplan-faults`` moves one upper macro down onto its
+lower one, and the check fails on the stacking gap (stripes 0.048 um apart).
+
+Scan chain view
+---------------
+
+``make check-chains`` compares each chain's length and polarity in a level's
+chain view with the scan test's flush of the same final netlist, and fails on
+any difference or a scan log that is missing, cut short or older than the
+netlist. ``make check-chains-faults`` feeds it ten bad inputs, each caught: a
+view without one flop, a view one flop short that agrees with itself, a
+chain's polarity turned, no log, a log cut before its last chain, a log older
+than the netlist, and four bad layouts for the tracing script (a scan input
+tied low, two flops shifting into each other, an AND gate in a shift path and
+a scan output taken from the middle of its chain).
+
 Read set
 --------
 
@@ -296,3 +346,5 @@ Open points
   the most entries. Only the case with three full banks tells A0 from A1.
 * The SRAM gate test runs on the RTL only, so it does not see the gates'
   placement or the early clock that the tree gives them.
+* The derivative's late-change trial, like the grade's and the narrow
+  derivative's, is proven, not simulated.
