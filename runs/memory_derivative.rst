@@ -337,3 +337,48 @@ Levers
 Failed or left out: skew bounds of 12 and 30, SRAM leads of 25 and 45 ps
 asked, leaf buffers sized by arrival right after the tree, copies of clock
 gates, more buffer sizes, and every gate made SLVT (table above).
+
+Late changes on the derivative
+------------------------------
+
+Both A1 change scripts ran on a copy of the routed derivative (``make
+GRADE=m64 a1-eco a1-equiv a1-layout a1-views a1-timing a1-compare``, run
+``m64_a1_trial``, on the layout of ``record_m64``), as a trial and not a
+level.
+
+* The first try stopped in change 2: the derivative's synthesis had merged
+  the reset bypass term's OR into an OA21 after the main synchronizer, where
+  the script looked for an AND2. The script now takes the one gate that reads
+  the synchronizer's output, an AND2 or an OA21 (commit 8c3fd8f).
+* Change 1 took 12 spare cells and change 2 took 5, 40 nets routed again.
+  The change-1 spares stand within 8.8 um of their bank's flags.
+* Equivalence with the patched RTL: **EQUIVALENT** (exit 0, mode replace,
+  registers free, ``scan_en`` held at 0).
+* The worst flag path through the added nets keeps 214.3 ps of setup at SS
+  (943 ps), the whole tracker loop 154.2 ps, and hold through the added nets
+  94.3 ps at SS.
+* Layer comparison: 42 layers compared, 0 base layers differ, so no cell was
+  added, moved or swapped.
+* The respin's final report took the supply-layer settings alone; the clock
+  Vt ECO did not run again on it.
+
+Views
+-----
+
+``make GRADE=m64 check-views`` passes 31 of 31: the abstract's outline,
+ports, edges, layers and reserved M7 tracks, its 1,198 pins equal to A0's
+abstract, each model's input setup and hold within 0.5 ps of the timer at
+SS, TT and FF, and the delivered constraints within 3 ps of the project's.
+The chain view lists nine chains of 10,191 flops, equal to the scan flush of
+the final netlist (``make GRADE=m64 check-chains``, 22 of 22).
+
+Levels built again
+------------------
+
+The changed scripts keep A0's values as defaults. A0 built again from them
+gave the same routed DEF as release 1.3 (checksum f3dabe41), with a GDS that
+differs only in the time stamps of its structures; the speed grade and the
+narrow derivative built again gave the same DEFs as release 1.3 (a5efe415 and
+34617225), and A1, built again on A0 with the changed change-2 script and the
+respin's final report, the same DEF as release 1.3's A1 (0fab968d). These
+rebuilds ran at four threads, which gives the same layouts as eight.
