@@ -413,8 +413,10 @@ the section was committed.
      - low
      - the delivered constraints are written by the timer with the port reference resolved,
        so they need no helper; the shift view is written from A0's shift constraints on the
-       grade's layout; no chain-order view is delivered for either level (listed)
-     - views check (each delivered SDC read and timed on the delivered netlist)
+       grade's layout; no chain-order view was delivered for either level at first, and
+       every level has a scan chain view since release 1.4
+     - views check (each delivered SDC read and timed on the delivered netlist);
+       ``make check-chains`` on each level
    * - SGR-7
      - A grade miss would leave the whole sign-off open where A0 and A1 pass
      - low

@@ -155,7 +155,7 @@ in sign-off's current map) and about 219 mA for the derivative (153.6 mW at
 Static drop measured
 --------------------
 
-The first sign-off run of the derivative (v2's layout) measured 1.26% on VDD
+The first sign-off run of the derivative (run ``m64_v2_signoff``) measured 1.26% on VDD
 and 1.42% on VSS, and run ``record_m64`` 1.37% (9.62 mV) and 1.43%
 (10.03 mV), both at ``clkbuf_5_4__f_clk`` (82.35, 62.37 um): above the
 predicted range of 0.93 to 1.09% and below the tail of 1.87%. We split the
@@ -258,9 +258,9 @@ with 730 edges, 16 of them in the pin channels, and none over the tracks.
 The first layout met setup (the tree step's repair found no violation) and
 every own check but three of the timing check: skew 38.7 ps at SS against
 30, insertion 316.4 ps against 300, and the SRAM leads 26.1 to 63.3 ps
-against at least 30 (Clock tree). Its sign-off run failed one item: removal
-in the shift mode at FF, -10.4 ps from ``ring_rst_n`` to
-``u_ring.ring_ready`` (Levers).
+against at least 30 (Clock tree). The first sign-off run, on the second
+layout (v2), failed one item: removal in the shift mode at FF, -10.4 ps from
+``ring_rst_n`` to ``u_ring.ring_ready`` (Levers).
 
 Clock tree
 ----------
@@ -382,3 +382,30 @@ narrow derivative built again gave the same DEFs as release 1.3 (a5efe415 and
 34617225), and A1, built again on A0 with the changed change-2 script and the
 respin's final report, the same DEF as release 1.3's A1 (0fab968d). These
 rebuilds ran at four threads, which gives the same layouts as eight.
+
+DRC
+---
+
+The sign-off run and two further draws checked 185 of the die's 513 windows
+with no marker (run record DRC coverage, Memory derivative); the derivative
+is open at that figure, as the other levels are at theirs.
+
+Not run and open
+----------------
+
+* The congestion map by layer and region was read at the first global route
+  (v1) and at the closing one (v9); the tree trials between them change
+  nothing before the tree and were judged by the timing check alone.
+* The hold slack at FF is +1.2 ps at sign-off, on the ``wr_data[12]`` input,
+  and the open timer reads it 3 ps lower on the delivered views; a hold margin
+  on the write-link inputs was not tried, since the narrow derivative's
+  record shows that a wider hold margin at the last repair adds thousands of
+  buffers.
+* Insertion (298.9 ps) and skew (27.7 ps) hold their targets by 1.1 and
+  2.3 ps. The swap list of the clock Vt ECO is computed in each build, not a
+  committed setting; the build repeats it (same layout at four and at eight
+  threads, and in the release run).
+* A stack at the end of each long rail stub, which would bring the drop
+  towards the macro columns' floor, was not built.
+* The late-change trial is proven, not simulated.
+* Every SRAM figure rests on the typical-only macro view and is an estimate.

@@ -59,3 +59,11 @@ release_1_3,sign-off (release),134.6,0,16.3,0 (967 gcell edges over derating),0,
 release_1_3_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,release_1_3.rst
 release_1_3_g12,sign-off (release),63.3,0,10.0,0 (914 gcell edges over derating),0,22885,32975,201.1,47.2,release_1_3.rst
 release_1_3_n80,sign-off (release),127.2,0,1.8,0 (497 gcell edges over derating),0,22902,33161,275.6,59.4,release_1_3.rst
+m64_v1,layout (memory derivative),,,,0 (1011 gcell edges over derating),0,,,305.4,47.1,memory_derivative.rst
+m64_v2_signoff,sign-off (memory derivative),165.5,0,-10.4,,0,22888,,307.3,47.1,memory_derivative.rst
+m64_v7,sign-off (memory derivative),138.5,0,1.2,0 (730 gcell edges over derating),0,22902,,280.0,47.1,memory_derivative.rst
+m64_v8,sign-off (memory derivative),,,-2.4,0 (730 gcell edges over derating),0,22902,,279.9,47.1,memory_derivative.rst
+record_m64,sign-off (memory derivative),138.5,0,1.2,0 (730 gcell edges over derating),0,22902,32671,280.0,47.1,memory_derivative.rst
+m64_a1_trial,late-change trial (memory derivative),,,94.3,,,,,214.3,,memory_derivative.rst
+m64_drc_seed1,DRC draw (memory derivative),,,,,0,,,,,drc_coverage.rst
+m64_drc_seed2,DRC draw (memory derivative),,,,,0,,,,,drc_coverage.rst
