@@ -101,8 +101,9 @@ drc-coverage`` fails for the 264 windows left.
 Memory derivative
 -----------------
 
-The memory derivative's sign-off run ``record_m64`` and seeds 1 and 2 (``make
-GRADE=m64 drc-draws DRC_SEEDS="1 2"``, then ``make GRADE=m64 drc-coverage``),
+The memory derivative's sign-off run ``record_m64`` and seeds 1 to 4 (``make
+GRADE=m64 drc-draws DRC_SEEDS="1 2"`` and ``DRC_SEEDS="3 4"``, then ``make
+GRADE=m64 drc-coverage``),
 on the layout of run ``record_m64``. Its die is A0's, with 513 windows, and
 the deck runs on 101 to 103 of them a draw:
 
@@ -112,10 +113,13 @@ run                  windows  new windows  markers  covered
 ``record_m64``       101      101          0        101 of 513
 seed 1               102      53           0        154
 seed 2               103      31           0        185
+seed 3               102      14           0        199
+seed 4               103      14           0        213
 ===================  =======  ===========  =======  ===========
 
 Every draw passed with no marker outside the rules that stock blocks break
 too. The macros bring no GDS, so no draw sees the space between the M4
 supply stripes of two stacked macros; the floorplan check holds it (0.096 um
-on all twelve stacks). The derivative is open at 185 of 513 windows (36%),
-and ``make GRADE=m64 drc-coverage`` fails for the 328 windows left.
+on all twelve stacks). The derivative is open at 213 of 513 windows (42%),
+and ``make GRADE=m64 drc-coverage`` fails for the 300 windows left; the
+draws find fewer new windows each time, as on A0.

@@ -386,7 +386,7 @@ rebuilds ran at four threads, which gives the same layouts as eight.
 DRC
 ---
 
-The sign-off run and two further draws checked 185 of the die's 513 windows
+The sign-off run and four further draws checked 213 of the die's 513 windows
 with no marker (run record DRC coverage, Memory derivative); the derivative
 is open at that figure, as the other levels are at theirs.
 

@@ -67,3 +67,5 @@ record_m64,sign-off (memory derivative),138.5,0,1.2,0 (730 gcell edges over dera
 m64_a1_trial,late-change trial (memory derivative),,,94.3,,,,,214.3,,memory_derivative.rst
 m64_drc_seed1,DRC draw (memory derivative),,,,,0,,,,,drc_coverage.rst
 m64_drc_seed2,DRC draw (memory derivative),,,,,0,,,,,drc_coverage.rst
+m64_drc_seed3,DRC draw (memory derivative),,,,,0,,,,,drc_coverage.rst
+m64_drc_seed4,DRC draw (memory derivative),,,,,0,,,,,drc_coverage.rst
