@@ -13,7 +13,8 @@ SIGNOFF PASS, 29 passed, with frozen, antenna, levels, faults and record not
 applicable, and every own check passing once the netlist tests had the
 clock-gate models of the clock Vt ECO (commit 25614b1; scan flush and reset
 test run again on the same netlist). No RTL change beyond the wrapper was
-needed.
+needed. The release run ``release_1_4`` built it again from a clean
+checkout with the same final DEF and figures (run record Release 1.4).
 
 The routed derivative of run ``record_m64`` (``make GRADE=m64
 routed-picture``), each column a stack of the low bits' macro against the
@@ -277,7 +278,7 @@ v3a    as v2, bound 30                                     312.6 ps   40.4    35
 v3b    as v2, SRAM lead 45 ps asked                        308.1 ps   36.3    15.4 to 45.6 ps
 v4     as v2, bound 12 (the speed grade's rule)            319.4 ps   35.3    38.0 to 58.3 ps
 v5     as v2, SRAM lead 25 ps asked                        313.5 ps   39.1    15.1 to 40.4 ps
-v6     as v2, leaf buffers sized by arrival after the tree 309.1 ps   43.7    34.5 to 54.9 ps
+v6     as v2, leaf buffers sized by arrival after tree     309.1 ps   43.7    34.5 to 54.9 ps
 v6b    as v2, the tree builder may copy clock gates        305.7 ps   37.8    34.5 to 53.8 ps
 v6c    as v2, five buffer sizes from x8 to x24             341.5 ps   29.9    40.2 to 57.6 ps
 v6d    as v2, buffers x12, x16f and x24                    324.8 ps   39.9    32.8 to 63.0 ps

@@ -69,3 +69,8 @@ m64_drc_seed1,DRC draw (memory derivative),,,,,0,,,,,drc_coverage.rst
 m64_drc_seed2,DRC draw (memory derivative),,,,,0,,,,,drc_coverage.rst
 m64_drc_seed3,DRC draw (memory derivative),,,,,0,,,,,drc_coverage.rst
 m64_drc_seed4,DRC draw (memory derivative),,,,,0,,,,,drc_coverage.rst
+release_1_4,sign-off (release),134.6,0,16.3,0 (967 gcell edges over derating),0,22891,33513,283.8,47.2,release_1_4.rst
+release_1_4_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,release_1_4.rst
+release_1_4_g12,sign-off (release),63.3,0,10.0,0 (914 gcell edges over derating),0,22885,32975,201.1,47.2,release_1_4.rst
+release_1_4_n80,sign-off (release),127.2,0,1.8,0 (497 gcell edges over derating),0,22902,33161,275.6,59.4,release_1_4.rst
+release_1_4_m64,sign-off (release),138.5,0,1.2,0 (730 gcell edges over derating),0,22902,32671,280.0,47.1,release_1_4.rst
