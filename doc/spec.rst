@@ -1191,3 +1191,141 @@ The derivative is delivered with its own GDS, abstract (its pins equal
 A0's), timing models at SS, TT and FF, netlist, parasitics, constraints of
 both modes, spare-cell map and scan chain view, each named
 ``rainwater_pb_m64`` where A0's is named ``rainwater_pb``.
+
+Revision B
+----------
+
+Revision B (``rainwater_pb_revb``) is the slice's next all-layer revision. It
+has A0's outline, pins, clocks, modes, port budgets and constraint files, and
+A1's function (both late changes). It is built as a functional ECO on all
+layers of the routed A0 database: A1 wires the changes from spare cells with
+every base layer frozen, while revision B takes new library cells for them,
+placed and sized where the logic needs them, and leaves every spare of A0
+unused where it stands. Revision B therefore carries A0's full spare grid for
+its own metal fixes. A0, A1, the speed grade and both derivatives keep their
+layouts. The level is a sixth one, and its name avoids ``b0``, which names
+bank 0.
+
+We chose an ECO over a new layout of the patched RTL because a new layout
+would reopen closure on about 33,500 placed cells to add about twenty gates
+and one flop. The ECO keeps every closed path, the clock tree, the chain
+order, the spare grid and the drop map of A0, and its difference from A0 is
+bounded and can be compared layer by layer.
+
+Function and netlists
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's RTL is A0's RTL with the two change patches of A1 applied to a
+copy, and its model and testbench patch are A1's. A0's RTL, file list and
+netlist stay as they are. The level's design file names the patched RTL, so
+the final netlist is proved against the patched RTL itself as well as
+against the patched RTL's synthesized netlist. A patch derived from that
+netlist cannot then carry a synthesis error past both proofs.
+
+The ECO derives its logic from the patched RTL as follows.
+
+==========================  ===============================================
+patched RTL                 revision B cells
+==========================  ===============================================
+``readable = ~(expired_q    per bank, a NAND2 of the expired and full flags'
+| full_q)``                 QN (unreadable) and an inverter (readable); the
+                            count's gates that read a flag move to the one
+                            whose polarity they need
+``wait_seen`` next state    ``NOR2(reset, AO22(~read_wait_q, ~wait_seen,
+                            ~read_wait_q, clear))``, with ``clear`` an
+                            inverter of the clear pulse's QN
+``snapshot_wait_seen``      D from an inverter of WAIT_SEEN's QN, in place
+                            of the tie cell that loads 0 in A0
+==========================  ===============================================
+
+Here ``reset`` is the main domain's internal reset, high while asserted, taken
+from the copy of it nearest ``read_wait_q``. The urgency ranking,
+``expired_rise`` and the status keep reading the expired flag, as the RTL
+does, because a full bank has the highest occupancy and ranks first anyway.
+Where synthesis shared one gate between the count and other logic (an OR of
+two expired flags, say), the shared gate moves to the count and a copy of it
+with the same inputs drives the readers outside the count.
+
+Change 1 in the layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's two new gates are placed beside its two flags. The NAND2 drives
+three or four count inputs and the inverter, the inverter three or four count
+inputs, all within a few micrometres, so x1 and x2 cells of A0's threshold
+voltage serve. The paths that change 1 lengthens (flag to ``read_wait_q``
+and to the read issue) must keep at least 120 ps at SS, as in A0 and A1.
+
+Change 2 in the layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+WAIT_SEEN is a new SDFH scan flop beside ``read_wait_q``, on the same clock
+leaf (``clknet_leaf_61_clk`` of A0, a free ``clk`` leaf with no gate above
+it). It holds its value through its D logic. Behind a gate whose enable is
+the status registers' events, a wait in a cycle without such an event would
+set D but get no edge, and on a ``ring_clk`` leaf the set would be an
+unsynchronized crossing. Set wins over clear in the same cycle, as in A1.
+
+The flop joins the ``clk`` chain that holds ``read_wait_q`` (chain 7),
+between ``read_wait_q`` and its successor, which are already consecutive in
+it. Chain 7 grows from 1,266 to 1,267 flops and, because an SDFH shifts out
+its complement, turns from non-inverting to inverting. Its scan enable is the
+scan-enable buffer that drives ``read_wait_q``. The ``ring_clk`` chain
+(chain 8), which also passes the register block, is never used, since a
+``clk`` flop between two ``ring_clk`` flops would make a shift-mode race of the
+two trees' insertion difference.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+No cell of A0 moves or is removed, and A0's cells keep their masters. The
+routed database is filled, so the ECO takes out the fillers, places the new
+cells beside the logic that they join with every other cell locked,
+legalizes them alone, puts back every filler that no new cell overlaps under
+its own name and place, and fills what is left of the gaps. The fillers under
+the new cells are the only cells of A0 removed, and the frozen check names
+them as its exception. Taps and spares stay where they are.
+
+The nets whose pins changed lose their wires and are routed again on M2 to
+M7 with A0's layer settings and reserved M7 tracks. The router may move
+other wires to make room, and the count of rerouted nets is reported. The
+stages each save a database:
+
+=========  =============================================  ================
+stage      work                                           database
+=========  =============================================  ================
+place      fillers out, new cells in, legalized, refilled  ``revb_1_place``
+route      incremental global and detailed route           ``6_1_fill``
+finish     A0's final report and GDS steps                 ``6_final``
+=========  =============================================  ================
+
+Timing, clock and spares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B is held to A0's margins: setup at SS, hold at SS and FF in both
+modes, every clock gate's enable at least 100 ps, skew within 30 ps and
+insertion under 300 ps at SS with the extra sink, and A0's SRAM and
+port-register leads. The new flop's hold is timed at FF in both modes, the
+shift mode's new chain segment included.
+
+A0's spare map stands unchanged. The spares' share is taken on revision B's
+own cell area (at least 3%), and each type stays within 20 um of every
+tracker, queue and decoder cell.
+
+Comparison with A0
+~~~~~~~~~~~~~~~~~~
+
+The sign-off run compares the final layout with routed A0 for placement, pins,
+pin order and outline. Its figures (cells added, removed, resized and moved,
+nets rerouted) go into the closure record. A layer comparison of revision B's
+GDS with A0's gives the regions that differ on every layer, and every
+base-layer difference must lie inside a new cell or a removed filler.
+
+Views
+~~~~~
+
+Revision B is delivered with its own GDS, abstract, timing models at SS, TT
+and FF, netlist, parasitics, constraints of both modes, spare-cell map, scan
+chain view and layer comparison, each named ``rainwater_pb_revb``. The
+abstract is written from revision B's layout. Its pins must equal A0's, and
+its obstructions are compared with A0's, each difference listed, since an ECO
+net on an M7 track where A0 had none would change them.
