@@ -520,7 +520,8 @@ copy-views: $(COMMITTED_VIEWS)
 # The abstract's pins, layers and reserved M7 tracks; each model's ports and arcs, and its input
 # setup and hold against the timer on the delivered netlist and parasitics at the same corner;
 # each delivered SDC read on the delivered netlist, against the project's own SDC on the final
-# layout. The timer runs once a corner and mode, so make -j runs them side by side.
+# layout, and its worst setup and hold slack there, which must not be negative. The timer runs
+# once a corner and mode, so make -j runs them side by side.
 VIEW_CHECK := $(FLOW_DIR)/check_views
 VIEW_CORNERS := SS TT FF
 VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/ports_$(corner).tsv) \
@@ -562,28 +563,46 @@ check-views: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py doc/interface.r
 # Bad copies of the views, each of which the check must fail: an M7 obstruction across a
 # reserved track, a model without one setup arc, a model with one setup value 20 ps off,
 # constraints that name a port the netlist does not have, an abstract with one pin moved
-# off A0's place, and for the narrow derivative notes that list clk one M5 pitch off.
+# off A0's place, and for the narrow derivative notes that list clk one M5 pitch off. The
+# early write link lowers the write link's minimum input delays by 20 ps in the delivered SDC
+# and in the project's, and both are timed at FF, so only the negative hold slack fails.
+# A fault counts as caught by a FAIL line that the check of the good views does not print,
+# so a level whose own views already fail an item still shows each fault.
 VIEW_FAULTS := $(VIEW_CHECK)/faults
 
 check-views-faults: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py scripts/view_faults.py scripts/sdc_timing.tcl
-	mkdir -p $(VIEW_FAULTS)/timing
-	python3 scripts/view_faults.py $(VIEWS) $(FINAL_DEF) $(VIEW_FAULTS) $(LEVEL) $(if $(filter n80,$(GRADE)),doc/integration.rst)
+	mkdir -p $(VIEW_FAULTS)/timing $(VIEW_FAULTS)/early_write_timing
+	python3 scripts/view_faults.py $(VIEWS) $(FINAL_DEF) $(VIEW_FAULTS) $(LEVEL) --project-sdc $(MODE_SDC_func) \
+	  $(if $(filter n80,$(GRADE)),--pin-notes doc/integration.rst)
 	cp $(VIEW_TIMING) $(VIEW_FAULTS)/timing/
+	cp $(VIEW_TIMING) $(VIEW_FAULTS)/early_write_timing/
 	CORNER=SS NETLIST=$(VIEWS)/$(LEVEL).v SPEF=$(VIEWS)/$(LEVEL).spef SDC=$(VIEW_FAULTS)/unmatched_port_func.sdc \
 	  OUT=$(VIEW_FAULTS)/timing/delivered_func_SS.tsv FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/sdc_timing.tcl \
 	  > $(VIEW_FAULTS)/unmatched_port_timing.log 2>&1
+	CORNER=FF NETLIST=$(VIEWS)/$(LEVEL).v SPEF=$(VIEWS)/$(LEVEL).spef SDC=$(VIEW_FAULTS)/early_write_func.sdc \
+	  OUT=$(VIEW_FAULTS)/early_write_timing/delivered_func_FF.tsv FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/sdc_timing.tcl \
+	  > $(VIEW_FAULTS)/early_write_timing.log 2>&1 \
+	  || { rm -f $(VIEW_FAULTS)/early_write_timing/delivered_func_FF.tsv; tail -3 $(VIEW_FAULTS)/early_write_timing.log; exit 1; }
+	CORNER=FF DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(VIEW_FAULTS)/early_write_project_func.sdc \
+	  OUT=$(VIEW_FAULTS)/early_write_timing/reference_func_FF.tsv FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/sdc_timing.tcl \
+	  > $(VIEW_FAULTS)/early_write_reference.log 2>&1 \
+	  || { rm -f $(VIEW_FAULTS)/early_write_timing/reference_func_FF.tsv; tail -3 $(VIEW_FAULTS)/early_write_reference.log; exit 1; }
+	$(CHECK_VIEWS) > $(VIEW_FAULTS)/good.log; grep "^FAIL" $(VIEW_FAULTS)/good.log > $(VIEW_FAULTS)/good_failures.txt; \
+	  sed "s/^/good views: /" $(VIEW_FAULTS)/good_failures.txt
 	status=0; \
 	for fault in reserved_track:--lef=$(VIEW_FAULTS)/reserved_track.lef \
 	    missing_arc:--liberty=SS=$(VIEW_FAULTS)/missing_arc_ss.lib \
 	    setup_off:--liberty=FF=$(VIEW_FAULTS)/setup_off_ff.lib \
 	    unmatched_port:--timing=$(VIEW_FAULTS)/timing \
+	    early_write:--timing=$(VIEW_FAULTS)/early_write_timing \
 	    moved_pin:--lef=$(VIEW_FAULTS)/moved_pin.lef$(if $(PIN_CHECK_$(GRADE)),,:--pins-like=views/rainwater_pb.lef) \
 	    $(if $(filter n80,$(GRADE)),table_pin:--pin-table=$(VIEW_FAULTS)/table_pin_notes.rst); do \
 	  name=$${fault%%:*}; \
 	  $(CHECK_VIEWS) $$(echo $${fault#*:} | tr : ' ') > $(VIEW_FAULTS)/$$name.log; \
-	  result=$$?; \
-	  grep "^FAIL" $(VIEW_FAULTS)/$$name.log | sed "s/^/$$name: /"; \
-	  if [ $$result -eq 0 ]; then echo "$$name: not caught"; status=1; fi; \
+	  grep "^FAIL" $(VIEW_FAULTS)/$$name.log | grep -vxF -f $(VIEW_FAULTS)/good_failures.txt \
+	    > $(VIEW_FAULTS)/$$name.failures; \
+	  sed "s/^/$$name: /" $(VIEW_FAULTS)/$$name.failures; \
+	  if [ ! -s $(VIEW_FAULTS)/$$name.failures ]; then echo "$$name: not caught"; status=1; fi; \
 	done; \
 	exit $$status
 

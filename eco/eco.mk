@@ -187,6 +187,47 @@ $(A1_LAYERS): $(FINAL_GDS) $(A1_FINAL_GDS) $(call content,eco/compare_layers.py)
 	$(PYTHON_EXE) eco/compare_layers.py $(FINAL_GDS) $(A1_FINAL_GDS) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $@; \
 	  grep -q "layers compared" $@ || { rm -f $@; exit 1; }
 
+# A1 is handed over with A0's abstract and constraints beside its own models, netlist and
+# parasitics. a1-check-views times that set as check-views times a level's views, with A0's
+# own SDC on A1's routed layout as the reference.
+ifeq ($(GRADE),)
+A1_VIEW_CHECK := $(A1_VIEWS)/check_views
+A1_ROUTED_VIEW := $(A1_RESULTS)/6_final.v
+A1_DELIVERED_SDC := $(VIEWS)/$(LEVEL)
+A1_VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(A1_VIEW_CHECK)/ports_$(corner).tsv) \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(A1_VIEW_CHECK)/delivered_$(mode)_$(corner).tsv \
+  $(A1_VIEW_CHECK)/reference_$(mode)_$(corner).tsv))
+
+.PHONY: a1-check-views
+
+$(A1_ROUTED_VIEW): $(A1_FINAL_DEF)
+
+$(A1_VIEW_CHECK)/ports_%.tsv: $(A1_ROUTED_VIEW) $(A1_SPEF) $(A1_DELIVERED_SDC)_func.sdc $(call content,scripts/port_timing.tcl)
+	mkdir -p $(A1_VIEW_CHECK)
+	CORNER=$* NETLIST=$(A1_ROUTED_VIEW) SPEF=$(A1_SPEF) SDC=$(A1_DELIVERED_SDC)_func.sdc \
+	  OUT=$@ FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/port_timing.tcl > $(A1_VIEW_CHECK)/ports_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(A1_VIEW_CHECK)/ports_$*.log; exit 1; }
+
+$(A1_VIEW_CHECK)/delivered_%.tsv: $(A1_ROUTED_VIEW) $(A1_SPEF) $(A1_DELIVERED_SDC)_func.sdc $(A1_DELIVERED_SDC)_shift.sdc \
+    $(call content,scripts/sdc_timing.tcl)
+	mkdir -p $(A1_VIEW_CHECK)
+	CORNER=$(call split,$*,2) NETLIST=$(A1_ROUTED_VIEW) SPEF=$(A1_SPEF) SDC=$(A1_DELIVERED_SDC)_$(call split,$*,1).sdc \
+	  OUT=$@ FLOW_HOME=$(FLOW_HOME) $(TIMER) scripts/sdc_timing.tcl > $(A1_VIEW_CHECK)/delivered_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(A1_VIEW_CHECK)/delivered_$*.log; exit 1; }
+
+$(A1_VIEW_CHECK)/reference_%.tsv: $(A1_FINAL_DEF) $(A1_SPEF) $(call content,$(SDC) scripts/sdc_timing.tcl)
+	mkdir -p $(A1_VIEW_CHECK)
+	CORNER=$(call split,$*,2) DEF=$(A1_FINAL_DEF) SPEF=$(A1_SPEF) SDC=$(MODE_SDC_$(call split,$*,1)) \
+	  OUT=$@ FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/sdc_timing.tcl > $(A1_VIEW_CHECK)/reference_$*.log 2>&1 \
+	  || { rm -f $@; tail -3 $(A1_VIEW_CHECK)/reference_$*.log; exit 1; }
+
+a1-check-views: $(A1_VIEW_TIMING) $(A1_MODELS) views/$(LEVEL).lef scripts/check_views.py doc/interface.rst
+	$(CHECK_VIEWS) --timing $(A1_VIEW_CHECK) --def $(A1_FINAL_DEF) --lef views/$(LEVEL).lef \
+	  --liberty SS=$(A1_VIEW)_ss.lib --liberty TT=$(A1_VIEW)_tt.lib --liberty FF=$(A1_VIEW)_ff.lib \
+	  > $(A1_VIEW_CHECK)/check_views.log; \
+	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(A1_VIEW_CHECK)/check_views.log; exit $$status
+endif
+
 # A1 EQUIVALENCE
 # The routed A1 netlist, spares and chains included, against the patched RTL.
 A1_ROUTED_NETLIST := $(A1_RESULTS)/routed_equiv.v

@@ -1,7 +1,9 @@
 import argparse
 import bisect
+import math
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 CORNERS = ("SS", "TT", "FF")
@@ -221,6 +223,8 @@ def read_table(path):
 
 def read_figures(path):
     figures = {}
+    if not Path(path).is_file():
+        return figures
     for line in Path(path).read_text().splitlines():
         key, _, value = line.partition("\t")
         figures.setdefault(key, []).append(value)
@@ -310,19 +314,46 @@ def check_abstract(checks, abstract, layout, interface, settings, widths, sram):
                  f"track{short(hits, 2)}")
 
 
-def check_same_pins(checks, abstract, other_path):
-    # A speed grade drops into A0's sites, so each pin has A0's name, direction, layers and shapes.
-    other = read_lef(other_path)[1]
-    ours = abstract[1]
+def pin_differences(ours, other):
     missing = sorted(set(other) - set(ours))
     extra = sorted(set(ours) - set(other))
     differ = sorted(name for name in set(ours) & set(other)
                     if ours[name]["direction"] != other[name]["direction"]
                     or sorted(ours[name]["shapes"]) != sorted(other[name]["shapes"]))
+    return missing, extra, differ
+
+
+def check_same_pins(checks, abstract, other_path):
+    # A speed grade drops into A0's sites, so each pin has A0's name, direction, layers and shapes.
+    other = read_lef(other_path)[1]
+    ours = abstract[1]
+    missing, extra, differ = pin_differences(ours, other)
     checks.check("lef pins equal to the reference", not missing and not extra and not differ and ours,
                  f"{len(ours)} pins against {len(other)} in {Path(other_path).name}: {len(missing)} missing"
                  f"{short(missing)}, {len(extra)} extra{short(extra)}, {len(differ)} with other direction or shapes"
                  f"{short(differ)}")
+
+
+def check_same_obstructions(checks, abstract, lef_path, other_path):
+    # A level that keeps A0's pins may still block other metal inside. Each rectangle that only
+    # one of the two abstracts has is listed for the chip team, and the item fails only where the
+    # pins differ too.
+    _, other_pins, other_obstructions = read_lef(other_path)
+    ours = Counter((layer, box) for layer, boxes in abstract[2].items() for box in boxes)
+    theirs = Counter((layer, box) for layer, boxes in other_obstructions.items() for box in boxes)
+    only_ours = sorted((ours - theirs).elements())
+    only_theirs = sorted((theirs - ours).elements())
+    for owner, shapes in ((Path(lef_path).name, only_ours), (Path(other_path).name, only_theirs)):
+        for layer, box in shapes:
+            print(f"NOTE obstruction only in {owner}: {layer} {' '.join(f'{value:.3f}' for value in box)}")
+    missing, extra, differ = pin_differences(abstract[1], other_pins)
+    pins_hold = bool(not missing and not extra and not differ and abstract[1])
+    layers = sorted({layer for layer, box in only_ours + only_theirs}, key=lambda name: (len(name), name))
+    where = f" on {' '.join(layers)}" if layers else ""
+    checks.check("lef obstructions against the reference", pins_hold,
+                 f"{sum(ours.values())} rectangles against {sum(theirs.values())} in {Path(other_path).name}, "
+                 f"{len(only_ours)} only here and {len(only_theirs)} only there{where}, "
+                 f"pins {'equal to' if pins_hold else 'unlike'} the reference's")
 
 
 def pin_table(path):
@@ -462,20 +493,45 @@ def check_model(checks, corner, lib_path, lef_pins, constraints, ports_path):
                  f"{len(off)} beyond {MODEL_TOLERANCE} ps{short(off, 3)}")
 
 
+def worst_slack(figures, kind):
+    # The timer gives about 1e30 where nothing is timed.
+    try:
+        value = float(figures[kind][0])
+    except (KeyError, IndexError, ValueError):
+        return None
+    return value if math.isfinite(value) and abs(value) < 1e20 else None
+
+
 def check_constraints(checks, timing):
     for mode in MODES:
         for corner in ("SS", "FF"):
-            delivered = read_figures(timing / f"delivered_{mode}_{corner}.tsv")
-            reference = read_figures(timing / f"reference_{mode}_{corner}.tsv")
+            delivered_path = timing / f"delivered_{mode}_{corner}.tsv"
+            reference_path = timing / f"reference_{mode}_{corner}.tsv"
+            delivered = read_figures(delivered_path)
+            reference = read_figures(reference_path)
             warnings = delivered.get("warning", [])
-            checks.check(f"{mode} SDC read at {corner}", delivered["warnings"] == ["0"],
-                         f"{len(warnings)} warnings{short(warnings, 2)}")
+            checks.check(f"{mode} SDC read at {corner}", delivered.get("warnings") == ["0"],
+                         f"{len(warnings)} warnings{short(warnings, 2)}" if "warnings" in delivered
+                         else f"no warning count read from {delivered_path}")
             for kind in ("setup", "hold"):
-                ours = float(delivered[kind][0])
-                theirs = float(reference[kind][0])
-                checks.check(f"{mode} SDC {kind} at {corner}", abs(ours - theirs) <= SDC_TOLERANCE,
-                             f"worst slack {ours:+.2f} ps, {theirs:+.2f} ps from the project's SDC, "
-                             f"within {SDC_TOLERANCE} ps")
+                ours = worst_slack(delivered, kind)
+                theirs = worst_slack(reference, kind)
+                if ours is None or theirs is None:
+                    unread = [str(path) for path, value in ((delivered_path, ours), (reference_path, theirs))
+                              if value is None]
+                    checks.check(f"{mode} SDC {kind} at {corner}", False,
+                                 f"no worst {kind} slack read from {' and '.join(unread)}")
+                else:
+                    checks.check(f"{mode} SDC {kind} at {corner}", abs(ours - theirs) <= SDC_TOLERANCE,
+                                 f"worst slack {ours:+.2f} ps, {theirs:+.2f} ps from the project's SDC, "
+                                 f"within {SDC_TOLERANCE} ps")
+
+                # A chip that times the block with the delivered views sees this slack, whatever
+                # sign-off read on the layout.
+                checks.check(f"{mode} delivered {kind} at {corner}", ours is not None and ours >= 0,
+                             f"worst slack {ours:+.2f} ps on the delivered netlist, parasitics and SDC, "
+                             f"{'not ' if ours >= 0 else ''}negative" if ours is not None
+                             else f"no worst {kind} slack read from {delivered_path}")
 
 
 def main():
@@ -489,6 +545,7 @@ def main():
     parser.add_argument("--lef")
     parser.add_argument("--name", default="rainwater_pb", help="the views' file name")
     parser.add_argument("--pins-like", help="an abstract whose pins this one must equal")
+    parser.add_argument("--obstructions-like", help="an abstract whose obstructions this one is compared with")
     parser.add_argument("--pins-narrow", help="an abstract whose west and east pins this narrower one keeps")
     parser.add_argument("--pin-table", help="the notes that list a narrower level's north and south pins")
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH in place of the built one")
@@ -514,6 +571,8 @@ def main():
         check_same_pins(checks, abstract, arguments.pins_like)
     if arguments.pins_narrow:
         check_narrow_pins(checks, abstract, arguments.pins_narrow, arguments.pin_table)
+    if arguments.obstructions_like:
+        check_same_obstructions(checks, abstract, lef_path, arguments.obstructions_like)
 
     lef_pins = {name: pin for name, pin in abstract[1].items() if pin["use"] not in ("POWER", "GROUND")}
     constraints = read_sdc(views / f"{arguments.name}_func.sdc")

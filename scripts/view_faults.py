@@ -1,3 +1,4 @@
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -11,8 +12,15 @@ def setup_group(text, port):
 
 
 def main():
-    views, def_path, out = (Path(argument) for argument in sys.argv[1:4])
-    name = sys.argv[4] if len(sys.argv) > 4 else "rainwater_pb"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("views", type=Path)
+    parser.add_argument("def_path", type=Path)
+    parser.add_argument("out", type=Path)
+    parser.add_argument("name", nargs="?", default="rainwater_pb")
+    parser.add_argument("--pin-notes", help="the notes that list a narrower level's north and south pins")
+    parser.add_argument("--project-sdc", help="the level's own functional SDC, for the early write link")
+    arguments = parser.parse_args()
+    views, def_path, out, name = arguments.views, arguments.def_path, arguments.out, arguments.name
 
     # RESERVED TRACK
     # One M7 obstruction, 2 um tall, right on a reserved track in the middle of the block.
@@ -68,14 +76,37 @@ def main():
     # TABLE PIN
     # For a level whose north and south pins the notes list, clk one M5 pitch east in a copy of
     # the notes.
-    if len(sys.argv) > 5:
-        text = Path(sys.argv[5]).read_text()
+    if arguments.pin_notes:
+        text = Path(arguments.pin_notes).read_text()
         row = re.search(r"^``clk``\s+north\s+M5\s+([\d.]+)\s*$", text, re.M)
         if not row:
-            sys.exit(f"no row for clk in {sys.argv[5]}")
+            sys.exit(f"no row for clk in {arguments.pin_notes}")
         moved = f"{float(row.group(1)) + 0.048:.3f}"
         (out / "table_pin_notes.rst").write_text(text[:row.start(1)] + moved + text[row.end(1):])
         print(f"table_pin_notes.rst: clk listed at {moved} um, not {row.group(1)}")
+
+    # EARLY WRITE LINK
+    # The write link's minimum input delays 20 ps lower, in the delivered SDC and in a copy of
+    # the level's own. Both move alike, so the delivered figures stay within the comparison's
+    # tolerance of the reference and only the sign of the hold slack at FF shows the fault.
+    if arguments.project_sdc:
+        early = 20.0
+        write_port = r"\[get_ports \{(?:wr_valid|wr_addr\[\d+\]|wr_data\[\d+\])\}\]"
+        text = (views / f"{name}_func.sdc").read_text()
+        text, count = re.subn(rf"^set_input_delay (-?[\d.]+)( .* -min .*{write_port})$",
+                              lambda match: f"set_input_delay {float(match.group(1)) - early:.4f}{match.group(2)}",
+                              text, flags=re.M)
+        if not count:
+            sys.exit("no minimum input delay of the write link in the delivered SDC")
+        (out / "early_write_func.sdc").write_text(text)
+        line = "set_input_delay {*}$main -min 0 $write_inputs"
+        project = Path(arguments.project_sdc).read_text()
+        if line not in project:
+            sys.exit(f"no line '{line}' in {arguments.project_sdc}")
+        project = project.replace(line, line.replace("-min 0", f"-min -{early:g}"))
+        (out / "early_write_project_func.sdc").write_text(project)
+        print(f"early_write_func.sdc: {count} minimum input delays of the write link {early:g} ps lower, "
+              f"and the same in early_write_project_func.sdc")
 
 
 if __name__ == "__main__":
