@@ -1219,8 +1219,9 @@ Revision B's RTL is A0's RTL with the two change patches of A1 applied to a
 copy, and its model and testbench patch are A1's. A0's RTL, file list and
 netlist stay as they are. The level's design file names the patched RTL, so
 the final netlist is proved against the patched RTL itself as well as
-against the patched RTL's synthesized netlist. A patch derived from that
-netlist cannot then carry a synthesis error past both proofs.
+against the patched RTL's synthesized netlist. The new cells are derived from
+the patched RTL, and a synthesis error in the reference netlist cannot pass
+both proofs.
 
 The ECO derives its logic from the patched RTL as follows.
 
@@ -1234,8 +1235,9 @@ patched RTL                 revision B cells
 ``wait_seen`` next state    ``NOR2(reset, AO22(~read_wait_q, ~wait_seen,
                             ~read_wait_q, clear))``, with ``clear`` an
                             inverter of the clear pulse's QN
-``snapshot_wait_seen``      D from an inverter of WAIT_SEEN's QN, in place
-                            of the tie cell that loads 0 in A0
+``snapshot_wait_seen``      D from an inverter of WAIT_SEEN's QN, where A0
+                            loads 0 from a tie cell; the tie cell stays in
+                            place with no load
 ==========================  ===============================================
 
 Here ``reset`` is the main domain's internal reset, high while asserted, taken
@@ -1244,7 +1246,10 @@ from the copy of it nearest ``read_wait_q``. The urgency ranking,
 does, because a full bank has the highest occupancy and ranks first anyway.
 Where synthesis shared one gate between the count and other logic (an OR of
 two expired flags, say), the shared gate moves to the count and a copy of it
-with the same inputs drives the readers outside the count.
+(an AO22 of the same inputs) drives the readers outside the count. The
+script stops where a shared gate reads the flags through another gate, or
+where the copy would itself feed the count, since a one-level copy would
+then carry the full flags into the ranking. A0 has no shared gate.
 
 Change 1 in the layout
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1268,11 +1273,13 @@ unsynchronized crossing. Set wins over clear in the same cycle, as in A1.
 The flop joins the ``clk`` chain that holds ``read_wait_q`` (chain 7),
 between ``read_wait_q`` and its successor, which are already consecutive in
 it. Chain 7 grows from 1,266 to 1,267 flops and, because an SDFH shifts out
-its complement, turns from non-inverting to inverting. Its scan enable is the
-scan-enable buffer that drives ``read_wait_q``. The ``ring_clk`` chain
-(chain 8), which also passes the register block, is never used, since a
-``clk`` flop between two ``ring_clk`` flops would make a shift-mode race of the
-two trees' insertion difference.
+its complement, turns from non-inverting to inverting. Scan patterns for A0
+therefore do not serve revision B and are generated from its own chain
+view. Its scan enable is the scan-enable buffer that drives
+``read_wait_q``. The new flop does not join the ``ring_clk`` chain
+(chain 8), which also passes the register block, since a ``clk`` flop
+between two ``ring_clk`` flops would make a shift-mode race of the two
+trees' insertion difference.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1282,12 +1289,16 @@ routed database is filled, so the ECO takes out the fillers, places the new
 cells beside the logic that they join with every other cell locked,
 legalizes them alone, puts back every filler that no new cell overlaps under
 its own name and place, and fills what is left of the gaps. The fillers under
-the new cells are the only cells of A0 removed, and the frozen check names
-them as its exception. Taps and spares stay where they are.
+the new cells are the only cells of A0 removed. The sign-off frozen check does
+not count fillers, so it needs no exception for them, and the place stage
+lists them. Taps and spares stay where they are.
 
 The nets whose pins changed lose their wires and are routed again on M2 to
-M7 with A0's layer settings and reserved M7 tracks. The router may move
-other wires to make room, and the count of rerouted nets is reported. The
+M7 with A0's layer settings and reserved M7 tracks. Among them are the clock
+leaf of ``read_wait_q``, its scan-enable net and the flags' QN nets, so
+every sink of those nets gets new wire. The own timing check measures skew,
+insertion and hold with the rerouted leaf. The router may move other wires
+to make room, and the count of rerouted nets is reported. The
 stages each save a database:
 
 =========  =============================================  ================
@@ -1302,7 +1313,8 @@ Timing, clock and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision B is held to A0's margins: setup at SS, hold at SS and FF in both
-modes, every clock gate's enable at least 100 ps, skew within 30 ps and
+modes, the change-1 paths (as Age timer and flags defines them) at least
+120 ps at SS, every clock gate's enable at least 100 ps, skew within 30 ps and
 insertion under 300 ps at SS with the extra sink, and A0's SRAM and
 port-register leads. The new flop's hold is timed at FF in both modes, the
 shift mode's new chain segment included.
@@ -1326,6 +1338,8 @@ Views
 Revision B is delivered with its own GDS, abstract, timing models at SS, TT
 and FF, netlist, parasitics, constraints of both modes, spare-cell map, scan
 chain view and layer comparison, each named ``rainwater_pb_revb``. The
-abstract is written from revision B's layout. Its pins must equal A0's, and
+macro in the abstract and the cell in the timing models keep the name
+``rainwater_pb``, so a chip can take revision B in A0's place. The abstract
+is written from revision B's layout. Its pins must equal A0's, and
 its obstructions are compared with A0's, each difference listed, since an ECO
 net on an M7 track where A0 had none would change them.
