@@ -12,25 +12,28 @@ THREADS ?= 8
 # the memory derivative: A0's function in A0's outline and pins with two 256x64 macros in place
 # of each 256x128, with its own SRAM wrapper, file list, constraints and synthesis
 # (flow/m64.mk). Each level's layout settings add to A0's, and its sign-off configuration and
-# views are named after it.
+# views are named after it. revb is revision B, A1's function built as an all-layer ECO on the
+# routed A0 database (eco/revb.mk): it has A0's settings and constraints, the patched RTL's
+# design file and netlist, and its layout in a variant of A0's work folder.
 GRADE ?=
 CLOCK_LEVEL := $(filter g12,$(GRADE))
 MEMORY_LEVEL := $(filter m64,$(GRADE))
+ECO_LEVEL := $(filter revb,$(GRADE))
 SYNTH_LEVEL := $(CLOCK_LEVEL)$(MEMORY_LEVEL)
 LEVEL := rainwater_pb$(if $(GRADE),_$(GRADE))
 LEVEL_DIR := $(if $(GRADE),$(GRADE),wq$(WQ_DEPTH))
-DESIGN_JSON := $(if $(MEMORY_LEVEL),designs/$(LEVEL).json,design.json)
+DESIGN_JSON := $(if $(MEMORY_LEVEL)$(ECO_LEVEL),designs/$(LEVEL).json,design.json)
 FUNC_SDC := constraints/rainwater_pb$(if $(SYNTH_LEVEL),_$(SYNTH_LEVEL))_func.sdc
 SHIFT_SDC := constraints/rainwater_pb$(if $(MEMORY_LEVEL),_$(MEMORY_LEVEL))_shift.sdc
 MODE_SDC_func := $(FUNC_SDC)
 MODE_SDC_shift := $(SHIFT_SDC)
-FLOW_CONFIGS := flow/config.mk $(if $(GRADE),flow/$(GRADE).mk)
+FLOW_CONFIGS := flow/config.mk $(if $(GRADE),$(if $(ECO_LEVEL),,flow/$(GRADE).mk))
 FLOW_CONFIG_FILE := $(lastword $(FLOW_CONFIGS))
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_DIR := $(BUILD)/signoff/$(if $(GRADE),$(GRADE),full)
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
-SYNTH_DIR := $(BUILD)/synth/$(if $(SYNTH_LEVEL),$(SYNTH_LEVEL),wq$(WQ_DEPTH))
+SYNTH_DIR := $(if $(ECO_LEVEL),$(BUILD)/a1/synth,$(BUILD)/synth/$(if $(SYNTH_LEVEL),$(SYNTH_LEVEL),wq$(WQ_DEPTH)))
 
 # The level's SRAM macro and its simulation model. Every script that reads the macro's LEF or
 # Liberty takes its name from the environment.
@@ -40,8 +43,8 @@ STACK_GAP := $(shell sed -n 's/^export STACK_GAP = //p' $(FLOW_CONFIGS) | tail -
 SRAM_MODEL := tb/models/$(SRAM_MACRO).sv
 NETLIST := $(SYNTH_DIR)/rainwater_pb.v
 FLOW_DIR := $(BUILD)/flow/$(LEVEL_DIR)
-RESULTS := $(FLOW_DIR)/results/asap7/rainwater_pb/base
-REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/base
+RESULTS := $(if $(ECO_LEVEL),$(BUILD)/flow/wq$(WQ_DEPTH)/results/asap7/rainwater_pb/revb,$(FLOW_DIR)/results/asap7/rainwater_pb/base)
+REPORTS := $(if $(ECO_LEVEL),$(BUILD)/flow/wq$(WQ_DEPTH)/reports/asap7/rainwater_pb/revb,$(FLOW_DIR)/reports/asap7/rainwater_pb/base)
 
 include tools/tools.mk
 
@@ -69,15 +72,19 @@ COMMITTED_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _
 REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _chains.csv)
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan check-floorplan-faults unit-area early function picture ci signoff-a0 \
-  signoff signoff-level signoff-g12 signoff-n80 signoff-m64 check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults pin-table routed-picture \
+  signoff signoff-level signoff-g12 signoff-n80 signoff-m64 signoff-revb check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults pin-table routed-picture \
   full-flag sram-gate sram-gate-faults read-set read-set-faults drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
 # SYNTHESIS
+# Revision B's layout, netlist and patched sources are built by the rules of A0 and A1, so its
+# make hands them on (see ECO LEVEL below).
 synth: $(NETLIST)
 
+ifeq ($(ECO_LEVEL),)
 $(NETLIST): $(call content,$(RTL) $(FUNC_SDC) tools/synth.tcl)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)
+endif
 
 # CONSTRAINTS
 # Both modes are read against the synthesized netlist. A query that matches nothing or an
@@ -108,10 +115,12 @@ LAYOUT := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFI
   DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_TOOL) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+ifeq ($(ECO_LEVEL),)
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(call content,$(FUNC_SDC))
 	mkdir -p $(RESULTS)
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	cp $(NETLIST) $@
+endif
 
 # The stock flow does not follow the hook scripts, so a change to any of them starts the
 # layout again from the floorplan. The hooks of the clock tree, the global route and the
@@ -123,6 +132,7 @@ FINISH_SOURCES := flow/final_rc.tcl flow/clock_vt.tcl
 VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl flow/constraints_view.tcl
 FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS) $(if $(GRADE),views/rainwater_pb.lef)
 
+ifeq ($(ECO_LEVEL),)
 $(RESULTS)/flow.stamp: $(call content,$(FLOW_SOURCES)) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
 	rm -f $(RESULTS)/[2-6]_* $(RESULTS)/1_synth.*
 	touch $@
@@ -132,12 +142,14 @@ floorplan place: $(RESULTS)/flow.stamp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/flow.stamp
 	$(LAYOUT) place
+endif
 
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage starts from the database that the stage before it saved.
 FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
 
+ifeq ($(ECO_LEVEL),)
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
@@ -157,6 +169,18 @@ $(FINAL_DEF): $(RESULTS)/5_route.odb $(call content,$(FINISH_SOURCES))
 
 $(FINAL_GDS): $(FINAL_DEF)
 	$(LAYOUT) do-gds
+else
+
+# ECO LEVEL
+# The stages that A0's make runs, handed on whenever asked for, so that it judges their inputs.
+$(FINAL_DEF) $(FINAL_GDS): FORCE
+	$(MAKE) GRADE= $@
+
+$(RTL): $(BUILD)/a1/src/patched.stamp ;
+
+# The own checks write their logs into the level's folder, which no layout stage makes here.
+$(shell mkdir -p $(FLOW_DIR))
+endif
 
 FINAL_NETLIST := $(RESULTS)/6_final.v
 FINAL_SPEF := $(RESULTS)/6_final.spef
@@ -230,15 +254,21 @@ picture: $(RESULTS)/3_place.odb
 # Note that make -n runs these recipes too, sign-off runs included, because they call make.
 OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate read-set check-chains
 
+# Revision B has A0's floorplan, which A0's own checks judge. It adds the WAIT_SEEN test on its
+# netlist, A0's spare map and the layer comparison with A0 (eco/revb.mk).
+ifneq ($(ECO_LEVEL),)
+OWN_CHECKS := $(filter-out check-floorplan,$(OWN_CHECKS)) wait-seen revb-spares revb-compare
+endif
+
 # A0 first, then the A1 respin built on it, the speed grade and the two derivatives; each runs
 # whatever the others' verdicts. The views come first, because the sign-off run compares the
 # committed ones with them. SIGNOFF_FLAGS passes --release or --record to every sign-off run.
 signoff:
-	$(MAKE) -k signoff-a0 a1-signoff signoff-g12 signoff-n80 signoff-m64
+	$(MAKE) -k signoff-a0 a1-signoff signoff-g12 signoff-n80 signoff-m64 signoff-revb
 
 signoff-a0: signoff-level
 
-signoff-g12 signoff-n80 signoff-m64:
+signoff-g12 signoff-n80 signoff-m64 signoff-revb:
 	$(MAKE) GRADE=$(subst signoff-,,$@) signoff-level
 
 signoff-level: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
@@ -309,6 +339,57 @@ xprop: $(FINAL_NETLIST) $(CELL_MODELS) $(GATE_MODELS) tests/xprop/reset_xprop_tb
 	  status=$$?; grep -E "^cycle|^XPROP" $(SIM_DIR)/xprop.log; \
 	  [ $$status -eq 0 ] && grep -q "^XPROP PASS" $(SIM_DIR)/xprop.log
 
+# WAIT_SEEN TEST
+# A read waits for one cycle in which no status flag, no clear pulse and no clock gate of the
+# register block but the WAITS counter's is active. STATUS bit 2 must then read 1 through the
+# ring and stay set, read 0 after a clear from the ring, and read 1 after a set and a clear in
+# the same cycle. The gates and flags are found in each netlist by instance name, and the
+# bench includes the probes written from them. Only levels with A1's function pass it.
+WAIT_SEEN_SOURCES := tests/wait_seen/wait_seen_tb.sv tests/wait_seen/netlist.py
+wait_seen_run = python3 tests/wait_seen/netlist.py probes $(1) $(2)/wait_seen_probes.svh > $(2)/wait_seen.log 2>&1 && \
+  $(SIMULATE_NETLIST) +incdir+$(2) $(CELL_MODELS) $(GATE_MODELS) $(SRAM_MODEL) $(1) tests/wait_seen/wait_seen_tb.sv \
+  --top wait_seen_tb >> $(2)/wait_seen.log 2>&1
+
+.PHONY: wait-seen wait-seen-faults
+
+wait-seen: $(FINAL_NETLIST) $(CELL_MODELS) $(GATE_MODELS) $(WAIT_SEEN_SOURCES)
+	mkdir -p $(SIM_DIR)
+	$(call wait_seen_run,$(FINAL_NETLIST),$(SIM_DIR)); \
+	  status=$$?; grep -E "^FAIL|^gate|^wait|^STATUS|^COUNT|^clear|^set|^MISMATCH|^WAIT SEEN" $(SIM_DIR)/wait_seen.log; \
+	  [ $$status -eq 0 ] && grep -q "^WAIT SEEN PASS" $(SIM_DIR)/wait_seen.log
+
+# Bad inputs, each of which the test must fail with a mismatch: A0's final netlist, where STATUS
+# bit 2 reads 0, and copies of FINAL_NETLIST with the WAIT_SEEN flop's clock pin moved below the
+# snapshot's gate or below the WAITS counter's gate. A copy whose clock pin did not move stops
+# the target.
+WAIT_SEEN_FAULTS = $(SIM_DIR)/wait_seen_faults
+WAIT_SEEN_BAD = $(BUILD)/flow/wq$(WQ_DEPTH)/results/asap7/rainwater_pb/base/6_final.v
+
+wait-seen-faults: $(CELL_MODELS) $(GATE_MODELS) $(WAIT_SEEN_SOURCES)
+	status=0; \
+	for fault in no_wait_seen snapshot_clock wait_clock; do \
+	  copy=$(WAIT_SEEN_FAULTS)/$$fault; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  netlist=$$copy/6_final.v; \
+	  case $$fault in \
+	    no_wait_seen) netlist=$(WAIT_SEEN_BAD) ;; \
+	    snapshot_clock) neighbour='^u_csr_cdc\.snapshot_wait_seen\b' ;; \
+	    wait_clock) neighbour='^u_csr_cdc\.waits\[0\]' ;; \
+	  esac; \
+	  if [ $$netlist = $$copy/6_final.v ] && \
+	      ! python3 tests/wait_seen/netlist.py move-clock $(FINAL_NETLIST) $$netlist "$$neighbour" > $$copy/plant.log 2>&1; then \
+	    echo "$$fault: not planted: $$(tail -1 $$copy/plant.log)"; status=1; continue; \
+	  fi; \
+	  if $(call wait_seen_run,$$netlist,$$copy) && grep -q "^WAIT SEEN PASS" $$copy/wait_seen.log; then \
+	    echo "$$fault: not caught"; status=1; \
+	  elif grep -q "^MISMATCH" $$copy/wait_seen.log; then \
+	    echo "$$fault: caught ($$(grep -c "^MISMATCH" $$copy/wait_seen.log) mismatches, first: $$(grep -m1 "^MISMATCH" $$copy/wait_seen.log))"; \
+	  else \
+	    echo "$$fault: failed without a mismatch"; tail -2 $$copy/wait_seen.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # FULL-FLAG TEST
 # No sequence at the ports fills a write queue, so this RTL test holds banks back from draining
 # until the tracker raises their full flags. Ports, bank choice and full flags are checked
@@ -317,6 +398,11 @@ xprop: $(FINAL_NETLIST) $(CELL_MODELS) $(GATE_MODELS) tests/xprop/reset_xprop_tb
 FULL_FLAG_SOURCE = .
 FULL_FLAG_RTL = $(RTL)
 FULL_FLAG_LOG = $(SIM_DIR)/full_flag.log
+
+# Revision B runs A1's patched test on its patched RTL.
+ifneq ($(ECO_LEVEL),)
+FULL_FLAG_SOURCE = $(A1_SOURCE)
+endif
 
 full-flag: $(RTL) $(wildcard model/*) tests/full_flag/full_flag_tb.sv
 
@@ -533,6 +619,7 @@ CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --timing $(VIEW_CH
 PIN_CHECK_g12 := --pins-like views/rainwater_pb.lef
 PIN_CHECK_n80 := --pins-narrow views/rainwater_pb.lef --pin-table doc/integration.rst
 PIN_CHECK_m64 := --pins-like views/rainwater_pb.lef
+PIN_CHECK_revb := --pins-like views/rainwater_pb.lef --obstructions-like views/rainwater_pb.lef
 TIMER := sta -no_splash -exit
 split = $(word $(2),$(subst _, ,$(1)))
 
@@ -727,3 +814,4 @@ congestion:
 	  status=$$?; if [ -f $(CONGESTION) ]; then cat $(CONGESTION); else tail -2 $(FLOW_DIR)/congestion.log; fi; exit $$status
 
 include eco/eco.mk
+include eco/revb.mk

@@ -802,3 +802,130 @@ figures of the closing layout (run ``record_m64``).
        checkout is compared with the record in the release run. The list is not a committed
        setting (listed)
      - the release run's record check
+
+Revision B
+----------
+
+Revision B (specification, Revision B) was first reviewed with the plan, by
+one reviewer with the requirements and the whole plan. Five faults were found
+and fixed in the plan before the specification's section was written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - RB-1
+     - The ECO adds about twenty cells and new fillers; a frozen check that flagged every
+       added cell could never pass
+     - medium
+     - the sign-off frozen check fails only on a start cell moved or removed. No cell of A0
+       moves or changes master; the removed fillers are the only removed cells, and the
+       check does not count fillers, so no exception is listed. The place stage records
+       added, removed and new filler cells and the rerouted nets
+     - sign-off ``frozen`` check of revision B; closure record (17 cells added, 23 fillers
+       removed, 27 new fillers, 36 nets rerouted)
+   * - RB-2
+     - WAIT_SEEN on a gated leaf loses a wait in a cycle with no status event; on a
+       ``ring_clk`` leaf the set is an unsynchronized crossing
+     - medium
+     - the new flop hangs on ``read_wait_q``'s own leaf, which no gate drives (the place
+       stage stops otherwise)
+     - equivalence with the patched RTL; the WAIT_SEEN netlist test on revision B's final
+       netlist; the sign-off crossings check
+   * - RB-3
+     - The chain nearest the tracker can be the ``ring_clk`` chain, which would make a
+       shift-mode race between the two trees
+     - medium
+     - the flop follows ``read_wait_q`` in chain 7 (``clk``), between two flops already
+       consecutive in it
+     - scan flush and chain view (chain 7: 1,267 flops on ``clk``, inverting); hold at FF
+       in shift from the sign-off run
+   * - RB-4
+     - A proof against the synthesized netlist alone lets a synthesis error reach both the
+       ECO and its reference
+     - low
+     - revision B's design file names the patched RTL
+     - sign-off ``equiv`` and ``rtl`` checks of revision B
+   * - RB-5
+     - An ECO net on an unreserved M7 track where A0 had none makes a copied abstract
+       hide a wire
+     - low
+     - revision B's abstract is written from its own layout; its pins must equal A0's and
+       its obstructions are compared with A0's, each difference listed
+     - views check (``--pins-like`` and ``--obstructions-like``); ``[[rebuilt]]`` on the
+       abstract
+
+The specification's section was then given to one reviewer with no part in
+it, with only the requirements and the changed specification, hunting
+failing cases. The reviewer's findings and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - RBS-1
+     - The clock leaf, scan-enable net, reset copy and flag nets that gain a pin are routed
+       again in full, so every sink on them gets new wire; A0 has little insertion headroom
+     - medium
+     - not changed: the router's incremental mode routes a net whole. The specification now
+       says which nets are rerouted, and the own timing check measures the result with the
+       rerouted leaf: skew 25.9 ps SS and 20.8 ps FF, insertion 295.2 ps, the same as A0's
+     - own timing check at SS and FF; sign-off hold at FF in both modes
+   * - RBS-2
+     - Chain 7 turns inverting and one flop longer, so a test program made for A0 fails on
+       every compare of that chain
+     - medium
+     - not changed: the length changes anyway, so A0's patterns cannot serve revision B.
+       The specification and the integration notes say that patterns are generated from
+       revision B's chain view, which gives chain 7 as 1,267 flops, inverting. Driving the
+       successor from the snapshot bit's inverter would have run the shift path 23 um to
+       the snapshot flop and back
+     - chain view against the scan flush (22 of 22)
+   * - RBS-3
+     - A shared gate two levels above the flags would be copied one level deep and carry
+       the full flags into the ranking
+     - medium
+     - the change-1 script stops where a copied gate would itself feed the count, or where
+       a shared gate reads something other than the flags; the specification says so. A0 has
+       no shared gate
+     - the place stage's log (no shared gate); equivalence with the patched RTL
+   * - RBS-4
+     - A moved wire or an ECO net on an unreserved M7 track makes revision B's abstract
+       differ from A0's, and a listed difference fails nothing
+     - medium
+     - measured: the obstruction comparison lists each difference; see the closure record
+       for revision B's count. A chip that takes revision B reads its own abstract
+     - views check of revision B (obstructions against A0's)
+   * - RBS-5
+     - The change-1 paths are named too narrowly, and A0's margin after the added gates is
+       not shown
+     - low
+     - the specification now refers to Age timer and flags for the paths; measured 267.3 ps
+       at SS (A0 and A1 as in their records)
+     - own timing check, flag paths
+   * - RBS-6
+     - The tie cell that loads the snapshot bit in A0 could read as removed, which the
+       frozen check would fail
+     - low
+     - the specification says that it stays in place with no load
+     - sign-off ``frozen`` check
+   * - RBS-7
+     - Wording: chain 8 "never used", a patch "derived from that netlist", and the macro name
+       in the views
+     - low
+     - reworded; the abstract's macro and the models' cell keep the name ``rainwater_pb``
+     - the views check (abstract read with A0's name)
+
+Not checked in these reviews: the reset copy's polarity near ``read_wait_q``
+(the place stage takes the active-high copy of the synchronizer's AND gate,
+as A1's script does), and A0's figures, which the closure record gives.

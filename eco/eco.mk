@@ -2,13 +2,15 @@
 # The A1 RTL, model and testbench are a patched copy in the build folder. The checkout stays A0,
 # so that make still rebuilds the A0 database from it. A1_CHANGES can name one change alone,
 # which gets its own folder and layout variant. With GRADE set, the same changes are tried on
-# the grade's routed database, in the grade's own folders.
+# the grade's routed database, in the grade's own folders. Revision B (GRADE=revb) reads A1's
+# patched sources and netlist, which A0's make builds.
 A1_CHANGES ?= change1 change2
 empty :=
 space := $(empty) $(empty)
 A1_TAG := $(subst $(space),_,$(strip $(A1_CHANGES)))
 A1_SUFFIX := $(if $(filter-out change1_change2,$(A1_TAG)),_$(A1_TAG))
-A1_DIR := $(BUILD)/$(if $(GRADE),$(GRADE)/)a1$(if $(A1_SUFFIX),/$(A1_TAG))
+A1_GRADE := $(filter-out revb,$(GRADE))
+A1_DIR := $(BUILD)/$(if $(A1_GRADE),$(A1_GRADE)/)a1$(if $(A1_SUFFIX),/$(A1_TAG))
 A1_SOURCE := $(A1_DIR)/src
 A1_PATCHES := $(foreach change,$(A1_CHANGES),eco/a1_$(change).patch) eco/a1_bench.patch
 A1_STAMP := $(A1_SOURCE)/patched.stamp
@@ -19,6 +21,7 @@ A1_RTL := $(addprefix $(A1_SOURCE)/,$(RTL))
 
 a1-source: $(A1_STAMP)
 
+ifeq ($(ECO_LEVEL),)
 $(A1_STAMP): $(call content,$(A1_PATCHES) $(RTL) $(wildcard model/* tb/*.sv tb/models/* tests/full_flag/*))
 	rm -rf $(A1_SOURCE)
 	mkdir -p $(A1_SOURCE)/tests
@@ -28,6 +31,7 @@ $(A1_STAMP): $(call content,$(A1_PATCHES) $(RTL) $(wildcard model/* tb/*.sv tb/m
 	  patch -d $(A1_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
+endif
 
 # A1 SYNTHESIS
 # The patched RTL is synthesized with A0's script and settings. Its netlist is the reference of
@@ -37,11 +41,19 @@ A1_NETLIST := $(A1_SYNTH)/rainwater_pb.v
 
 a1-synth: $(A1_NETLIST)
 
+ifeq ($(ECO_LEVEL),)
 $(A1_NETLIST): SYNTH_DIR = $(A1_SYNTH)
 $(A1_NETLIST): RTL = $(A1_RTL)
 $(A1_NETLIST): $(A1_STAMP) $(call content,$(FUNC_SDC) tools/synth.tcl)
 	mkdir -p $(A1_SYNTH)
 	$(SYNTHESIZE)
+else
+$(A1_STAMP): FORCE
+	$(MAKE) GRADE= a1-source
+
+$(A1_NETLIST): FORCE
+	$(MAKE) GRADE= a1-synth
+endif
 
 # A1 EARLY SIGN-OFF
 # A1 is placed only as an ECO on the routed A0 database, which CI does not build, so its early

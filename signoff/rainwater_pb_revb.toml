@@ -1,0 +1,94 @@
+include = "signoff/rainwater_pb.limits.toml"
+name = "rainwater_pb_revb"
+design = "designs/rainwater_pb_revb.json"
+
+[vars]
+variant = "revb"                       # the layout variant that the ECO wrote
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# The patched sources are copied to build/a1/src by make a1-source, and their synthesized netlist
+# is the reference of equiv. The design file names the patched RTL, which rtl compares with the
+# layout as well.
+[files]
+synth = "build/a1/synth/rainwater_pb.v"
+def = "build/flow/wq5/results/asap7/rainwater_pb/$variant/6_final.def"
+gds = "build/flow/wq5/results/asap7/rainwater_pb/$variant/6_final.gds"
+
+# The ECO removes only the fillers under its new cells. The placement item does not count fillers,
+# so it needs no exception for them (a list of the 23 removed fillers under except matched no
+# change); the place stage lists them in removed_fillers.txt of the ECO's report folder.
+[frozen]
+start = "build/flow/wq5/results/asap7/rainwater_pb/base/6_final.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+reason = "revision B is an all-layer ECO on the routed A0 database: no cell of A0 moves or changes master, and the only cells removed are the fillers under the new cells of the two changes, whose sites those cells take"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rainwater_pb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rainwater_pb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops after the floorplan and stitches the chains after the first placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cdc.control_strobe", "u_csr_cdc.status_strobe", "u_csr_cdc.snapshot_request", "u_csr_cdc.snapshot_ack"]
+reason = "the register write strobes, the snapshot request and its acknowledge each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.staged_threshold", "u_csr_cdc.staged_clear"]
+reason = "staged ring writes are held until the synchronized strobe falls, which loads them into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.snapshot_counts", "u_csr_cdc.snapshot_flags", "u_csr_cdc.snapshot_seen", "u_csr_cdc.snapshot_wait_seen", "u_csr_cdc.snapshot_threshold"]
+reason = "the snapshot is held from the capture until the synchronized acknowledge loads the ring copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
+
+# The committed abstract, timing models and chain view equal the ones that make GRADE=revb views
+# writes from revision B's layout.
+[[rebuilt]]
+committed = "views/rainwater_pb_revb.lef"
+built = "build/views/rainwater_pb_revb.lef"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_revb_ss.lib"
+built = "build/views/rainwater_pb_revb_ss.lib"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_revb_tt.lib"
+built = "build/views/rainwater_pb_revb_tt.lib"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_revb_ff.lib"
+built = "build/views/rainwater_pb_revb_ff.lib"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_revb_chains.csv"
+built = "build/views/rainwater_pb_revb_chains.csv"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"            # the sustained window of the workload run
+to_ns = "window_end_ns"
+
+# The write and request port registers are clocked 17 to 30 ps ahead of the registers' mean at SS
+# on purpose, as in A0.
+[[timing.offset]]
+name = ["u_write_in.in_addr*", "u_write_in.in_data*", "u_write_in.in_valid*", "u_tracker.port_request*", "u_tracker.port_valid*"]
+reason = "port registers clocked ahead of the registers' mean for the hold of their inputs"
