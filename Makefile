@@ -554,12 +554,22 @@ $(VIEWS)/$(LEVEL).spef: $(FINAL_SPEF)
 
 # The delivered constraints stand alone: the port delays are written by the timer, counted
 # from a named register clock pin, so they need no helper script.
+ifeq ($(ECO_LEVEL),)
 $(VIEWS)/$(LEVEL)_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) $(call content,$(SDC) flow/constraints_view.tcl)
 	mkdir -p $(VIEWS)
 	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(MODE_SDC_$*) OUT=$@ FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_RUN) flow/constraints_view.tcl > $(VIEWS)/$(LEVEL)_constraints_$*.log 2>&1 \
 	  || { rm -f $@; tail -3 $(VIEWS)/$(LEVEL)_constraints_$*.log; exit 1; }
 	$(call stamp,# Written by make views with flow/constraints_view.tcl)
+else
+# Revision B has A0's constraint files, and its delivered constraints are A0's, port reference
+# pin included, so that a chip times both revisions from one file. Resolved on revision B's own
+# layout they named another register beside the mean at SS, one 4.4 ps off the mean at FF, and
+# the views check read the output paths 4.4 ps apart from the project's SDC there.
+$(VIEWS)/$(LEVEL)_%.sdc: views/rainwater_pb_%.sdc
+	mkdir -p $(VIEWS)
+	sed '1s/.*/# A0'"'"'s delivered constraints, copied by make views for revision B/' $< > $@
+endif
 
 # The spare-cell map lists every spare with its place and the nets on its pins.
 $(VIEWS)/$(LEVEL)_spares.csv: $(FINAL_DEF) $(call content,scripts/spare_map.tcl)

@@ -1339,7 +1339,8 @@ Revision B is delivered with its own GDS, abstract, timing models at SS, TT
 and FF, netlist, parasitics, constraints of both modes, spare-cell map, scan
 chain view and layer comparison, each named ``rainwater_pb_revb``. The
 macro in the abstract and the cell in the timing models keep the name
-``rainwater_pb``, so a chip can take revision B in A0's place. The abstract
-is written from revision B's layout. Its pins must equal A0's, and
+``rainwater_pb``, so a chip can take revision B in A0's place. The delivered
+constraints are A0's, port reference pin included, so that one file times
+both revisions. The abstract is written from revision B's layout. Its pins must equal A0's, and
 its obstructions are compared with A0's, each difference listed, since an ECO
 net on an M7 track where A0 had none would change them.
