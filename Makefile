@@ -798,8 +798,11 @@ a1-drc-draws:
 	    > $(BUILD)/signoff/drc_a1_seed$$seed.log 2>&1; \
 	done
 
+# Revision B's coverage names the windows that hold its new cells and fillers.
+DRC_CELLS_revb = --cells $(FINAL_DEF) '^(revb_|REVB_FILLER_|u_csr_cdc\.wait_seen\$$)'
+
 drc-coverage:
-	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $(SIGNOFF_DIR) $(wildcard $(BUILD)/signoff/drc_$(DRC_NAME)_seed*[0-9])
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_CELLS_$(GRADE)) $(DIE_SIZE) $(SIGNOFF_DIR) $(wildcard $(BUILD)/signoff/drc_$(DRC_NAME)_seed*[0-9])
 
 a1-drc-coverage:
 	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $(BUILD)/signoff/a1 $(wildcard $(BUILD)/signoff/drc_a1_seed*[0-9])

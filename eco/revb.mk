@@ -98,3 +98,36 @@ revb-layer-faults: $(REVB_A0)/6_final.gds $(REVB_FINAL_GDS) $(REVB_FINAL_DEF)
 
 revb-spares: $(BUILD)/views/rainwater_pb_revb_spares.csv
 	cmp $< views/rainwater_pb_spares.csv && echo "PASS spare map: $$(($$(wc -l < $<) - 1)) spares, equal to A0's"
+
+# PICTURES
+# The routed die as for every level, and the region of the new cells drawn from the GDS with a
+# red box around each one.
+REVB_PICTURE := $(BUILD)/pictures/revb
+REVB_MARK := ^(revb_.*_gate|u_csr_cdc\.wait_seen\$$_DFF_P_)$$
+
+.PHONY: revb-picture
+
+revb-picture: $(REVB_FINAL_GDS)
+	mkdir -p $(BUILD)/pictures
+	DEF=$(REVB_FINAL_DEF) PNG=$(REVB_PICTURE)_routed_full.png MARK='$(REVB_MARK)' MARK_BOXES=$(REVB_PICTURE)_marked.txt \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(REVB_PICTURE)_picture.log 2>&1
+	pngquant --force --output $(REVB_PICTURE)_routed.png 16 $(REVB_PICTURE)_routed_full.png
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/marked_picture.py $(REVB_FINAL_GDS) $(REVB_PICTURE)_marked.txt \
+	  $(LAYER_PROPERTIES) $(REVB_PICTURE)_eco_full.png
+	pngquant --force --output $(REVB_PICTURE)_eco.png 16 $(REVB_PICTURE)_eco_full.png
+
+# FLAG PATHS AGAINST A0 AND A1
+# The flag paths and the bank-choice loop at SS in A0, A1 and revision B, each with its own
+# extracted parasitics.
+.PHONY: revb-timing
+
+revb-timing: $(REVB_FINAL_DEF)
+	mkdir -p $(REVB_REPORTS)
+	for variant in base a1 revb; do \
+	  ODB=$(REVB_WORK)/results/asap7/rainwater_pb/$$variant/6_final.odb \
+	  SPEF=$(REVB_WORK)/results/asap7/rainwater_pb/$$variant/6_final.spef \
+	  SDC=constraints/rainwater_pb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_RUN) eco/flag_timing.tcl > $(REVB_REPORTS)/flag_timing_$$variant.log 2>&1 \
+	    || { tail -5 $(REVB_REPORTS)/flag_timing_$$variant.log; exit 1; }; \
+	  grep -E "^(DESIGN|FLAG|LOOP)" $(REVB_REPORTS)/flag_timing_$$variant.log | sed "s/^/$$variant: /"; \
+	done

@@ -1,6 +1,7 @@
 """Windows of the die that sign-off DRC runs have checked, from the window GDS files they leave."""
 import glob
 import json
+import re
 import math
 import os
 import sys
@@ -35,9 +36,29 @@ def windows(run, columns, rows, die_x, die_y):
     return found
 
 
+def placed_cells(def_path, pattern):
+    """Placed components whose names match, with their places in um."""
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    cells = []
+    for name, x, y in re.findall(r"- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", section):
+        if re.search(pattern, name.replace("\\", "")):
+            cells.append((name.replace("\\", ""), int(x) / units, int(y) / units))
+    if not cells:
+        raise SystemExit(f"{def_path}: no placed cell matches {pattern}")
+    return cells
+
+
 def main():
-    die_x, die_y = float(sys.argv[1]), float(sys.argv[2])
-    runs = sys.argv[3:]
+    arguments = sys.argv[1:]
+    marked = []
+    if "--cells" in arguments:
+        index = arguments.index("--cells")
+        marked = placed_cells(arguments[index + 1], arguments[index + 2])
+        del arguments[index:index + 3]
+    die_x, die_y = float(arguments[0]), float(arguments[1])
+    runs = arguments[2:]
     columns = math.ceil(die_x / WINDOW_UM)
     rows = math.ceil(die_y / WINDOW_UM)
     total = columns * rows
@@ -58,6 +79,15 @@ def main():
         covered |= seen
         print(f"{run}: {len(seen)} windows, {new} new, drc {drc.get('status')}, markers {markers}, "
               f"covered {len(covered)} of {total}")
+    # Each marked cell's window, by its lower left corner, drawn or not
+    by_window = {}
+    for name, x, y in marked:
+        key = (int(x // (die_x / columns)), int(y // (die_y / rows)))
+        by_window.setdefault(key, []).append(name)
+    for key in sorted(by_window):
+        state = "drawn" if key in covered else "not drawn"
+        names = by_window[key]
+        print(f"CELLS window {key[0]},{key[1]}: {state}, {len(names)} cells: {' '.join(sorted(names))}")
     missing = total - len(covered)
     print(f"COVERAGE {len(covered)} of {total} windows, {missing} never checked")
     sys.exit(1 if status or missing else 0)

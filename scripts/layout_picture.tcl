@@ -14,3 +14,26 @@ foreach {control value} {
   lappend options -display_option [list $control $value]
 }
 save_image -resolution 0.2 {*}$options $::env(PNG)
+
+
+# MARKED CELLS
+# The boxes of an ECO's new cells, found by name, for a picture of their region that the GDS
+# viewer draws with the boxes marked.
+if {[info exists ::env(MARK)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $::env(MARK_BOXES) w]
+  set marked 0
+  foreach inst [$block getInsts] {
+    if {[regexp $::env(MARK) [$inst getName]]} {
+      set box [$inst getBBox]
+      puts $file [format "%s %.3f %.3f %.3f %.3f" [$inst getName] [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      incr marked
+    }
+  }
+  close $file
+  if {$marked == 0} {
+    utl::error FLW 985 "no cell matches $::env(MARK)"
+  }
+}
