@@ -89,3 +89,21 @@ rainwater_pb_n80,setup_slack_ns,0.127185
 rainwater_pb_n80,synth_cells,25193
 rainwater_pb_n80,timed_endpoints,55434
 rainwater_pb_n80,wire_length_um,727085
+rainwater_pb_revb,bench_read_gbps,271.5
+rainwater_pb_revb,bench_read_latency_cycles,6
+rainwater_pb_revb,bench_window_end_ns,4428.8
+rainwater_pb_revb,bench_window_start_ns,656.8
+rainwater_pb_revb,bench_write_gbps,271.5
+rainwater_pb_revb,cell_area_um2,6039.37
+rainwater_pb_revb,core_area_um2,48258
+rainwater_pb_revb,die_area_um2,50203.3
+rainwater_pb_revb,excepted_endpoints,20962
+rainwater_pb_revb,exceptions,15
+rainwater_pb_revb,hold_slack_ns,0.01584
+rainwater_pb_revb,max_delays_ns,14.943
+rainwater_pb_revb,period_ns,0.943
+rainwater_pb_revb,power_mw,88.297
+rainwater_pb_revb,setup_slack_ns,0.133714
+rainwater_pb_revb,synth_cells,25180
+rainwater_pb_revb,timed_endpoints,55363
+rainwater_pb_revb,wire_length_um,715436
