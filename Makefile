@@ -497,33 +497,38 @@ sram-gate-faults: $(RTL) $(SRAM_MODEL) tests/sram_gate/sram_gate_tb.sv
 # read issues exactly when four banks are readable, and never reads an expired bank.
 READ_SET_RTL = $(RTL)
 READ_SET_LOG = $(SIM_DIR)/read_set.log
+READ_SET_DEFINES := $(if $(ECO_LEVEL),+define+LATE_CHANGES)
 
 read-set: $(RTL) tests/read_set/read_set_tb.sv
 	mkdir -p $(dir $(READ_SET_LOG))
-	$(SIMULATE_RTL) $(READ_SET_RTL) tests/read_set/read_set_tb.sv --top read_set_tb > $(READ_SET_LOG) 2>&1; \
+	$(SIMULATE_RTL) $(READ_SET_DEFINES) $(READ_SET_RTL) tests/read_set/read_set_tb.sv --top read_set_tb > $(READ_SET_LOG) 2>&1; \
 	  status=$$?; grep -E "^MISMATCH|^READ SET|cases" $(READ_SET_LOG) | head -5; \
 	  [ $$status -eq 0 ] && grep -q "^READ SET PASS" $(READ_SET_LOG)
 
 # Copies of the RTL with the test for three unreadable banks in either half cut to two banks,
 # each of which the test must fail. A sed that changes nothing stops the target.
 READ_SET_FAULTS := $(SIM_DIR)/read_set_faults
+# The folder of the level's RTL: rtl, or the patched copy of the late changes
+RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL))))
 
 read-set-faults: $(RTL) tests/read_set/read_set_tb.sv
 	status=0; \
 	for fault in low_three high_three; do \
 	  copy=$(READ_SET_FAULTS)/$$fault; \
-	  rm -rf $$copy; mkdir -p $$copy; \
-	  cp -r rtl $$copy/; \
+	  rm -rf $$copy; mkdir -p $$copy/$(RTL_DIR); \
+	  cp -r $(RTL_DIR)/. $$copy/$(RTL_DIR)/; \
 	  case $$fault in \
-	    low_three) sed -i 's/assign low_three = &unreadable\[2:0\];/assign low_three = unreadable[0] \& unreadable[1] \& 1'"'"'b0;/' $$copy/rtl/rwpb_tracker.sv ;; \
-	    high_three) sed -i 's/assign high_three = &unreadable\[5:3\];/assign high_three = unreadable[3] \& unreadable[4] \& 1'"'"'b0;/' $$copy/rtl/rwpb_tracker.sv ;; \
+	    low_three) sed -i 's/assign low_three = &unreadable\[2:0\];/assign low_three = unreadable[0] \& unreadable[1] \& 1'"'"'b0;/' $$copy/$(RTL_DIR)/rwpb_tracker.sv ;; \
+	    high_three) sed -i 's/assign high_three = &unreadable\[5:3\];/assign high_three = unreadable[3] \& unreadable[4] \& 1'"'"'b0;/' $$copy/$(RTL_DIR)/rwpb_tracker.sv ;; \
 	  esac; \
-	  if diff -rq rtl $$copy/rtl > /dev/null; then echo "$$fault: not planted"; status=1; continue; fi; \
+	  if diff -rq $(RTL_DIR) $$copy/$(RTL_DIR) > /dev/null; then echo "$$fault: not planted"; status=1; continue; fi; \
 	  if $(MAKE) --no-print-directory read-set READ_SET_RTL="$(addprefix $$copy/,$(RTL))" \
 	      READ_SET_LOG=$$copy/read_set.log > $$copy/make.log 2>&1; then \
 	    echo "$$fault: not caught"; status=1; \
-	  else \
+	  elif grep -q "^MISMATCH" $$copy/read_set.log; then \
 	    echo "$$fault: caught ($$(grep -c "^MISMATCH" $$copy/read_set.log) mismatches, first: $$(grep -m1 "^MISMATCH" $$copy/read_set.log))"; \
+	  else \
+	    echo "$$fault: failed without a mismatch"; tail -2 $$copy/make.log; status=1; \
 	  fi; \
 	done; \
 	exit $$status

@@ -10,8 +10,13 @@ module read_set_tb;
   localparam int WAIT_CYCLES = 2;
   localparam int ERROR_LIMIT = 30;
 
-  // A full bank leaves the read set in A1 and stays readable in A0.
+  // A full bank leaves the read set with the late changes (A1 and revision B) and stays
+  // readable in A0.
+`ifdef LATE_CHANGES
+  localparam bit FULL_UNREADABLE = 1'b1;
+`else
   localparam bit FULL_UNREADABLE = 1'b0;
+`endif
 
   // CLOCK
   // Outputs are checked at a sample point just before each rising edge, and inputs and
@@ -188,7 +193,7 @@ module read_set_tb;
   // ONE CASE
   // The flags are applied a cycle before the request arrives, the request then waits at
   // the head, first in the request register and then in the buffer, and a waiting request
-  // is let go by clearing expired flags one bank at a time.
+  // is let go by clearing expired flags one bank at a time, then full flags.
   task automatic apply_state(logic [5:0] expired, int pass);
     expired_drive = expired;
     full_drive = '0;
@@ -244,10 +249,21 @@ module read_set_tb;
       end
       while (!issued && !gone) begin
         @(negedge clk);
-        for (int b = 0; b < BANKS; b++) begin
-          if (expired_drive[b]) begin
-            expired_drive[b] = 0;
-            break;
+        if (expired_drive != 0) begin
+          for (int b = 0; b < BANKS; b++) begin
+            if (expired_drive[b]) begin
+              expired_drive[b] = 0;
+              break;
+            end
+          end
+        end else begin
+          // With the late changes a full bank is unreadable too, so once every timer is
+          // released a full bank drains one entry.
+          for (int b = 0; b < BANKS; b++) begin
+            if (full_drive[b]) begin
+              full_drive[b] = 0;
+              break;
+            end
           end
         end
         @(sample);
