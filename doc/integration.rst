@@ -536,3 +536,39 @@ lengths 1,274, 1,239, 1,243, 1,250, 1,250, 1,254, 1,247, 1,249 and 185 flops
 (Scan chain view). The late changes were tried on a copy of the routed
 derivative as on A0, so a respin of it would be built the same way
 (run record Memory derivative closure).
+
+Revision B
+----------
+
+Revision B ``rainwater_pb_revb`` is A0's block with A1's function: a full
+bank leaves the read set, and STATUS bit 2 (WAIT_SEEN) is a sticky bit. It
+has A0's outline, pins, clocks, modes, port budgets and constraints, and it
+was built by an ECO on all layers of the routed A0 database, so nearly every
+cell and wire is A0's. A1 carries the same function in metal alone on A0's
+base layers. A chip can take either revision in A0's place.
+
+=================================  ==============  ==============
+item                               A0              revision B
+=================================  ==============  ==============
+die, pins, abstract                265.63 x 189.0  the same; abstract equal to A0's
+delivered constraints              A0's            A0's (the same file body)
+cells added by the ECO             none            17 (12 for change 1, 5 for change 2)
+power (workload, SRAMs assumed)    88.3 mW         88.3 mW
+static IR drop                     0.93%           0.93%
+``clk`` insertion at SS, latest    295 ps          295 ps
+spare cells                        1,690           the same 1,690, all free
+scan chain 7                       1,266, non-inv  1,267, inverting
+=================================  ==============  ==============
+
+Its abstract is written from its own layout and has A0's pins and
+obstructions, with no difference. Its timing models are its own. Its spare
+map equals A0's, because the ECO took new cells and left every spare free
+for revision B's own metal fixes.
+
+The new WAIT_SEEN flop follows ``read_wait_q`` in chain 7, so that chain is
+one flop longer and inverting, and scan patterns made for A0 or A1 do not
+serve revision B. Patterns must come from revision B's netlist and its chain
+view ``rainwater_pb_revb_chains.csv``. Its layer comparison with A0
+(``rainwater_pb_revb_layers.txt``, written by ``make revb-compare``) lists the
+regions that differ on every layer. Base-layer differences lie only inside
+the new cells and the fillers that they replaced.
