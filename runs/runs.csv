@@ -74,3 +74,4 @@ release_1_4_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,releas
 release_1_4_g12,sign-off (release),63.3,0,10.0,0 (914 gcell edges over derating),0,22885,32975,201.1,47.2,release_1_4.rst
 release_1_4_n80,sign-off (release),127.2,0,1.8,0 (497 gcell edges over derating),0,22902,33161,275.6,59.4,release_1_4.rst
 release_1_4_m64,sign-off (release),138.5,0,1.2,0 (730 gcell edges over derating),0,22902,32671,280.0,47.1,release_1_4.rst
+record_revb,sign-off (record),133.7,0,15.8,0 (ECO route of 36 nets),0,22893,33530,267.3,47.2,revision_b.rst
