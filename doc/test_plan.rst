@@ -335,6 +335,34 @@ otherwise. ``make read-set-faults`` plants the cut on ``low_three`` and on
 patterns 000111 and 111000). The flags are forced, not reached through the
 age timer, and the choice between readable banks is not checked here.
 
+With the late changes (``LATE_CHANGES``, which revision B's make defines) a
+full bank is unreadable too, and a read that waits on full banks is let go by
+clearing full flags once every timer is released. The test had never run in
+that form before revision B, and it hung there at first, because nothing let
+go of a read held by three full banks.
+
+Revision B
+----------
+
+Revision B runs every own test of A0 on its final netlist or its patched RTL
+(``make GRADE=revb signoff-level``), and two of its own:
+
+* ``make GRADE=revb wait-seen`` drives the final netlist through its ports so
+  that a read waits for exactly one cycle, and checks in that cycle that no
+  expired or full flag, no clear pulse and no clock gate of the register
+  block but the WAITS counter's is active. STATUS bit 2 must then read 1
+  through the ring, stay set, read 0 after a clear from the ring, and read 1
+  when a set and a clear meet in one cycle. ``make GRADE=revb
+  wait-seen-faults`` runs it on A0's netlist (bit 2 stays 0) and on two copies
+  with the WAIT_SEEN flop's clock moved behind the snapshot's gate and behind
+  the WAITS counter's gate; it fails all three.
+* ``make revb-compare`` compares revision B's GDS with A0's layer by layer,
+  and ``make revb-layer-faults`` runs it on a copy with an LVT box over a
+  filler and on one with a filler missing, both of which it fails.
+
+The locked bench with A1's bench patch runs on revision B's final netlist in
+the sign-off run's gate-level simulation.
+
 Open points
 -----------
 
