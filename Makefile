@@ -67,9 +67,11 @@ FORCE:
 # HAND-OFF VIEW FILES
 # Defined here, ahead of the sign-off rules whose prerequisites they are.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL), .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv _chains.csv)
-COMMITTED_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv _chains.csv)
-REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _chains.csv)
+VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL), .gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _spares.csv _chains.csv \
+  $(if $(ECO_LEVEL),_layers.txt))
+COMMITTED_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _spares.csv _chains.csv \
+  $(if $(ECO_LEVEL),_layers.txt))
+REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _chains.csv $(if $(ECO_LEVEL),_layers.txt))
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan check-floorplan-faults unit-area early function picture ci signoff-a0 \
   signoff signoff-level signoff-g12 signoff-n80 signoff-m64 signoff-revb check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults pin-table routed-picture \

@@ -68,6 +68,7 @@ $(REVB_LAYERS): $(REVB_A0)/6_final.gds $(REVB_FINAL_GDS) $(REVB_A0)/6_final.def 
 	$(PYTHON_EXE) eco/compare_layers.py $(REVB_A0)/6_final.gds $(REVB_FINAL_GDS) $(LAYER_PROPERTIES) \
 	  --defs $(REVB_A0)/6_final.def $(REVB_FINAL_DEF) $(REVB_LEF_ARGS) > $@; \
 	  grep -q "outside the changed cells" $@ || { rm -f $@; exit 1; }
+	sed -i '1i # Written by make revb-compare with eco/compare_layers.py' $@
 
 revb-compare: $(REVB_LAYERS)
 	cat $<

@@ -60,8 +60,8 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
 
-# The committed abstract, timing models and chain view equal the ones that make GRADE=revb views
-# writes from revision B's layout.
+# The committed abstract, timing models, chain view and layer comparison equal the ones that
+# make GRADE=revb views writes from revision B's layout.
 [[rebuilt]]
 committed = "views/rainwater_pb_revb.lef"
 built = "build/views/rainwater_pb_revb.lef"
@@ -81,6 +81,10 @@ built = "build/views/rainwater_pb_revb_ff.lib"
 [[rebuilt]]
 committed = "views/rainwater_pb_revb_chains.csv"
 built = "build/views/rainwater_pb_revb_chains.csv"
+
+[[rebuilt]]
+committed = "views/rainwater_pb_revb_layers.txt"
+built = "build/views/rainwater_pb_revb_layers.txt"
 
 [power]
 workload = "test=workload,seed=1"
