@@ -123,3 +123,28 @@ supply stripes of two stacked macros; the floorplan check holds it (0.096 um
 on all twelve stacks). The derivative is open at 213 of 513 windows (42%),
 and ``make GRADE=m64 drc-coverage`` fails for the 300 windows left; the
 draws find fewer new windows each time, as on A0.
+
+Revision B
+----------
+
+Revision B's sign-off run ``record_revb`` and seeds 1 to 3 (``make GRADE=revb
+drc-draws DRC_SEEDS="1 2 3"``, then ``make GRADE=revb drc-coverage``), on the
+layout of run ``record_revb``. Its die is A0's, with 513 windows:
+
+===================  =======  ===========  =======  ===========
+run                  windows  new windows  markers  covered
+===================  =======  ===========  =======  ===========
+``record_revb``      102      102          0        102 of 513
+seed 1               103      61           0        163
+seed 2               103      34           0        197
+seed 3               103      16           0        213
+===================  =======  ===========  =======  ===========
+
+The coverage names the windows that hold the ECO's new cells and new
+fillers. All six were drawn: window 7,5 (the WAIT_SEEN flop), 7,6 and 7,7
+(the readable and unreadable gates of banks 0, 1, 3, 4 and 5 and bank 2's
+unreadable gate), 7,8 (bank 2's readable gate), 8,3 (the snapshot bit's
+inverter) and 8,5 (WAIT_SEEN's next-state gates). Every draw passed with no
+marker outside the rules that stock blocks break too. The rest of the die is
+A0's, whose own draws have checked 240 windows; revision B is open at 213 of
+513 windows, and ``make GRADE=revb drc-coverage`` fails for the 300 left.
