@@ -284,7 +284,8 @@ a1-full-flag: FULL_FLAG_LOG = $(A1_DIR)/sim/full_flag.log
 # A1 SIGN-OFF
 # The whole sign-off run of the A1 layout against its own configuration, whose frozen table
 # holds it to routed A0 and whose rebuilt table compares A0's committed abstract and A1's models,
-# then the ECO's proof, timing and layer comparison and the two netlist tests on the A1 netlist.
+# then the ECO's proof, timing and layer comparison, the two netlist tests on the A1 netlist and the
+# check of its delivered timing.
 A1_SIM_DIR := $(A1_DIR)/sim
 
 a1-netlist-tests: $(A1_FINAL_GDS) $(CELL_MODELS)
@@ -294,5 +295,5 @@ a1-netlist-tests: $(A1_FINAL_GDS) $(CELL_MODELS)
 a1-signoff: $(A1_FINAL_GDS) $(A1_NETLIST) $(A1_STAMP) $(A1_VIEW_FILES) $(REBUILT_VIEWS)
 	status=0; \
 	signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/a1 || status=1; \
-	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests a1-full-flag a1-chains || status=1; \
+	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests a1-full-flag a1-chains a1-check-views || status=1; \
 	exit $$status
