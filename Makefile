@@ -127,12 +127,13 @@ endif
 # The stock flow does not follow the hook scripts, so a change to any of them starts the
 # layout again from the floorplan. The hooks of the clock tree, the global route and the
 # finish restart only their own stage. The grade and the derivative alone run the global route's
-# hooks.
+# hooks, and the two derivatives alone the input hold ECO in their finish.
 CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl flow/scan_order.tcl
 GRT_SOURCES := flow/port_arcs.tcl flow/route_slew.tcl
 FINISH_SOURCES := flow/final_rc.tcl flow/clock_vt.tcl
+HOLD_SOURCES := flow/port_hold.tcl
 VIEW_SOURCES := flow/abstract.tcl flow/timing_model.tcl flow/constraints_view.tcl
-FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINISH_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS) $(if $(GRADE),views/rainwater_pb.lef)
+FLOW_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINISH_SOURCES) $(HOLD_SOURCES) $(VIEW_SOURCES),$(wildcard flow/*.tcl)) $(FLOW_CONFIGS) $(if $(GRADE),views/rainwater_pb.lef)
 
 ifeq ($(ECO_LEVEL),)
 $(RESULTS)/flow.stamp: $(call content,$(FLOW_SOURCES)) $(RESULTS)/1_2_yosys.v $(CONSTRAINTS_STAMP)
@@ -166,7 +167,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(if $(GRADE),$(call content,$(GRT_
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FINAL_DEF): $(RESULTS)/5_route.odb $(call content,$(FINISH_SOURCES))
+$(FINAL_DEF): $(RESULTS)/5_route.odb $(call content,$(FINISH_SOURCES)) $(if $(filter n80 m64,$(GRADE)),$(call content,$(HOLD_SOURCES)))
 	$(LAYOUT) do-finish
 
 $(FINAL_GDS): $(FINAL_DEF)

@@ -37,6 +37,14 @@ export TEST_MODE_HOLD = 1
 # registers' mean at SS takes the SLVT cell, and a leaf buffer whose earliest register then
 # comes more than 10 ps before the mean the LVT cell. The tree builder had left the gated
 # registers up to 18 ps after the latest free one.
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)clock_vt.tcl
+export PRE_PORT_HOLD_TCL = $(FLOW_SCRIPTS)clock_vt.tcl
 export CLOCK_VT_LATE = 12
 export CLOCK_VT_EARLY = 10
+# After the clock Vt ECO, each write-link or scan input pin under PORT_HOLD_SLACK ps of hold at
+# FF gets a hold delay cell beside its register, as in the narrow derivative. The repairs had
+# left wr_data[12] with 1.2 ps and scan_in[0] with 2.1 ps in sign-off, and the delivered views
+# read -2.2 ps on scan_in[0].
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)port_hold.tcl
+export PORT_HOLD_INPUTS = wr_valid wr_addr* wr_data* scan_in*
+export PORT_HOLD_SLACK = 14
+export PORT_HOLD_CELL = HB1xp67_ASAP7_75t_R

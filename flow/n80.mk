@@ -42,3 +42,16 @@ export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_slew.tcl
 export GRT_SLEW_MARGIN = 10
 export PORT_ARC_DELAY_CELL = HB1xp67_ASAP7_75t_R
+
+# FINISH
+# The write-link inputs reach their registers through one input buffer, on nets whose capacitance
+# the layout's estimates put at more than twice the extracted value, so the repairs left
+# wr_data[289] with 1.8 ps of hold at FF in sign-off. The routed layout is timed with extracted
+# wires, and each input pin under PORT_HOLD_SLACK ps at FF gets a hold delay cell beside its
+# register. The 14 ps leave room for sign-off's extraction, which read up to 3 ps less on these
+# paths, and for the delivered views, which read about 4 ps less again.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)port_hold.tcl
+export PRE_PORT_HOLD_TCL = $(FLOW_SCRIPTS)final_rc.tcl
+export PORT_HOLD_INPUTS = wr_valid wr_addr* wr_data* scan_in*
+export PORT_HOLD_SLACK = 14
+export PORT_HOLD_CELL = HB1xp67_ASAP7_75t_R
