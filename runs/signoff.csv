@@ -58,37 +58,37 @@ rainwater_pb_m64,bench_read_latency_cycles,6
 rainwater_pb_m64,bench_window_end_ns,4428.8
 rainwater_pb_m64,bench_window_start_ns,656.8
 rainwater_pb_m64,bench_write_gbps,271.5
-rainwater_pb_m64,cell_area_um2,6048.69
+rainwater_pb_m64,cell_area_um2,6057.32
 rainwater_pb_m64,core_area_um2,48258
 rainwater_pb_m64,die_area_um2,50203.3
 rainwater_pb_m64,excepted_endpoints,20994
 rainwater_pb_m64,exceptions,15
-rainwater_pb_m64,hold_slack_ns,0.001173
+rainwater_pb_m64,hold_slack_ns,0.011041
 rainwater_pb_m64,max_delays_ns,14.943
 rainwater_pb_m64,period_ns,0.943
-rainwater_pb_m64,power_mw,153.546
+rainwater_pb_m64,power_mw,153.559
 rainwater_pb_m64,setup_slack_ns,0.138494
 rainwater_pb_m64,synth_cells,25164
 rainwater_pb_m64,timed_endpoints,55647
-rainwater_pb_m64,wire_length_um,688646
+rainwater_pb_m64,wire_length_um,688711
 rainwater_pb_n80,bench_read_gbps,271.5
 rainwater_pb_n80,bench_read_latency_cycles,6
 rainwater_pb_n80,bench_window_end_ns,4428.8
 rainwater_pb_n80,bench_window_start_ns,656.8
 rainwater_pb_n80,bench_write_gbps,271.5
-rainwater_pb_n80,cell_area_um2,6047.9
+rainwater_pb_n80,cell_area_um2,6048.54
 rainwater_pb_n80,core_area_um2,38444.8
 rainwater_pb_n80,die_area_um2,40160.6
 rainwater_pb_n80,excepted_endpoints,21012
 rainwater_pb_n80,exceptions,15
-rainwater_pb_n80,hold_slack_ns,0.001833
+rainwater_pb_n80,hold_slack_ns,0.012483
 rainwater_pb_n80,max_delays_ns,14.943
 rainwater_pb_n80,period_ns,0.943
-rainwater_pb_n80,power_mw,88.8633
+rainwater_pb_n80,power_mw,88.8641
 rainwater_pb_n80,setup_slack_ns,0.127185
 rainwater_pb_n80,synth_cells,25193
 rainwater_pb_n80,timed_endpoints,55434
-rainwater_pb_n80,wire_length_um,727085
+rainwater_pb_n80,wire_length_um,727090
 rainwater_pb_revb,bench_read_gbps,271.5
 rainwater_pb_revb,bench_read_latency_cycles,6
 rainwater_pb_revb,bench_window_end_ns,4428.8
