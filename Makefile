@@ -808,6 +808,9 @@ a1-drc-draws:
 
 # Revision B's coverage names the windows that hold its new cells and fillers.
 DRC_CELLS_revb = --cells $(FINAL_DEF) '^(revb_|REVB_FILLER_|u_csr_cdc\.wait_seen\$$)'
+# The derivatives' coverage names the windows that hold their input hold delay cells.
+DRC_CELLS_n80 = --cells $(FINAL_DEF) '^port_hold_'
+DRC_CELLS_m64 = --cells $(FINAL_DEF) '^port_hold_'
 
 drc-coverage:
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_CELLS_$(GRADE)) $(DIE_SIZE) $(SIGNOFF_DIR) $(wildcard $(BUILD)/signoff/drc_$(DRC_NAME)_seed*[0-9])
