@@ -964,7 +964,7 @@ with no violation. The placer moved about a third of the decoder
 carry most of the edges over the derated capacity. Narrower channels or gaps
 and a shifted pair were therefore not needed, and the arrangement is A0's.
 
-The layout differs from A0's in three settings:
+The layout differs from A0's in four settings:
 
 * each register group's gate is the x5 cell and each trunk buffer of the
   tree the x24 cell, as in the speed grade, which keeps the latest register
@@ -976,7 +976,8 @@ The layout differs from A0's in three settings:
 * the repair after global routing keeps a 10% margin on the slew limit,
   because detailed routing took one long write-link net from its input
   buffer to 325 ps against the 320 ps limit. The same margin at every repair
-  grew the cells by 2%.
+  grew the cells by 2%;
+* the routed layout gets an input hold step (Input hold, below).
 
 The figures of the closing run are in the derivative's closure record.
 
@@ -984,6 +985,33 @@ Goals: 270 Gb/s each way, read latency at most 8 cycles, die at most
 40,162 um2, power at most 95 mW with 4 mW assumed for each SRAM, standard-cell
 area at most 6,100 um2, SLVT at most 28% of the cells, static drop at most 3%
 on each rail.
+
+Input hold
+^^^^^^^^^^
+
+Every write-link and scan input reaches its register through one input
+buffer, and the port registers are clocked early on purpose, so these paths
+carry their hold margin at FF in one or two short nets. The repairs before
+routing work from estimated wires, which put more than twice the extracted
+capacitance on those nets, so they saw 20 ps of hold where the routed layout
+kept 1 to 6 ps. A wider margin on the last repair is no fix: at 30 ps it
+added thousands of buffers. After routing, the finish therefore extracts the
+routed layout, times each input of ``wr_valid``, ``wr_addr``, ``wr_data`` and
+``scan_in`` at FF from the register that sign-off counts the port delays
+from (the one nearest the registers' mean clock arrival), and gives each
+register pin under 14 ps a hold delay cell (``HB1xp67``, RVT) beside it.
+Only the new cells move; the fillers around the register make room for
+them, only their nets and the nets that lost a register pin are routed
+again, and the step stops if the router leaves more violations than the
+route stage did. The 14 ps leave room for sign-off's extraction, which read
+up to 3 ps less on these paths, and for the delivered views, which read a few
+ps less again. The views and the sign-off run read the layout after the step.
+The new cells lengthen these paths at SS too; the step does not judge
+their setup, which the sign-off run and the own timing check do. The
+same step runs in the memory derivative after its threshold-voltage step
+(Memory derivative, How the derivative closes). A late change on either
+derivative is a metal-only respin, which adds no cell, so it never runs the
+step again.
 
 Views
 ~~~~~
@@ -1158,7 +1186,7 @@ How the derivative closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No RTL change beyond the wrapper was needed. The layout differs from A0's in
-four settings:
+five settings:
 
 * each register-group gate is the x5 cell and each trunk buffer of the tree
   the x24 cell, as in the speed grade and the narrow derivative, with a skew
@@ -1180,7 +1208,12 @@ four settings:
   the database after the swap; a late change on the derivative never runs
   the step again, since a metal-only respin may not swap cells;
 * the stacks and the level's macro (``MACRO_STACK``, ``STACK_GAP``,
-  ``SRAM_MACRO``).
+  ``SRAM_MACRO``);
+* after the threshold-voltage step, the input hold step of the narrow
+  derivative (Narrow derivative, Input hold), which gives each write-link or
+  scan input register pin under 14 ps of hold at FF on extracted wires a hold
+  delay cell. The thinnest input of the delivered views was ``scan_in[0]``,
+  which the open timer read at -2.2 ps before the step.
 
 The figures of the closing run are in the derivative's closure record.
 
