@@ -321,7 +321,10 @@ The budgets, constraints and timing arcs are those of a block with A0's
 function and ports, but the models are the derivative's own, written from its
 layout, and its clock tree and port-register leads differ (the write and
 request port registers are clocked 15 to 26 ps ahead of the registers' mean at
-SS, 1 to 13 ps at FF). The block's static drop leaves 2.2% of the 3% to the
+SS, 1 to 13 ps at FF). The write-link and scan input register pins that kept
+under 14 ps of hold at FF after routing got a hold delay cell each (11 pins;
+specification, Narrow derivative, Input hold), and the delivered views read
++11.68 ps of hold at FF, where release 1.4's read +0.85 ps. The block's static drop leaves 2.2% of the 3% to the
 chip on each rail at the block's M9 pins. The scan chains follow the
 derivative's own placement, so their order and inversion differ from A0's,
 and its own chain view gives them (Scan chain view).
@@ -507,7 +510,7 @@ item                               A0              derivative
 die, pins                          265.63 x 189.0  the same, pins equal to A0's
 ``clk`` at SS, port budgets        as A0           the same
 SRAM macros                        12 x 256x128    24 x 256x64
-power (workload, SRAMs assumed)    88.3 mW         153.55 mW
+power (workload, SRAMs assumed)    88.3 mW         153.56 mW
 current on each rail at M9, TT     126.1 mA        219.4 mA
 static IR drop, VDD / VSS          0.86% / 0.93%   1.37% / 1.43%
 chip's share of 3%, VDD / VSS      2.14% / 2.07%   1.63% / 1.57%
@@ -523,9 +526,15 @@ block itself leaves the chip 1.57% on VSS.
 
 The port registers are clocked 18 to 36 ps ahead of the registers' mean at SS
 and 6 to 18 ps at FF in the routed layout. The hold slack at FF is thin on the
-write link: the sign-off run reads +1.2 ps on ``wr_data[12]``, and the open
-timer reads the delivered netlist and constraints 3 ps lower, so a chip using
-the models should allow a few ps of hold on the write link. The tree's clock
+write link and the scan inputs, so the layout gives each of their register
+pins under 14 ps at FF a hold delay cell after routing (specification,
+Narrow derivative, Input hold); 148 pins took one. The sign-off run reads
++11.0 ps of hold at FF (``wr_data[105]``), and the open timer reads the
+delivered netlist, parasitics and constraints at +12.48 ps; release 1.4's
+views read -2.23 ps on ``scan_in[0]`` (run record Input hold of the two
+derivatives). Hold inside the block, timed flat at the chip, can read a few
+ps lower than the block alone, so the chip should keep that margin at the
+write link. The tree's clock
 gates on its latest branches are SLVT cells and some leaf buffers LVT cells,
 set after routing (specification, Memory derivative, How the derivative
 closes); the models and the constraints are written after that step.

@@ -4,7 +4,8 @@ Rainwater-PB interface
 The slice has four links on ``clk`` (write, read request, commit, read data),
 a register ring on ``ring_clk``, and scan. Every port is registered inside the
 block with no logic between the pin and its flop, except the clocks and
-resets. Input and output budgets are measured from the mean clock arrival at
+resets; buffers may stand there, and in the two derivatives a hold delay cell
+on some write-link and scan inputs. Input and output budgets are measured from the mean clock arrival at
 the port registers.
 
 Ports

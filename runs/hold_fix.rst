@@ -140,6 +140,26 @@ The timing models of both levels changed with the layouts, and
 copy-views``. The abstracts, constraints, spare maps and chain views came out
 equal to the committed ones.
 
+Late changes on the new layouts
+-------------------------------
+
+Both A1 change scripts ran again on copies of the final databases with the
+hold delay cells (``make GRADE=n80 a1-eco a1-equiv a1-layout a1-timing
+a1-compare`` and the same for m64, 3 threads, runs ``n80_a1_trial_h1`` and
+``m64_a1_trial_h1``):
+
+==================================  ==============  ==============
+figure                              n80             m64
+==================================  ==============  ==============
+spares taken, change 1 and 2        12 and 5        12 and 5
+nets routed again                   40              40
+equivalence with the patched RTL    EQUIVALENT      EQUIVALENT
+flag path through the added nets    246.1 ps        213.8 ps
+  (release 1.4 trial)               (245.7 ps)      (214.3 ps)
+hold through the added nets, SS     110.8 ps        94.9 ps
+base layers that differ             0 of 42         0 of 42
+==================================  ==============  ==============
+
 Not run
 -------
 
@@ -147,5 +167,6 @@ Not run
   Makefile are unchanged, which we checked on make's rule database.
 * The netlist tests (scan flush, reset) and the DRC draws beyond the sign-off
   draw were not run on the new layouts.
-* The late-change trials on the derivatives were not repeated. Their final
-  report takes ``final_rc.tcl`` alone, so the hold ECO does not run there.
+* The late-change trials time hold through the added nets at SS only, not at
+  FF. Their final report takes ``final_rc.tcl`` alone, so the hold ECO does
+  not run on a respin, which may add no cell.
