@@ -98,6 +98,28 @@ Every draw passed with no marker outside the rules that stock blocks break
 too. The derivative is open at 154 of 418 windows (37%), and ``make GRADE=n80
 drc-coverage`` fails for the 264 windows left.
 
+The input hold step (run record Input hold of the two derivatives) changed
+the layout, so the draws ran again on the layout of run ``record_n80_h1``
+with seeds 1 to 4 (4 threads each). A seed draws the same windows on both
+layouts, and the coverage now names the windows that hold the 11 hold delay
+cells:
+
+===================  =======  ===========  =======  ===========
+run                  windows  new windows  markers  covered
+===================  =======  ===========  =======  ===========
+``record_n80_h1``    82       82           0        82 of 418
+seed 1               83       47           0        129
+seed 2               80       25           0        154
+seed 3               82       10           0        164
+seed 4               80       9            0        173
+===================  =======  ===========  =======  ===========
+
+Eight of the nine windows that hold a hold delay cell were drawn (10 of the
+11 cells). Window 0,6, on the west edge, was not drawn, with one cell. Every
+draw passed with no marker outside the rules that stock blocks break too. The
+derivative is open at 173 of 418 windows (41%), and ``make GRADE=n80
+drc-coverage`` fails for the 245 windows left.
+
 Memory derivative
 -----------------
 
@@ -123,6 +145,26 @@ supply stripes of two stacked macros; the floorplan check holds it (0.096 um
 on all twelve stacks). The derivative is open at 213 of 513 windows (42%),
 and ``make GRADE=m64 drc-coverage`` fails for the 300 windows left; the
 draws find fewer new windows each time, as on A0.
+
+The draws ran again on the layout of run ``record_m64_h1``, with the 148
+hold delay cells of the input hold step, with seeds 1 to 4 (4 threads each):
+
+===================  =======  ===========  =======  ===========
+run                  windows  new windows  markers  covered
+===================  =======  ===========  =======  ===========
+``record_m64_h1``    101      101          0        101 of 513
+seed 1               102      53           0        154
+seed 2               103      31           0        185
+seed 3               102      15           0        200
+seed 4               103      14           0        214
+===================  =======  ===========  =======  ===========
+
+The hold delay cells lie in 19 windows, most of them in the west column
+beside the write-link registers (windows 0,8 to 0,11 and 1,8 to 1,10 hold 129). Eighteen were
+drawn, with 147 of the cells; window 1,11, with one cell, was not. Every draw
+passed with no marker outside the rules that stock blocks break too. The
+derivative is open at 214 of 513 windows (42%), and ``make GRADE=m64
+drc-coverage`` fails for the 299 windows left.
 
 Revision B
 ----------
