@@ -160,8 +160,9 @@ seed 4               103      14           0        214
 ===================  =======  ===========  =======  ===========
 
 The hold delay cells lie in 19 windows, most of them in the west column
-beside the write-link registers (windows 0,8 to 0,11 and 1,8 to 1,10 hold 129). Eighteen were
-drawn, with 147 of the cells; window 1,11, with one cell, was not. Every draw
+beside the write-link registers (windows 0,8 to 0,11 and 1,8 to 1,10 hold
+129). Eighteen were drawn, with 147 of the cells; window 1,11, with one cell,
+was not. Every draw
 passed with no marker outside the rules that stock blocks break too. The
 derivative is open at 214 of 513 windows (42%), and ``make GRADE=m64
 drc-coverage`` fails for the 299 windows left.
