@@ -1261,8 +1261,8 @@ The ECO derives its logic from the patched RTL as follows.
 ==========================  ===============================================
 patched RTL                 revision B cells
 ==========================  ===============================================
-``readable = ~(expired_q    per bank, a NAND2 of the expired and full flags'
-| full_q)``                 QN (unreadable) and an inverter (readable); the
+``readable =``              per bank, a NAND2 of the expired and full flags'
+``~(expired_q | full_q)``   QN (unreadable) and an inverter (readable); the
                             count's gates that read a flag move to the one
                             whose polarity they need
 ``wait_seen`` next state    ``NOR2(reset, AO22(~read_wait_q, ~wait_seen,
@@ -1334,13 +1334,13 @@ insertion and hold with the rerouted leaf. The router may move other wires
 to make room, and the count of rerouted nets is reported. The
 stages each save a database:
 
-=========  =============================================  ================
-stage      work                                           database
-=========  =============================================  ================
+=========  ==============================================  ================
+stage      work                                            database
+=========  ==============================================  ================
 place      fillers out, new cells in, legalized, refilled  ``revb_1_place``
 route      incremental global and detailed route           ``6_1_fill``
 finish     A0's final report and GDS steps                 ``6_final``
-=========  =============================================  ================
+=========  ==============================================  ================
 
 Timing, clock and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,62 +44,62 @@ Before and after
 
 Power by group, from the sign-off power check (TT, workload run):
 
-=============================  ==============  ==============
-figure                         ``release_1_0`` ``record_1_1``
-=============================  ==============  ==============
-``power_mw``                   109.2 mW        88.3 mW
-SRAMs (``macro_power_mw``)     86.0 mW         65.3 mW
-clock network                  4.8 mW          5.3 mW
-sequential                     8.7 mW          9.0 mW
-combinational                  9.7 mW          8.8 mW
-leakage (in the above)         1.6 mW          1.6 mW
-=============================  ==============  ==============
+=============================  ===============  ==============
+figure                         ``release_1_0``  ``record_1_1``
+=============================  ===============  ==============
+``power_mw``                   109.2 mW         88.3 mW
+SRAMs (``macro_power_mw``)     86.0 mW          65.3 mW
+clock network                  4.8 mW           5.3 mW
+sequential                     8.7 mW           9.0 mW
+combinational                  9.7 mW           8.8 mW
+leakage (in the above)         1.6 mW           1.6 mW
+=============================  ===============  ==============
 
 Area, cells and timing:
 
-=============================  ==============  ==============
-figure                         ``release_1_0`` ``record_1_1``
-=============================  ==============  ==============
-``cell_area_um2``              6,383.8         6,037.4
-placed cells (sign-off count)  38,047          33,513
-synthesized cells              25,160          25,193
-setup WNS, SS                  +166.8 ps       +134.6 ps
-hold WNS, SS / FF              +38.1 / +8.9    +44.5 / +16.3
-flag paths, SS (own check)     185.4 ps        283.8 ps
-gating enables, SS             296.5 ps        163.7 ps
-static IR drop                 1.02%           0.93%
-=============================  ==============  ==============
+=============================  ===============  ==============
+figure                         ``release_1_0``  ``record_1_1``
+=============================  ===============  ==============
+``cell_area_um2``              6,383.8          6,037.4
+placed cells (sign-off count)  38,047           33,513
+synthesized cells              25,160           25,193
+setup WNS, SS                  +166.8 ps        +134.6 ps
+hold WNS, SS / FF              +38.1 / +8.9     +44.5 / +16.3
+flag paths, SS (own check)     185.4 ps         283.8 ps
+gating enables, SS             296.5 ps         163.7 ps
+static IR drop                 1.02%            0.93%
+=============================  ===============  ==============
 
 Clock tree, from the own timing check (midpoint of early and late arrival for
 skew, late arrival for insertion; the port registers and macros, clocked early
 on purpose, are listed apart):
 
-=============================  ==============  ==============
-figure                         ``release_1_0`` ``record_1_1``
-=============================  ==============  ==============
-``clk`` skew, SS / FF          25.9 / 20.4 ps  25.9 / 20.8 ps
-``clk`` insertion, SS          286.2 ps        295.2 ps
-mean latency (sign-off)        257 ps          261 ps
-SRAM pin lead, SS / FF         55 to 68 /      35 to 49 /
-                               33 to 44 ps     25 to 35 ps
-port register lead, SS         none            9 to 21 ps
-=============================  ==============  ==============
+=============================  ===============  ==============
+figure                         ``release_1_0``  ``record_1_1``
+=============================  ===============  ==============
+``clk`` skew, SS / FF          25.9 / 20.4 ps   25.9 / 20.8 ps
+``clk`` insertion, SS          286.2 ps         295.2 ps
+mean latency (sign-off)        257 ps           261 ps
+SRAM pin lead, SS / FF         55 to 68 /       35 to 49 /
+                               33 to 44 ps      25 to 35 ps
+port register lead, SS         none             9 to 21 ps
+=============================  ===============  ==============
 
 Hold buffers of the final layout by the pin class that their chain ends at
 (``scripts/hold_buffers.tcl``; a chain of several buffers counts each):
 
-=============================  ==============  ==============
-hold buffers ending at         ``release_1_0`` ``record_1_1``
-=============================  ==============  ==============
-all                            3,456           1,398
-area                           298.5 um2       92.3 um2
-SRAM inputs                    5               120
-port registers                 1,860           814
-scan inputs                    721             90
-bank flops                     487             56
-other flops                    208             290
-other cells                    175             28
-=============================  ==============  ==============
+=============================  ===============  ==============
+hold buffers ending at         ``release_1_0``  ``record_1_1``
+=============================  ===============  ==============
+all                            3,456            1,398
+area                           298.5 um2        92.3 um2
+SRAM inputs                    5                120
+port registers                 1,860            814
+scan inputs                    721              90
+bank flops                     487              56
+other flops                    208              290
+other cells                    175              28
+=============================  ===============  ==============
 
 What failed or stayed open
 --------------------------

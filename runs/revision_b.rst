@@ -82,29 +82,29 @@ The cell area grows by the 17 new cells (1.9 um2); the spares stay A0's
 
 Own checks on the final layout (``make GRADE=revb`` with the targets named):
 
-==============================  ============================================
-check                           result
-==============================  ============================================
-final layout (check-final)      50 of 50: pins, layers, reserved M7 tracks
-                                (0 of 52,024 signal pieces on them), chains
-                                1,243 to 1,267, spares within 19.2 um
-cells (check-cells)             SLVT 2.4%, 12 SRAM gates
-timing at SS (check-timing)     skew 25.9 ps over 9,458 registers, insertion
-                                295.2 ps, gate enables >= 163.7 ps, flag paths
-                                267.3 ps, SRAM leads 34.5 to 53.2 ps, port
-                                registers 17.0 to 29.9 ps early
-timing at FF                    skew 20.8 ps, SRAM leads 23.2 to 37.0 ps
-scan, reset                     9 chains flushed, chain 7 1,267 flops
-                                inverting; no unknown control output
-chain view (check-chains)       22 of 22 against the scan flush
-views (check-views)             40 of 40, obstructions equal to A0's (1,484
-                                rectangles), delivered hold +14.3 ps at FF
-spare map (revb-spares)         1,690 spares, equal to A0's map
-layer comparison (revb-compare) 9 base layers differ, 0 shapes outside the
-                                changed cells
-WAIT_SEEN (wait-seen)           pass; A0's netlist and two gated clocks fail
-full flag, read set, SRAM gate  pass on the patched RTL
-==============================  ============================================
+===============================  ============================================
+check                            result
+===============================  ============================================
+final layout (check-final)       50 of 50: pins, layers, reserved M7 tracks
+                                 (0 of 52,024 signal pieces on them), chains
+                                 1,243 to 1,267, spares within 19.2 um
+cells (check-cells)              SLVT 2.4%, 12 SRAM gates
+timing at SS (check-timing)      skew 25.9 ps over 9,458 registers, insertion
+                                 295.2 ps, gate enables >= 163.7 ps, flag paths
+                                 267.3 ps, SRAM leads 34.5 to 53.2 ps, port
+                                 registers 17.0 to 29.9 ps early
+timing at FF                     skew 20.8 ps, SRAM leads 23.2 to 37.0 ps
+scan, reset                      9 chains flushed, chain 7 1,267 flops
+                                 inverting; no unknown control output
+chain view (check-chains)        22 of 22 against the scan flush
+views (check-views)              40 of 40, obstructions equal to A0's (1,484
+                                 rectangles), delivered hold +14.3 ps at FF
+spare map (revb-spares)          1,690 spares, equal to A0's map
+layer comparison (revb-compare)  9 base layers differ, 0 shapes outside the
+                                 changed cells
+WAIT_SEEN (wait-seen)            pass; A0's netlist and two gated clocks fail
+full flag, read set, SRAM gate   pass on the patched RTL
+===============================  ============================================
 
 Flag paths
 ~~~~~~~~~~

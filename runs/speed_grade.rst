@@ -99,19 +99,19 @@ Levers
 Each trial ran from the grade's committed settings; the variants of the tree
 kept one placement and changed only the tree stage.
 
-====  =========================================  =========  ====  =====  =====
-run   change                                     insertion  skew  setup  hold
-====  =========================================  =========  ====  =====  =====
-t1    A0's settings at 833 ps, own pins          292.4      30.1  +78.0  -2.3
-t2    test_mode free for hold; bound 27          293.4      29.3  +91.9  +11.0
-t3    pins from A0's abstract                    329.8      43.8
-t4    x24 trunk buffers                          322.3      38.0
-v4    x5 register gates                          304.7      39.7
-v5    bound 12                                   305.4      30.6
-v10   as v5 without the x24 trunk                309.9      27.0
-v14   as v5, SRAM lead 45 ps                     292.1      25.6  +68.7  +10.7
+====  ==========================================  =========  ====  =====  =====
+run   change                                      insertion  skew  setup  hold
+====  ==========================================  =========  ====  =====  =====
+t1    A0's settings at 833 ps, own pins           292.4      30.1  +78.0  -2.3
+t2    test_mode free for hold; bound 27           293.4      29.3  +91.9  +11.0
+t3    pins from A0's abstract                     329.8      43.8
+t4    x24 trunk buffers                           322.3      38.0
+v4    x5 register gates                           304.7      39.7
+v5    bound 12                                    305.4      30.6
+v10   as v5 without the x24 trunk                 309.9      27.0
+v14   as v5, SRAM lead 45 ps                      292.1      25.6  +68.7  +10.7
 v15   as v14, port-path step before global route  292.6      25.9  +63.3  +10.0
-====  =========================================  =========  ====  =====  =====
+====  ==========================================  =========  ====  =====  =====
 
 Insertion and skew are the own timing check's at SS (ps); setup and hold are
 sign-off's (SS and FF) where a sign-off slack run was made. Run v14 is the
