@@ -929,3 +929,96 @@ failing cases. The reviewer's findings and what was done with each:
 Not checked in these reviews: the reset copy's polarity near ``read_wait_q``
 (the place stage takes the active-high copy of the synchronizer's AND gate,
 as A1's script does), and A0's figures, which the closure record gives.
+
+Derivatives' input hold
+-----------------------
+
+Release 1.4's memory derivative signed off with +1.2 ps of hold at FF, and
+the open timer read its delivered views at -2.2 ps. Both derivatives now get
+an input hold step after routing (specification, Narrow derivative, Input
+hold). The step was built and measured first (run record Input hold of the
+two derivatives); its section was then given to one reviewer with no part
+in it, with only the requirements and the changed specification, as a paper
+review. The answers give the figures of runs ``record_n80_h1`` and
+``record_m64_h1`` and of the views check on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - H1R-1
+     - The step times only the write link and the scan inputs; a ring input, a reset in
+       shift mode, a request input or an output at +2 ps in sign-off reads negative in
+       the delivered views
+     - high
+     - no change: the views check times every path of the delivered netlist, parasitics
+       and constraints in both modes at SS and FF, inputs, outputs and resets among them,
+       and fails on any negative slack. Worst hold at FF +11.68 ps (n80) and +12.48 ps
+       (m64) in both modes; sign-off's worst hold at FF is +12.5 and +11.0 ps, on
+       ``req_addr[4]`` (n80, no cell) and ``wr_data[105]`` (m64)
+     - views check, ``delivered hold at FF`` in ``func`` and ``shift``
+   * - H1R-2
+     - Timed in ``func``, the step never sees ``scan_in`` (``scan_en`` held at 0); the
+       ``ring_clk`` chain's input needs its own reference
+     - high
+     - no change: the layout's constraints leave ``scan_en`` free, and the step listed
+       ``scan_in[0]`` in m64 (-0.96 ps before the cell) and ``scan_in[4]`` in n80. Pins on
+       ``ring_clk`` are moved by the ``clk`` reference's offset (2.1 and 4.2 ps), which
+       lowers their figure; none came under 14 ps
+     - the step's log (FLW-0922); views check in ``shift`` at FF
+   * - H1R-3
+     - 14 ps rests on one measured gap, and the step does not time a pin again after its
+       cell
+     - medium
+     - the step times every pin again on extracted wires after routing and warns under
+       14 ps: worst 17.35 ps (n80) and 14.75 ps (m64). Each model's input setup and hold
+       is within 0.50 ps of the timer at SS, TT and FF on 2,392 values
+     - step's log (FLW-0923); views check, model input timing
+   * - H1R-4
+     - The step, sign-off and the delivered constraints pick different reference
+       registers, so a port figure is off by several ps
+     - medium
+     - the step counts from the register that sign-off takes (nearest the mean at FF in the
+       routed layout) and logs its offset from the layout's reference pin. The delivered
+       constraints read within 1.5 ps of the project's at FF (+12.48 against +12.76 ps in
+       m64, +11.68 against +13.11 ps in n80). A late change that moves the nearest register is timed again by its own
+       sign-off
+     - views check, ``SDC hold at FF``; sign-off hold
+   * - H1R-5
+     - A late-change trial from a database without the hold cells differs from the
+       delivered GDS at every cell; a respin cannot mend an input hold it disturbs
+     - medium
+     - both trials ran again from the final database with the hold cells (runs
+       ``n80_a1_trial_h1`` and ``m64_a1_trial_h1``): 12 and 5 spares, equivalent, 0 base
+       layers differ. The trial times hold through the added nets at SS only, not at FF
+       (listed)
+     - ``make GRADE=n80 a1-compare``, ``make GRADE=m64 a1-compare``
+   * - H1R-6
+     - Some 530 cells crowd the narrow derivative's west region, and the route is judged
+       by router violations alone
+     - medium
+     - measured: 11 cells in n80 and 148 in m64, each beside its register. The step stops
+       the build if the router leaves more violations than the route stage; slew,
+       capacitance, antennas and DRC are judged by the sign-off run (passed on both)
+     - sign-off runs ``record_n80_h1`` and ``record_m64_h1``
+   * - H1R-7
+     - A0, A1 and the grade share the cause and keep thin input hold in their views
+     - medium
+     - no change: the views check with its sign test passes on all six levels. The open
+       timer reads hold at FF on the delivered views at +14.34 ps for A0, A1 and revision B, +11.40 ps
+       for the grade and +11.68 and +12.48 ps for the derivatives, in both modes (run
+       ``release_1_5``)
+     - views check in the release run
+   * - H1R-8
+     - The cells are not counted against the area goal, setup is not timed again, and the
+       interface notes say no logic stands between pin and flop
+     - low
+     - cell area 6,048.5 and 6,057.3 um2 (goal 6,100) and setup unchanged (+127.2 and
+       +138.5 ps) in sign-off; the interface notes now name the input buffers and the
+       hold delay cells
+     - sign-off record rows; interface notes
