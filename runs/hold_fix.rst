@@ -126,6 +126,11 @@ above into ``runs/signoff.csv``: hold 0.012483 ns (n80) and 0.011041 ns
 (m64), cell area 6,048.54 and 6,057.32 um2, power 88.864 and 153.559 mW,
 setup unchanged.
 
+The placed cells are counted as for A0's 33,513: every cell but fillers,
+taps and macros. The narrow derivative's closure record gave 33,161 for
+release 1.3's layout, which counts 33,368 this way on the same DEF; where
+the 33,161 came from was not found.
+
 The release figures of m64 were kept for the worst of both modes only. After
 the fix the two modes read the same hold slack on both levels.
 

@@ -75,7 +75,13 @@ release_1_4_g12,sign-off (release),63.3,0,10.0,0 (914 gcell edges over derating)
 release_1_4_n80,sign-off (release),127.2,0,1.8,0 (497 gcell edges over derating),0,22902,33161,275.6,59.4,release_1_4.rst
 release_1_4_m64,sign-off (release),138.5,0,1.2,0 (730 gcell edges over derating),0,22902,32671,280.0,47.1,release_1_4.rst
 record_revb,sign-off (record),133.7,0,15.8,0 (ECO route of 36 nets),0,22893,33530,267.3,47.2,revision_b.rst
-record_n80_h1,sign-off (record),127.2,0,12.5,0 (route stage unchanged; hold cells' nets routed incrementally),0,22902,33172,275.6,59.4,hold_fix.rst
+record_n80_h1,sign-off (record),127.2,0,12.5,0 (route stage unchanged; hold cells' nets routed incrementally),0,22902,33379,275.6,59.4,hold_fix.rst
 record_m64_h1,sign-off (record),138.5,0,11.0,0 (route stage unchanged; hold cells' nets routed incrementally),0,22911,32819,280.0,47.1,hold_fix.rst
 n80_a1_trial_h1,late-change trial (derivative),,,110.8,,,,,246.1,,hold_fix.rst
 m64_a1_trial_h1,late-change trial (memory derivative),,,94.9,,,,,213.8,,hold_fix.rst
+release_1_5,sign-off (release),134.6,0,16.3,0 (967 gcell edges over derating),0,22891,33513,283.8,47.2,release_1_5.rst
+release_1_5_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,release_1_5.rst
+release_1_5_g12,sign-off (release),63.3,0,10.0,0 (914 gcell edges over derating),0,22885,32975,201.1,47.2,release_1_5.rst
+release_1_5_n80,sign-off (release),127.2,0,12.5,0 (497 gcell edges over derating; hold cells' nets routed incrementally),0,22902,33379,275.6,59.4,release_1_5.rst
+release_1_5_m64,sign-off (release),138.5,0,11.0,0 (730 gcell edges over derating; hold cells' nets routed incrementally),0,22911,32819,280.0,47.1,release_1_5.rst
+release_1_5_revb,sign-off (release),133.7,0,15.8,0 (ECO route of 36 nets),0,22893,33530,267.3,47.2,release_1_5.rst
