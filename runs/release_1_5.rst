@@ -67,3 +67,14 @@ with 9 base layers that differ, none outside the changed cells.
 The release run does not run the late-change trials of the grade and the
 derivatives; they ran on the same layouts (run records Speed grade closure
 and Input hold of the two derivatives).
+
+The CI script (``bash .ci/run``, in a fresh clone of commit 4e7286b, whose
+code equals the release commit's, with an empty ``HOME``) passed all eleven
+of its steps in 14 minutes, the early sign-off of every level among them
+(revision B's on the synthesized netlist of its patched RTL).
+
+The interface notes, which the views check reads for the port list, changed
+after the release commit in one sentence of prose. The views check ran again
+with them on the main build's layouts, which equal the release's, and
+passed: A0 38 of 38, the grade and both derivatives 39 of 39, revision B 40
+of 40.
