@@ -123,10 +123,33 @@ tracker loop      163.4     161.6     160.8
 ================  ========  ========  ==========
 
 Revision B's flag paths come out 3 to 8 ps below A1's, although its gates are
-new x2 cells where A1 took x1 spares (NAND2x1 and INVx1). The cause was not
-analysed; the flags' QN pins see the larger input of the x2 NAND, which is
-one candidate. Every change-1 path keeps more than twice the 120 ps that
-the specification asks, so no sizing run was made.
+new x2 cells where A1 took x1 spares (NAND2x1 and INVx1). The loss is at the
+flag itself. Each full flag is an x1 scan flop whose QN drives 12 to 19 pins
+with a slow edge, and the one pin that differs from A1 is the unreadable
+gate's input, an x2 NAND where A1 has the x1 spare. The worst path of each
+full flag, timed on both final databases with the setup of
+``eco/flag_timing.tcl`` and ``report_checks -from`` the flag (run
+``revb_flag_stages``):
+
+=============  =========  =========  ============  ============  =======
+flag           QN load    QN slew    clock to QN   rest of path  slack
+               A1 / B     A1 / B     A1 / B        B - A1        A1 / B
+=============  =========  =========  ============  ============  =======
+``full_q[2]``  11.3/12.2  148/158    124.8/129.4   +1.2          273.1/
+               fF         ps         ps            ps            267.3
+``full_q[1]``  12.8/14.0  164/178    134.3/140.7   +1.9          286.7/
+               fF         ps         ps            ps            278.4
+``full_q[5]``  11.8/13.0  152/166    128.1/135.0   +1.4          285.5/
+               fF         ps         ps            ps            277.2
+=============  =========  =========  ============  ============  =======
+
+The QN net of ``full_q[2]`` has the same 13 pins in both, with 21.8 um of
+wire in A1 and 21.3 um in revision B, so the 0.9 fF is the x2 NAND's larger
+input. About four fifths of the loss is the flop's slower clock-to-QN, and
+the rest the slower edge at the next gates. An x1 NAND would give back the
+flag's load at the cost of a weaker drive on the unreadable signal. Every
+change-1 path keeps more than twice the 120 ps that the specification asks,
+so no sizing run was made.
 
 Layer comparison
 ~~~~~~~~~~~~~~~~
