@@ -170,8 +170,15 @@ Not run or not checked
   layout met every target.
 * The router's incremental mode routes each changed net whole, so the clock
   leaf of ``read_wait_q`` and its scan-enable net were routed again with all
-  their sinks. Skew, insertion and hold were measured after it; the arrival
-  of each sink of that leaf was not compared with A0's one by one.
+  their sinks. Skew, insertion and hold were measured after it. After the
+  release, each sink's arrival was compared with A0's on both final
+  databases (run ``revb_leaf_compare``, ``report_arrival`` on every sink pin
+  with extracted parasitics, ``func`` constraints for the clock leaf and
+  ``shift`` for the scan enable). The 29 registers of
+  ``clknet_leaf_61_clk`` that A0 has moved by -0.2 to +1.4 ps at SS and
+  -0.3 to +1.4 ps at FF. The 40 scan-enable pins of ``scan_enable_126``
+  moved by -3.7 to +7.7 ps at SS and -4.4 to +6.1 ps at FF, against a shift
+  cycle of 10 ns, where hold in ``shift`` keeps +15.8 ps at FF.
 * DRC: the sign-off draw and further seeds are in the DRC coverage record.
 * The locked bench with A1's bench patch ran on revision B's final netlist
   only in the sign-off run's gate-level simulation (24 of 24 items).

@@ -86,3 +86,4 @@ release_1_5_n80,sign-off (release),127.2,0,12.5,0 (497 gcell edges over derating
 release_1_5_m64,sign-off (release),138.5,0,11.0,0 (730 gcell edges over derating; hold cells' nets routed incrementally),0,22911,32819,280.0,47.1,release_1_5.rst
 release_1_5_revb,sign-off (release),133.7,0,15.8,0 (ECO route of 36 nets),0,22893,33530,267.3,47.2,release_1_5.rst
 revb_flag_stages,flag paths at SS (analysis),,,,,,,,267.3,,revision_b.rst
+revb_leaf_compare,changed clock leaf and scan-enable sinks against A0 (analysis),,,,,,,,,,revision_b.rst
