@@ -132,3 +132,39 @@ revb-timing: $(REVB_FINAL_DEF)
 	    || { tail -5 $(REVB_REPORTS)/flag_timing_$$variant.log; exit 1; }; \
 	  grep -E "^(DESIGN|FLAG|LOOP)" $(REVB_REPORTS)/flag_timing_$$variant.log | sed "s/^/$$variant: /"; \
 	done
+
+# FULL FLAGS AND REROUTED SINKS
+# The worst path from each full flag stage by stage in A1 and revision B, and the arrival at
+# every sink of the clock leaf and scan-enable net that the ECO routed again, against A0's:
+# the clock leaf in func, the scan enable in shift, at SS and FF.
+.PHONY: revb-flag-stages revb-sinks
+REVB_REROUTED_CLOCK := clknet_leaf_61_clk
+REVB_REROUTED_SCAN := scan_enable_126
+
+revb-flag-stages: $(REVB_FINAL_DEF)
+	mkdir -p $(REVB_REPORTS)
+	for variant in a1 revb; do \
+	  ODB=$(REVB_WORK)/results/asap7/rainwater_pb/$$variant/6_final.odb \
+	  SPEF=$(REVB_WORK)/results/asap7/rainwater_pb/$$variant/6_final.spef \
+	  SDC=constraints/rainwater_pb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_RUN) eco/flag_stages.tcl > $(REVB_REPORTS)/flag_stages_$$variant.log 2>&1 \
+	    || { tail -5 $(REVB_REPORTS)/flag_stages_$$variant.log; exit 1; }; \
+	  grep -E "full_q.*/QN|slack" $(REVB_REPORTS)/flag_stages_$$variant.log | sed "s/^/$$variant: /"; \
+	done
+
+revb-sinks: $(REVB_FINAL_DEF) eco/compare_arrivals.py
+	mkdir -p $(REVB_REPORTS)
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    nets=$(REVB_REROUTED_CLOCK); [ $$mode = shift ] && nets=$(REVB_REROUTED_SCAN); \
+	    for variant in base revb; do \
+	      ODB=$(REVB_WORK)/results/asap7/rainwater_pb/$$variant/6_final.odb \
+	      SPEF=$(REVB_WORK)/results/asap7/rainwater_pb/$$variant/6_final.spef \
+	      SDC=constraints/rainwater_pb_$$mode.sdc CORNER=$$corner NETS=$$nets FLOW_HOME=$(FLOW_HOME) \
+	        $(LAYOUT_RUN) eco/sink_arrivals.tcl > $(REVB_REPORTS)/sinks_$${variant}_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(REVB_REPORTS)/sinks_$${variant}_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	    $(PYTHON_EXE) eco/compare_arrivals.py "$$mode $$corner" $(REVB_REPORTS)/sinks_base_$${mode}_$$corner.log \
+	      $(REVB_REPORTS)/sinks_revb_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	done

@@ -126,10 +126,11 @@ Revision B's flag paths come out 3 to 8 ps below A1's, although its gates are
 new x2 cells where A1 took x1 spares (NAND2x1 and INVx1). The loss is at the
 flag itself. Each full flag is an x1 scan flop whose QN drives 12 to 19 pins
 with a slow edge, and the one pin that differs from A1 is the unreadable
-gate's input, an x2 NAND where A1 has the x1 spare. The worst path of each
-full flag, timed on both final databases with the setup of
-``eco/flag_timing.tcl`` and ``report_checks -from`` the flag (run
-``revb_flag_stages``):
+gate's input, an x2 NAND where A1 has the x1 spare. ``make
+revb-flag-stages`` (run ``revb_flag_stages``) times the worst path of each
+full flag stage by stage on both final databases, each with its own
+extracted parasitics. All six flags carry 0.9 to 1.2 fF more on QN; the
+three slowest:
 
 =============  =========  =========  ============  ============  =======
 flag           QN load    QN slew    clock to QN   rest of path  slack
@@ -172,9 +173,9 @@ Not run or not checked
   leaf of ``read_wait_q`` and its scan-enable net were routed again with all
   their sinks. Skew, insertion and hold were measured after it. After the
   release, each sink's arrival was compared with A0's on both final
-  databases (run ``revb_leaf_compare``, ``report_arrival`` on every sink pin
-  with extracted parasitics, ``func`` constraints for the clock leaf and
-  ``shift`` for the scan enable). The 29 registers of
+  databases (``make revb-sinks``, run ``revb_leaf_compare``: the arrival at
+  every sink pin with extracted parasitics, ``func`` constraints for the
+  clock leaf and ``shift`` for the scan enable). The 29 registers of
   ``clknet_leaf_61_clk`` that A0 has moved by -0.2 to +1.4 ps at SS and
   -0.3 to +1.4 ps at FF. The 40 scan-enable pins of ``scan_enable_126``
   moved by -3.7 to +7.7 ps at SS and -4.4 to +6.1 ps at FF, against a shift
