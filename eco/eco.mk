@@ -129,7 +129,7 @@ $(A1_VIEW)_spares.csv: $(A1_FINAL_DEF) $(VIEWS)/$(LEVEL)_spares.csv $(call conte
 	python3 scripts/spare_changes.py $(VIEWS)/$(LEVEL)_spares.csv $(A1_VIEWS)/spares_all.csv $(A1_REPORTS)/eco.log \
 	  A1 > $@ || { rm -f $@; exit 1; }
 
-# A1's timing models, one laypnr session a corner, with A0's script and model constraints (the
+# A1's timing models, one layout-tool session a corner, with A0's script and model constraints (the
 # functional SDC without its input drivers) on A1's routed layout and its own parasitics.
 $(A1_SPEF): $(A1_FINAL_DEF)
 
