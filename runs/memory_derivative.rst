@@ -401,7 +401,8 @@ Not run and open
   and the open timer reads it 3 ps lower on the delivered views; a hold margin
   on the write-link inputs was not tried, since the narrow derivative's
   record shows that a wider hold margin at the last repair adds thousands of
-  buffers.
+  buffers. Release 1.5 raised it to +11.0 ps with an input
+  hold step (run record Input hold of the two derivatives).
 * Insertion (298.9 ps) and skew (27.7 ps) hold their targets by 1.1 and
   2.3 ps. The swap list of the clock Vt ECO is computed in each build, not a
   committed setting; the build repeats it (same layout at four and at eight

@@ -210,6 +210,8 @@ Not run
 
 * No narrower pin channel, gap or shifted pair was built, since the first
   arrangement had no overflow and met timing.
-* The hold slack at FF (+1.8 ps) was not raised.
+* The hold slack at FF (+1.8 ps) was not raised. Release 1.5 raised it to
+  +12.5 ps with an input hold step (run record Input hold of the two
+  derivatives).
 * The derivative's late-change trial is proven, not simulated, and the CI
   script builds and checks A0 alone.

@@ -117,7 +117,7 @@ What failed or stayed open
   289 ps of insertion but 30.5 to 33 ps of skew; ``-max_skew`` 24 to 40,
   ``-max_slew 30``, smaller leaf clusters, upsizing slow tree stages and
   ``repair_clock_tree`` on the routed design were tried and left out. The
-  insertion of 295 ps is not well under release 1.0's 286 ps: each gate's
+  insertion of 295 ps is not under release 1.0's 286 ps: each gate's
   branch still has two or three buffer levels below the gate (about 100 ps),
   and the early SRAM branch makes the rest of the tree later.
 * Stitched by clock branch alone, the chains ended far from their ports, and
