@@ -40,6 +40,9 @@ SYNTH_DIR := $(if $(ECO_LEVEL),$(BUILD)/a1/synth,$(BUILD)/synth/$(if $(SYNTH_LEV
 export SRAM_MACRO := $(shell sed -n 's/^export SRAM_MACRO = //p' $(FLOW_CONFIGS) | tail -1)
 export MACRO_STACK := $(or $(shell sed -n 's/^export MACRO_STACK = //p' $(FLOW_CONFIGS) | tail -1),1)
 STACK_GAP := $(shell sed -n 's/^export STACK_GAP = //p' $(FLOW_CONFIGS) | tail -1)
+# Every this many M7 tracks, one is kept for the chip's through-routes (flow/through_tracks.tcl);
+# the ECO routes hold the same tracks (eco/reserved_tracks.tcl).
+export RESERVED_TRACK_STEP := $(shell sed -n 's/^export RESERVED_TRACK_STEP = //p' $(FLOW_CONFIGS) | tail -1)
 SRAM_MODEL := tb/models/$(SRAM_MACRO).sv
 NETLIST := $(SYNTH_DIR)/rainwater_pb.v
 FLOW_DIR := $(BUILD)/flow/$(LEVEL_DIR)

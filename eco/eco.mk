@@ -72,7 +72,7 @@ A1_REPORTS := $(FLOW_DIR)/reports/asap7/rainwater_pb/$(A1_VARIANT)
 A1_ODB := $(A1_RESULTS)/6_1_fill.odb
 A1_FINAL_DEF := $(A1_RESULTS)/6_final.def
 A1_FINAL_GDS := $(A1_RESULTS)/6_final.gds
-A1_SCRIPTS := eco/a1.tcl $(foreach change,$(A1_CHANGES),eco/a1_$(change).tcl)
+A1_SCRIPTS := eco/a1.tcl eco/reserved_tracks.tcl flow/through_tracks.tcl $(foreach change,$(A1_CHANGES),eco/a1_$(change).tcl)
 
 a1-eco: $(A1_ODB)
 a1-layout: $(A1_FINAL_GDS)

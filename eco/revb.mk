@@ -28,13 +28,13 @@ $(REVB_PLACE_ODB): $(FINAL_DEF) $(call content,$(REVB_PLACE_SCRIPTS))
 	  || { rm -f $@; tail -5 $(REVB_REPORTS)/place.log; exit 1; }
 	grep -E "FLW-09(6[0-9]|9[0-9])" $(REVB_REPORTS)/place.log | cut -c1-300
 
-$(REVB_ODB): $(REVB_PLACE_ODB) $(call content,eco/revb_route.tcl)
+$(REVB_ODB): $(REVB_PLACE_ODB) $(call content,eco/revb_route.tcl eco/reserved_tracks.tcl flow/through_tracks.tcl)
 	cp $(RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
 	REVB_PLACE_ODB=$(REVB_PLACE_ODB) REVB_ODB=$@ REVB_REPORTS=$(REVB_REPORTS) THREADS=$(THREADS) \
 	  ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" $(LAYOUT_RUN) eco/revb_route.tcl > $(REVB_REPORTS)/route.log 2>&1 \
 	  || { rm -f $@; tail -5 $(REVB_REPORTS)/route.log; exit 1; }
-	grep -E "FLW-0962|Number of violations" $(REVB_REPORTS)/route.log | tail -2
+	grep -E "FLW-0968|FLW-0962|Number of violations" $(REVB_REPORTS)/route.log | tail -3
 
 $(REVB_FINAL_DEF): $(REVB_ODB) $(call content,flow/final_rc.tcl)
 	$(LAYOUT) FLOW_VARIANT=revb PRE_FINAL_REPORT_TCL=$(PROJECT)/flow/final_rc.tcl do-6_report

@@ -4,8 +4,10 @@ set block [ord::get_db_block]
 set cells [llength [$block getInsts]]
 
 # ROUTING LAYERS
-# As in the A0 route: signals on M2 to M7, clocks from M4, a quarter of each layer held back.
+# As in the A0 route: signals on M2 to M7, clocks from M4, a quarter of each layer held back,
+# and the reserved M7 tracks kept free (eco/reserved_tracks.tcl).
 set_routing_layers -signal M2-M7 -clock M4-M7
+source [file join [file dirname [info script]] reserved_tracks.tcl]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
