@@ -288,21 +288,31 @@ signoff-level: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
 # clock skew, insertion delay and the tracker flag paths with the extracted wires.
 # The layout tool runs them. On the clock pins and register paths that the timing check measures
 # its timer agrees with the open one (tools/README.rst).
-check-final: $(FINAL_DEF)
-	FINAL=1 DEF=$(FINAL_DEF) FLOW_CONFIG="$(FLOW_CONFIGS)" FLOW_HOME=$(FLOW_HOME) \
-	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_final.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|NOTE)|passed" $(FLOW_DIR)/check_final.log; exit $$status
+# They judge the level's final layout and write into its folder, unless CHECK_DEF, CHECK_SPEF and
+# CHECK_DIR name another layout with the level's settings and constraints, as A1's sign-off does
+# for its respin of A0 (eco/eco.mk).
+CHECK_DEF ?= $(FINAL_DEF)
+CHECK_SPEF ?= $(FINAL_SPEF)
+CHECK_DIR ?= $(FLOW_DIR)
 
-check-cells: $(FINAL_DEF)
-	DEF=$(FINAL_DEF) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/check_cells.tcl > $(FLOW_DIR)/check_cells.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|INFO)|passed" $(FLOW_DIR)/check_cells.log; exit $$status
+check-final: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	FINAL=1 DEF=$(CHECK_DEF) FLOW_CONFIG="$(FLOW_CONFIGS)" FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(CHECK_DIR)/check_final.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|NOTE)|passed" $(CHECK_DIR)/check_final.log; exit $$status
 
-check-timing: $(FINAL_DEF) $(FINAL_SPEF)
+check-cells: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	DEF=$(CHECK_DEF) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_RUN) scripts/check_cells.tcl > $(CHECK_DIR)/check_cells.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO)|passed" $(CHECK_DIR)/check_cells.log; exit $$status
+
+check-timing: $(CHECK_DEF) $(CHECK_SPEF)
+	mkdir -p $(CHECK_DIR)
 	status=0; \
 	for corner in slow fast; do \
-	  CORNER=$$corner FLOW_CONFIG="$(FLOW_CONFIGS)" DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
-	    $(LAYOUT_RUN) scripts/check_timing.tcl > $(FLOW_DIR)/check_timing_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|INFO)|passed" $(FLOW_DIR)/check_timing_$$corner.log | grep -v " macro "; \
+	  CORNER=$$corner FLOW_CONFIG="$(FLOW_CONFIGS)" DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_RUN) scripts/check_timing.tcl > $(CHECK_DIR)/check_timing_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|INFO)|passed" $(CHECK_DIR)/check_timing_$$corner.log | grep -v " macro "; \
 	done; \
 	exit $$status
 

@@ -295,5 +295,40 @@ a1-netlist-tests: $(A1_FINAL_GDS) $(CELL_MODELS)
 a1-signoff: $(A1_FINAL_GDS) $(A1_NETLIST) $(A1_STAMP) $(A1_VIEW_FILES) $(REBUILT_VIEWS)
 	status=0; \
 	signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/a1 || status=1; \
-	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests a1-full-flag a1-chains a1-check-views || status=1; \
+	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests a1-full-flag a1-chains a1-check-views a1-layout-checks \
+	  || status=1; \
 	exit $$status
+
+# A1'S OWN CHECKS OF ITS FINAL LAYOUT
+# The rules and scripts that judge every other level's final layout, on A1's final DEF and
+# extracted parasitics with A0's settings and functional constraints: pin edges and layers,
+# signal layers, reserved M7 tracks, chains and spares (check-final), the SLVT share
+# (check-cells), and skew, insertion, gating enables and flag paths at SS and FF (check-timing).
+# The rest of the level's own checks either have A1 forms above or cannot apply to a metal-only
+# respin, and each says which.
+A1_CHECKS := $(A1_REPORTS)/checks
+
+.PHONY: a1-layout-checks a1-track-faults
+
+a1-layout-checks: $(A1_FINAL_DEF) $(A1_SPEF)
+	@echo "NOTE check-floorplan: not run on A1, which has no placement of its own; its cells and their places are A0's, judged by A0's check-floorplan and held equal by A1's frozen table"
+	@echo "NOTE scan, xprop, check-views, full-flag, check-chains: run on A1 as a1-netlist-tests, a1-check-views, a1-full-flag and a1-chains"
+	@echo "NOTE sram-gate, read-set: RTL tests of the checkout's RTL, which is A0's; A1's patched RTL runs the sign-off bench and a1-full-flag"
+	$(MAKE) -k check-final check-cells check-timing CHECK_DEF=$(A1_FINAL_DEF) CHECK_SPEF=$(A1_SPEF) CHECK_DIR=$(A1_CHECKS)
+
+# A copy of A1's final DEF with one signal net's M7 segment moved onto the nearest reserved
+# track, which check-final must fail on that rule.
+A1_TRACK_FAULT := $(A1_CHECKS)/faults/reserved_track.def
+
+a1-track-faults: $(A1_FINAL_DEF) scripts/track_fault.py
+	mkdir -p $(dir $(A1_TRACK_FAULT))
+	python3 scripts/track_fault.py $(A1_FINAL_DEF) $(A1_TRACK_FAULT)
+	if $(MAKE) -s check-final CHECK_DEF=$(A1_TRACK_FAULT) CHECK_DIR=$(dir $(A1_TRACK_FAULT)) > /dev/null; then \
+	  echo "reserved track: not caught"; exit 1; \
+	fi; \
+	grep "^FAIL" $(dir $(A1_TRACK_FAULT))check_final.log; \
+	[ "$$(grep -c "^FAIL" $(dir $(A1_TRACK_FAULT))check_final.log)" = 1 ] \
+	  && grep -q "^FAIL reserved tracks, signals: " $(dir $(A1_TRACK_FAULT))check_final.log \
+	  || { echo "reserved track: failed on another rule"; exit 1; }; \
+	echo "reserved track: caught"
+

@@ -622,21 +622,47 @@ check "scan enable tree" [expr {$enable_faults == 0}] "$enable_faults of $enable
 # Spares take at least 3% of the cell area. Each kind lies within 20 um of every tracker, queue
 # and decoder cell, and a group lies within 5 um of each bank's expired or full flag.
 set kinds {nand2 NAND2x* nor2 NOR2x* inv INVx* ao22 AO22x* flop SDFHx*}
+# A spare that a metal-only change has taken counts here as well. The spares still free are
+# reported beside the rule, as the margin left for a further change: a gate is free while its
+# output is unconnected, and a flop while its D is on its group's tie-low net, the test by which
+# the ECO scripts take them (eco/a1.tcl). A group's tie cell counts as free, as it still ties the
+# inputs of the group's free spares.
 set spare_area 0.0
+set free_area 0.0
+set spare_count 0
+set free_count 0
 set spares {}
+set free_spares {}
 set groups {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^spare_([0-9]+)_} $name -> group]} continue
   set master [$inst getMaster]
-  set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  set spare_area [expr {$spare_area + $area}]
+  incr spare_count
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   dict lappend groups $group [list $x $y]
+  if {[string match TIE* [$master getName]]} {
+    set free 1
+  } elseif {[string match SDFH* [$master getName]]} {
+    set net [[$inst findITerm D] getNet]
+    set free [expr {$net ne "NULL" && [string match spare_*_low [$net getName]]}]
+  } else {
+    set free [expr {[[$inst findITerm Y] getNet] eq "NULL"}]
+  }
+  if {$free} {
+    set free_area [expr {$free_area + $area}]
+    incr free_count
+  }
   foreach {kind pattern} $kinds {
     if {[string match $pattern [$master getName]]} {
       dict lappend spares $kind [list $x $y]
+      if {$free} {
+        dict lappend free_spares $kind [list $x $y]
+      }
     }
   }
 }
@@ -669,6 +695,26 @@ foreach {kind pattern} $kinds {
   }
   check "spare $kind reach" [expr {$worst <= $reach && [llength $served] > 0}] \
     "[llength $points] spares, farthest of [llength $served] cells [microns $worst] um ($worst_cell), target 20"
+}
+puts [format "NOTE free spares: %d of %d spares, %.1f um2, %.2f%% of %.0f um2 of cells%s" $free_count $spare_count \
+  $free_area [expr {100 * $free_area / $logic_area}] $logic_area [expr {100 * $free_area / $logic_area < 3.0 ? ", under 3%" : ""}]]
+foreach {kind pattern} $kinds {
+  set points [expr {[dict exists $free_spares $kind] ? [dict get $free_spares $kind] : {}}]
+  set worst 0
+  set worst_cell ""
+  foreach cell $served {
+    lassign $cell x y name
+    set nearest 1e18
+    foreach point $points {
+      set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell $name
+    }
+  }
+  puts "NOTE free spare $kind reach: [llength $points] free spares, farthest of [llength $served] cells\
+    [expr {[llength $points] ? "[microns $worst] um ($worst_cell)" : "none free"}][expr {$worst > $reach || ![llength $points] ? ", over 20" : ""}]"
 }
 set flag_misses {}
 set flag_registers {}
