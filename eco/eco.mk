@@ -295,7 +295,8 @@ a1-netlist-tests: $(A1_FINAL_GDS) $(CELL_MODELS)
 a1-signoff: $(A1_FINAL_GDS) $(A1_NETLIST) $(A1_STAMP) $(A1_VIEW_FILES) $(REBUILT_VIEWS)
 	status=0; \
 	signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/a1 || status=1; \
-	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests a1-full-flag a1-chains a1-check-views a1-layout-checks \
+	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests a1-full-flag a1-sram-gate a1-read-set a1-chains a1-check-views \
+	  a1-layout-checks \
 	  || status=1; \
 	exit $$status
 
@@ -304,17 +305,26 @@ a1-signoff: $(A1_FINAL_GDS) $(A1_NETLIST) $(A1_STAMP) $(A1_VIEW_FILES) $(REBUILT
 # extracted parasitics with A0's settings and functional constraints: pin edges and layers,
 # signal layers, reserved M7 tracks, chains and spares (check-final), the SLVT share
 # (check-cells), and skew, insertion, gating enables and flag paths at SS and FF (check-timing).
-# The rest of the level's own checks either have A1 forms above or cannot apply to a metal-only
-# respin, and each says which.
+# The level's other own checks have A1 forms, named here, but the floorplan check, which
+# cannot apply to a respin with no placement of its own.
 A1_CHECKS := $(A1_REPORTS)/checks
 
 .PHONY: a1-layout-checks a1-track-faults
 
 a1-layout-checks: $(A1_FINAL_DEF) $(A1_SPEF)
 	@echo "NOTE check-floorplan: not run on A1, which has no placement of its own; its cells and their places are A0's, judged by A0's check-floorplan and held equal by A1's frozen table"
-	@echo "NOTE scan, xprop, check-views, full-flag, check-chains: run on A1 as a1-netlist-tests, a1-check-views, a1-full-flag and a1-chains"
-	@echo "NOTE sram-gate, read-set: RTL tests of the checkout's RTL, which is A0's; A1's patched RTL runs the sign-off bench and a1-full-flag"
+	@echo "NOTE scan, xprop, check-views, full-flag, check-chains, sram-gate, read-set: run on A1 as a1-netlist-tests, a1-check-views, a1-full-flag, a1-chains, a1-sram-gate and a1-read-set"
 	$(MAKE) -k check-final check-cells check-timing CHECK_DEF=$(A1_FINAL_DEF) CHECK_SPEF=$(A1_SPEF) CHECK_DIR=$(A1_CHECKS)
+
+# The SRAM gate and read-set tests on A1's patched RTL, the read-set test with the late changes
+# as revision B runs it.
+.PHONY: a1-sram-gate a1-read-set
+
+a1-sram-gate: $(A1_STAMP)
+	$(MAKE) sram-gate SRAM_GATE_RTL="$(A1_RTL)" SRAM_GATE_LOG=$(A1_SIM_DIR)/sram_gate.log
+
+a1-read-set: $(A1_STAMP)
+	$(MAKE) read-set READ_SET_RTL="$(A1_RTL)" READ_SET_LOG=$(A1_SIM_DIR)/read_set.log READ_SET_DEFINES=+define+LATE_CHANGES
 
 # A copy of A1's final DEF with one signal net's M7 segment moved onto the nearest reserved
 # track, which check-final must fail on that rule.
