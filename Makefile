@@ -828,8 +828,11 @@ DRC_CELLS_m64 = --cells $(FINAL_DEF) '^port_hold_'
 drc-coverage:
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_CELLS_$(GRADE)) $(DIE_SIZE) $(SIGNOFF_DIR) $(wildcard $(BUILD)/signoff/drc_$(DRC_NAME)_seed*[0-9])
 
+# A1's coverage also lists the windows where A1's GDS differs from A0's on any layer, and
+# which of them the runs have checked.
 a1-drc-coverage:
-	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $(BUILD)/signoff/a1 $(wildcard $(BUILD)/signoff/drc_a1_seed*[0-9])
+	$(PYTHON_EXE) scripts/drc_windows.py --changed $(FINAL_GDS) $(A1_FINAL_GDS) $(DIE_SIZE) $(BUILD)/signoff/a1 \
+	  $(wildcard $(BUILD)/signoff/drc_a1_seed*[0-9])
 
 # CONTINUOUS INTEGRATION
 ci:

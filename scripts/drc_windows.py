@@ -1,4 +1,6 @@
-"""Windows of the die that sign-off DRC runs have checked, from the window GDS files they leave."""
+"""Windows of the die that sign-off DRC runs have checked, from the window GDS files they leave.
+With --changed BEFORE AFTER, also the windows where the two GDS files differ on any layer, and
+which of them the runs have checked."""
 import glob
 import json
 import re
@@ -50,12 +52,44 @@ def placed_cells(def_path, pattern):
     return cells
 
 
+def changed_windows(before_gds, after_gds, columns, rows, die_x, die_y):
+    """Each window that holds a difference between the two GDS files on any layer, with the
+    layers that differ there. A difference that crosses a window edge counts in every window
+    that it touches."""
+    before, after = db.Layout(), db.Layout()
+    before.read(before_gds)
+    after.read(after_gds)
+    if abs(before.dbu - after.dbu) > 1e-12:
+        raise SystemExit(f"{before_gds} and {after_gds} have different database units")
+    width, height = die_x / columns, die_y / rows
+    found = {}
+    layers = {(info.layer, info.datatype) for layout in (before, after) for info in layout.layer_infos()}
+    for layer, datatype in sorted(layers):
+        regions = []
+        for layout in (before, after):
+            index = layout.find_layer(layer, datatype)
+            region = db.Region() if index is None else db.Region(layout.top_cell().begin_shapes_rec(index))
+            region.merged_semantics = True
+            regions.append(region)
+        for polygon in (regions[0] ^ regions[1]).each():
+            box = polygon.bbox().to_dtype(before.dbu)
+            for column in range(max(0, int(box.left // width)), min(columns - 1, int(box.right // width)) + 1):
+                for row in range(max(0, int(box.bottom // height)), min(rows - 1, int(box.top // height)) + 1):
+                    found.setdefault((column, row), set()).add(f"{layer}/{datatype}")
+    return found
+
+
 def main():
     arguments = sys.argv[1:]
     marked = []
     if "--cells" in arguments:
         index = arguments.index("--cells")
         marked = placed_cells(arguments[index + 1], arguments[index + 2])
+        del arguments[index:index + 3]
+    changed_gds = None
+    if "--changed" in arguments:
+        index = arguments.index("--changed")
+        changed_gds = arguments[index + 1:index + 3]
         del arguments[index:index + 3]
     die_x, die_y = float(arguments[0]), float(arguments[1])
     runs = arguments[2:]
@@ -88,6 +122,16 @@ def main():
         state = "drawn" if key in covered else "not drawn"
         names = by_window[key]
         print(f"CELLS window {key[0]},{key[1]}: {state}, {len(names)} cells: {' '.join(sorted(names))}")
+    # Each window where the layout differs from the one it was changed from, drawn or not
+    if changed_gds:
+        changed = changed_windows(*changed_gds, columns, rows, die_x, die_y)
+        if not changed:
+            raise SystemExit(f"{changed_gds[0]} and {changed_gds[1]} differ nowhere")
+        for key in sorted(changed):
+            state = "drawn" if key in covered else "not drawn"
+            print(f"CHANGED window {key[0]},{key[1]}: {state}, layers {' '.join(sorted(changed[key]))}")
+        drawn = len(set(changed) & covered)
+        print(f"CHANGED {len(changed)} windows differ, {drawn} drawn, {len(changed) - drawn} not drawn")
     missing = total - len(covered)
     print(f"COVERAGE {len(covered)} of {total} windows, {missing} never checked")
     sys.exit(1 if status or missing else 0)
