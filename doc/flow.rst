@@ -86,9 +86,16 @@ the final netlist, the views check, the full-flag, SRAM gate and read-set
 tests and the chain check. Revision B adds the WAIT_SEEN test on its final
 netlist, its spare map against A0's and its layer comparison with A0. A1 runs
 the ECO's equivalence proof, its flag timing and layer comparison, the two
-netlist tests, the full-flag test on the patched RTL, the chain trace and the
-check of its delivered timing. Each level runs whatever the others'
-verdicts, and any failure fails the make.
+netlist tests, the full-flag, SRAM gate and read-set tests on the patched RTL,
+the chain trace, the check of its delivered timing, and the final layout,
+cell and timing checks on its own final layout with A0's settings and
+constraints; it has no floorplan check, since its placement is A0's. Each
+level runs whatever the others' verdicts, and any failure fails the make.
+
+Both ECO routes (A1's and revision B's) check before they route that every
+reserved M7 track carries its routing obstruction, found from the layer's
+track grid and ``RESERVED_TRACK_STEP`` as A0's floorplan places them; A0's
+routed database keeps them, and only its final DEF leaves them out.
 
 Continuous integration
 ----------------------
@@ -150,10 +157,12 @@ command                        what it does
                                ``--record`` is passed to every sign-off run
 ``make signoff-a0``            A0's views, sign-off run and own checks alone
 ``make check-final``,          the own checks of the final layout: pins, tracks,
-``make check-cells``,          layers, chains and spares; the SLVT share and the
-``make check-timing``          SRAM gates; skew and the SRAM and port register
+``make check-cells``,          layers, chains and spares (with the free spares
+``make check-timing``          beside all spares); the SLVT share and the
+                               SRAM gates; skew and the SRAM and port register
                                leads at SS and FF, and insertion, gating enables
-                               and flag paths at SS
+                               and flag paths at SS; ``CHECK_DEF``, ``CHECK_SPEF``
+                               and ``CHECK_DIR`` point them at another layout
 ``make scan``, ``make xprop``  the scan flush of every chain and the four-state reset
                                test, on the final netlist
 ``make GRADE=g12 ...``         any target above for the speed grade, in its own
@@ -186,6 +195,13 @@ command                        what it does
                                ``a1-timing``, ``a1-compare`` one by one)
 ``make a1-signoff``            A1's sign-off run and its own checks, as in
                                ``make signoff``
+``make a1-layout-checks``      ``check-final``, ``check-cells`` and ``check-timing``
+                               on A1's final layout, and which A1 target stands for
+                               each other own check; ``make a1-track-faults``
+                               moves one M7 wire of A1 onto a reserved track, which
+                               ``check-final`` must fail
+``make a1-sram-gate``,         the SRAM gate and read-set tests on A1's patched RTL
+``make a1-read-set``           (the read-set test with the late changes)
 ``make a1-early``              A1's early sign-off on its synthesized netlist
 ``make a1-netlist-tests``      the scan flush and reset test on the A1 netlist
 ``make a1-chains``             A1's chains traced on its layout against A0's view
@@ -218,5 +234,6 @@ command                        what it does
 ``make drc-draws``             further sign-off DRC draws of A0 (``DRC_SEEDS``), and
                                ``make a1-drc-draws`` of A1
 ``make drc-coverage``          the windows that the sign-off run and the draws have
-                               checked, and ``make a1-drc-coverage`` for A1
+                               checked, and ``make a1-drc-coverage`` for A1, with
+                               the windows where A1's GDS differs from A0's
 =============================  ======================================================

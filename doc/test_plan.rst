@@ -245,8 +245,20 @@ check                                  A0                         A1
 twelve runs on the RTL and netlists    ``rainwater_pb.toml``      ``rainwater_pb_a1.toml``
 coverage and mutants                   the same                   the same, patched RTL
 full-flag test                         ``make full-flag``         ``make a1-full-flag``
+SRAM gate and read-set tests           ``make sram-gate``,        ``make a1-sram-gate``,
+                                       ``make read-set``          ``make a1-read-set``
 scan and reset tests on the netlist    ``make scan xprop``        ``make a1-netlist-tests``
+final layout, cells, clock timing      ``make check-final``,      ``make a1-layout-checks``
+                                       ``check-cells``,
+                                       ``check-timing``
 =====================================  =========================  ===========================
+
+A1's read-set test runs with the late changes, as revision B's does (Read set).
+``make a1-layout-checks`` runs A0's final layout, cell and timing checks on A1's
+final DEF and parasitics. ``make a1-track-faults`` moves one vertical M7
+segment of a signal net in a copy of A1's final DEF onto the nearest reserved
+track; the final layout check must fail on the reserved-track rule and on no
+other.
 
 The change scripts are judged by the equivalence check of the patched
 layout against the patched RTL (``make a1-equiv``; ``make GRADE=g12 a1-equiv``
