@@ -4,9 +4,8 @@ Release history
 Each release is one commit from whose clean checkout ``make
 SIGNOFF_FLAGS=--release signoff`` signed off every level that the release
 names, every own check passing. Each has its own run record (Release 1.0 to
-Release 1.5), which holds the sign-off lines and the figures. After release
-1.5, commits change only documents, run records and the two analysis targets
-that its paragraph below names.
+Release 1.6), which holds the sign-off lines and the figures. After release
+1.6, commits change only documents and run records.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +57,15 @@ that its paragraph below names.
        ``SIGNOFF PASS``
      - revision B as an all-layer ECO on A0, the input hold step of both
        derivatives, and a views check that fails on negative slack
+   * - 1.6
+     - e3421e4
+     - ``release_1_6``
+     - A0 (30), A1 (31), grade (30), narrow derivative (30), memory
+       derivative (30) and revision B (31), each ``SIGNOFF PASS``
+     - A1's own final layout, cell and timing checks on its layout, the
+       SRAM gate and read-set tests on its RTL, a free-spare report, the
+       reserved M7 tracks checked by both ECO routes before they route, and
+       A1's changed windows in its DRC coverage; no layout changed
 
 Every record check of a release passed 20 of 20 items against
 ``runs/signoff.csv``.
@@ -150,7 +158,11 @@ run ``record_n80``, run ``release_1_4`` on commit d410acc with the memory
 derivative's figures as in run ``record_m64``, and run ``release_1_5`` on
 commit 31b8243 with the derivatives' figures as in runs ``record_n80_h1`` and
 ``record_m64_h1`` and revision B's as in run ``record_revb``. A0's and A1's
-figures in releases 1.2 to 1.5 are those of release 1.1.
+figures in releases 1.2 to 1.5 are those of release 1.1. Run ``release_1_6``
+ran on commit e3421e4 with every layout and figure of release 1.5; A1's
+figures of its own layout (hold at SS, shift, skew, insertion, gating
+enables, SLVT share, spares and its own drop) are those of run
+``release_1_6``.
 
 Release 1.0's figures
 ---------------------

@@ -85,5 +85,11 @@ release_1_5_g12,sign-off (release),63.3,0,10.0,0 (914 gcell edges over derating)
 release_1_5_n80,sign-off (release),127.2,0,12.5,0 (497 gcell edges over derating; hold cells' nets routed incrementally),0,22902,33379,275.6,59.4,release_1_5.rst
 release_1_5_m64,sign-off (release),138.5,0,11.0,0 (730 gcell edges over derating; hold cells' nets routed incrementally),0,22911,32819,280.0,47.1,release_1_5.rst
 release_1_5_revb,sign-off (release),133.7,0,15.8,0 (ECO route of 36 nets),0,22893,33530,267.3,47.2,release_1_5.rst
+release_1_6,sign-off (release),134.6,0,16.3,0 (967 gcell edges over derating),0,22891,33513,283.8,47.2,release_1_6.rst
+release_1_6_a1,sign-off (release),134.4,0,14.9,0,0,22891,33513,273.1,47.2,release_1_6.rst
+release_1_6_g12,sign-off (release),63.3,0,10.0,0 (914 gcell edges over derating),0,22885,32975,201.1,47.2,release_1_6.rst
+release_1_6_n80,sign-off (release),127.2,0,12.5,0 (497 gcell edges over derating; hold cells' nets routed incrementally),0,22902,33379,275.6,59.4,release_1_6.rst
+release_1_6_m64,sign-off (release),138.5,0,11.0,0 (730 gcell edges over derating; hold cells' nets routed incrementally),0,22911,32819,280.0,47.1,release_1_6.rst
+release_1_6_revb,sign-off (release),133.7,0,15.8,0 (ECO route of 36 nets),0,22893,33530,267.3,47.2,release_1_6.rst
 revb_flag_stages,flag paths at SS (analysis),,,,,,,,267.3,,revision_b.rst
 revb_leaf_compare,changed clock leaf and scan-enable sinks against A0 (analysis),,,,,,,,,,revision_b.rst
