@@ -1022,3 +1022,74 @@ review. The answers give the figures of runs ``record_n80_h1`` and
        +138.5 ps) in sign-off; the interface notes now name the input buffers and the
        hold delay cells
      - sign-off record rows; interface notes
+
+A1 as a layout
+--------------
+
+A review of release 1.5 (commit 31b8243) found that A1 was signed off as a
+netlist and a layer comparison, but not checked as a layout the way every
+other level is (finding R2). Its parts and their answers follow. A1's
+layout did not move: the final DEF of run ``release_1_6`` has the checksum of
+run ``record_1_1``'s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R2-1
+     - ``make a1-signoff`` runs no final-layout, cell or timing check of A1's own
+       layout, which A0, the grade, both derivatives and revision B run on theirs; a
+       wire or a clock figure that only A1's layout has is never judged
+     - high
+     - ``make a1-layout-checks``, part of ``make a1-signoff``, runs the same make rules
+       and scripts on A1's final DEF and parasitics with A0's settings and constraints,
+       and names the A1 target of every other own check (the floorplan check alone
+       cannot apply, since A1's placement is A0's). The SRAM gate and read-set tests
+       now run on A1's patched RTL too
+     - release run ``release_1_6``, A1's final layout, cell and timing checks
+   * - R2-2
+     - An ECO wire or via on a reserved M7 track: A1's ECO routes on A0's final
+       database, and nothing keeps its route off the reserved tracks or checks A1 for
+       one; the abstract leaves the tracks open by construction and cannot show it.
+       Revision B's route starts from the same database
+     - high
+     - A0's routed database was found to keep all 1,384 obstructions (only the final
+       DEF leaves them out), so both routes had held them. Each ECO route now checks
+       before it routes, track by track from the M7 grid and ``RESERVED_TRACK_STEP``,
+       that every reserved track carries its obstruction, places them with A0's own
+       script where the database holds none, and stops where it holds only some. Both
+       layouts rebuilt to the same DEF checksums. A1's final layout check reads 0 M7
+       signal pieces on reserved tracks
+     - ``check-final`` on A1 (``reserved tracks, signals``); ``make a1-track-faults``
+       moves one M7 wire onto a reserved track, which the check fails
+   * - R2-3
+     - A1's skew, insertion and gating enables read "not measured", its hold at SS and
+       its shift slack have no figure, though change 2 puts a flop on a clock leaf and
+       in a chain; its IR drop is quoted from run ``release_1_1``
+     - medium
+     - measured on A1's layout by its own timing check and sign-off run; the README's A1
+       column gives the figures of run ``release_1_6``
+     - A1's timing check at SS and FF; A1's sign-off run (``slack``, ``ir``)
+   * - R2-4
+     - A1 takes 17 spares, but the spare rule counts taken and free spares alike, so
+       A1 reads A0's 3.11% whatever was taken
+     - medium
+     - the rule stays as it is; beside it the check now reports the free spares: on A1
+       1,673 of 1,690, 185.8 um2, 3.08% of the cells, and the farthest tracker, queue or
+       decoder cell from a free spare of each kind 19.170 um. Both are within 3% and
+       20 um, so no margin item is open
+     - A1's final layout check, ``free spares`` notes
+   * - R2-5
+     - A1's changed wiring is only partly under the sign-off DRC draw
+     - medium
+     - the coverage now lists the windows where A1's GDS differs from A0's on any
+       layer: 15 windows, 14 of them checked by the sign-off draw and seeds 1 to 3
+       with no marker. Eight more draws (seeds 4 to 11) did not reach window 5,6,
+       over bank 0's south macro with M5 and M6 wiring only, which stays open (run
+       record DRC coverage, A1)
+     - ``make a1-drc-coverage``

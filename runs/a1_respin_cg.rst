@@ -61,3 +61,56 @@ sign-off hold at FF                      +8.9 ps      +9.5 ps
 =======================================  ===========  ===========
 
 Change 1 costs the flag paths 22 ps, within the 120 ps that A0 keeps for it.
+
+Own checks of A1's layout
+-------------------------
+
+From release 1.6, ``make a1-signoff`` runs the final layout, cell and timing
+checks of the other levels on A1's own final DEF and extracted parasitics,
+with A0's settings and constraints (``make a1-layout-checks``), and the SRAM
+gate and read-set tests on the patched RTL. A1's layout is that of run
+``record_1_1`` (the same final DEF checksum); the figures below are those of
+run ``release_1_6``.
+
+=====================================  =====================  ==============================
+figure                                 A1                     from
+=====================================  =====================  ==============================
+setup at SS, ``func``                  +134.4 ps              sign-off run, ``slack``
+hold at SS / FF, ``func``              +44.5 / +14.9 ps       sign-off run, ``slack``
+setup at SS, ``shift`` (100 MHz)       +4.98 ns               sign-off run, ``slack``
+hold at SS / FF, ``shift``             +44.5 / +14.9 ps       sign-off run, ``slack``
+static IR drop, VDD / VSS              0.86 / 0.93%           sign-off run, ``ir``
+``clk`` skew at SS / FF                25.9 / 20.8 ps         timing check
+``clk`` insertion at SS                295.2 ps               timing check
+gating enables at SS                   163.7 ps               timing check
+flag paths at SS                       273.1 ps               timing check
+SRAM leads at SS / FF                  34.5-53.2 / 23.2-36.9  timing check
+SLVT share                             2.4% of 33,333 cells   cell check
+M7 signal pieces on reserved tracks    0 of 52,040            final layout check
+spares, all                            3.11%, 19.170 um       final layout check
+spares, free after the 17 taken        3.08%, 19.170 um       final layout check, notes
+=====================================  =====================  ==============================
+
+The spare rule counts every spare, taken or free, so it reads A0's 3.11% on
+A1. Beside it the check now reports the free spares: 1,673 of 1,690 (the
+169 tie cells among them), 185.8 um2, 3.08% of 6,030 um2 of cells, and for
+each kind the farthest tracker, queue or decoder cell from a free spare:
+19.170 um for the NAND2s, 18.631 um for the NOR2s, 18.635 um for the
+inverters, 18.362 um for the AO22s and 18.745 um for the flops, the same as
+A0's, since no taken spare was the nearest one to those cells. The margin
+left for a further change keeps the 3% and the 20 um.
+
+Change 2's flop (``spare_20_flop``) sits on an existing ``clk`` leaf and in
+chain 7. The skew and insertion equal A0's to 0.1 ps, the chains check passes
+on A1's layout with A0's lengths, and hold in ``shift`` at FF is the level's
+worst, +14.9 ps, on an input port path that the change does not touch.
+
+The reserved M7 tracks: A0's routed database keeps the obstructions of its
+floorplan (only the final DEF leaves them out), and each ECO route now
+checks that every reserved track carries one before it routes (Rainwater-PB
+build flow, Sign-off). A1 and revision B, rebuilt with that
+step, kept their final DEF checksums. ``make a1-track-faults`` moves the M7
+segment of net ``_00034_`` from x 69.840 um to the reserved track at
+69.904 um in a copy of A1's final DEF; the final layout check fails on
+``reserved tracks, signals`` (2 of 52,040 pieces, the segment and its via)
+and on no other rule.

@@ -48,13 +48,36 @@ run                  windows  new windows  markers  covered
 seed 1               103      61           0        163
 seed 2               103      34           0        197
 seed 3               103      16           0        213
+seed 4               103      11           0        224
+seed 5               102      16           0        240
+seed 6               103      10           0        250
+seed 7               101      12           0        262
+seed 8               103      6            0        268
+seed 9               103      6            0        274
+seed 10              101      7            0        281
+seed 11              103      6            0        287
 ===================  =======  ===========  =======  ===========
 
 A seed draws the same windows on A1 as on A0, and the A1 draws passed with no
-marker in the same way. A1 is open at 213 of 513 windows (42%). Its layers
-below M2 equal A0's (the A1 layer comparison), so the windows that only the
-A0 draws reached hold the same cells and differ from A0's at most in the
-routing that the two changes moved.
+marker in the same way. Its layers below M2 equal A0's (the A1 layer
+comparison), so the windows that only the A0 draws reached hold the same
+cells and differ from A0's at most in the routing that the two changes moved.
+
+Release 1.6 added the windows that A1 changed. ``make a1-drc-coverage`` now
+XORs every layer of A1's GDS with A0's and lists each window where they differ
+(``scripts/drc_windows.py --changed``): 15 windows, in columns 4 to 8 and rows
+3 to 8. Seeds 1 to 3 were drawn
+again on A1's layout of release 1.6 (the same as ``record_1_1``'s), because
+the earlier draws' folders were not kept, and gave the same counts as before;
+seeds 4 to 11 are new, eight draws of 4 threads each, three side by side and
+then one at a time. With release 1.5's A1 sign-off draw alone, 7 of the 15
+changed windows were checked; with seeds 1 to 3, 14; seeds 4 to 11 added none.
+The window left, 5,6 (x 49.2 to 59.0 um, y 59.7 to 69.6 um), lies over bank
+0's south SRAM macro and holds only M5 and M6 wiring and V5 vias of the
+changes; no draw reached it. The sign-off run of ``release_1_6`` drew the same
+windows as that of ``release_1_5``. A1 is open at 287 of 513 windows (56%),
+with 14 of its 15 changed windows checked and no marker in any draw, and ``make
+a1-drc-coverage`` fails for the 226 windows left.
 
 Speed grade
 -----------
