@@ -1068,9 +1068,9 @@ run ``record_1_1``'s.
      - ``check-final`` on A1 (``reserved tracks, signals``); ``make a1-track-faults``
        moves one M7 wire onto a reserved track, which the check fails
    * - R2-3
-     - A1's skew, insertion and gating enables read "not measured", its hold at SS and
-       its shift slack have no figure, though change 2 puts a flop on a clock leaf and
-       in a chain; its IR drop is quoted from run ``release_1_1``
+     - In release 1.5, A1's skew, insertion and gating enables read "not measured",
+       its hold at SS and its shift slack had no figure, though change 2 puts a flop on a clock leaf and
+       in a chain, and its IR drop was quoted from run ``release_1_1``
      - medium
      - measured on A1's layout by its own timing check and sign-off run; the README's A1
        column gives the figures of run ``release_1_6``
@@ -1081,7 +1081,7 @@ run ``record_1_1``'s.
      - medium
      - the rule stays as it is; beside it the check now reports the free spares: on A1
        1,673 of 1,690, 185.8 um2, 3.08% of the cells, and the farthest tracker, queue or
-       decoder cell from a free spare of each kind 19.170 um. Both are within 3% and
+       decoder cell from a free spare at most 19.170 um (NAND2). Both are within 3% and
        20 um, so no margin item is open
      - A1's final layout check, ``free spares`` notes
    * - R2-5

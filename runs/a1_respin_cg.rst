@@ -84,7 +84,7 @@ static IR drop, VDD / VSS              0.86 / 0.93%           sign-off run, ``ir
 ``clk`` insertion at SS                295.2 ps               timing check
 gating enables at SS                   163.7 ps               timing check
 flag paths at SS                       273.1 ps               timing check
-SRAM leads at SS / FF                  34.5-53.2 / 23.2-36.9  timing check
+SRAM leads at SS / FF                  34.5-53.2 / 23.2-36.9  timing check (ps)
 SLVT share                             2.4% of 33,333 cells   cell check
 M7 signal pieces on reserved tracks    0 of 52,040            final layout check
 spares, all                            3.11%, 19.170 um       final layout check
@@ -97,7 +97,7 @@ A1. Beside it the check now reports the free spares: 1,673 of 1,690 (the
 each kind the farthest tracker, queue or decoder cell from a free spare:
 19.170 um for the NAND2s, 18.631 um for the NOR2s, 18.635 um for the
 inverters, 18.362 um for the AO22s and 18.745 um for the flops, the same as
-A0's, since no taken spare was the nearest one to those cells. The margin
+A0's: the farthest cell and distance are unchanged. The margin
 left for a further change keeps the 3% and the 20 um.
 
 Change 2's flop (``spare_20_flop``) sits on an existing ``clk`` leaf and in
@@ -112,5 +112,5 @@ build flow, Sign-off). A1 and revision B, rebuilt with that
 step, kept their final DEF checksums. ``make a1-track-faults`` moves the M7
 segment of net ``_00034_`` from x 69.840 um to the reserved track at
 69.904 um in a copy of A1's final DEF; the final layout check fails on
-``reserved tracks, signals`` (2 of 52,040 pieces, the segment and its via)
-and on no other rule.
+``reserved tracks, signals`` (2 of 52,040 pieces, both on the moved M7
+path) and on no other rule.

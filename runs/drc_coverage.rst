@@ -44,7 +44,7 @@ A1
 ===================  =======  ===========  =======  ===========
 run                  windows  new windows  markers  covered
 ===================  =======  ===========  =======  ===========
-``record_1_1_a1``    102      102          0        102 of 513
+sign-off run         102      102          0        102 of 513
 seed 1               103      61           0        163
 seed 2               103      34           0        197
 seed 3               103      16           0        213
@@ -59,7 +59,10 @@ seed 11              103      6            0        287
 ===================  =======  ===========  =======  ===========
 
 A seed draws the same windows on A1 as on A0, and the A1 draws passed with no
-marker in the same way. Its layers below M2 equal A0's (the A1 layer
+marker in the same way. The sign-off row is the draw of run ``release_1_5``, which
+``release_1_6`` repeats window for window (``record_1_1``'s gave the same
+count). Its layers
+below M2 equal A0's (the A1 layer
 comparison), so the windows that only the A0 draws reached hold the same
 cells and differ from A0's at most in the routing that the two changes moved.
 

@@ -28,7 +28,8 @@ figure of release 1.5 stands.
 
 A first attempt from a clone in the cache folder was stopped after A1's
 sign-off run: with no lock folder beside that clone, the lock check read
-"not applicable" (A0 29 passed). The run was started again from a clone beside
+"not applicable" (A0's run read 29 passed; the log of that attempt was not
+kept, as the second run wrote over it). The run was started again from a clone beside
 the project's other folders, where the lock is compared.
 
 What the release adds
@@ -54,7 +55,8 @@ All passing. A0: floorplan 52 of 52, final layout 50 of 50, cells 2 of 2,
 timing 6 of 6 at SS and 3 of 3 at FF, scan flush, reset test, views 38 of 38,
 full-flag, SRAM gate and read-set tests, chains 22 of 22. A1: ECO equivalent,
 0 base layers differ, scan and reset tests, full-flag, SRAM gate and read-set
-tests on the patched RTL, chains 22 of 22 traced against A0's view, views 38
+tests on the patched RTL, chains 22 of 22 on A1's own chain view, which equals
+A0's, views 38
 of 38, and on its own layout final layout 50 of 50, cells 2 of 2, timing 6 of
 6 at SS and 3 of 3 at FF (the floorplan check does not apply, as its
 placement is A0's). Grade and narrow derivative: the same list as A0, floorplan 53 of 53, final
@@ -67,7 +69,7 @@ test, its spare map equal to A0's (1,690 spares), and its layer comparison with
 9 base layers that differ, none outside the changed cells. The rebuilt check
 passed 5 of 5 on A0, the grade and both derivatives, 4 of 4 on A1 and 6 of 6
 on revision B; both frozen checks passed against A0's routed layout. No
-``FAIL`` line appears in the whole log.
+check printed ``FAIL`` in the whole log.
 
 After the release run, ``make a1-track-faults`` in the same checkout moved
 the M7 segment of net ``_00034_`` onto the reserved track at x 69.904 um in a
@@ -93,4 +95,5 @@ spares, all / free                     3.11% / 3.08% of cells, 19.170 um
 
 The A1 DRC draws for release 1.6 (seeds 1 to 11) ran on the main build's A1
 layout, whose final DEF has the same checksum; the release run's A1 sign-off
-draw checked the same 102 windows as release 1.5's.
+draw checked the same windows as release 1.5's (102 as the coverage script
+places them).

@@ -160,8 +160,8 @@ commit 31b8243 with the derivatives' figures as in runs ``record_n80_h1`` and
 ``record_m64_h1`` and revision B's as in run ``record_revb``. A0's and A1's
 figures in releases 1.2 to 1.5 are those of release 1.1. Run ``release_1_6``
 ran on commit e3421e4 with every layout and figure of release 1.5; A1's
-figures of its own layout (hold at SS, shift, skew, insertion, gating
-enables, SLVT share, spares and its own drop) are those of run
+figures of its own layout (pins, layers and reserved tracks, hold at SS,
+shift, skew, insertion, gating enables, SLVT share, spares and its own drop) are those of run
 ``release_1_6``.
 
 Release 1.0's figures
