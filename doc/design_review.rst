@@ -178,7 +178,7 @@ these weaknesses of the specification itself.
      - the tie-break is a pair pointer that steps through the fifteen patterns
      - bench run ``test=patterns`` requires all fifteen
    * - V-2
-     - A full flag is never set from the ports: a bank that holds every uncommitted cell is the fullest and is drained at the next issue (largest occupancy 3 in 1.2 million model cycles)
+     - A full flag is never set from the ports: a bank that holds every uncommitted cell is the fullest and is drained at the next issue (occupancy reaches 4 and never 5)
      - medium
      - none; the bank choice drains the fullest bank, and the flags are kept because late change 1 asks for them
      - listed in the specification; mutants on the flags are listed as survivors that no port reaches

@@ -99,6 +99,9 @@ The queue manager keeps two rules, and the testbench asserts them:
 2. A write to an address is sent only after the read data of every read
    accepted for that address has been seen.
 
+A request may be offered in the cycle in which the commit or read data that it
+waits for is on the port. Requests dropped by ``rst_n`` count for neither rule.
+
 Where requests meet on one address or resource:
 
 =================================================  ====================================================
@@ -114,6 +117,8 @@ earlier read of its address has been seen          above
 a read and a drain for one bank in one cycle       cannot happen: the bank choice gives each bank one
                                                    operation a cycle, the read first
 reads to one address back to back                  each returns the same data, in request order
+read of an address not written since power-up      ``rd_data`` undefined; ``rd_tag`` and the order of
+                                                   read data kept
 write and read in one cycle, other addresses       independent
 ring access while ``rst_n`` is low                 reads are answered with the last snapshot; a write
                                                    to CONTROL or STATUS can be lost
@@ -157,8 +162,10 @@ COUNT_WAIT  3      read           bits 15:0 WAITS, bits 31:16 EXPIRIES
 * Writes to COUNT_IO and COUNT_WAIT are answered and change nothing.
 * A read returns the main domain's value at a snapshot taken at most 8 ring
   cycles before the response leaves. After a write to CONTROL, a read of it
-  answered 16 or more ring cycles later shows the write. Reads answered in the
+  answered 16 or more ring cycles after the write's response leaves shows the
+  write. Reads answered in the
   first 12 ring cycles after ``ring_ready`` rises can return a snapshot from
   before the ring reset. After a clear of a
-  STATUS bit, a read 16 or more ring cycles later shows it clear unless its
+  STATUS bit, a read 16 or more ring cycles after the clear's response leaves
+  shows it clear unless its
   condition set it again in the meantime.

@@ -158,7 +158,9 @@ edge 0, push at 2, drain choice at 3, ``commit_valid`` at 4, the credit in
 edge 6. A read in the same cycle can hold the drain of a bank back by one
 cycle at the sustained rate (a bank is read in at most every other cycle), so
 the worst round trip at that rate is seven cycles. ``WQ_DEPTH`` credits then
-give ``WQ_DEPTH`` / 7 writes a cycle, against the 1/2 needed:
+give ``WQ_DEPTH`` / 7 writes a cycle, against the 1/2 needed. The rates assume
+a waiting cell offered in every cycle; at most ``WQ_DEPTH`` writes are
+accepted in any six consecutive cycles.
 
 ========  ==========================  ==========
 depth     writes a cycle, worst       sustains
@@ -282,9 +284,8 @@ Note that a full flag cannot be set from the ports in A0. A bank holds
 ``WQ_DEPTH`` entries only if it holds every uncommitted cell, so it has the
 highest occupancy and is left out, and drains, at every issue unless two other
 banks have equal occupancy and higher rotation; those two then drain and fall
-behind it. A random search of 1.2 million cycles of the reference model, over
-every threshold, found no occupancy above 3. FULL_SEEN, the FULL field and late
-change 1 therefore never act with this bank choice. They are kept because the
+behind it. Occupancy reaches 4, at every THRESHOLD from 2 up, and never 5.
+FULL_SEEN, the FULL field and late change 1 therefore never act with this bank choice. They are kept because the
 requirements ask for change 1. Mutants of the full-flag logic cannot be
 caught from the ports. The full-flag test reaches these flags by holding back
 the drains of chosen banks inside the design (Rainwater-PB test plan, Forced
@@ -418,9 +419,10 @@ register snapshot                 main to     two-phase request and acknowledge;
 reset                             each        ``rwpb_reset_sync``
 ================================  ==========  ==============================================
 
-A strobe stays high in every ring cycle that carries a write to its register,
-so writes in consecutive ring cycles act as one (the last THRESHOLD, or the
-union of the clear masks). The staged value is not reset, and it is loaded only
+A strobe rises at the ring edge that loads the write's response and falls at
+the first ring edge that loads no write to its register, so writes in
+consecutive ring cycles act as one (the last THRESHOLD, or the union of the
+clear masks). The staged value is not reset, and it is loaded only
 while the ring domain is out of reset, so a strobe that a ring reset cuts off
 still applies the last write whose response left. The main domain reads the
 staged value within 4 ``clk`` cycles of the strobe's fall, and the value cannot
