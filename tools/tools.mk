@@ -33,6 +33,10 @@ SIMULATE_RTL = $(SIMULATE) --timescale 1ns/1ps \
 # gates, which Liberty gives no function, from the kit's own models as a library.
 SIMULATE_NETLIST = $(SIMULATE) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# Every flop and memory of the design starts at a value drawn from seed $(1). The simulator runs
+# the design in two states for this, and notes that the mode is a trial.
+RANDOM_START = --two-state=random:$(1) --two-state-module rainwater_pb
+
 # CONGESTION
 # laypnr closes each global route with GRT-9010: the gcell edges over the derated capacity, their
 # overflow in tracks and, where any, the edges with more wires than free tracks.
