@@ -1093,3 +1093,113 @@ run ``record_1_1``'s.
        over bank 0's south macro with M5 and M6 wiring only, which stays open (run
        record DRC coverage, A1)
      - ``make a1-drc-coverage``
+
+Resets and register crossings
+-----------------------------
+
+The reset and crossing scheme was changed so that a ring write taken while
+``rst_n`` is low takes effect, reads after power-up return values that a
+register held, and no reset that asserts at once decides a write or a snapshot
+flop by flop. One reviewer was given the requirements and the changed
+specification and interface notes, and no RTL (finding R3). The findings come
+from reasoning and a small model of the handshake, and are answered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40 40
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R3-1
+     - The main domain judged "both domains in reset" from a synchronized
+       ``ring_ready``, which lags the ring side. After a ring reset alone, a
+       ``rst_n`` falling just before ``ring_ready`` rises makes the main domain
+       capture while the ring side loads its copy, and a torn value can stay in
+       the copy for the whole ``rst_n``
+     - high
+     - the main domain judges it from the ``ring_rst_n`` pin, synchronized,
+       which it sees low or high two ``clk`` edges after the pin moves, while the
+       ring side keeps loading its copy until two ring edges after the pin rises.
+       Counter bits that a falling ``rst_n`` clears at different edges are
+       overwritten before the ring side can load, because the acknowledge holds
+       from the first edge after the pin falls. This rests on the second
+       synchronizer output's flop seeing the pin no later than the counters do,
+       which the specification now asks of its placement
+     - ``make power-up`` (resets in close succession); ``make reset-crossings``.
+       Not simulated with a ``rst_n`` fall swept in 50 ps steps, which a
+       zero-delay simulation could not show
+   * - R3-2
+     - With ``clk`` stopped while ``ring_rst_n`` is low at power-up, the main
+       domain never sees both domains in reset, and a random record applies a
+       random staged value when ``rst_n`` ends
+     - medium
+     - the minimum reset length now asks both resets to be low together for at
+       least 3 ``clk`` cycles at power-up, with both clocks running
+     - ``make power-up`` (both pins low before the first edge of either clock,
+       either reset long)
+   * - R3-3
+     - The notes said a write held during ``rst_n`` always takes effect, but a ring
+       reset before ``rst_n`` ends drops it, and the drop's edge was not exact
+     - medium
+     - the notes name the exception; the specification says a held write is
+       dropped when the main domain sees ``ring_rst_n`` low while still in reset,
+       and that a ring reset within 3 ``clk`` cycles of the end of ``rst_n`` can go
+       either way
+     - text
+   * - R3-4
+     - "within 4 ring cycles after rst_n rises" is false: the first snapshot
+       after a short reset can be copied 5.5 to 7.5 ring cycles after it
+     - medium-low
+     - 8 ring cycles, and "the snapshot taken last before the reset"
+     - text; the sign-off testbench's register window after ``rst_n``
+   * - R3-5
+     - The notes' window after ``rst_n`` allowed only reset values and older
+       snapshots, not snapshots taken after the reset
+     - low
+     - added
+     - text
+   * - R3-6
+     - The 16-cycle read-back rules fail for writes in consecutive cycles and
+       around ``rst_n``
+     - low-medium
+     - "or a later one where writes follow in consecutive ring cycles", "unless
+       ``rst_n`` falls in between", and a bullet for writes held during ``rst_n``
+     - text
+   * - R3-7
+     - A reset could split the union of consecutive STATUS clear masks if the flop
+       that records the previous strobe had a reset
+     - low-medium
+     - the flop has none, and the specification says so
+     - ``make reset-crossings`` (no reset reaches it)
+   * - R3-8
+     - ``ring_out_valid`` is the OR of three flops, against the notes' rule that
+       every port is registered with no logic before its flop
+     - low
+     - the notes list it as an exception; it is timed within the ring output budget
+     - sign-off timing
+   * - R3-9
+     - "CONTROL write responses" did not exclude a response that passes through
+     - low
+     - only a request with HOP 0 that this slice answers sets a strobe; passing
+       responses go to the third valid flop. The specification says so
+     - the sign-off testbench's random frames for other slices, responses included
+   * - R3-10
+     - The gated-groups table still gave the snapshot's enable as "out of reset"
+     - low
+     - corrected
+     - text
+   * - R3-11
+     - The held-write rule counted from the response, not from the strobe's fall,
+       and did not say which STATUS mask is held
+     - low
+     - counted from the strobe's fall; the last THRESHOLD or the clear mask of the
+       last writes is applied
+     - ``make reset-write`` (THRESHOLD)
+   * - R3-12
+     - The second synchronizer output was not defined in test mode
+     - low
+     - it rises with the pin and falls one edge after it
+     - the sign-off testbench's resets in test mode

@@ -4,7 +4,8 @@ Rainwater-PB interface
 The slice has four links on ``clk`` (write, read request, commit, read data),
 a register ring on ``ring_clk``, and scan. Every port is registered inside the
 block with no logic between the pin and its flop, except the clocks and
-resets; buffers may stand there, and in the two derivatives a hold delay cell
+resets, and ``ring_out_valid``, the OR of three valid flops of the ring's
+output register; buffers may stand there, and in the two derivatives a hold delay cell
 on some write-link and scan inputs. Input and output budgets are measured from the mean clock arrival at
 the port registers.
 
@@ -120,9 +121,11 @@ reads to one address back to back                  each returns the same data, i
 read of an address not written since power-up      ``rd_data`` undefined; ``rd_tag`` and the order of
                                                    read data kept
 write and read in one cycle, other addresses       independent
-ring access while ``rst_n`` is low                 reads are answered with the last snapshot; a write
-                                                   to CONTROL or STATUS can be lost
-                                                   (see Registers)
+ring access while ``rst_n`` is low                 every frame is answered; reads return the last
+                                                   snapshot or the reset values, and a write to
+                                                   CONTROL or STATUS takes effect when ``rst_n``
+                                                   ends, unless ``ring_rst_n`` is asserted before
+                                                   then (see Registers)
 frame offered while ``ring_ready`` is low          ignored; the sender must not offer it
 =================================================  ====================================================
 
@@ -161,11 +164,19 @@ COUNT_WAIT  3      read           bits 15:0 WAITS, bits 31:16 EXPIRIES
   flag rose. All four wrap at 16 bits and reset to 0 with ``rst_n``.
 * Writes to COUNT_IO and COUNT_WAIT are answered and change nothing.
 * A read returns the main domain's value at a snapshot taken at most 8 ring
-  cycles before the response leaves. After a write to CONTROL, a read of it
-  answered 16 or more ring cycles after the write's response leaves shows the
-  write. Reads answered in the
-  first 12 ring cycles after ``ring_ready`` rises can return a snapshot from
-  before the ring reset. After a clear of a
-  STATUS bit, a read 16 or more ring cycles after the clear's response leaves
-  shows it clear unless its
-  condition set it again in the meantime.
+  cycles before the response leaves. A read of CONTROL answered 16 or more
+  ring cycles after a write's response leaves shows the write, or a later
+  one where writes follow in consecutive ring cycles. A read of STATUS
+  answered 16 or more ring cycles after a clear's response leaves shows the
+  bit clear unless its condition set it again in the meantime. Both hold
+  unless ``rst_n`` falls in between.
+* After power-up, a read returns the reset values until the first snapshot
+  after ``rst_n`` ends is copied. While ``rst_n`` is low, and in the first 12
+  ring cycles after it rises, a read returns the reset values, a snapshot
+  taken at most 8 ring cycles before ``rst_n`` fell, or one taken after it
+  rose. A write answered while ``rst_n`` is low shows from 16 ring cycles
+  after ``rst_n`` rises. In the first 12 ring
+  cycles after ``ring_ready`` rises, a read can return a snapshot taken at most
+  8 ring cycles before ``ring_rst_n`` fell. Where resets of the two domains
+  follow one another within 12 ring cycles, these windows join, and a read can
+  return a snapshot from up to 8 ring cycles before the first of them.

@@ -326,6 +326,11 @@ with HOP 0 is answered here: the output frame is the response (CMD + 2) with
 HOP 0, the same INDEX and, for a read, the register's value; a write response
 echoes the write data. A request with HOP above 0 leaves with HOP less one.
 Responses pass unchanged. ``ring_out_valid`` is low in a cycle with no frame.
+The output register's valid is three flops, one for the responses that this
+slice makes to CONTROL writes, one for those it makes to STATUS writes and one
+for every other frame, passing responses included, and ``ring_out_valid`` is
+their OR. The first two are the write strobes (see
+Clock-domain crossings).
 
 Registers
 ~~~~~~~~~
@@ -351,6 +356,16 @@ domain. The synchronizer's output clears the domain's ready flop
 asynchronously (``wr_ready`` and ``req_ready`` in the main domain,
 ``ring_ready`` in the ring domain), and every other flop of the domain
 synchronously, or not at all for data registers that a valid bit qualifies.
+The synchronizer has a second output, a copy of the first without the
+asynchronous clear, which falls at the first edge after the pin falls and rises
+with the first (in test mode it rises with the pin). Its flop samples the first
+stage, and is placed beside it like a synchronizer stage, so that it sees a
+falling pin no later than the flops that the first output clears. The register block takes it wherever a reset decides whether a
+register without reset loads: the write strobes' application, THRESHOLD, the
+clear pulses, the snapshot's acknowledge and clock gate and the ring copy. Each
+such decision is then taken at one edge by every flop that it involves. No
+asynchronously asserted reset reaches the load enable or clock gate of a
+register without reset whose value outlives the reset.
 When ``test_mode`` is high the synchronizers are bypassed and the raw reset
 pin drives the internal reset.
 
@@ -358,7 +373,9 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` must be low for at least 3 cycles of ``clk`` and ``ring_rst_n`` for
-at least 3 cycles of ``ring_clk``, with the clock running. The internal reset
+at least 3 cycles of ``ring_clk``, with the clock running. At power-up both
+must be low together for at least 3 cycles of ``clk``, with both clocks
+running. The internal reset
 asserts at once and stays low until two edges after the pin rises, so every
 synchronous reset sees at least two edges, which clears every pipeline
 register and handshake of the domain in one.
@@ -377,11 +394,21 @@ Reset of one domain alone
   SRAM contents are kept but are undefined for any address with a write that
   was accepted and not committed.
 * Queues, credits, counters, status bits and THRESHOLD return to their reset
-  values. The ring slave is not reset. Until the register snapshot is refreshed
-  after the reset (within 8 ring cycles), ring reads return the values from
-  before it.
-* A ring write to CONTROL or STATUS can be lost if its strobe is high at any
-  time while the main domain is in reset. Its response is still returned.
+  values. The ring slave is not reset and answers every frame. Ring reads
+  return the snapshot taken last before the reset until the first snapshot
+  after it is copied, within 8 ring cycles after ``rst_n`` rises.
+* A ring write to CONTROL or STATUS whose strobe falls while the main domain is
+  in reset is held and applied when the reset ends (the last THRESHOLD, or the
+  clear mask of the last writes). The strobe falls one ring cycle after the
+  last of consecutive write responses. A write whose strobe falls one ring
+  cycle or more before ``rst_n`` falls is applied before the reset and undone
+  by it, and one whose strobe falls later is applied either then or when the
+  reset ends. A STATUS clear applied when the reset ends also clears a bit
+  that its condition set in the two clk cycles before.
+* A held write is dropped if the main domain sees ``ring_rst_n`` low while it
+  is still in reset, as at power-up. A ring reset that begins within 3 clk
+  cycles of the end of ``rst_n`` can go either way, and the ring master must
+  then write again.
 
 ``ring_rst_n`` alone:
 
@@ -393,6 +420,8 @@ Reset of one domain alone
 * A write to CONTROL or STATUS whose response has left is applied in full, even
   if the ring reset follows in the next cycle. A write whose response is
   dropped by the reset is not applied. A ring reset never clears a status bit.
+* The ring side loads its copy of the snapshot in every cycle of the reset, so
+  reads after it return the main domain's latest snapshot.
 * Frames in the slice's registers are dropped. In normal use ``ring_rst_n`` is
   common to every slice of a ring; after a reset of one slice alone the ring
   master must time out and resend the requests it had in flight.
@@ -406,42 +435,61 @@ Only the register block crosses between the domains, in ``rwpb_csr_cdc``.
 crossing                          direction   scheme
 ================================  ==========  ==============================================
 CONTROL write (THRESHOLD)         ring to     staged value held in the ring domain and a write
-                                  main        strobe flop, high in each ring cycle after a
-                                              write; the main domain synchronizes the strobe
-                                              and loads the value when it falls
+                                  main        strobe flop, the output register's valid for a
+                                              CONTROL write response; the main domain
+                                              synchronizes the strobe and loads the value when
+                                              it falls
 STATUS clear mask                 ring to     the same with its own strobe; the staged mask is
                                   main        the union of the masks of consecutive writes
+ring reset                        ring to     the ``ring_rst_n`` pin, synchronized; it
+                                  main        qualifies the strobes after power-up
 register snapshot                 main to     two-phase request and acknowledge; the main
                                   ring        domain captures counters, status, flags and
-                                              THRESHOLD when the request changes, and the ring
+                                              THRESHOLD while a request is open, and the ring
                                               domain loads its copy when the acknowledge
                                               matches the request, then changes the request
 reset                             each        ``rwpb_reset_sync``
 ================================  ==========  ==============================================
 
-A strobe rises at the ring edge that loads the write's response and falls at
+The strobe rises at the ring edge that loads the write's response and falls at
 the first ring edge that loads no write to its register, so writes in
 consecutive ring cycles act as one (the last THRESHOLD, or the union of the
-clear masks). The staged value is not reset, and it is loaded only
-while the ring domain is out of reset, so a strobe that a ring reset cuts off
-still applies the last write whose response left. The main domain reads the
-staged value within 4 ``clk`` cycles of the strobe's fall, and the value cannot
-change until the next write, at least one ring cycle (10 ns) later. Each
-crossing's data is bounded to one ``clk`` period by the constraints.
+clear masks). Because the strobe is the response's own valid flop, a ring reset
+at that edge keeps or drops the response and the strobe together. The staged
+value loads from the output register at the next edge, and only if the
+response was loaded there. The flop that joins the masks of consecutive STATUS
+writes records the strobe at the previous edge and has no reset, so a reset
+never splits a burst. The staged value is not reset, so a strobe that a ring reset cuts
+off still applies the last write whose response left. The staged value last
+changes at the edge where the strobe falls, and the main domain reads it two
+synchronizer stages later, within 4 ``clk`` cycles of the fall. It cannot
+change again until one ring cycle after the next strobe rises. Each crossing's
+data is bounded to one ``clk`` period by the constraints.
 
-The main domain acts on a fall only if it has seen the strobe low since its
-own reset ended. The flop that records this (armed) is cleared by the main
-reset. A strobe that is high at power-up, or while the main domain is in
-reset, is therefore ignored and never loads a staged value that no write put
-there. The clear pulses that a fall makes are registered, so a sticky bit is
-cleared one ``clk`` cycle after the fall is seen.
+The main domain acts on a fall only if it has seen the strobe low while the
+synchronized ``ring_rst_n`` pin was high. At power-up a strobe can start high and
+fall when the ring reset reaches it, and this rule keeps it from loading a
+staged value that no write put there. A fall seen while the main domain is in
+reset is recorded and applied when the reset ends, once two samples of the
+strobe are low, since a staged value changes only one ring cycle after its
+strobe rises. The armed flop and the record are cleared only while both
+domains are in reset, as at power-up. The clear pulses are registered, so a
+sticky bit is cleared one ``clk`` cycle after the fall is seen.
 
 The snapshot completes in about 3 ring cycles and is repeated as long as the
 ring clock runs. The main side's acknowledge flop and both synchronizers of
-the handshake have no reset and simply follow the request, so a reset of
-either domain never makes the main domain capture while the ring domain loads
-its copy. The main domain does not capture while it is in reset, so a request
-answered then copies the values from before the reset.
+the handshake have no reset, so a reset of one domain alone never makes the
+main domain capture while the ring domain loads its copy. The acknowledge holds while
+the main domain is in reset, so the ring side waits on its next request and the
+main domain, which captures while the request is open, takes the registers'
+reset values. While both domains are in reset, the main domain captures in
+every ``clk`` cycle and the ring side loads its copy in every ring cycle, so
+after power-up both hold the reset values before ``ring_ready`` rises. The
+main domain judges this from the ``ring_rst_n`` pin, which it sees two ``clk``
+edges after it rises, and the ring side loads its copy until two ring edges
+after it rises, so the last copy is made while the snapshot stands still. The ring
+side also loads its copy in every cycle of a ring reset alone, which keeps the
+main domain's latest snapshot.
 
 Clock gating
 ------------
@@ -515,8 +563,8 @@ Gated groups
      - ``rwpb_csr_cdc``
      - 87
      - 1
-     - the capture condition: synchronized request differs from the acknowledge flop, and the main
-       domain is out of reset
+     - the capture condition: synchronized request differs from the acknowledge flop, or both
+       domains are in reset
    * - WAITS counter
      - ``rwpb_csr_cdc``
      - 16
