@@ -83,7 +83,7 @@ A1 reference model and testbenches: full banks are unreadable in the model and i
      value[REG_COUNT_WAIT] = {expiries, waits};
 --- a/tb/rainwater_pb_tb.sv
 +++ b/tb/rainwater_pb_tb.sv
-@@ -465,8 +465,8 @@
+@@ -466,8 +466,8 @@
          lags = '{0};
        end
        REG_STATUS: begin
@@ -94,7 +94,7 @@ A1 reference model and testbenches: full banks are unreadable in the model and i
        end
        default: begin
          fields = '{32'h0000_FFFF, 32'hFFFF_0000};
-@@ -664,6 +664,13 @@
+@@ -668,6 +668,13 @@
      end
    endtask
  
@@ -108,7 +108,7 @@ A1 reference model and testbenches: full banks are unreadable in the model and i
    task automatic clear_status(logic [31:0] mask);
      ring_write(REG_STATUS, mask);
    endtask
-@@ -916,6 +923,7 @@
+@@ -920,6 +927,7 @@
      ring_read(REG_CONTROL, value);
      if (value !== 32'd8) fail($sformatf("CONTROL reads %h after reset", value));
      check_status(0, 0);
@@ -116,7 +116,7 @@ A1 reference model and testbenches: full banks are unreadable in the model and i
  
      // CONTROL written, read at once and after 16 ring cycles
      repeat (4) begin
-@@ -973,6 +981,32 @@
+@@ -977,6 +985,32 @@
      for (int index = 0; index < 4; index++) ring_read(index, value);
      check_status(1, 0);
  

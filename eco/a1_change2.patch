@@ -1,17 +1,18 @@
 A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set by the registered wait and cleared from the ring.
 
+
 --- a/rtl/rwpb_csr_cdc.sv
 +++ b/rtl/rwpb_csr_cdc.sv
-@@ -31,7 +31,7 @@
-   logic       status_strobe;
+@@ -38,7 +38,7 @@
+   logic       status_strobe_last;
    logic [7:0] staged_threshold;
    (* keep *)
 -  logic [2:0] staged_clear;                 // bit 2 (WAIT_SEEN) has no reader in A0 and is kept for the A1 sticky bit
 +  logic [2:0] staged_clear;                 // WAIT_SEEN, FULL_SEEN, EXPIRED_SEEN
  
    always_ff @(posedge ring_clk) begin
-     if (!ring_rst_n) begin
-@@ -95,10 +95,8 @@
+     status_strobe_last <= status_strobe;
+@@ -103,10 +103,8 @@
    logic full_seen;
    logic expired_seen_clear;
    logic full_seen_clear;
@@ -22,8 +23,8 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
 +  logic wait_seen_clear;
  
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -125,7 +123,7 @@
+     if (!rst_n_edge) begin
+@@ -133,7 +131,7 @@
  
    // WAIT REGISTER
    (* keep *)
@@ -32,7 +33,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -135,6 +133,19 @@
+@@ -143,6 +141,19 @@
      end
    end
  
@@ -52,7 +53,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
    // COUNTERS
    logic [15:0] writes;
    logic [15:0] reads;
-@@ -184,7 +195,7 @@
+@@ -192,7 +203,7 @@
    logic [11:0] snapshot_flags;              // expired, full
    logic [1:0]  snapshot_seen;               // FULL_SEEN, EXPIRED_SEEN
    (* keep *)
@@ -61,7 +62,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
    logic [7:0]  snapshot_threshold;
    logic        snapshot_request;
  
-@@ -214,7 +225,7 @@
+@@ -227,7 +238,7 @@
      snapshot_counts    <= {expiries, waits, reads, writes};
      snapshot_flags     <= {expired_flags, full_flags};
      snapshot_seen      <= {full_seen, expired_seen};
@@ -70,7 +71,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
      snapshot_threshold <= threshold;
    end
  
-@@ -225,7 +236,7 @@
+@@ -238,7 +249,7 @@
    logic [11:0] copy_flags;
    logic [1:0]  copy_seen;
    (* keep *)

@@ -44,20 +44,24 @@ module rainwater_pb #(
 
   // RESETS
   logic main_rst_n;
+  logic main_rst_n_edge;
   logic ring_sync_rst_n;
+  logic ring_rst_n_edge;
 
   rwpb_reset_sync u_main_reset (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (main_rst_n)
+    .rst_n_out  (main_rst_n),
+    .rst_n_edge (main_rst_n_edge)
   );
 
   rwpb_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n     (ring_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (ring_sync_rst_n)
+    .rst_n_out  (ring_sync_rst_n),
+    .rst_n_edge (ring_rst_n_edge)
   );
 
   // WRITE LINK AND ENCODER
@@ -179,8 +183,8 @@ module rainwater_pb #(
   );
 
   // REGISTER RING
-  logic        ring_wr_control;
-  logic        ring_wr_status;
+  logic        control_strobe;
+  logic        status_strobe;
   logic [31:0] ring_wdata;
   logic [31:0] reg_control;
   logic [31:0] reg_status;
@@ -195,8 +199,8 @@ module rainwater_pb #(
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .ring_ready     (ring_ready),
-    .wr_control     (ring_wr_control),
-    .wr_status      (ring_wr_status),
+    .control_strobe (control_strobe),
+    .status_strobe  (status_strobe),
     .wdata          (ring_wdata),
     .reg_control    (reg_control),
     .reg_status     (reg_status),
@@ -205,25 +209,28 @@ module rainwater_pb #(
   );
 
   rwpb_csr_cdc u_csr_cdc (
-    .clk            (clk),
-    .rst_n          (main_rst_n),
-    .test_enable    (scan_en),
-    .write_accepted (in_valid),
-    .read_accepted  (read_accepted),
-    .read_wait      (read_wait),
-    .expired_flags  (expired_flags),
-    .full_flags     (full_flags),
-    .expired_rise   (expired_rise),
-    .threshold      (threshold),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_sync_rst_n),
-    .wr_control     (ring_wr_control),
-    .wr_status      (ring_wr_status),
-    .wdata          (ring_wdata),
-    .reg_control    (reg_control),
-    .reg_status     (reg_status),
-    .reg_count_io   (reg_count_io),
-    .reg_count_wait (reg_count_wait)
+    .clk             (clk),
+    .rst_n           (main_rst_n),
+    .rst_n_edge      (main_rst_n_edge),
+    .test_enable     (scan_en),
+    .write_accepted  (in_valid),
+    .read_accepted   (read_accepted),
+    .read_wait       (read_wait),
+    .expired_flags   (expired_flags),
+    .full_flags      (full_flags),
+    .expired_rise    (expired_rise),
+    .threshold       (threshold),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_sync_rst_n),
+    .ring_rst_n_edge (ring_rst_n_edge),
+    .ring_reset_pin  (ring_rst_n),
+    .control_strobe  (control_strobe),
+    .status_strobe   (status_strobe),
+    .wdata           (ring_wdata),
+    .reg_control     (reg_control),
+    .reg_status      (reg_status),
+    .reg_count_io    (reg_count_io),
+    .reg_count_wait  (reg_count_wait)
   );
 
   // SCAN

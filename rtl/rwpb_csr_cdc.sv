@@ -3,6 +3,7 @@ module rwpb_csr_cdc (
   // MAIN DOMAIN
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_edge,           // rst_n as it stands at each clk edge
   input  logic        test_enable,          // opens every clock gate
   input  logic        write_accepted,
   input  logic        read_accepted,
@@ -15,10 +16,12 @@ module rwpb_csr_cdc (
   // RING DOMAIN
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        wr_control,
-  input  logic        wr_status,
+  input  logic        ring_rst_n_edge,      // ring_rst_n as it stands at each ring_clk edge
+  input  logic        ring_reset_pin,       // ring_rst_n as it comes in, for the main side
+  input  logic        control_strobe,
+  input  logic        status_strobe,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0] wdata,                // THRESHOLD in bits 7:0, clear mask in bits 2:0
+  input  logic [31:0] wdata,                // the write response: THRESHOLD in bits 7:0, clear mask in bits 2:0
   // verilator lint_on UNUSEDSIGNAL
   output logic [31:0] reg_control,
   output logic [31:0] reg_status,
@@ -27,65 +30,70 @@ module rwpb_csr_cdc (
 );
 
   // RING SIDE: STAGED WRITES
-  logic       control_strobe;
-  logic       status_strobe;
+  // A staged value loads from the output register at the edge after its write response, and
+  // only when the response was loaded, so the ring reset decides once, through the strobe flop,
+  // whether a write is answered, staged and strobed. The staged values have no reset, because a
+  // strobe that a ring reset cuts short must still apply its write. Clear masks of writes in
+  // consecutive cycles are merged, since their strobes run together.
+  logic       status_strobe_last;
   logic [7:0] staged_threshold;
   (* keep *)
   logic [2:0] staged_clear;                 // bit 2 (WAIT_SEEN) has no reader in A0 and is kept for the A1 sticky bit
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      control_strobe <= 1'b0;
-      status_strobe  <= 1'b0;
-    end else begin
-      control_strobe <= wr_control;
-      status_strobe  <= wr_status;
-    end
-  end
-
-  // Staged values have no reset, because a strobe that a ring reset cuts short must still apply its
-  // write. They load only out of reset, so a write whose response the reset drops is not applied.
-  // Clear masks of writes in consecutive cycles are merged, since their strobes run together.
-  always_ff @(posedge ring_clk) begin
-    if (wr_control && ring_rst_n) begin
+    status_strobe_last <= status_strobe;
+    if (control_strobe) begin
       staged_threshold <= wdata[7:0];
     end
-    if (wr_status && ring_rst_n) begin
-      staged_clear <= wdata[2:0] | (staged_clear & {3{status_strobe}});
+    if (status_strobe) begin
+      staged_clear <= wdata[2:0] | (staged_clear & {3{status_strobe_last}});
     end
   end
 
   // MAIN SIDE: STROBE FALLS
   logic [1:0] strobe_sync;                  // status, control
+  logic       ring_up;
+  logic [1:0] strobe_last;
   logic [1:0] strobe_armed;
-  logic [1:0] strobe_history;
   logic [1:0] strobe_fall;
+  logic [1:0] strobe_idle;
+  logic       wipe;
+  logic [1:0] pending;
+  logic [1:0] apply;
 
-  rwpb_sync #(.WIDTH(2)) u_strobe_sync (
+  rwpb_sync #(.WIDTH(3)) u_strobe_sync (
     .clk (clk),
-    .d   ({status_strobe, control_strobe}),
-    .q   (strobe_sync)
+    .d   ({ring_reset_pin, status_strobe, control_strobe}),
+    .q   ({ring_up, strobe_sync})
   );
 
-  // A fall counts only after the strobe has been seen low since rst_n. At power-up a strobe can start
-  // high and fall when the ring reset reaches it, which would otherwise load a random staged value.
+  // A fall counts once the strobe has been seen low with the ring reset pin high. At power-up
+  // a strobe can start high and fall when the ring reset reaches it, which would otherwise load a
+  // random staged value. The record is wiped only while both domains are in reset, as at power-up,
+  // so a write that the ring takes during rst_n is kept and applied when rst_n ends. It is applied
+  // once both strobe samples are low, because a staged value changes only one ring cycle after its
+  // strobe rises.
+  assign wipe        = !rst_n_edge && !ring_up;
+  assign strobe_fall = strobe_armed & strobe_last & ~strobe_sync;
+  assign strobe_idle = ~strobe_last & ~strobe_sync;
+  assign apply       = {2{rst_n_edge}} & (strobe_fall | (pending & strobe_idle));
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      strobe_armed   <= '0;
-      strobe_history <= '0;
+    strobe_last <= strobe_sync;
+    if (wipe) begin
+      strobe_armed <= '0;
+      pending      <= '0;
     end else begin
-      strobe_armed   <= strobe_armed | ~strobe_sync;
-      strobe_history <= strobe_sync & strobe_armed;
+      strobe_armed <= strobe_armed | (~strobe_sync & {2{ring_up}});
+      pending      <= rst_n_edge ? pending & ~apply : pending | strobe_fall;
     end
   end
 
-  assign strobe_fall = strobe_history & ~strobe_sync;
-
   // THRESHOLD
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_edge) begin
       threshold <= 8'd8;
-    end else if (strobe_fall[0]) begin
+    end else if (apply[0]) begin
       threshold <= staged_threshold;
     end
   end
@@ -101,14 +109,14 @@ module rwpb_csr_cdc (
   // verilator lint_on UNUSEDSIGNAL
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_edge) begin
       expired_seen_clear <= 1'b0;
       full_seen_clear    <= 1'b0;
       wait_seen_clear    <= 1'b0;
     end else begin
-      expired_seen_clear <= strobe_fall[1] & staged_clear[0];
-      full_seen_clear    <= strobe_fall[1] & staged_clear[1];
-      wait_seen_clear    <= strobe_fall[1] & staged_clear[2];
+      expired_seen_clear <= apply[1] & staged_clear[0];
+      full_seen_clear    <= apply[1] & staged_clear[1];
+      wait_seen_clear    <= apply[1] & staged_clear[2];
     end
   end
 
@@ -158,7 +166,7 @@ module rwpb_csr_cdc (
   logic waits_enable;
   logic wait_clk;
 
-  assign waits_enable = read_wait_q | !rst_n;
+  assign waits_enable = read_wait_q | !rst_n_edge;
 
   rwpb_clock_gate u_wait_gate (
     .clk         (clk),
@@ -195,13 +203,18 @@ module rwpb_csr_cdc (
   );
 
   // The acknowledge has no reset: clearing it would make a request that was already answered look
-  // new, and the capture could then change the snapshot while the ring side loads its copy.
+  // new, and the capture could then change the snapshot while the ring side loads its copy. It
+  // holds during rst_n, so the ring side waits on a request, and the capture, which only follows a
+  // request, takes the registers' reset values. While both domains are in reset the capture runs
+  // in every cycle, and the ring side copies in every cycle, so both hold reset values after
+  // power-up.
   always_ff @(posedge clk) begin
-    snapshot_ack <= request_sync;
+    if (rst_n_edge) begin
+      snapshot_ack <= request_sync;
+    end
   end
 
-  // Capture stops during rst_n. A refresh answered then copies stable values.
-  assign capture = rst_n & (request_sync ^ snapshot_ack);
+  assign capture = (request_sync ^ snapshot_ack) | (!rst_n_edge && !ring_up);
 
   rwpb_clock_gate u_snapshot_gate (
     .clk         (clk),
@@ -244,8 +257,10 @@ module rwpb_csr_cdc (
     end
   end
 
+  // The copy also loads in every cycle of the ring reset, so it holds a snapshot, not a value from
+  // power-up, when ring_ready rises.
   always_ff @(posedge ring_clk) begin
-    if (refresh) begin
+    if (refresh || !ring_rst_n_edge) begin
       copy_counts    <= snapshot_counts;
       copy_flags     <= snapshot_flags;
       copy_seen      <= snapshot_seen;

@@ -3,11 +3,13 @@ module rwpb_reset_sync (
   input  logic clk,
   input  logic rst_n,                       // raw reset pin
   input  logic test_mode,                   // pin drives the reset directly
-  output logic rst_n_out
+  output logic rst_n_out,                   // asserts at once
+  output logic rst_n_edge                   // asserts at the first edge after the pin falls
 );
 
   logic stage1;
   logic stage2;
+  logic stage2_clean;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -19,8 +21,16 @@ module rwpb_reset_sync (
     end
   end
 
+  // A copy of stage2 without the asynchronous clear. It changes only at an edge, so every flop that
+  // takes it sees the reset at the same edge. It releases at the same edge as stage2.
+  always_ff @(posedge clk) begin
+    stage2_clean <= stage1;
+  end
+
   // The bypass is an OR rather than a mux: stage2 is already low whenever the pin is, and a mux
   // lets synthesis add a consensus term that carries the raw pin past the flops with test_mode low.
-  assign rst_n_out = stage2 | (test_mode & rst_n);
+  // The clean copy falls one edge after the pin in test mode as well.
+  assign rst_n_out  = stage2 | (test_mode & rst_n);
+  assign rst_n_edge = stage2_clean | (test_mode & rst_n);
 
 endmodule

@@ -7,8 +7,8 @@ module rwpb_ring (
   output logic        ring_out_valid,
   output logic [39:0] ring_out_data,
   output logic        ring_ready,
-  output logic        wr_control,
-  output logic        wr_status,
+  output logic        control_strobe,       // a CONTROL write response is in the output register
+  output logic        status_strobe,        // a STATUS write response is in the output register
   output logic [31:0] wdata,
   input  logic [31:0] reg_control,
   input  logic [31:0] reg_status,
@@ -42,21 +42,21 @@ module rwpb_ring (
   logic [1:0]  command;                     // 0 read, 1 write, 2 read response, 3 write response
   logic [3:0]  hop;
   logic [1:0]  index;
-  logic [31:0] data;
   logic        request;
   logic        here;
 
-  assign {command, hop, index, data} = frame;
+  assign {command, hop, index} = frame[39:32];
   assign request = !command[1];
   assign here    = request && hop == 4'd0;
 
   // REGISTER ACCESS
   logic [3:0][31:0] registers;
   logic [31:0]      read_value;
+  logic             wr_control;
+  logic             wr_status;
 
   assign wr_control = frame_valid && here && command[0] && index == 2'd0;
   assign wr_status  = frame_valid && here && command[0] && index == 2'd1;
-  assign wdata      = data;
 
   assign registers  = {reg_count_wait, reg_count_io, reg_status, reg_control};
   assign read_value = registers[index];
@@ -76,16 +76,29 @@ module rwpb_ring (
     end
   end
 
+  // The output register's valid is one flop for each kind of frame. The write strobes are two of
+  // them, so a reset at the edge that loads a write response either drops the response and its
+  // strobe or keeps both.
+  logic other_valid;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
+      control_strobe <= 1'b0;
+      status_strobe  <= 1'b0;
+      other_valid    <= 1'b0;
     end else begin
-      ring_out_valid <= frame_valid;
+      control_strobe <= wr_control;
+      status_strobe  <= wr_status;
+      other_valid    <= frame_valid && !wr_control && !wr_status;
     end
   end
+
+  assign ring_out_valid = control_strobe | status_strobe | other_valid;
 
   always_ff @(posedge ring_clk) begin
     ring_out_data <= next_frame;
   end
+
+  assign wdata = ring_out_data[31:0];
 
 endmodule

@@ -41,24 +41,24 @@ reason = "the layout swaps the flops for scan flops after the floorplan and stit
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_cdc.control_strobe", "u_csr_cdc.status_strobe", "u_csr_cdc.snapshot_request", "u_csr_cdc.snapshot_ack"]
+from = ["u_ring.control_strobe", "u_ring.status_strobe", "u_csr_cdc.snapshot_request", "u_csr_cdc.snapshot_ack"]
 reason = "the register write strobes, the snapshot request and its acknowledge each enter a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_cdc.staged_threshold", "u_csr_cdc.staged_clear"]
-reason = "staged ring writes are held until the synchronized strobe falls, which loads them into clk"
+reason = "staged ring writes change only while their strobe is high or at its fall, and the main domain loads them two synchronizer stages after the fall"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_cdc.snapshot_counts", "u_csr_cdc.snapshot_flags", "u_csr_cdc.snapshot_seen", "u_csr_cdc.snapshot_wait_seen", "u_csr_cdc.snapshot_threshold"]
-reason = "the snapshot is held from the capture until the synchronized acknowledge loads the ring copy"
+reason = "the snapshot is held from the capture until the synchronized acknowledge loads the ring copy, and while both domains are in reset both sides load reset values in every cycle"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain"
+reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain, and ring_rst_n also enters a two-flop synchronizer on clk"
 
 # The committed abstract, timing models, chain view and layer comparison equal the ones that
 # make GRADE=revb views writes from revision B's layout.
