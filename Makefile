@@ -78,7 +78,7 @@ REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _ch
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan check-floorplan-faults unit-area early function picture ci signoff-a0 \
   signoff signoff-level signoff-g12 signoff-n80 signoff-m64 signoff-revb check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults pin-table routed-picture \
-  full-flag sram-gate sram-gate-faults read-set read-set-faults drc-draws a1-drc-draws drc-coverage a1-drc-coverage
+  full-flag sram-gate sram-gate-faults read-set read-set-faults reset-write power-up drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
 # SYNTHESIS
 # Revision B's layout, netlist and patched sources are built by the rules of A0 and A1, so its
@@ -258,7 +258,8 @@ picture: $(RESULTS)/3_place.odb
 # The sign-off command judges the final layout in both modes at every corner; the project's own
 # checks cover the targets that it does not measure. Every check runs, and any failure fails.
 # Note that make -n runs these recipes too, sign-off runs included, because they call make.
-OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate read-set check-chains
+OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate read-set check-chains \
+  reset-write power-up reset-crossings
 
 # Revision B has A0's floorplan, which A0's own checks judge. It adds the WAIT_SEEN test on its
 # netlist, A0's spare map and the layer comparison with A0 (eco/revb.mk).
@@ -504,6 +505,94 @@ sram-gate-faults: $(RTL) $(SRAM_MODEL) tests/sram_gate/sram_gate_tb.sv
 	    echo "$$fault: not caught"; status=1; \
 	  else \
 	    echo "$$fault: caught ($$(grep -c "^MISMATCH" $$copy/sram_gate.log) mismatches, first: $$(grep -m1 "^MISMATCH" $$copy/sram_gate.log))"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# RESET WRITE TEST
+# A ring write to CONTROL that the slice takes and answers while rst_n is low must take effect
+# when rst_n rises, across resets of 30 and 100 ring cycles and of the 3-cycle minimum, and a
+# write whose response left 40 or more ring cycles before rst_n falls must be undone by it.
+RESET_WRITE_RTL = $(RTL)
+RESET_WRITE_LOG = $(SIM_DIR)/reset_write.log
+
+reset-write: $(RTL) $(SRAM_MODEL) tests/reset_write/reset_write_tb.sv
+	mkdir -p $(dir $(RESET_WRITE_LOG))
+	$(SIMULATE_RTL) $(RESET_WRITE_RTL) $(SRAM_MODEL) tests/reset_write/reset_write_tb.sv --top reset_write_tb \
+	  > $(RESET_WRITE_LOG) 2>&1; \
+	  status=$$?; grep -m8 "^MISMATCH" $(RESET_WRITE_LOG); grep -E "skipped,|cases,|^RESET WRITE" $(RESET_WRITE_LOG); \
+	  [ $$status -eq 0 ] && grep -q "^RESET WRITE PASS" $(RESET_WRITE_LOG)
+
+# POWER-UP TEST
+# Each seed starts every flop and memory of the slice at a random value, in four slices side by
+# side: both resets short, rst_n long, ring_rst_n long, and resets in close succession after
+# CONTROL writes. Every register read from the first ring cycle with ring_ready high must
+# return its reset value.
+POWER_UP_RTL = $(RTL)
+POWER_UP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+POWER_UP_DIR = $(SIM_DIR)/power_up
+
+power-up: $(RTL) $(SRAM_MODEL) tests/power_up/power_up_tb.sv
+	mkdir -p $(POWER_UP_DIR)
+	status=0; \
+	for seed in $(POWER_UP_SEEDS); do \
+	  log=$(POWER_UP_DIR)/seed$$seed.log; \
+	  $(SIMULATE_RTL) $(call RANDOM_START,$$seed) $(POWER_UP_RTL) $(SRAM_MODEL) tests/power_up/power_up_tb.sv \
+	    --top power_up_tb +seed=$$seed > $$log 2>&1 || status=1; \
+	  grep -m4 "^MISMATCH" $$log; grep "^case.*: FAIL$$" $$log | cut -d: -f1; grep "^POWER UP" $$log | sed "s/^/seed $$seed: /"; \
+	  grep -q "^POWER UP PASS" $$log || status=1; \
+	done; \
+	exit $$status
+
+# RESET CROSSINGS
+# A structural check of the elaborated RTL. Every register without a reset of its own that an
+# asynchronously asserted reset reaches at its enable, its data or its clock gate must be
+# cleared or reloaded in reset, or be waived with the valid flop that qualifies it.
+.PHONY: reset-crossings reset-crossings-faults
+
+RESET_CROSSINGS_RTL = $(RTL)
+RESET_CROSSINGS_DIR = $(SIM_DIR)/reset_crossings
+RESET_CROSSINGS_LOG = $(RESET_CROSSINGS_DIR)/reset_crossings.log
+
+reset-crossings: $(RTL) scripts/reset_crossings.py $(wildcard scripts/reset_crossings_waivers.txt)
+	mkdir -p $(RESET_CROSSINGS_DIR)
+	python3 scripts/reset_crossings.py --build $(RESET_CROSSINGS_DIR) -G WQ_DEPTH=$(WQ_DEPTH) \
+	  $(RESET_CROSSINGS_RTL) > $(RESET_CROSSINGS_LOG) 2>&1; \
+	  status=$$?; cat $(RESET_CROSSINGS_LOG); \
+	  [ $$status -eq 0 ] && grep -q "^RESET CROSSINGS PASS" $(RESET_CROSSINGS_LOG)
+
+# Copies of the RTL with one fault each, every one of which the check must fail and name the
+# register it breaks: a ring reset term in the load enable of the staged THRESHOLD and of the
+# staged clear mask, rst_n in the snapshot clock gate's enable, and the ring reset in the data
+# of the snapshot copy of THRESHOLD. A sed that changes nothing stops the target.
+RESET_CROSSINGS_FAULTS := $(SIM_DIR)/reset_crossings_faults
+RESET_CROSSINGS_CSR := $(filter %/rwpb_csr_cdc.sv,$(RTL))
+
+reset-crossings-faults: $(RTL) scripts/reset_crossings.py
+	status=0; \
+	for fault in staged_enable clear_enable snapshot_gate copy_data; do \
+	  copy=$(RESET_CROSSINGS_FAULTS)/$$fault; \
+	  rm -rf $$copy; mkdir -p $$copy/$(RTL_DIR); \
+	  cp -r $(RTL_DIR)/. $$copy/$(RTL_DIR)/; \
+	  case $$fault in \
+	    staged_enable) register=staged_threshold; \
+	      sed -i 's/^\( *\)\(staged_threshold <= wdata\)/\1if (ring_rst_n) \2/' $$copy/$(RESET_CROSSINGS_CSR) ;; \
+	    clear_enable) register=staged_clear; \
+	      sed -i 's/^\( *\)\(staged_clear <= wdata\)/\1if (ring_rst_n) \2/' $$copy/$(RESET_CROSSINGS_CSR) ;; \
+	    snapshot_gate) register=snapshot_counts; \
+	      sed -i '/u_snapshot_gate (/,/);/s/\(\.enable *\)(capture)/\1(capture \& rst_n)/' $$copy/$(RESET_CROSSINGS_CSR) ;; \
+	    copy_data) register=copy_threshold; \
+	      sed -i 's/\(copy_threshold *<= \)snapshot_threshold;/\1snapshot_threshold \& {8{ring_rst_n}};/' $$copy/$(RESET_CROSSINGS_CSR) ;; \
+	  esac; \
+	  if diff -rq $(RTL_DIR) $$copy/$(RTL_DIR) > /dev/null; then echo "$$fault: not planted"; status=1; continue; fi; \
+	  diff -r $(RTL_DIR) $$copy/$(RTL_DIR) > $$copy/fault.diff; \
+	  if $(MAKE) --no-print-directory reset-crossings RESET_CROSSINGS_RTL="$(addprefix $$copy/,$(RTL))" \
+	      RESET_CROSSINGS_DIR=$$copy > $$copy/make.log 2>&1; then \
+	    echo "$$fault: not caught"; status=1; \
+	  elif grep -q "^FAIL  *u_csr_cdc\.$$register " $$copy/reset_crossings.log; then \
+	    echo "$$fault: caught (u_csr_cdc.$$register fails; failing registers: $$(grep -c "^FAIL" $$copy/reset_crossings.log))"; \
+	  else \
+	    echo "$$fault: failed without naming u_csr_cdc.$$register"; tail -2 $$copy/make.log; status=1; \
 	  fi; \
 	done; \
 	exit $$status

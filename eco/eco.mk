@@ -296,7 +296,7 @@ a1-signoff: $(A1_FINAL_GDS) $(A1_NETLIST) $(A1_STAMP) $(A1_VIEW_FILES) $(REBUILT
 	status=0; \
 	signoff run signoff/rainwater_pb_a1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/a1 || status=1; \
 	$(MAKE) -k a1-equiv a1-timing a1-compare a1-netlist-tests a1-full-flag a1-sram-gate a1-read-set a1-chains a1-check-views \
-	  a1-layout-checks \
+	  a1-layout-checks a1-reset-write a1-power-up a1-reset-crossings \
 	  || status=1; \
 	exit $$status
 
@@ -313,18 +313,27 @@ A1_CHECKS := $(A1_REPORTS)/checks
 
 a1-layout-checks: $(A1_FINAL_DEF) $(A1_SPEF)
 	@echo "NOTE check-floorplan: not run on A1, which has no placement of its own; its cells and their places are A0's, judged by A0's check-floorplan and held equal by A1's frozen table"
-	@echo "NOTE scan, xprop, check-views, full-flag, check-chains, sram-gate, read-set: run on A1 as a1-netlist-tests, a1-check-views, a1-full-flag, a1-chains, a1-sram-gate and a1-read-set"
+	@echo "NOTE scan, xprop, check-views, full-flag, check-chains, sram-gate, read-set, reset-write, power-up, reset-crossings: run on A1 as a1-netlist-tests, a1-check-views, a1-full-flag, a1-chains, a1-sram-gate, a1-read-set, a1-reset-write, a1-power-up and a1-reset-crossings"
 	$(MAKE) -k check-final check-cells check-timing CHECK_DEF=$(A1_FINAL_DEF) CHECK_SPEF=$(A1_SPEF) CHECK_DIR=$(A1_CHECKS)
 
-# The SRAM gate and read-set tests on A1's patched RTL, the read-set test with the late changes
-# as revision B runs it.
-.PHONY: a1-sram-gate a1-read-set
+# The SRAM gate, read-set, reset-write and power-up tests and the reset-crossing check on A1's
+# patched RTL, the read-set test with the late changes as revision B runs it.
+.PHONY: a1-sram-gate a1-read-set a1-reset-write a1-power-up a1-reset-crossings
 
 a1-sram-gate: $(A1_STAMP)
 	$(MAKE) sram-gate SRAM_GATE_RTL="$(A1_RTL)" SRAM_GATE_LOG=$(A1_SIM_DIR)/sram_gate.log
 
 a1-read-set: $(A1_STAMP)
 	$(MAKE) read-set READ_SET_RTL="$(A1_RTL)" READ_SET_LOG=$(A1_SIM_DIR)/read_set.log READ_SET_DEFINES=+define+LATE_CHANGES
+
+a1-reset-write: $(A1_STAMP)
+	$(MAKE) reset-write RESET_WRITE_RTL="$(A1_RTL)" RESET_WRITE_LOG=$(A1_SIM_DIR)/reset_write.log
+
+a1-power-up: $(A1_STAMP)
+	$(MAKE) power-up POWER_UP_RTL="$(A1_RTL)" POWER_UP_DIR=$(A1_SIM_DIR)/power_up
+
+a1-reset-crossings: $(A1_STAMP)
+	$(MAKE) reset-crossings RESET_CROSSINGS_RTL="$(A1_RTL)" RESET_CROSSINGS_DIR=$(A1_SIM_DIR)/reset_crossings
 
 # A copy of A1's final DEF with one signal net's M7 segment moved onto the nearest reserved
 # track, which check-final must fail on that rule.
