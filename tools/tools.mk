@@ -40,4 +40,7 @@ RANDOM_START = --two-state=random:$(1) --two-state-module rainwater_pb
 # CONGESTION
 # laypnr closes each global route with GRT-9010: the gcell edges over the derated capacity, their
 # overflow in tracks and, where any, the edges with more wires than free tracks.
+# The router's message for a pin with no access point.
+NO_PIN_ACCESS = DRT-0073
+
 ROUTER_TOTAL_PATTERN = GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks(?:, and ([0-9]+) have more wires than free tracks)?
