@@ -78,7 +78,7 @@ REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _ch
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan check-floorplan-faults unit-area early function picture ci signoff-a0 \
   signoff signoff-level signoff-g12 signoff-n80 signoff-m64 signoff-revb check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults pin-table routed-picture \
-  full-flag sram-gate sram-gate-faults read-set read-set-faults reset-write power-up drc-draws a1-drc-draws drc-coverage a1-drc-coverage
+  full-flag sram-gate sram-gate-faults read-set read-set-faults reset-write power-up check-abstract-access drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
 # SYNTHESIS
 # Revision B's layout, netlist and patched sources are built by the rules of A0 and A1, so its
@@ -259,7 +259,7 @@ picture: $(RESULTS)/3_place.odb
 # checks cover the targets that it does not measure. Every check runs, and any failure fails.
 # Note that make -n runs these recipes too, sign-off runs included, because they call make.
 OWN_CHECKS := check-floorplan check-final check-cells check-timing scan xprop check-views full-flag sram-gate read-set check-chains \
-  reset-write power-up reset-crossings
+  reset-write power-up reset-crossings check-abstract-access
 
 # Revision B has A0's floorplan, which A0's own checks judge. It adds the WAIT_SEEN test on its
 # netlist, A0's spare map and the layer comparison with A0 (eco/revb.mk).
@@ -767,8 +767,22 @@ check-views: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py doc/interface.r
 	$(CHECK_VIEWS) > $(VIEW_CHECK)/check_views.log; \
 	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(VIEW_CHECK)/check_views.log; exit $$status
 
+# ABSTRACT ACCESS TRIAL
+# The abstract placed as a macro in a small top design and routed by the layout tool: pin
+# access and a route from the die edge to every signal pin, and eight nets across the block on
+# reserved M7 tracks. A pin that the router finds no access to fails it too.
+ACCESS_DIR := $(VIEW_CHECK)/access
+
+check-abstract-access: $(VIEWS)/$(LEVEL).lef scripts/abstract_access.tcl
+	mkdir -p $(ACCESS_DIR)
+	LEF=$(VIEWS)/$(LEVEL).lef OUT=$(ACCESS_DIR) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	  $(LAYOUT_RUN) scripts/abstract_access.tcl > $(ACCESS_DIR)/abstract_access.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|passed|$(NO_PIN_ACCESS)" $(ACCESS_DIR)/abstract_access.log; \
+	  if grep -q "$(NO_PIN_ACCESS)" $(ACCESS_DIR)/abstract_access.log; then status=1; fi; exit $$status
+
 # Bad copies of the views, each of which the check must fail: an M7 obstruction across a
-# reserved track, a model without one setup arc, a model with one setup value 20 ps off,
+# reserved track, an M7 obstruction moved to within the spacing of a reserved track, an
+# obstruction over a pin, a model without one setup arc, a model with one setup value 20 ps off,
 # constraints that name a port the netlist does not have, an abstract with one pin moved
 # off A0's place, and for the narrow derivative notes that list clk one M5 pitch off. The
 # early write link lowers the write link's minimum input delays by 20 ps in the delivered SDC
@@ -798,6 +812,8 @@ check-views-faults: $(VIEW_FILES) $(VIEW_TIMING) scripts/check_views.py scripts/
 	  sed "s/^/good views: /" $(VIEW_FAULTS)/good_failures.txt
 	status=0; \
 	for fault in reserved_track:--lef=$(VIEW_FAULTS)/reserved_track.lef \
+	    near_track:--lef=$(VIEW_FAULTS)/near_track.lef \
+	    covered_pin:--lef=$(VIEW_FAULTS)/covered_pin.lef \
 	    missing_arc:--liberty=SS=$(VIEW_FAULTS)/missing_arc_ss.lib \
 	    setup_off:--liberty=FF=$(VIEW_FAULTS)/setup_off_ff.lib \
 	    unmatched_port:--timing=$(VIEW_FAULTS)/timing \

@@ -10,6 +10,7 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 MODEL_TOLERANCE = 2.0  # ps, model constraint against the timer
 SDC_TOLERANCE = 3.0  # ps, delivered SDC against the project's
+EPSILON = 1e-6  # um
 
 
 class Checks:
@@ -61,17 +62,68 @@ def flow_settings(paths):
     return settings
 
 
-def layer_widths(path):
-    widths = {}
-    layer = None
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"LAYER (\S+)\s*$", line)
-        if match:
-            layer = match.group(1)
-        match = re.match(r"\s*WIDTH ([\d.]+) ;", line)
-        if match and layer and layer not in widths:
-            widths[layer] = float(match.group(1))
-    return widths
+# TECHNOLOGY
+# Each routing layer's width, spacing and parallel-run spacing table. Property strings and
+# comments are dropped first, so that only the plain statements remain.
+def layer_rules(path):
+    text = re.sub(r"#[^\n]*", "", Path(path).read_text())
+    text = re.sub(r'PROPERTY\s+\w+\s+"[^"]*"\s*;', "", text)
+    rules = {}
+    for match in re.finditer(r"^LAYER (\S+)\s*$(.*?)^END \1\s*$", text, re.M | re.S):
+        rule = {"width": None, "spacing": 0.0, "lengths": [], "rows": []}
+        for statement in match.group(2).split(";"):
+            words = statement.split()
+            if words[:1] == ["WIDTH"] and len(words) == 2 and rule["width"] is None:
+                rule["width"] = float(words[1])
+            elif words[:1] == ["SPACING"] and len(words) == 2:
+                rule["spacing"] = max(rule["spacing"], float(words[1]))
+            elif words[:2] == ["SPACINGTABLE", "PARALLELRUNLENGTH"]:
+                first = words.index("WIDTH")
+                rule["lengths"] = [float(value) for value in words[2:first]]
+                row = None
+                for word in words[first:]:
+                    if word == "WIDTH":
+                        row = []
+                        rule["rows"].append(row)
+                    else:
+                        row.append(float(word))
+        if rule["width"] is not None:
+            rules[match.group(1)] = rule
+    return rules
+
+
+def required_spacing(rule, width, length):
+    # A row applies above its width and a column above its run length, as the router reads them.
+    spacing = rule["spacing"]
+    if rule["rows"]:
+        row = [values for values in rule["rows"] if width > values[0] + EPSILON][-1:] or rule["rows"][:1]
+        column = max([0] + [index for index, value in enumerate(rule["lengths"]) if length > value + EPSILON])
+        spacing = max(spacing, row[0][1 + column])
+    return spacing
+
+
+def obstruction_spacing(rules, layer, box, rule, width, length):
+    # The spacing that a shape of the given width needs from an obstruction: the obstruction's
+    # own SPACING where given, else the table at its DESIGNRULEWIDTH or drawn width.
+    kind, value = rule if rule else (None, None)
+    if kind == "SPACING":
+        return value
+    drawn = value if kind == "DESIGNRULEWIDTH" else min(box[2] - box[0], box[3] - box[1])
+    return required_spacing(rules[layer], max(width, drawn), length)
+
+
+def separation(a, b):
+    # Distance between two rectangles and the length over which they run side by side; a
+    # diagonal pair has no parallel run.
+    dx = max(0.0, b[0] - a[2], a[0] - b[2])
+    dy = max(0.0, b[1] - a[3], a[1] - b[3])
+    if dx > 0 and dy > 0:
+        return math.hypot(dx, dy), 0.0
+    if dx > 0:
+        return dx, min(a[3], b[3]) - max(a[1], b[1])
+    if dy > 0:
+        return dy, min(a[2], b[2]) - max(a[0], b[0])
+    return 0.0, max(min(a[2], b[2]) - max(a[0], b[0]), min(a[3], b[3]) - max(a[1], b[1]))
 
 
 def macro_size(path):
@@ -114,6 +166,8 @@ def read_def(path, sram_macro):
 
 
 # ABSTRACT
+# Obstructions by layer, each with the LEF rule of its LAYER statement: DESIGNRULEWIDTH or
+# SPACING with its value, or None.
 def read_lef(path):
     pins = {}
     obstructions = {}
@@ -123,6 +177,7 @@ def read_lef(path):
     use = None
     shapes = None
     layer = None
+    rule = None
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -148,12 +203,14 @@ def read_lef(path):
                 pin = None
             elif key == "LAYER":
                 layer = words[1]
+                rule = next(((word, float(words[index + 1])) for index, word in enumerate(words)
+                             if word in ("DESIGNRULEWIDTH", "SPACING")), None)
             elif key == "RECT":
                 box = tuple(float(value) for value in words[1:5])
                 if pin:
                     shapes.append((layer, box))
                 else:
-                    obstructions.setdefault(layer, []).append(box)
+                    obstructions.setdefault(layer, []).append((box, rule))
     return size, pins, obstructions
 
 
@@ -231,7 +288,7 @@ def read_figures(path):
     return figures
 
 
-def check_abstract(checks, abstract, layout, interface, settings, widths, sram):
+def check_abstract(checks, abstract, layout, interface, settings, rules, sram):
     size, pins, obstructions = abstract
     dbu = layout["dbu"]
     die = [value / dbu for value in layout["die"]]
@@ -301,8 +358,8 @@ def check_abstract(checks, abstract, layout, interface, settings, widths, sram):
     start, count, step = layout["tracks"]["M7"]
     stride = int(settings["RESERVED_TRACK_STEP"])
     reserved = [(start + index * step) / dbu for index in range(0, count, stride)]
-    half = widths["M7"] / 2
-    shapes = [("OBS", box) for box in obstructions.get("M7", [])]
+    half = rules["M7"]["width"] / 2
+    shapes = [("OBS", box) for box, rule in obstructions.get("M7", [])]
     shapes += [(name, box) for name, pin in pins.items() for layer, box in pin["shapes"] if layer == "M7"]
     hits = []
     for owner, (x_min, y_min, x_max, y_max) in shapes:
@@ -312,6 +369,55 @@ def check_abstract(checks, abstract, layout, interface, settings, widths, sram):
     checks.check("lef reserved M7 tracks", not hits and shapes,
                  f"{len(reserved)} of {count} tracks reserved, {len(shapes)} M7 shapes, {len(hits)} on a reserved "
                  f"track{short(hits, 2)}")
+
+    # A minimum-width wire along the whole of each reserved track keeps the spacing that the
+    # layer's table asks from every M7 obstruction and pin shape beside it.
+    wire = rules["M7"]["width"]
+    widest = max([required_spacing(rules["M7"], 1e3, 1e3)]
+                 + [rule[1] for box, rule in obstructions.get("M7", []) if rule and rule[0] == "SPACING"])
+    beside = [("OBS", box, rule) for box, rule in obstructions.get("M7", [])]
+    beside += [(name, box, None) for name, pin in pins.items() for layer, box in pin["shapes"] if layer == "M7"]
+    close = []
+    crowded = set()
+    for owner, box, rule in beside:
+        first = bisect.bisect_left(reserved, box[0] - half - widest - EPSILON)
+        last = bisect.bisect_right(reserved, box[2] + half + widest + EPSILON)
+        misses = []
+        for track in reserved[first:last]:
+            distance, length = separation((track - half, die[1], track + half, die[3]), box)
+            needed = obstruction_spacing(rules, "M7", box, rule, wire, length)
+            if distance < needed - EPSILON:
+                crowded.add(track)
+                misses.append(f"{owner} {' '.join(f'{value:.3f}' for value in box)} {distance:.3f} um from the "
+                              f"track at x = {track:.3f}, {needed:.3f} um needed")
+        close += misses[:1]
+    checks.check("lef reserved M7 track spacing", not close and beside,
+                 f"{len(reserved)} reserved tracks, {len(beside)} M7 shapes, {len(crowded)} tracks with a shape "
+                 f"closer than the spacing table allows to a {wire:.3f} um wire, {len(close)} such shapes"
+                 f"{short(close, 2)}")
+
+    # Each signal pin lies on the die edge, with no obstruction of its layer nearer than the
+    # spacing table asks, so that the router reaches it from outside the block.
+    covered = []
+    inland = []
+    shape_count = 0
+    for name, pin in sorted(signals.items()):
+        for layer, box in pin["shapes"]:
+            shape_count += 1
+            if not (box[0] <= die[0] + EPSILON or box[2] >= die[2] - EPSILON or box[1] <= die[1] + EPSILON
+                    or box[3] >= die[3] - EPSILON):
+                inland.append(f"{name} {layer} {' '.join(f'{value:.3f}' for value in box)}")
+            width = min(box[2] - box[0], box[3] - box[1])
+            for obstruction, rule in obstructions.get(layer, []):
+                distance, length = separation(box, obstruction)
+                needed = obstruction_spacing(rules, layer, obstruction, rule, width, length)
+                if distance < needed - EPSILON:
+                    covered.append(f"{name} {layer} {distance:.3f} um from the obstruction "
+                                   f"{' '.join(f'{value:.3f}' for value in obstruction)}, {needed:.3f} um needed")
+                    break
+    checks.check("lef signal pin access", not covered and not inland and shape_count,
+                 f"{shape_count} signal pin shapes, {len(covered)} with an obstruction of their layer within the "
+                 f"spacing{short(covered, 2)}, {len(inland)} off the die edge{short(inland, 2)}")
 
 
 def pin_differences(ours, other):
@@ -339,16 +445,19 @@ def check_same_obstructions(checks, abstract, lef_path, other_path):
     # one of the two abstracts has is listed for the chip team, and the item fails only where the
     # pins differ too.
     _, other_pins, other_obstructions = read_lef(other_path)
-    ours = Counter((layer, box) for layer, boxes in abstract[2].items() for box in boxes)
-    theirs = Counter((layer, box) for layer, boxes in other_obstructions.items() for box in boxes)
+    ours = Counter((layer, box, " ".join(f"{item}" for item in rule or ())) for layer, boxes in abstract[2].items()
+                   for box, rule in boxes)
+    theirs = Counter((layer, box, " ".join(f"{item}" for item in rule or ()))
+                     for layer, boxes in other_obstructions.items() for box, rule in boxes)
     only_ours = sorted((ours - theirs).elements())
     only_theirs = sorted((theirs - ours).elements())
     for owner, shapes in ((Path(lef_path).name, only_ours), (Path(other_path).name, only_theirs)):
-        for layer, box in shapes:
-            print(f"NOTE obstruction only in {owner}: {layer} {' '.join(f'{value:.3f}' for value in box)}")
+        for layer, box, rule in shapes:
+            print(f"NOTE obstruction only in {owner}: {layer} {' '.join(f'{value:.3f}' for value in box)}"
+                  f"{' ' + rule if rule else ''}")
     missing, extra, differ = pin_differences(abstract[1], other_pins)
     pins_hold = bool(not missing and not extra and not differ and abstract[1])
-    layers = sorted({layer for layer, box in only_ours + only_theirs}, key=lambda name: (len(name), name))
+    layers = sorted({layer for layer, box, rule in only_ours + only_theirs}, key=lambda name: (len(name), name))
     where = f" on {' '.join(layers)}" if layers else ""
     checks.check("lef obstructions against the reference", pins_hold,
                  f"{sum(ours.values())} rectangles against {sum(theirs.values())} in {Path(other_path).name}, "
@@ -565,7 +674,7 @@ def main():
         sys.exit("check_views: the layout settings name no SRAM_MACRO")
     sram_macro = settings["SRAM_MACRO"]
     check_abstract(checks, abstract, read_def(arguments.def_path, sram_macro), interface_ports(arguments.interface),
-                   settings, layer_widths(platform / "lef/asap7_tech_1x_201209.lef"),
+                   settings, layer_rules(platform / "lef/asap7_tech_1x_201209.lef"),
                    macro_size(platform / f"lef/{sram_macro}.lef"))
     if arguments.pins_like:
         check_same_pins(checks, abstract, arguments.pins_like)

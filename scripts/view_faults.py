@@ -38,6 +38,41 @@ def main():
     (out / "reserved_track.lef").write_text("\n".join(lines))
     print(f"reserved_track.lef: M7 obstruction over the track at x = {x:.3f} um")
 
+    # NEAR TRACK
+    # The M7 obstruction east of the same track moved west by half its gap to the track's wire.
+    # It still stays off the track, so only the spacing check sees it.
+    lines = (views / f"{name}.lef").read_text().split("\n")
+    obstructions = lines.index("  OBS")
+    layer = None
+    nearest = None
+    for index in range(obstructions, len(lines)):
+        words = lines[index].split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer == "M7" and float(words[1]) > x:
+            if nearest is None or float(words[1]) < float(lines[nearest].split()[1]):
+                nearest = index
+    if nearest is None:
+        sys.exit(f"no M7 obstruction east of the track at x = {x:.3f} um")
+    words = lines[nearest].split()
+    gap = float(words[1]) - (x + 0.016)
+    words[1] = f"{float(words[1]) - gap / 2:.3f}"
+    lines[nearest] = lines[nearest][:len(lines[nearest]) - len(lines[nearest].lstrip())] + " ".join(words)
+    (out / "near_track.lef").write_text("\n".join(lines))
+    print(f"near_track.lef: M7 obstruction {' '.join(words[1:5])}, {gap / 2:.3f} um from the wire on the track "
+          f"at x = {x:.3f} um")
+
+    # COVERED PIN
+    # An obstruction of the pin's own layer over the first shape of wr_valid.
+    lines = (views / f"{name}.lef").read_text().split("\n")
+    pin = lines.index("  PIN wr_valid")
+    layer = next(lines[index].split()[1] for index in range(pin, len(lines)) if lines[index].split()[:1] == ["LAYER"])
+    box = next(lines[index].split()[1:5] for index in range(pin, len(lines)) if lines[index].split()[:1] == ["RECT"])
+    obstructions = lines.index("  OBS")
+    lines[obstructions + 1:obstructions + 1] = [f"    LAYER {layer} ;", f"      RECT {' '.join(box)} ;"]
+    (out / "covered_pin.lef").write_text("\n".join(lines))
+    print(f"covered_pin.lef: {layer} obstruction {' '.join(box)} over wr_valid")
+
     # MISSING ARC
     text = (views / f"{name}_ss.lib").read_text()
     group = setup_group(text, "wr_data[5]")
