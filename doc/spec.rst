@@ -358,9 +358,9 @@ asynchronously (``wr_ready`` and ``req_ready`` in the main domain,
 synchronously, or not at all for data registers that a valid bit qualifies.
 The synchronizer has a second output, a copy of the first without the
 asynchronous clear, which falls at the first edge after the pin falls and rises
-with the first (in test mode it rises with the pin). Its flop samples the first
-stage, and is placed beside it like a synchronizer stage, so that it sees a
-falling pin no later than the flops that the first output clears. The register block takes it wherever a reset decides whether a
+one edge after the first (in test mode it rises with the pin). Its flop samples
+the second stage, and is placed beside it like a synchronizer stage, so that it
+sees a falling pin no later than the flops that the first output clears. The register block takes it wherever a reset decides whether a
 register without reset loads: the write strobes' application, THRESHOLD, the
 clear pulses, the snapshot's acknowledge and clock gate and the ring copy. Each
 such decision is then taken at one edge by every flop that it involves. No

@@ -1,6 +1,5 @@
 A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set by the registered wait and cleared from the ring.
 
-
 --- a/rtl/rwpb_csr_cdc.sv
 +++ b/rtl/rwpb_csr_cdc.sv
 @@ -38,7 +38,7 @@
@@ -53,7 +52,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
    // COUNTERS
    logic [15:0] writes;
    logic [15:0] reads;
-@@ -192,7 +203,7 @@
+@@ -193,7 +204,7 @@
    logic [11:0] snapshot_flags;              // expired, full
    logic [1:0]  snapshot_seen;               // FULL_SEEN, EXPIRED_SEEN
    (* keep *)
@@ -62,7 +61,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
    logic [7:0]  snapshot_threshold;
    logic        snapshot_request;
  
-@@ -227,7 +238,7 @@
+@@ -228,7 +239,7 @@
      snapshot_counts    <= {expiries, waits, reads, writes};
      snapshot_flags     <= {expired_flags, full_flags};
      snapshot_seen      <= {full_seen, expired_seen};
@@ -71,7 +70,7 @@ A1 change 2 for the register block: the sticky WAIT_SEEN bit (STATUS bit 2), set
      snapshot_threshold <= threshold;
    end
  
-@@ -238,7 +249,7 @@
+@@ -239,7 +250,7 @@
    logic [11:0] copy_flags;
    logic [1:0]  copy_seen;
    (* keep *)

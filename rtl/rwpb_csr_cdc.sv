@@ -175,8 +175,9 @@ module rwpb_csr_cdc (
     .gated_clk   (wait_clk)
   );
 
+  // The gate stays open until the edge after rst_n ends, which must not count.
   always_ff @(posedge wait_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_n_edge) begin
       waits <= '0;
     end else begin
       waits <= waits + 16'd1;

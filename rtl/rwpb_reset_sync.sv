@@ -22,14 +22,15 @@ module rwpb_reset_sync (
   end
 
   // A copy of stage2 without the asynchronous clear. It changes only at an edge, so every flop that
-  // takes it sees the reset at the same edge. It releases at the same edge as stage2.
+  // takes it sees the reset at the same edge, and it releases one edge after stage2. It samples
+  // stage2 rather than stage1, which must feed one flop alone.
   always_ff @(posedge clk) begin
-    stage2_clean <= stage1;
+    stage2_clean <= stage2;
   end
 
   // The bypass is an OR rather than a mux: stage2 is already low whenever the pin is, and a mux
   // lets synthesis add a consensus term that carries the raw pin past the flops with test_mode low.
-  // The clean copy falls one edge after the pin in test mode as well.
+  // In test mode the clean copy rises with the pin and falls one edge after it.
   assign rst_n_out  = stage2 | (test_mode & rst_n);
   assign rst_n_edge = stage2_clean | (test_mode & rst_n);
 

@@ -60,6 +60,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through the two-flop synchronizer of its own domain, and ring_rst_n also enters a two-flop synchronizer on clk"
 
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_csr_cdc.u_strobe_sync.stage1"]
+modes = ["shift"]
+reason = "in shift the synchronizers are bypassed, but the ring_rst_n pin still enters the two-flop synchronizer on clk that tells the register block whether the ring domain is in reset"
+
 # The committed abstract, timing models, chain view and layer comparison equal the ones that
 # make GRADE=revb views writes from revision B's layout.
 [[rebuilt]]
