@@ -19,16 +19,16 @@ set clear_n [[$clear findITerm QN] getNet]
 # The reset is the AND of the synchronizer's QN and the bypass term, one gate that reads QN:
 # an AND2, or an OA21 where synthesis merged the bypass term's OR into it. Of the buffers that
 # copy it, the one nearest the tracker drives the new gate.
+# The inverter that feeds the reset's clean copy (stage2_clean) reads QN too, and is not one.
 set reset_gates {}
 foreach reader [[[$stage2 findITerm QN] getNet] getITerms] {
   set master [[[$reader getInst] getMaster] getName]
-  if {[$reader isInputSignal] && ![regexp {^(DFF|SDF)} $master]} {
+  if {[$reader isInputSignal] && [regexp {^(AND2|OA21)x} $master]} {
     lappend reset_gates [$reader getInst]
   }
 }
-if {[llength $reset_gates] != 1 ||
-    ![regexp {^(AND2|OA21)x} [[[lindex $reset_gates 0] getMaster] getName]]} {
-  utl::error FLW 966 "u_main_reset.stage2 drives [llength $reset_gates] gates, not one AND2 or OA21"
+if {[llength $reset_gates] != 1} {
+  utl::error FLW 966 "u_main_reset.stage2 drives [llength $reset_gates] AND2 or OA21 gates, not one"
 }
 set reset_gate [lindex $reset_gates 0]
 lassign [centre $read_wait] tx ty
