@@ -83,10 +83,12 @@ sign-off command, then the project's own checks: the floorplan check (not on
 revision B, whose placement is A0's), the final layout check, the cell check,
 the timing check at SS and FF, the scan flush and the four-state reset test on
 the final netlist, the views check, the full-flag, SRAM gate and read-set
-tests and the chain check. Revision B adds the WAIT_SEEN test on its final
+tests, the chain check, the reset-write and power-up tests, the reset-crossing
+check and the abstract access trial. Revision B adds the WAIT_SEEN test on its final
 netlist, its spare map against A0's and its layer comparison with A0. A1 runs
 the ECO's equivalence proof, its flag timing and layer comparison, the two
-netlist tests, the full-flag, SRAM gate and read-set tests on the patched RTL,
+netlist tests, the full-flag, SRAM gate, read-set, reset-write and power-up
+tests and the reset-crossing check on the patched RTL,
 the chain trace, the check of its delivered timing, and the final layout,
 cell and timing checks on its own final layout with A0's settings and
 constraints; it has no floorplan check, since its placement is A0's. Each
@@ -103,7 +105,9 @@ Continuous integration
 ``bash .ci/run`` is the test command. It installs ``make``, ``time`` and
 ``python3-yaml`` with apt, then runs
 the lock, design and testbench checks with coverage and mutants
-(``make function``), the flow through placement with its stops, the
+(``make function``), the reset-write and power-up tests and the
+reset-crossing check with its bad copies, the flow through placement with its
+stops, the
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF and the floorplan and scan check, all on A0. It then runs the early
 sign-off of the speed grade and both derivatives on the DEF that each placed,
@@ -144,6 +148,13 @@ command                        what it does
 ``make read-set``              the tracker's read-set test on every pattern of
                                expired flags, and ``make read-set-faults`` on two
                                bad copies, each of which it must fail
+``make reset-write``           ring writes to CONTROL taken while ``rst_n`` is low
+                               must read back after it
+``make power-up``              reads of every register from the first ring cycle
+                               after power-up, from a random start state (16 seeds)
+``make reset-crossings``       the reset-crossing check of the elaborated RTL, and
+                               ``make reset-crossings-faults`` on four bad copies,
+                               each of which it must fail
 ``make check-floorplan``       the floorplan and scan targets on the placed design;
                                ``make GRADE=m64 check-floorplan-faults`` abuts one
                                stack, which it must fail
@@ -200,8 +211,11 @@ command                        what it does
                                each other own check; ``make a1-track-faults``
                                moves one M7 wire of A1 onto a reserved track, which
                                ``check-final`` must fail
-``make a1-sram-gate``,         the SRAM gate and read-set tests on A1's patched RTL
-``make a1-read-set``           (the read-set test with the late changes)
+``make a1-sram-gate``,         the SRAM gate, read-set, reset-write and power-up
+``make a1-read-set``,          tests and the reset-crossing check on A1's patched
+``make a1-reset-write``,       RTL (the read-set test with the late changes)
+``make a1-power-up``,
+``make a1-reset-crossings``
 ``make a1-early``              A1's early sign-off on its synthesized netlist
 ``make a1-netlist-tests``      the scan flush and reset test on the A1 netlist
 ``make a1-chains``             A1's chains traced on its layout against A0's view
@@ -223,10 +237,15 @@ command                        what it does
                                largest difference of A1's models from A0's, and
                                ``make a1-abstract`` shows that A1's abstract
                                equals A0's
-``make check-views``           the views' own check: pins, reserved tracks, model
-                               arcs and timing, and the delivered constraints
-``make check-views-faults``    the views check on bad copies (six, seven for the
-                               narrow derivative), each of which it must fail
+``make check-views``           the views' own check: pins, reserved tracks and
+                               their spacing, pin access, model arcs and timing,
+                               and the delivered constraints
+``make check-views-faults``    the views check on bad copies (eight, nine for the
+                               narrow derivative), each of which it must fail;
+                               ``make check-abstract-access`` places the abstract
+                               in a small top and routes it: pin access, a route to
+                               every signal pin and eight nets along reserved M7
+                               tracks
 ``make copy-views``            copies the built views that are committed into
                                ``views/``
 ``make picture``,              the placed or the routed die as a picture in

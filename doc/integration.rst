@@ -20,9 +20,12 @@ file                              revision  content
 ``rainwater_pb.gds``              A0        layout, SRAMs as black boxes (the kit has no SRAM
                                             layout)
 ``rainwater_pb.lef``              A0, A1    abstract: signal pins, the M9 supply pins,
-                                            M1 to M6 obstructed over the die, M7 obstructed
-                                            but for the reserved tracks, and the M8 and M9
-                                            straps as drawn
+                                            M1 to M6 obstructed over the die but for a
+                                            cut-out around each pin, open to its edge, M7
+                                            obstructed by bands with a DESIGNRULEWIDTH
+                                            that leave every reserved track to a
+                                            minimum-width wire, and the M8 and M9 straps as
+                                            drawn
 ``rainwater_pb_ss.lib``           A0        timing model at SS, and ``_tt`` and ``_ff`` at
                                             the other corners
 ``rainwater_pb.v``                A0        final netlist, scan chains and spares included
@@ -134,6 +137,11 @@ pin edges                         each signal pin on the edge that the interface
                                   north and south pins inside the B2|B3 channel
 pin layers                        signal pins on M2 to M7, supply pins on M9 alone
 reserved M7 tracks                no M7 obstruction or pin over any reserved track
+reserved M7 track spacing         a minimum-width wire along every reserved track keeps
+                                  the spacing that the M7 spacing table asks of each M7
+                                  obstruction (at its DESIGNRULEWIDTH) and pin
+signal pin access                 no obstruction of a pin's layer within that layer's
+                                  spacing of the pin, and every pin on the die edge
 model ports                       the pins of the abstract, with the same directions
 model arcs                        as listed under Timing models, at every corner
 model input timing                setup and hold of every input within 2 ps of the timer on
@@ -145,10 +153,17 @@ SDC slack                         worst setup and hold within 3 ps of the projec
                                   on the final layout, in both modes at SS and FF
 ================================  ==========================================================
 
-``make check-views-faults`` runs the check on four bad copies (an M7
-obstruction over a reserved track, a model without one setup arc, a model with
-one setup value 20 ps off, an SDC that names a port the netlist lacks), each of
-which must fail. The results on the current layout are in
+``make check-views-faults`` runs the check on bad copies (an M7 obstruction
+over a reserved track, an M7 obstruction within spacing of a reserved track, an
+obstruction over a pin, a model without one setup arc, a model with one setup
+value 20 ps off, an SDC that names a port the netlist lacks, SDCs with the
+write link's minimum input delays 20 ps early, an abstract with one pin moved
+off A0's place, and for the narrow derivative notes that list ``clk`` one M5
+pitch off), each of which must fail. ``make
+check-abstract-access`` places the abstract as a macro in a small top design
+and routes it with the layout tool: every signal pin must have an access point
+and a route from the die edge, and eight nets across the block must keep to
+their reserved M7 tracks. The results on the current layout are in
 the run record Hand-off views of the clock-gated layout.
 
 Placement and routing at the top

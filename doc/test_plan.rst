@@ -82,8 +82,21 @@ target                  test                                    design          
                                                                                              through resets, shift and capture
 ``read-set``            ``tests/read_set/read_set_tb.sv``       A0 tracker RTL               read issue, wait and read set for all 64
                                                                                              expired-flag patterns at every pair pointer
+``reset-write``         ``tests/reset_write/``                  A0 RTL                       CONTROL writes taken while ``rst_n`` is low
+                                                                                             read back after it; writes 40 ring cycles
+                                                                                             before ``rst_n`` are undone; every response
+``power-up``            ``tests/power_up/``                     A0 RTL, random start, 16     every register read from the first ring
+                                                                seeds                        cycle returns its reset value: both resets
+                                                                                             short, either long, resets in succession
+``reset-crossings``     ``scripts/reset_crossings.py``          A0 RTL, elaborated           no reset that asserts at once reaches the
+                                                                                             enable, data or clock gate of a register
+                                                                                             without reset that keeps its value
 ``a1-netlist-tests``    ``scan`` and ``xprop``                  final A1 netlist             as for A0
 ======================  ======================================  ===========================  ============================================
+
+Each of the last three failed on the RTL before the register block's reset
+change (run record Reset faults and the hand-off abstract), and
+``make reset-crossings-faults`` plants four faults that the check must name.
 
 Forced internal state
 ---------------------
@@ -247,6 +260,9 @@ coverage and mutants                   the same                   the same, patc
 full-flag test                         ``make full-flag``         ``make a1-full-flag``
 SRAM gate and read-set tests           ``make sram-gate``,        ``make a1-sram-gate``,
                                        ``make read-set``          ``make a1-read-set``
+reset tests and reset crossings        ``make reset-write``,      ``make a1-reset-write``,
+                                       ``power-up``,              ``a1-power-up``,
+                                       ``reset-crossings``        ``a1-reset-crossings``
 scan and reset tests on the netlist    ``make scan xprop``        ``make a1-netlist-tests``
 final layout, cells, clock timing      ``make check-final``,      ``make a1-layout-checks``
                                        ``check-cells``,
