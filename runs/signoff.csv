@@ -4,106 +4,106 @@ rainwater_pb,bench_read_latency_cycles,6
 rainwater_pb,bench_window_end_ns,4428.8
 rainwater_pb,bench_window_start_ns,656.8
 rainwater_pb,bench_write_gbps,271.5
-rainwater_pb,cell_area_um2,6037.45
+rainwater_pb,cell_area_um2,5953
 rainwater_pb,core_area_um2,48258
 rainwater_pb,die_area_um2,50203.3
-rainwater_pb,excepted_endpoints,20960
+rainwater_pb,excepted_endpoints,20964
 rainwater_pb,exceptions,15
-rainwater_pb,hold_slack_ns,0.016279
+rainwater_pb,hold_slack_ns,0.004674
 rainwater_pb,max_delays_ns,14.943
 rainwater_pb,period_ns,0.943
-rainwater_pb,power_mw,88.2951
-rainwater_pb,setup_slack_ns,0.134626
+rainwater_pb,power_mw,88.9776
+rainwater_pb,setup_slack_ns,0.111866
 rainwater_pb,synth_cells,25193
-rainwater_pb,timed_endpoints,55356
-rainwater_pb,wire_length_um,715341
+rainwater_pb,timed_endpoints,55368
+rainwater_pb,wire_length_um,711639
 rainwater_pb_a1,bench_read_gbps,271.5
 rainwater_pb_a1,bench_read_latency_cycles,6
 rainwater_pb_a1,bench_window_end_ns,4428.8
 rainwater_pb_a1,bench_window_start_ns,656.8
 rainwater_pb_a1,bench_write_gbps,271.5
-rainwater_pb_a1,cell_area_um2,6037.45
+rainwater_pb_a1,cell_area_um2,5953
 rainwater_pb_a1,core_area_um2,48258
 rainwater_pb_a1,die_area_um2,50203.3
-rainwater_pb_a1,excepted_endpoints,20960
+rainwater_pb_a1,excepted_endpoints,20964
 rainwater_pb_a1,exceptions,15
-rainwater_pb_a1,hold_slack_ns,0.014918
+rainwater_pb_a1,hold_slack_ns,0.005387
 rainwater_pb_a1,max_delays_ns,14.943
 rainwater_pb_a1,period_ns,0.943
-rainwater_pb_a1,power_mw,88.2955
-rainwater_pb_a1,setup_slack_ns,0.134383
-rainwater_pb_a1,synth_cells,25180
-rainwater_pb_a1,timed_endpoints,55360
-rainwater_pb_a1,wire_length_um,715453
+rainwater_pb_a1,power_mw,88.9787
+rainwater_pb_a1,setup_slack_ns,0.111668
+rainwater_pb_a1,synth_cells,25193
+rainwater_pb_a1,timed_endpoints,55372
+rainwater_pb_a1,wire_length_um,711881
 rainwater_pb_g12,bench_read_gbps,307.3
 rainwater_pb_g12,bench_read_latency_cycles,6
 rainwater_pb_g12,bench_window_end_ns,3921.3
 rainwater_pb_g12,bench_window_start_ns,589.3
 rainwater_pb_g12,bench_write_gbps,307.3
-rainwater_pb_g12,cell_area_um2,6031.5
+rainwater_pb_g12,cell_area_um2,6244
 rainwater_pb_g12,core_area_um2,48258
 rainwater_pb_g12,die_area_um2,50203.3
-rainwater_pb_g12,excepted_endpoints,20994
+rainwater_pb_g12,excepted_endpoints,20972
 rainwater_pb_g12,exceptions,15
-rainwater_pb_g12,hold_slack_ns,0.009951
+rainwater_pb_g12,hold_slack_ns,0.000847
 rainwater_pb_g12,max_delays_ns,14.833
 rainwater_pb_g12,period_ns,0.833
-rainwater_pb_g12,power_mw,100.85
-rainwater_pb_g12,setup_slack_ns,0.063348
-rainwater_pb_g12,synth_cells,25168
-rainwater_pb_g12,timed_endpoints,55407
-rainwater_pb_g12,wire_length_um,707710
+rainwater_pb_g12,power_mw,104.477
+rainwater_pb_g12,setup_slack_ns,0.076592
+rainwater_pb_g12,synth_cells,25212
+rainwater_pb_g12,timed_endpoints,55380
+rainwater_pb_g12,wire_length_um,704256
 rainwater_pb_m64,bench_read_gbps,271.5
 rainwater_pb_m64,bench_read_latency_cycles,6
 rainwater_pb_m64,bench_window_end_ns,4428.8
 rainwater_pb_m64,bench_window_start_ns,656.8
 rainwater_pb_m64,bench_write_gbps,271.5
-rainwater_pb_m64,cell_area_um2,6057.32
+rainwater_pb_m64,cell_area_um2,6134.43
 rainwater_pb_m64,core_area_um2,48258
 rainwater_pb_m64,die_area_um2,50203.3
 rainwater_pb_m64,excepted_endpoints,20994
 rainwater_pb_m64,exceptions,15
-rainwater_pb_m64,hold_slack_ns,0.011041
+rainwater_pb_m64,hold_slack_ns,0.014131
 rainwater_pb_m64,max_delays_ns,14.943
 rainwater_pb_m64,period_ns,0.943
-rainwater_pb_m64,power_mw,153.559
-rainwater_pb_m64,setup_slack_ns,0.138494
-rainwater_pb_m64,synth_cells,25164
-rainwater_pb_m64,timed_endpoints,55647
-rainwater_pb_m64,wire_length_um,688711
+rainwater_pb_m64,power_mw,153.487
+rainwater_pb_m64,setup_slack_ns,0.081532
+rainwater_pb_m64,synth_cells,25174
+rainwater_pb_m64,timed_endpoints,55653
+rainwater_pb_m64,wire_length_um,688960
 rainwater_pb_n80,bench_read_gbps,271.5
 rainwater_pb_n80,bench_read_latency_cycles,6
 rainwater_pb_n80,bench_window_end_ns,4428.8
 rainwater_pb_n80,bench_window_start_ns,656.8
 rainwater_pb_n80,bench_write_gbps,271.5
-rainwater_pb_n80,cell_area_um2,6048.54
+rainwater_pb_n80,cell_area_um2,6001.57
 rainwater_pb_n80,core_area_um2,38444.8
 rainwater_pb_n80,die_area_um2,40160.6
-rainwater_pb_n80,excepted_endpoints,21012
+rainwater_pb_n80,excepted_endpoints,21014
 rainwater_pb_n80,exceptions,15
-rainwater_pb_n80,hold_slack_ns,0.012483
+rainwater_pb_n80,hold_slack_ns,0.012535
 rainwater_pb_n80,max_delays_ns,14.943
 rainwater_pb_n80,period_ns,0.943
-rainwater_pb_n80,power_mw,88.8641
-rainwater_pb_n80,setup_slack_ns,0.127185
+rainwater_pb_n80,power_mw,88.4759
+rainwater_pb_n80,setup_slack_ns,0.136617
 rainwater_pb_n80,synth_cells,25193
-rainwater_pb_n80,timed_endpoints,55434
-rainwater_pb_n80,wire_length_um,727090
+rainwater_pb_n80,timed_endpoints,55443
+rainwater_pb_n80,wire_length_um,691028
 rainwater_pb_revb,bench_read_gbps,271.5
 rainwater_pb_revb,bench_read_latency_cycles,6
 rainwater_pb_revb,bench_window_end_ns,4428.8
 rainwater_pb_revb,bench_window_start_ns,656.8
 rainwater_pb_revb,bench_write_gbps,271.5
-rainwater_pb_revb,cell_area_um2,6039.37
+rainwater_pb_revb,cell_area_um2,5954.92
 rainwater_pb_revb,core_area_um2,48258
 rainwater_pb_revb,die_area_um2,50203.3
-rainwater_pb_revb,excepted_endpoints,20962
+rainwater_pb_revb,excepted_endpoints,20966
 rainwater_pb_revb,exceptions,15
-rainwater_pb_revb,hold_slack_ns,0.01584
+rainwater_pb_revb,hold_slack_ns,0.004914
 rainwater_pb_revb,max_delays_ns,14.943
 rainwater_pb_revb,period_ns,0.943
-rainwater_pb_revb,power_mw,88.297
-rainwater_pb_revb,setup_slack_ns,0.133714
-rainwater_pb_revb,synth_cells,25180
-rainwater_pb_revb,timed_endpoints,55363
-rainwater_pb_revb,wire_length_um,715436
+rainwater_pb_revb,power_mw,88.9807
+rainwater_pb_revb,setup_slack_ns,0.112108
+rainwater_pb_revb,synth_cells,25193
+rainwater_pb_revb,timed_endpoints,55375
+rainwater_pb_revb,wire_length_um,711832
