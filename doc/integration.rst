@@ -175,19 +175,19 @@ Placement and routing at the top
 * Every third M7 track is free over the whole block for the chip's
   through-routes. M8 and M9 carry only the block's power mesh.
 * The supply pins are M9 straps (VDD and VSS, 12 shapes each). The block's
-  own static drop is 0.93% with its pins as ideal sources and the workload's
-  power (run ``record_1_1``). The chip's drop adds to it, so the chip's budget
-  for the 3% is 2.07% at the block's M9 pins.
+  own static drop is 0.94% on VDD and 0.99% on VSS with its pins as ideal
+  sources and the workload's power (run ``record_reset``). The chip's drop adds
+  to it, so the chip's budget for the 3% is 2.01% at the block's M9 pins.
 
 Timing at the top
 -----------------
 
 * Port budgets are counted from the mean clock arrival at the registers, so
-  the timing models carry the block's clock insertion: 261 ps at SS on average
-  and 295 ps at the latest register at SS (run ``record_1_1``). The write and
-  request port registers are clocked 17 to 30 ps ahead of that mean at SS
-  (5 to 15 ps at FF) in the routed layout on purpose, which the models' input
-  hold times show.
+  the timing models carry the block's clock insertion: 275 ps at SS on average
+  and 317 ps at the latest register at SS (run ``record_reset``). The write and
+  request port registers are clocked 17 to 34 ps ahead of that mean at SS
+  (up to 19 ps at FF, and one 0.6 ps behind it) in the routed layout on
+  purpose, which the models' input hold times show.
 * 84 clock gates sit inside the block, 12 of them on the SRAM clocks. Their
   enables come from flops, and ``scan_en`` opens all of them.
 * ``clk`` and ``ring_clk`` are asynchronous. Only the register ring crosses
@@ -202,15 +202,19 @@ Ring and resets
   slice alone the ring master times out and resends what it had in flight.
 * The master sends frames only while ``ring_ready`` of every slice is high.
 * Each reset needs at least three cycles of its own clock, with the clock
-  running.
+  running. At power-up both resets must be low together for at least three
+  ``clk`` cycles, with both clocks running.
+* A ring write to CONTROL or STATUS answered while ``rst_n`` is low takes
+  effect when ``rst_n`` ends, unless ``ring_rst_n`` is asserted before then
+  (Rainwater-PB interface, Registers).
 
 Scan
 ----
 
-Nine chains: 0 to 7 on ``clk`` and 8 on ``ring_clk``, 185 to 1,266 flops long.
-The scan flops have only an inverted output, so a chain may invert: chains
-0, 1, 2, 5, 6 and 8 invert and chains 3, 4 and 7 do not in the current layout
-(run ``record_1_1``). The reset synchronizers and the three ready flops are
+Nine chains: 0 to 7 on ``clk`` and 8 on ``ring_clk``, 187 to 1,260 flops long.
+The scan flops have only an inverted output, so a chain may invert: chains 5,
+7 and 8 invert and the others do not in the current layout (run
+``record_reset``). The reset synchronizers and the three ready flops are
 outside the chains. ``test_mode`` high bypasses the reset synchronizers.
 ``scan_en`` must stay high for the whole shift, because it also opens every
 clock gate and SRAM gate; in capture each gate follows the enable that the
@@ -291,8 +295,8 @@ read data out                        470 ps          416 ps
 commit out                           380 ps          336 ps
 ring ports                           4.0 ns          4.0 ns
 scan ports, func and shift           40%             40%
-power (workload, SRAMs assumed)      88.3 mW         100.9 mW
-static IR drop of the block          0.93%           1.79%
+power (workload, SRAMs assumed)      89.0 mW         104.5 mW
+static IR drop of the block          0.99%           1.55%
 ===================================  ==============  ==============
 
 Each functional budget is the share of the period that the block takes, so the
@@ -326,17 +330,17 @@ item                               A0              derivative
 =================================  ==============  ==============
 die                                265.63 x 189.0  212.49 x 189.0
 ``clk`` at SS, port budgets        as A0           the same
-power (workload, SRAMs assumed)    88.3 mW         88.9 mW
-static IR drop, VDD / VSS          0.93%           0.79% / 0.75%
-``clk`` insertion at SS, mean      261 ps          255 ps
-``clk`` insertion at SS, latest    295 ps          285 ps
+power (workload, SRAMs assumed)    89.0 mW         88.5 mW
+static IR drop, VDD / VSS          0.94% / 0.99%   1.19% / 1.24%
+``clk`` insertion at SS, mean      275 ps          263 ps
+``clk`` insertion at SS, latest    317 ps          299 ps
 =================================  ==============  ==============
 
 The budgets, constraints and timing arcs are those of a block with A0's
 function and ports, but the models are the derivative's own, written from its
 layout, and its clock tree and port-register leads differ (the write and
-request port registers are clocked 15 to 26 ps ahead of the registers' mean at
-SS, 1 to 13 ps at FF). The write-link and scan input register pins that kept
+request port registers are clocked 10 to 34 ps ahead of the registers' mean at
+SS, and up to 18 ps at FF with one 3.0 ps behind it). The write-link and scan input register pins that kept
 under 14 ps of hold at FF after routing got a hold delay cell each (11 pins;
 specification, Narrow derivative, Input hold), and the delivered views read
 +11.68 ps of hold at FF, where release 1.4's read +0.85 ps. The block's static drop leaves 2.2% of the 3% to the
@@ -359,150 +363,150 @@ pins with A0's abstract and the north and south pins with this table, which
 =====================  =====  =====  ========
 pin                    edge   layer  x (um)
 =====================  =====  =====  ========
-``scan_in[0]``         south  M5     98.220
-``scan_out[0]``        south  M5     98.316
-``scan_in[1]``         south  M5     98.412
-``scan_out[1]``        south  M5     98.508
-``scan_in[2]``         south  M5     98.604
-``scan_out[2]``        south  M5     98.700
-``scan_in[3]``         south  M5     104.748
-``scan_en``            south  M5     104.844
-``ring_in_data[6]``    south  M5     104.940
-``ring_in_data[4]``    south  M5     105.036
-``ring_clk``           south  M5     105.132
-``ring_in_data[32]``   south  M5     105.228
-``scan_in[8]``         south  M5     105.324
-``scan_out[7]``        south  M5     105.420
-``scan_in[7]``         south  M5     105.516
-``scan_out[6]``        south  M5     105.612
-``scan_in[6]``         south  M5     105.708
-``scan_out[5]``        south  M5     105.804
-``scan_in[5]``         south  M5     105.900
-``scan_out[4]``        south  M5     105.996
-``scan_in[4]``         south  M5     106.092
-``scan_out[3]``        south  M5     106.188
-``ring_in_data[7]``    south  M5     106.284
-``ring_in_data[18]``   south  M5     106.380
-``ring_in_data[5]``    south  M5     106.476
-``ring_in_data[12]``   south  M5     106.572
-``ring_in_data[13]``   south  M5     106.668
-``ring_in_data[11]``   south  M5     106.764
-``ring_in_data[33]``   south  M5     106.860
-``ring_in_data[23]``   south  M5     106.956
-``clk``                north  M5     107.052
-``ring_in_data[22]``   south  M5     107.052
-``ring_in_data[3]``    south  M5     107.148
-``rst_n``              north  M5     107.148
-``ring_in_data[24]``   south  M5     107.244
-``ring_out_data[3]``   south  M5     107.340
-``ring_out_data[4]``   south  M5     107.436
-``ring_in_data[19]``   south  M5     107.532
-``ring_in_data[17]``   south  M5     107.628
-``ring_in_data[30]``   south  M5     107.724
-``ring_out_data[5]``   south  M5     107.820
-``ring_in_data[26]``   south  M5     107.916
-``ring_in_data[25]``   south  M5     108.012
-``ring_in_data[38]``   south  M5     108.108
-``ring_in_data[10]``   south  M5     108.204
-``ring_in_data[1]``    south  M5     108.300
-``ring_in_data[20]``   south  M5     108.396
-``ring_in_data[21]``   south  M5     108.492
-``ring_in_data[39]``   south  M5     108.588
-``ring_in_data[16]``   south  M5     108.684
-``ring_in_data[15]``   south  M5     108.780
-``ring_in_data[9]``    south  M5     108.876
-``ring_in_data[8]``    south  M5     108.972
-``ring_in_data[37]``   south  M5     109.068
-``ring_in_data[36]``   south  M5     109.164
-``ring_in_data[35]``   south  M5     109.260
-``ring_in_data[34]``   south  M5     109.356
-``ring_in_data[31]``   south  M5     109.452
-``ring_in_data[2]``    south  M5     109.548
-``ring_in_data[29]``   south  M5     109.644
-``ring_in_data[28]``   south  M5     109.740
-``ring_in_data[27]``   south  M5     109.836
-``ring_in_data[14]``   south  M5     109.932
-``ring_in_data[0]``    south  M5     110.028
-``ring_rst_n``         south  M5     110.124
-``test_mode``          south  M5     110.220
-``scan_out[8]``        south  M5     110.316
-``ring_ready``         south  M5     110.412
-``ring_in_valid``      south  M5     110.508
-``ring_out_data[21]``  south  M5     110.604
-``req_valid``          north  M5     110.700
-``ring_out_data[18]``  south  M5     110.700
-``req_tag[9]``         north  M5     110.796
-``ring_out_data[1]``   south  M5     110.796
-``req_tag[8]``         north  M5     110.892
-``ring_out_valid``     south  M5     110.892
-``req_tag[7]``         north  M5     110.988
-``ring_out_data[9]``   south  M5     110.988
-``req_tag[6]``         north  M5     111.084
-``ring_out_data[8]``   south  M5     111.084
-``req_tag[5]``         north  M5     111.180
-``ring_out_data[7]``   south  M5     111.180
-``req_tag[4]``         north  M5     111.276
-``ring_out_data[6]``   south  M5     111.276
-``req_tag[3]``         north  M5     111.372
-``ring_out_data[39]``  south  M5     111.372
-``req_tag[2]``         north  M5     111.468
-``ring_out_data[38]``  south  M5     111.468
-``req_tag[1]``         north  M5     111.564
-``ring_out_data[37]``  south  M5     111.564
-``req_tag[15]``        north  M5     111.660
-``ring_out_data[36]``  south  M5     111.660
-``req_tag[14]``        north  M5     111.756
-``ring_out_data[35]``  south  M5     111.756
-``req_tag[13]``        north  M5     111.852
-``ring_out_data[34]``  south  M5     111.852
-``req_tag[12]``        north  M5     111.948
-``ring_out_data[33]``  south  M5     111.948
-``req_tag[11]``        north  M5     112.044
-``ring_out_data[32]``  south  M5     112.044
-``req_tag[10]``        north  M5     112.140
-``ring_out_data[31]``  south  M5     112.140
-``req_tag[0]``         north  M5     112.236
-``ring_out_data[30]``  south  M5     112.236
-``req_ready``          north  M5     112.332
-``ring_out_data[2]``   south  M5     112.332
-``req_addr[8]``        north  M5     112.428
-``ring_out_data[29]``  south  M5     112.428
-``req_addr[7]``        north  M5     112.524
-``ring_out_data[28]``  south  M5     112.524
-``req_addr[6]``        north  M5     112.620
-``ring_out_data[27]``  south  M5     112.620
-``req_addr[5]``        north  M5     112.716
-``ring_out_data[26]``  south  M5     112.716
-``req_addr[4]``        north  M5     112.812
-``ring_out_data[25]``  south  M5     112.812
-``req_addr[3]``        north  M5     112.908
-``ring_out_data[24]``  south  M5     112.908
-``req_addr[2]``        north  M5     113.004
-``ring_out_data[23]``  south  M5     113.004
-``req_addr[1]``        north  M5     113.100
-``ring_out_data[22]``  south  M5     113.100
-``req_addr[0]``        north  M5     113.196
-``ring_out_data[20]``  south  M5     113.196
-``commit_valid``       north  M5     113.292
-``ring_out_data[19]``  south  M5     113.292
-``commit_addr[8]``     north  M5     113.388
-``ring_out_data[17]``  south  M5     113.388
-``commit_addr[7]``     north  M5     113.484
-``ring_out_data[16]``  south  M5     113.484
-``commit_addr[6]``     north  M5     113.580
-``ring_out_data[15]``  south  M5     113.580
-``commit_addr[5]``     north  M5     113.676
-``ring_out_data[14]``  south  M5     113.676
-``commit_addr[4]``     north  M5     113.772
-``ring_out_data[13]``  south  M5     113.772
-``commit_addr[3]``     north  M5     113.868
-``ring_out_data[12]``  south  M5     113.868
-``commit_addr[2]``     north  M5     113.964
-``ring_out_data[11]``  south  M5     113.964
-``commit_addr[1]``     north  M5     114.060
-``ring_out_data[10]``  south  M5     114.060
-``commit_addr[0]``     north  M5     114.156
-``ring_out_data[0]``   south  M5     114.156
+``commit_addr[0]``     north  M5     98.220
+``ring_in_valid``      south  M5     98.220
+``commit_addr[1]``     north  M5     98.316
+``ring_out_data[13]``  south  M5     98.316
+``commit_addr[2]``     north  M5     98.412
+``ring_out_data[14]``  south  M5     98.412
+``commit_addr[3]``     north  M5     98.508
+``ring_out_data[15]``  south  M5     98.508
+``commit_addr[4]``     north  M5     98.604
+``ring_out_data[17]``  south  M5     98.604
+``commit_addr[5]``     north  M5     98.700
+``ring_out_data[18]``  south  M5     98.700
+``commit_addr[6]``     north  M5     98.796
+``ring_out_data[19]``  south  M5     98.796
+``commit_addr[7]``     north  M5     98.892
+``ring_out_data[22]``  south  M5     98.892
+``commit_addr[8]``     north  M5     98.988
+``ring_out_data[23]``  south  M5     98.988
+``commit_valid``       north  M5     99.084
+``ring_out_data[24]``  south  M5     99.084
+``req_addr[0]``        north  M5     99.180
+``ring_out_data[25]``  south  M5     99.180
+``req_addr[1]``        north  M5     99.276
+``ring_out_data[26]``  south  M5     99.276
+``req_addr[2]``        north  M5     99.372
+``ring_out_data[27]``  south  M5     99.372
+``req_addr[3]``        north  M5     99.468
+``ring_out_data[28]``  south  M5     99.468
+``req_addr[4]``        north  M5     99.564
+``ring_out_data[29]``  south  M5     99.564
+``req_addr[5]``        north  M5     99.660
+``ring_out_data[30]``  south  M5     99.660
+``req_addr[6]``        north  M5     99.756
+``ring_out_data[31]``  south  M5     99.756
+``req_addr[7]``        north  M5     99.852
+``ring_out_data[33]``  south  M5     99.852
+``req_addr[8]``        north  M5     99.948
+``ring_out_data[34]``  south  M5     99.948
+``req_ready``          north  M5     100.044
+``ring_out_data[37]``  south  M5     100.044
+``req_tag[0]``         north  M5     100.140
+``ring_out_data[38]``  south  M5     100.140
+``req_tag[10]``        north  M5     100.236
+``ring_out_data[39]``  south  M5     100.236
+``req_tag[11]``        north  M5     100.332
+``ring_out_data[9]``   south  M5     100.332
+``req_tag[12]``        north  M5     100.428
+``ring_out_data[11]``  south  M5     100.428
+``req_tag[13]``        north  M5     100.524
+``ring_out_data[12]``  south  M5     100.524
+``req_tag[14]``        north  M5     100.620
+``ring_out_data[8]``   south  M5     100.620
+``req_tag[15]``        north  M5     100.716
+``ring_out_data[36]``  south  M5     100.716
+``req_tag[1]``         north  M5     100.812
+``ring_out_data[35]``  south  M5     100.812
+``req_tag[2]``         north  M5     100.908
+``ring_in_data[18]``   south  M5     100.908
+``req_tag[3]``         north  M5     101.004
+``ring_in_data[32]``   south  M5     101.004
+``req_tag[4]``         north  M5     101.100
+``ring_in_data[34]``   south  M5     101.100
+``req_tag[5]``         north  M5     101.196
+``ring_in_data[35]``   south  M5     101.196
+``req_tag[6]``         north  M5     101.292
+``ring_in_data[36]``   south  M5     101.292
+``req_tag[7]``         north  M5     101.388
+``ring_in_data[37]``   south  M5     101.388
+``req_tag[8]``         north  M5     101.484
+``ring_in_data[39]``   south  M5     101.484
+``req_tag[9]``         north  M5     101.580
+``ring_in_data[29]``   south  M5     101.580
+``req_valid``          north  M5     101.676
+``ring_in_data[22]``   south  M5     101.676
+``ring_in_data[31]``   south  M5     101.772
+``ring_out_data[10]``  south  M5     101.868
+``ring_in_data[15]``   south  M5     101.964
+``ring_in_data[27]``   south  M5     102.060
+``ring_in_data[38]``   south  M5     102.156
+``ring_in_data[24]``   south  M5     102.252
+``ring_in_data[28]``   south  M5     102.348
+``ring_in_data[0]``    south  M5     102.444
+``ring_in_data[33]``   south  M5     102.540
+``ring_in_data[25]``   south  M5     102.636
+``ring_in_data[14]``   south  M5     102.732
+``ring_in_data[26]``   south  M5     102.828
+``ring_ready``         south  M5     102.924
+``scan_in[8]``         south  M5     103.020
+``ring_in_data[30]``   south  M5     103.116
+``ring_in_data[21]``   south  M5     103.212
+``ring_out_data[20]``  south  M5     103.308
+``ring_in_data[16]``   south  M5     103.404
+``ring_in_data[17]``   south  M5     103.500
+``ring_out_data[21]``  south  M5     103.596
+``ring_out_valid``     south  M5     103.692
+``ring_in_data[23]``   south  M5     103.788
+``ring_in_data[12]``   south  M5     103.884
+``ring_in_data[20]``   south  M5     103.980
+``ring_out_data[16]``  south  M5     104.076
+``ring_in_data[19]``   south  M5     104.172
+``ring_out_data[32]``  south  M5     104.268
+``ring_in_data[2]``    south  M5     104.364
+``ring_in_data[5]``    south  M5     104.460
+``ring_in_data[10]``   south  M5     104.556
+``ring_in_data[11]``   south  M5     104.652
+``test_mode``          south  M5     104.748
+``ring_in_data[4]``    south  M5     104.844
+``ring_in_data[13]``   south  M5     104.940
+``ring_rst_n``         south  M5     105.036
+``ring_in_data[6]``    south  M5     105.132
+``ring_in_data[3]``    south  M5     105.228
+``rst_n``              north  M5     105.228
+``clk``                north  M5     105.324
+``scan_in[0]``         south  M5     105.324
+``ring_clk``           south  M5     105.420
+``ring_in_data[7]``    south  M5     105.516
+``ring_in_data[9]``    south  M5     105.612
+``ring_in_data[1]``    south  M5     105.708
+``ring_in_data[8]``    south  M5     105.804
+``ring_out_data[2]``   south  M5     105.900
+``scan_out[8]``        south  M5     105.996
+``ring_out_data[7]``   south  M5     106.092
+``ring_out_data[0]``   south  M5     106.188
+``ring_out_data[6]``   south  M5     106.284
+``ring_out_data[5]``   south  M5     106.380
+``ring_out_data[1]``   south  M5     106.476
+``ring_out_data[3]``   south  M5     106.572
+``ring_out_data[4]``   south  M5     106.668
+``scan_out[0]``        south  M5     106.764
+``scan_in[1]``         south  M5     106.860
+``scan_out[1]``        south  M5     106.956
+``scan_in[2]``         south  M5     107.052
+``scan_in[3]``         south  M5     107.148
+``scan_in[4]``         south  M5     107.244
+``scan_en``            south  M5     107.340
+``scan_out[2]``        south  M5     113.388
+``scan_out[3]``        south  M5     113.484
+``scan_out[4]``        south  M5     113.580
+``scan_out[7]``        south  M5     113.676
+``scan_in[7]``         south  M5     113.772
+``scan_out[6]``        south  M5     113.868
+``scan_in[6]``         south  M5     113.964
+``scan_out[5]``        south  M5     114.060
+``scan_in[5]``         south  M5     114.156
 =====================  =====  =====  ========
 
 Memory derivative
@@ -525,22 +529,23 @@ item                               A0              derivative
 die, pins                          265.63 x 189.0  the same, pins equal to A0's
 ``clk`` at SS, port budgets        as A0           the same
 SRAM macros                        12 x 256x128    24 x 256x64
-power (workload, SRAMs assumed)    88.3 mW         153.56 mW
+power (workload, SRAMs assumed)    89.0 mW         153.5 mW
 current on each rail at M9, TT     126.1 mA        219.4 mA
-static IR drop, VDD / VSS          0.86% / 0.93%   1.37% / 1.43%
-chip's share of 3%, VDD / VSS      2.14% / 2.07%   1.63% / 1.57%
-``clk`` insertion at SS, mean      261 ps          264 ps
-``clk`` insertion at SS, latest    295 ps          299 ps
+static IR drop, VDD / VSS          0.94% / 0.99%   1.22% / 1.39%
+chip's share of 3%, VDD / VSS      2.06% / 2.01%   1.78% / 1.61%
+``clk`` insertion at SS, mean      275 ps          305 ps
+``clk`` insertion at SS, latest    317 ps          341 ps
 =================================  ==============  ==============
 
 The SRAM power and current are estimates on the macros' typical-only view,
-with 4 mW assumed for each macro. The chip's grid at the site must be sized
-for this level's current: a grid sized for A0's site, which A0 leaves 2.07%,
-would drop about 1.74 times as much with this block, some 3.6%, and the
-block itself leaves the chip 1.57% on VSS.
+with 4 mW assumed for each macro; the rail currents are those of the release
+1.6 layouts. The chip's grid at the site must be sized for this level's
+current: a grid sized for A0's site, which A0 leaves 2.01%, would drop about
+1.74 times as much with this block, some 3.5%, and the block itself leaves the
+chip 1.61% on VSS.
 
-The port registers are clocked 18 to 36 ps ahead of the registers' mean at SS
-and 6 to 18 ps at FF in the routed layout. The hold slack at FF is thin on the
+The port registers are clocked 21 to 36 ps ahead of the registers' mean at SS
+and 5 to 19 ps at FF in the routed layout. The hold slack at FF is thin on the
 write link and the scan inputs, so the layout gives each of their register
 pins under 14 ps at FF a hold delay cell after routing (specification,
 Narrow derivative, Input hold); 148 pins took one. The sign-off run reads
@@ -577,8 +582,8 @@ item                               A0              revision B
 die, pins, abstract                265.63 x 189.0  the same; abstract equal to A0's
 delivered constraints              A0's            A0's (the same file body)
 cells added by the ECO             none            17 (12 for change 1, 5 for change 2)
-power (workload, SRAMs assumed)    88.3 mW         88.3 mW
-static IR drop                     0.93%           0.93%
+power (workload, SRAMs assumed)    89.0 mW         89.0 mW
+static IR drop                     0.99%           0.99%
 ``clk`` insertion at SS, latest    295 ps          295 ps
 spare cells                        1,690           the same 1,690, all free
 scan chain 7                       1,266, non-inv  1,267, inverting

@@ -5,7 +5,9 @@ Each release is one commit from whose clean checkout ``make
 SIGNOFF_FLAGS=--release signoff`` signed off every level that the release
 names, every own check passing. Each has its own run record (Release 1.0 to
 Release 1.6), which holds the sign-off lines and the figures. After release
-1.6, commits change only documents and run records.
+1.6 the register block, the ring slave and the abstract were changed and every
+level was laid out again (run record Reset faults and the hand-off abstract);
+no release has been declared for that state.
 
 .. list-table::
    :header-rows: 1

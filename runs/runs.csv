@@ -93,3 +93,9 @@ release_1_6_m64,sign-off (release),138.5,0,11.0,0 (730 gcell edges over derating
 release_1_6_revb,sign-off (release),133.7,0,15.8,0 (ECO route of 36 nets),0,22893,33530,267.3,47.2,release_1_6.rst
 revb_flag_stages,flag paths at SS (analysis),,,,,,,,267.3,,revision_b.rst
 revb_leaf_compare,changed clock leaf and scan-enable sinks against A0 (analysis),,,,,,,,,,revision_b.rst
+record_reset,sign-off (record),111.9,0,4.7,0 (1392 gcell edges over derating),0,22807,31919,260.3,47.2,reset_faults.rst
+record_reset_a1,sign-off (record),111.7,0,5.4,0 (ECO route of 40 nets),0,22807,31919,170.4,47.2,reset_faults.rst
+record_reset_g12,sign-off (record),76.6,0,0.8,0 (1145 gcell edges over derating),0,23098,34283,255.3,47.2,reset_faults.rst
+record_reset_n80,sign-off (record),136.9,0,12.5,0 (470 gcell edges over derating),0,22855,32592,278.3,59.3,reset_faults.rst
+record_reset_m64,sign-off (record),81.5,0,14.1,0 (1073 gcell edges over derating),0,22988,34241,243.3,47.2,reset_faults.rst
+record_reset_revb,sign-off (record),112.1,0,4.9,0 (ECO route),0,22809,31936,201.7,47.2,reset_faults.rst
