@@ -171,6 +171,30 @@ set back, and A0, A1 and revision B were built again to the final DEFs that
 the record runs signed off (SHA-256 fb98f956, 8259a274 and cc29e6ad), on which
 A1's and revision B's own checks were run again.
 
+Clean checkouts
+---------------
+
+Three fresh clones of commit 1a0e1c1 beside the project's folders, each with
+an empty build folder, ran ``make -k THREADS=4`` with ``signoff-a0 a1-signoff
+signoff-revb``, ``signoff-g12 signoff-m64`` and ``signoff-n80`` side by side.
+Every layout that they built has the record run's DEF checksum (A0 fb98f956,
+A1 8259a274, grade d827e2ac, narrow derivative 20fe422d, memory derivative
+39ebde0d), and each record check passed 20 of 20.
+
+.. code-block:: text
+
+   SIGNOFF PASS rainwater_pb: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rainwater_pb_a1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS rainwater_pb_g12: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rainwater_pb_n80: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL rainwater_pb_m64 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+The own checks failed on the same items as in the record runs. The narrow
+derivative's views check also failed there on its pin table, which commit
+dbe7d18 printed again; in that clone, updated to dbe7d18, it passed 41 of 41.
+Revision B's sign-off run in the first clone had not finished when this
+record was written.
+
 Not run or open
 ---------------
 
@@ -189,7 +213,7 @@ Not run or open
   that one connection. No spare is taken.
 * A1's change-1 paths keep 170.4 ps and revision B's 201.7 ps (273.1 and
   267.3 ps on the release 1.6 layouts), above the 120 ps target.
-* No release is declared.
+* No release is declared, and no release run was made.
 * DRC: each level's sign-off draw checked its sample of windows with no
   marker; the further draws of earlier records were on the release 1.6
   layouts and were not repeated.
