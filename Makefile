@@ -78,7 +78,7 @@ REBUILT_VIEWS := $(addprefix $(VIEWS)/$(LEVEL), .lef _ss.lib _tt.lib _ff.lib _ch
 
 .PHONY: synth constraints floorplan place cts grt route gds equiv check-floorplan check-floorplan-faults unit-area early function picture ci signoff-a0 \
   signoff signoff-level signoff-g12 signoff-n80 signoff-m64 signoff-revb check-final check-cells check-timing scan xprop views copy-views check-views check-views-faults pin-table routed-picture \
-  full-flag sram-gate sram-gate-faults read-set read-set-faults reset-write power-up check-abstract-access drc-draws a1-drc-draws drc-coverage a1-drc-coverage
+  full-flag sram-gate sram-gate-faults read-set read-set-faults reset-write reset-write-faults power-up check-abstract-access drc-draws a1-drc-draws drc-coverage a1-drc-coverage
 
 # SYNTHESIS
 # Revision B's layout, netlist and patched sources are built by the rules of A0 and A1, so its
@@ -522,6 +522,25 @@ reset-write: $(RTL) $(SRAM_MODEL) tests/reset_write/reset_write_tb.sv
 	  > $(RESET_WRITE_LOG) 2>&1; \
 	  status=$$?; grep -m8 "^MISMATCH" $(RESET_WRITE_LOG); grep -E "skipped,|cases,|^RESET WRITE" $(RESET_WRITE_LOG); \
 	  [ $$status -eq 0 ] && grep -q "^RESET WRITE PASS" $(RESET_WRITE_LOG)
+
+# A copy of the RTL whose ring copy of the snapshot loads in every ring cycle, as if the ring
+# side's clean reset were stuck asserted, which the test must fail. A sed that changes nothing
+# stops the target.
+RESET_WRITE_FAULT := $(SIM_DIR)/reset_write_faults/copy_always
+
+reset-write-faults: $(RTL) $(SRAM_MODEL) tests/reset_write/reset_write_tb.sv
+	rm -rf $(RESET_WRITE_FAULT); mkdir -p $(RESET_WRITE_FAULT)/$(RTL_DIR)
+	cp -r $(RTL_DIR)/. $(RESET_WRITE_FAULT)/$(RTL_DIR)/
+	sed -i 's/\.ring_rst_n_edge (ring_rst_n_edge)/.ring_rst_n_edge (1'"'"'b0)/' $(RESET_WRITE_FAULT)/$(filter %/rainwater_pb.sv,$(RTL))
+	if diff -rq $(RTL_DIR) $(RESET_WRITE_FAULT)/$(RTL_DIR) > /dev/null; then echo "copy_always: not planted"; exit 1; fi
+	if $(MAKE) --no-print-directory reset-write RESET_WRITE_RTL="$(addprefix $(RESET_WRITE_FAULT)/,$(RTL))" \
+	    RESET_WRITE_LOG=$(RESET_WRITE_FAULT)/reset_write.log > $(RESET_WRITE_FAULT)/make.log 2>&1; then \
+	  echo "copy_always: not caught"; exit 1; \
+	elif grep -q "copy of the snapshot changed" $(RESET_WRITE_FAULT)/reset_write.log; then \
+	  echo "copy_always: caught ($$(grep -m1 "^MISMATCH" $(RESET_WRITE_FAULT)/reset_write.log))"; \
+	else \
+	  echo "copy_always: failed without the copy check"; tail -2 $(RESET_WRITE_FAULT)/make.log; exit 1; \
+	fi
 
 # POWER-UP TEST
 # Each seed starts every flop and memory of the slice at a random value, in four slices side by

@@ -105,8 +105,8 @@ Continuous integration
 ``bash .ci/run`` is the test command. It installs ``make``, ``time`` and
 ``python3-yaml`` with apt, then runs
 the lock, design and testbench checks with coverage and mutants
-(``make function``), the reset-write and power-up tests and the
-reset-crossing check with its bad copies, the flow through placement with its
+(``make function``), the reset-write test with its bad copy, the power-up
+test and the reset-crossing check with its bad copies, the flow through placement with its
 stops, the
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF and the floorplan and scan check, all on A0. It then runs the early
@@ -149,7 +149,8 @@ command                        what it does
                                expired flags, and ``make read-set-faults`` on two
                                bad copies, each of which it must fail
 ``make reset-write``           ring writes to CONTROL taken while ``rst_n`` is low
-                               must read back after it
+                               must read back after it, and ``make
+                               reset-write-faults`` on one bad copy
 ``make power-up``              reads of every register from the first ring cycle
                                after power-up, from a random start state (16 seeds)
 ``make reset-crossings``       the reset-crossing check of the elaborated RTL, and

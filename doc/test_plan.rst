@@ -84,7 +84,9 @@ target                  test                                    design          
                                                                                              expired-flag patterns at every pair pointer
 ``reset-write``         ``tests/reset_write/``                  A0 RTL                       CONTROL writes taken while ``rst_n`` is low
                                                                                              read back after it; writes 40 ring cycles
-                                                                                             before ``rst_n`` are undone; every response
+                                                                                             before ``rst_n`` are undone; every response;
+                                                                                             the ring copy loads only at a refresh or in
+                                                                                             ring reset
 ``power-up``            ``tests/power_up/``                     A0 RTL, random start, 16     every register read from the first ring
                                                                 seeds                        cycle returns its reset value: both resets
                                                                                              short, either long, resets in succession
@@ -96,7 +98,10 @@ target                  test                                    design          
 
 Each of the last three failed on the RTL before the register block's reset
 change (run record Reset faults and the hand-off abstract), and
-``make reset-crossings-faults`` plants four faults that the check must name.
+``make reset-crossings-faults`` plants four faults that the check must name,
+and ``make reset-write-faults`` a ring copy that loads in every ring cycle (the
+one control mutant that the sign-off run left alive, the ring side's clean
+reset stuck asserted), which the reset-write test must fail.
 
 Forced internal state
 ---------------------

@@ -75,6 +75,14 @@ locked testbench (bench)         16 of 16                              16 of 16,
    FAIL    u_csr_cdc.staged_threshold (8 bits) at EN
    FAIL    u_csr_cdc.snapshot_counts (64 bits) at clock gate u_csr_cdc.u_snapshot_gate.g_x2.u_cell
 
+The sign-off mutant run left one control mutant alive,
+``u_ring_reset.stage2_clean`` stuck at 0, under which the ring copy loads in
+every ring cycle; the locked testbench cannot see a copy taken outside the
+handshake. The reset-write test now checks that the copy changes only at a
+refresh or in ring reset, and ``make reset-write-faults`` plants that fault,
+which it fails ("the ring copy of the snapshot changed at an edge with no
+refresh, out of ring reset").
+
 ``make reset-crossings-faults`` plants four faults in the changed RTL (a ring
 reset term in each staged value's enable, ``rst_n`` in the snapshot gate's
 enable, the ring reset in the copy's data), and the check names the planted

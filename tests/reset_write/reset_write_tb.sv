@@ -140,6 +140,30 @@ module reset_write_tb;
     end
   end
 
+  // RING COPY LOADS
+  // The ring side's copy of the snapshot may change only at a refresh, or while the ring domain is
+  // in reset, because the main side may change the snapshot at any other time. This reaches
+  // inside the design, which the sign-off testbench may not.
+  logic [7:0]  copy_last;
+  logic [63:0] counts_last;
+  bit          copy_load_allowed = 1;
+  int          ring_edges_since_low = 4;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) ring_edges_since_low = 0;
+    else if (ring_edges_since_low < 4) ring_edges_since_low++;
+    copy_load_allowed = dut.u_csr_cdc.refresh || ring_edges_since_low < 4;
+  end
+
+  always @(negedge ring_clk) begin
+    if (judging && !copy_load_allowed &&
+        (dut.u_csr_cdc.copy_threshold !== copy_last || dut.u_csr_cdc.copy_counts !== counts_last)) begin
+      fail("the ring copy of the snapshot changed at an edge with no refresh, out of ring reset");
+    end
+    copy_last = dut.u_csr_cdc.copy_threshold;
+    counts_last = dut.u_csr_cdc.copy_counts;
+  end
+
   // EDGE SPACING
   // A reset edge within 20 ps of a clock edge is a race that tests nothing, so it is moved 40 ps
   // later.
