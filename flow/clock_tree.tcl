@@ -148,8 +148,12 @@ set flag_limit [expr {[get_property [get_clocks clk] period] - 30 - $::env(FLAG_
 set_max_delay $flag_limit -from $flag_registers
 
 # SETUP REPAIR
+# With TREE_SETUP_REPAIR set to 0, setup is first repaired on the global routes, whose wires
+# the repair then times, and the tree's placement estimate is used for hold alone.
 estimate_parasitics -placement
-repair_timing_helper -setup
+if {![info exists ::env(TREE_SETUP_REPAIR)] || $::env(TREE_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
 
 # HOLD REPAIR AT BOTH CORNERS
 repair_timing_helper -hold

@@ -26,10 +26,35 @@ export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef
 export CTS_MAX_SKEW = 20
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+# Leaves of at most 18 registers, built from every SLVT buffer size from x4 to x24. Left to
+# itself, the tree builder gathered up to 45 registers under a leaf, and with the x12 and x24
+# buffers alone it missed the asked leads by up to 10.8 ps and warned that it had too few sizes.
+# On that tree each register's clock came 25 to 64 ps later on the global routes than on the
+# placement estimate that the hold repair after the tree times (39 ps on average), so the hold
+# repair on the routes added 2,036 cells, most of them at the write-port registers, and the
+# cell area went over its goal. With these leaves the clock came 12 to 31 ps later (20 on
+# average) and that repair added 526 cells (closure record, Leaves and repair after the reset
+# changes).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 18 -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_ARGS)
+# The port registers are asked 25 ps ahead. With A0's 20 on this tree the earliest of them
+# came 1.7 ps behind the registers' mean at FF and the latest register 327.7 ps at SS; with 25,
+# 1.8 ps behind and 294.3 ps.
+export PORT_CLOCK_LEAD = 25
+
 # The reset bypass paths of the shift mode get their hold delay in the layout, as in the speed
 # grade: the first routed derivative missed removal by 10.4 ps at FF from ring_rst_n to
 # u_ring.ring_ready in the shift mode.
 export TEST_MODE_HOLD = 1
+
+# TIMING REPAIR AFTER THE TREE
+# Setup is first repaired on the global routes. After the tree, a few endpoints miss on the
+# placement estimate (three on the layout of run record_reset_m64, eleven with these leaves),
+# scan outputs and read-data ports among them, whose long wires sizing cannot mend; the repair's
+# buffering step then resized 2,502 cells and added 1,192 buffers over paths that met. On the
+# global routes the design repair buffers the long nets, and the setup repair met the two
+# endpoints left by resizing 172 cells.
+export TREE_SETUP_REPAIR = 0
 
 # FINISH
 # The routed tree is evened out by threshold voltage alone, with no cell moved and no wire

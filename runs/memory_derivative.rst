@@ -16,7 +16,7 @@ test run again on the same netlist). No RTL change beyond the wrapper was
 needed. The release run ``release_1_4`` built it again from a clean
 checkout with the same final DEF and figures (run record Release 1.4).
 
-The routed derivative of run ``record_m64`` (``make GRADE=m64
+The routed derivative of run ``record_close_m64`` (``make GRADE=m64
 routed-picture``), each column a stack of the low bits' macro against the
 core edge and the high bits' macro inside it:
 
@@ -411,3 +411,91 @@ Not run and open
   towards the macro columns' floor, was not built.
 * The late-change trial is proven, not simulated.
 * Every SRAM figure rests on the typical-only macro view and is an estimate.
+
+Leaves and repair after the reset changes
+-----------------------------------------
+
+The layout of the register block's reset changes (run ``record_reset_m64``,
+run record Reset faults and the hand-off abstract) failed the cell-area goal:
+6,134.4 against 6,100 um2. Against release 1.6's layout of this level, built
+again from commit c7bc42d in a separate checkout, its final DEF had 72.8 um2
+more hold cells (3,595 against 2,496, counted by master ``HB*``), 27.4 um2
+more inverters, 16.7 um2 fewer tree buffers and 10.6 um2 fewer spares. Two
+causes were read from the logs and the databases.
+
+Setup repair after the tree. On the placement estimate three endpoints
+missed, ``scan_out[3]`` by 94.1 ps: the last flop of chain 3 stood 219 um
+from its pin. Sizing left two; the buffering step then resized 2,502 cells
+and inserted 1,192 buffers (678 inverters, 306 HB1 and 193 BUF cells named
+``rebuffer`` in the final DEF), and the repair reported that most of its
+changes were on paths that met. In release 1.6's layout sizing had met all 73
+endpoints that missed there, and the step added 115 buffers. On the global
+routes the design repair buffers the long nets, and in the adopted layout
+the setup repair there met the two endpoints left by resizing 172 cells.
+
+Leaves of the tree. The tree builder put up to 45 registers under a leaf (564
+leaf buffers, ten levels; release 1.6's layout: 657 and nine). Each
+register's clock arrival at FF was read on the placement estimate that the
+repair after the tree times and on the global routes
+(``estimate_parasitics -global_routing`` on ``5_1_grt.odb``):
+
+===============================  =====================  =====================  =====================
+figure at FF                     record_reset_m64       release 1.6's layout   adopted layout
+===============================  =====================  =====================  =====================
+registers, later on the routes   39.3 ps (24.8 to       21.5 ps (8.0 to 41.4,  19.9 ps (11.5 to
+                                 64.0, sd 9.5)          sd 6.7)                31.4, sd 4.0)
+port register leads, routes      -7.1 ps, median 8.3    1.4 ps, median 12.0    1.4 ps, median 9.4
+SRAM leads, routes               7.5 ps, median 25.9    13.7 ps, median 34.3   21.4 ps, median 27.4
+hold repair on the routes        955 endpoints, 2,036   522 endpoints, 1,178   152 endpoints, 526
+                                 cells                  cells                  cells
+===============================  =====================  =====================  =====================
+
+The hold repair after the tree, which times the placement estimate, thus
+left hundreds of endpoints that missed on the routes, most of them at the
+write-port registers: 1,745 of record_reset_m64's final hold cells feed port
+registers, against 1,012 in release 1.6's layout and 939 in the adopted one.
+
+Trials, each a whole layout in a separate checkout at 4 threads, judged by
+the final layout check and the timing check (the cell area as the final check
+counts it, about 7 um2 under sign-off's figure; hold cells are those of the
+repair on the global routes). In every row but the first and last, the setup
+repair after the tree ran with the layout tool's option that changes only cells of
+failing paths; it changed none, so those rows stand for a layout without
+that repair (A).
+
+====================================  =========  =====  ======  ============  =========  =========  =========
+trial                                 cells um2  hold   spares  skew SS / FF  insertion  port lead  SRAM lead
+                                                 cells                        SS         FF         FF
+====================================  =========  =====  ======  ============  =========  =========  =========
+record_reset_m64 as built             6,127      2,036  2.97%   21.4 / 23.4   340.7      +4.9       16.8
+A                                     6,085      1,798  2.99%   22.1 / 22.7   342.0      +4.1       20.9
+A, hold margin 12 ps                  6,090      2,117  2.98%   20.7 / 23.1   340.5      +6.1       18.2
+A, port lead 30 ps                    6,096      1,958  2.98%   34.6 / 32.4   309.4      +7.5       20.5
+A, leaves of at most 18 registers     6,029      527    3.01%   33.2 / 27.5   301.9      -13.3      20.0
+A, every SLVT size from x4 to x24     6,088      1,245  2.98%   36.9 / 34.5   323.6      -6.8       21.9
+A, both                               5,987      690    3.04%   26.4 / 28.3   327.7      -1.7       24.3
+A, both, port lead 25 ps              5,978      613    3.04%   27.5 / 30.3   293.1      -0.4       23.4
+both, port lead 25 ps, no setup       5,971      526    3.04%   28.9 / 31.3   294.3      -1.8       23.4
+repair after the tree (adopted)
+====================================  =========  =====  ======  ============  =========  =========  =========
+
+Two more trials were stopped at global route. With each chain's ends moved
+to the flops nearest its scan ports, ``scan_out[0]`` missed by 262.7 ps after
+the tree, since the new last flop's own output net runs far into the die; the
+buffering step ran as before and the cell area at global route was 6,155.9
+um2. Moving each spare flop onto the leaf of its nearest register was tried on
+the adopted settings and stopped after the timing check: only 487 of 9,483
+registers sit on ungated leaves, which a spare flop needs, the farthest spare
+went 150 um, and the skew came to 81.8 ps.
+
+The same leaves and sizes on A0, the grade and the narrow derivative gave
+skews at SS of 42.2, 47.5 and 41.3 ps, against 36.4, 21.4 and 27.3 ps on
+their record layouts, so those levels keep their settings.
+
+Adopted in ``flow/m64.mk``: leaves of at most 18 registers from every SLVT
+buffer size from x4 to x24, a port-register lead of 25 ps, and setup repair
+from the global routes on (``TREE_SETUP_REPAIR = 0``, which
+``flow/clock_tree.tcl`` reads). The lead of 25 ps was asked for the port
+registers' lead at FF, which it did not raise (-1.7 ps with 20, -1.8 with 25);
+the latest register came 33 ps earlier with it. The layout rebuilt in the
+project's build folder has the trial's DEF checksum (ed9e7869).
