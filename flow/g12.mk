@@ -21,6 +21,14 @@ export SRAM_CLOCK_LEAD = 45
 # of 2.3 ps at FF from ring_rst_n to ring_ready in the first grade layout).
 export TEST_MODE_HOLD = 1
 
+# SPARES
+# The grade's cell area grows by about 9% after placement, more than A0's, and with A0's 3.2%
+# its spares came to 2.93% of the final cell area (run record_reset_g12). Its grid aims at 3.4%
+# and shrinks its pitch in steps of 0.25 um: in A0's steps of 1 um the next pitch took the
+# spares from 182.8 to 232.7 um2 and the cell area to 6,320 um2, over the grade's goal.
+export SPARE_SHARE = 0.034
+export SPARE_PITCH_STEP = 0.25
+
 # PINS
 # A0's committed abstract gives every pin's layer and place.
 export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef

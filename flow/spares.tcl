@@ -148,9 +148,9 @@ for {set bank 0} {$bank < 6} {incr bank} {
 
 # GRID OVER THE TRACKER, QUEUES AND DECODER
 # Groups stand on a square grid wherever these cells are, with the pitch shrunk until the
-# spares reach SPARE_SHARE of the cell area. A pitch of 26 um keeps every such cell within
-# 20 um of a group (half the diagonal is 18.4 um), and any cell still farther than the reach
-# after that gets a group of its own.
+# spares reach SPARE_SHARE of the cell area, in steps of SPARE_PITCH_STEP um (1 um where a level
+# sets none). A pitch of 26 um keeps every such cell within 20 um of a group (half the diagonal
+# is 18.4 um), and any cell still farther than the reach after that gets a group of its own.
 set served {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -170,6 +170,7 @@ foreach name [concat TIELOx1_ASAP7_75t_R $flop_master [lrepeat $::env(SPARE_COPI
 set needed [expr {int(ceil($::env(SPARE_SHARE) * $cell_area / $group_area)) - [llength $groups]}]
 
 set pitch 26.0
+set pitch_step [expr {[info exists ::env(SPARE_PITCH_STEP)] ? $::env(SPARE_PITCH_STEP) : 1.0}]
 while {1} {
   set step [expr {round($pitch * $dbu)}]
   set points {}
@@ -178,7 +179,7 @@ while {1} {
     dict set points [expr {$x / $step}],[expr {$y / $step}] 1
   }
   if {[dict size $points] >= $needed || $pitch < 4} break
-  set pitch [expr {$pitch - 1.0}]
+  set pitch [expr {$pitch - $pitch_step}]
 }
 foreach point [dict keys $points] {
   lassign [split $point ,] column row

@@ -12,7 +12,7 @@ before global routing and is routed again from there. We built it with ``make GR
 synthesis, layout, view and sign-off folders, from the same synthesis script
 at 833 ps. No RTL change was needed.
 
-The routed grade of run ``record_g12b`` (``make GRADE=g12 routed-picture``):
+The routed grade of run ``record_close_g12`` (``make GRADE=g12 routed-picture``):
 
 .. image:: g12_routed.png
    :width: 480
@@ -266,3 +266,45 @@ Not run
 * A placement run that would show which setting moved the capture registers.
 * Gate-level simulation of the grade with timing (sign-off's gate simulation
   has no cell delays).
+
+Spares after the reset changes
+------------------------------
+
+The layout of the register block's reset changes (run ``record_reset_g12``,
+run record Reset faults and the hand-off abstract) signed off, but its spares
+came to 182.8 um2, 2.93% of 6,244 um2 of cells, under the 3% of the
+requirements. The spare grid aims at A0's 3.2% of the cell area at global
+placement, and the grade's cells grow by about 9% after it. The grid's pitch
+shrank in steps of 1 um until it held the groups that the share asks for, and
+at 3.4% the next step took the spares to 232.7 um2.
+
+Trials, each a whole layout in a separate checkout at 4 threads, judged by
+the final layout check and the timing check (hold cells are those of the
+repair on the global routes):
+
+===============================================  =========  ======  ============  =========  =========  =========
+trial                                            cells um2  spares  skew SS / FF  insertion  port lead  SRAM lead
+                                                                                  SS         FF         FF
+===============================================  =========  ======  ============  =========  =========  =========
+record_reset_g12 as built                        6,236      2.93%   21.4 / 26.2   314.3      +2.8       21.1
+share 3.4%                                       6,320      3.68%   31.4 / 32.8   358.3      -0.3       18.9
+share 3.4%, no setup repair after the tree       6,277      3.71%   39.1 / 38.1   364.8      -4.1       15.1
+the same, with the memory derivative's leaves    6,286      3.70%   55.4 / 44.3   364.4      -9.1       25.0
+and buffer sizes
+the memory derivative's leaves and sizes alone   6,187      2.95%   47.5 / 48.7   332.6      -7.6       16.2
+share 3.4% in pitch steps of 0.25 um, no setup   6,033      3.29%   29.0 / 34.3   315.1      +0.9       25.3
+repair after the tree
+share 3.4% in pitch steps of 0.25 um (adopted)   6,056      3.28%   28.2 / 27.0   314.7      +3.9       25.7
+===============================================  =========  ======  ============  =========  =========  =========
+
+Two trials that moved each spare flop onto the leaf of its nearest register
+on an ungated leaf were stopped after the timing check, with skews of 84.9 and
+117.1 ps at SS (run record Memory derivative closure, Leaves and repair after
+the reset changes).
+
+Adopted in ``flow/g12.mk``: a share of 3.4% with the pitch shrunk in steps of
+0.25 um (``SPARE_PITCH_STEP``, which ``flow/spares.tcl`` reads; 1 um where a
+level sets none, so the other levels' grids are unchanged). It holds 198.3
+um2 of spares. The layout rebuilt in the project's build folder has the
+trial's DEF checksum (402981e7). Its insertion, 314.7 ps at SS, stays over
+the 300 ps target, as it was.
