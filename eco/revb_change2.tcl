@@ -54,9 +54,11 @@ while {[llength $pending] > 0} {
 }
 
 # THE FLOP
-# It takes read_wait_q's clock leaf, which no gate drives, and its scan enable, and follows it in
-# its chain: read_wait_q's QN, which its chain successor shifts in, becomes the new flop's SI, and
-# the successor shifts in the new flop's QN instead.
+# It takes read_wait_q's clock leaf, which no gate drives, and its scan enable, and goes just
+# ahead of it in its chain: the net that read_wait_q shifts in becomes the new flop's SI, and
+# read_wait_q shifts in the new flop's QN instead. The flop before read_wait_q keeps its output
+# net and the flop after it its scan input, so a spare flop on either side keeps every
+# connection of A0's spare map.
 set clock [[$read_wait findITerm CLK] getNet]
 set driver NULL
 foreach pin [$clock getITerms] {
@@ -67,16 +69,19 @@ foreach pin [$clock getITerms] {
 if {$driver eq "NULL" || [string match ICG* [[$driver getMaster] getName]]} {
   utl::error FLW 996 "read_wait_q's clock leaf [$clock getName] is not driven by a buffer"
 }
-set successors {}
-foreach pin [$read_wait_n getITerms] {
-  if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "SI"} {
-    lappend successors $pin
+set shift_in [[$read_wait findITerm SI] getNet]
+set predecessor ""
+foreach pin [$shift_in getITerms] {
+  if {[$pin isOutputSignal]} {
+    set predecessor [[$pin getInst] getName]
   }
 }
-if {[llength $successors] != 1} {
-  utl::error FLW 997 "read_wait_q shifts into [llength $successors] flops, not one"
+foreach port [$shift_in getBTerms] {
+  set predecessor [$port getName]
 }
-set successor [lindex $successors 0]
+if {$predecessor eq ""} {
+  utl::error FLW 997 "nothing drives the scan input of read_wait_q"
+}
 
 set flop [new_cell SDFHx1_ASAP7_75t_R {u_csr_cdc.wait_seen$_DFF_P_} $tx $ty]
 lappend used [$flop getName]
@@ -84,9 +89,9 @@ set wait_seen_n [odb::dbNet_create $block revb_wait_seen_n]
 move_pin [$flop findITerm QN] $wait_seen_n
 move_pin [$flop findITerm CLK] $clock
 move_pin [$flop findITerm SE] [[$read_wait findITerm SE] getNet]
-move_pin [$flop findITerm SI] $read_wait_n
-move_pin $successor $wait_seen_n
-utl::info FLW 998 "[$flop getName] on [$clock getName] ([[$driver getMaster] getName]) between [$read_wait getName] and [[$successor getInst] getName]"
+move_pin [$flop findITerm SI] $shift_in
+move_pin [$read_wait findITerm SI] $wait_seen_n
+utl::info FLW 998 "[$flop getName] on [$clock getName] ([[$driver getMaster] getName]) between $predecessor and [$read_wait getName]"
 
 set clear_p [spare_gate inv $tx $ty revb_wait_seen_clear [dict create A $clear_n]]
 set hold_n [spare_gate ao22 $tx $ty revb_wait_seen_hold_n \

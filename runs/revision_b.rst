@@ -183,3 +183,30 @@ Not run or not checked
 * DRC: the sign-off draw and further seeds are in the DRC coverage record.
 * The locked bench with A1's bench patch ran on revision B's final netlist
   only in the sign-off run's gate-level simulation (24 of 24 items).
+
+Chain position after the reset changes
+--------------------------------------
+
+On A0's layout of the register block's reset changes (run ``record_reset``)
+the chains were stitched again from the new tree, and ``read_wait_q`` stood
+in chain 0, on ``clknet_leaf_83_clk``, just ahead of ``spare_0_flop``. The
+ECO then put WAIT_SEEN between the two, so ``spare_0_flop``'s scan input
+moved from ``read_wait_q``'s output net to the new flop's, revision B's
+spare map differed from A0's in that one connection, and ``make GRADE=revb
+revb-spares`` failed (run ``record_reset_revb``).
+
+``eco/revb_change2.tcl`` now puts the new flop just ahead of ``read_wait_q``:
+the net that ``read_wait_q`` shifted in becomes the new flop's scan input,
+and ``read_wait_q`` shifts in the new flop's output. The flop before keeps
+its output net and the flop after its scan input, so a spare flop on either
+side keeps every connection of A0's map. On A0's layout the flop goes
+between ``u_tracker.full_q[0]`` and ``read_wait_q`` (log line FLW-0998);
+chain 0 grows from 1,260 to 1,261 flops and turns inverting, the spare map
+written from revision B's layout equals A0's (1,610 spares), and the ECO
+route ends with no violation. The layout's DEF checksum is 7c891b3c; A0's
+and A1's layouts are unchanged (fb98f956 and 8259a274).
+Run ``record_close_revb`` signed it off (SIGNOFF PASS, 30 passed), and
+``make GRADE=revb revb-spares`` passed (1,610 spares, equal to A0's).
+``revb_routed.png`` and ``revb_eco.png`` in this folder show that layout
+(``make GRADE=revb revb-picture``): the routed die, and the new cells each in
+a red box.
