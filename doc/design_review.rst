@@ -841,9 +841,9 @@ and fixed in the plan before the specification's section was written:
      - The chain nearest the tracker can be the ``ring_clk`` chain, which would make a
        shift-mode race between the two trees
      - medium
-     - the flop follows ``read_wait_q`` in chain 7 (``clk``), between two flops already
-       consecutive in it
-     - scan flush and chain view (chain 7: 1,267 flops on ``clk``, inverting); hold at FF
+     - the flop goes just ahead of ``read_wait_q`` in its chain (chain 0, ``clk``),
+       between two flops already consecutive in it
+     - scan flush and chain view (chain 0: 1,261 flops on ``clk``, inverting); hold at FF
        in shift from the sign-off run
    * - RB-4
      - A proof against the synthesized netlist alone lets a synthesis error reach both the
@@ -882,13 +882,13 @@ failing cases. The reviewer's findings and what was done with each:
        rerouted leaf: skew 25.9 ps SS and 20.8 ps FF, insertion 295.2 ps, the same as A0's
      - own timing check at SS and FF; sign-off hold at FF in both modes
    * - RBS-2
-     - Chain 7 turns inverting and one flop longer, so a test program made for A0 fails on
+     - Chain 0 turns inverting and one flop longer, so a test program made for A0 fails on
        every compare of that chain
      - medium
      - not changed: the length changes anyway, so A0's patterns cannot serve revision B.
        The specification and the integration notes say that patterns are generated from
-       revision B's chain view, which gives chain 7 as 1,267 flops, inverting. Driving the
-       successor from the snapshot bit's inverter would have run the shift path 23 um to
+       revision B's chain view, which gives chain 0 as 1,261 flops, inverting. Driving the
+       next flop from the snapshot bit's inverter would have run the shift path 23 um to
        the snapshot flop and back
      - chain view against the scan flush (22 of 22)
    * - RBS-3

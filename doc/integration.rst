@@ -104,9 +104,11 @@ Constraints
 The delivered SDC files are written by the timer after the project's
 constraints have been read on the final layout with the clocks propagated, so
 they need no helper script. Port budgets count from the mean clock arrival at
-the port registers. In the delivered files, each port delay names the register
-clock pin nearest that mean at SS with ``-reference_pin``, so the delays stay
-right at the other corners too. The files also set the input drivers, the
+the port registers. In the delivered files, each port delay names, with
+``-reference_pin``, the register clock pin whose larger distance from that
+mean at SS and at FF is the least, so the delays stay right at both corners
+(within 3 ps of the project's constraints at FF, which the views check
+holds). The files also set the input drivers, the
 output loads, the derates (twice the derate on the SRAMs) and the exceptions.
 
 Spare-cell map
@@ -261,10 +263,10 @@ flop holds the complement of the bit shifted in at every even position.
 =========  ================================  ======  ====================================================
 level      file                              flops   length of chains 0 to 8
 =========  ================================  ======  ====================================================
-A0, A1     ``rainwater_pb_chains.csv``       10,186  1,243  1,257  1,251  1,242  1,248  1,249  1,245  1,266  185
-g12        ``rainwater_pb_g12_chains.csv``   10,203  1,278  1,246  1,251  1,247  1,243  1,250  1,252  1,251  185
-n80        ``rainwater_pb_n80_chains.csv``   10,212  1,269  1,258  1,257  1,243  1,256  1,253  1,252  1,239  185
-m64        ``rainwater_pb_m64_chains.csv``   10,191  1,274  1,239  1,243  1,250  1,250  1,254  1,247  1,249  185
+A0, A1     ``rainwater_pb_chains.csv``       10,185  1,260  1,248  1,250  1,246  1,244  1,251  1,246  1,253  187
+g12        ``rainwater_pb_g12_chains.csv``   10,203  1,248  1,263  1,253  1,244  1,239  1,253  1,251  1,265  187
+n80        ``rainwater_pb_n80_chains.csv``   10,210  1,250  1,254  1,251  1,250  1,245  1,253  1,247  1,273  187
+m64        ``rainwater_pb_m64_chains.csv``   10,188  1,257  1,250  1,251  1,247  1,244  1,248  1,245  1,259  187
 =========  ================================  ======  ====================================================
 
 ``make check-chains`` compares each chain's length and polarity in the view
@@ -584,9 +586,9 @@ delivered constraints              A0's            A0's (the same file body)
 cells added by the ECO             none            17 (12 for change 1, 5 for change 2)
 power (workload, SRAMs assumed)    89.0 mW         89.0 mW
 static IR drop                     0.99%           0.99%
-``clk`` insertion at SS, latest    295 ps          295 ps
-spare cells                        1,690           the same 1,690, all free
-scan chain 7                       1,266, non-inv  1,267, inverting
+``clk`` insertion at SS, latest    317 ps          317 ps
+spare cells                        1,610           the same 1,610, all free
+scan chain 0                       1,260, non-inv  1,261, inverting
 =================================  ==============  ==============
 
 Its abstract is written from its own layout and has A0's pins and
@@ -594,8 +596,8 @@ obstructions, with no difference. Its timing models are its own. Its spare
 map equals A0's, because the ECO took new cells and left every spare free
 for revision B's own metal fixes.
 
-The new WAIT_SEEN flop follows ``read_wait_q`` in chain 7, so that chain is
-one flop longer and inverting, and scan patterns made for A0 or A1 do not
+The new WAIT_SEEN flop goes just ahead of ``read_wait_q`` in chain 0, so that
+chain is one flop longer and inverting, and scan patterns made for A0 or A1 do not
 serve revision B. Patterns must come from revision B's netlist and its chain
 view ``rainwater_pb_revb_chains.csv``. Its layer comparison with A0
 (``rainwater_pb_revb_layers.txt``, written by ``make revb-compare``) lists the

@@ -719,8 +719,10 @@ sibling branch, whose clock shares most of its path. A synchronizer's second
 stage still follows its first, and each chain keeps its flops, its length and
 its port buffers. Shift paths between branches that share only the upper tree
 took 758 hold buffers before this second stitching and 90 after it (run
-records). The chain's first and last flops keep their places beside the scan
-ports, so the paths from ``scan_in`` and to ``scan_out`` keep their length.
+records). The chain's first and last flops stay those of the first stitching,
+so the paths from ``scan_in`` and to ``scan_out`` keep their length; they lie
+where the walk of the stripe puts them, up to about 240 um from the scan
+ports, which stand together near the middle of the south edge.
 
 Late changes
 ------------
@@ -879,7 +881,10 @@ Margins at SS are those of A0:
 Spares are of A0's types, with the six change-1 groups at the flags. The grid
 is sized to at least 3% of the grade's own standard-cell area, not to A0's
 fixed 187.8 um2, which falls under 3% above about 6,260 um2; each type lies
-within 20 um of every tracker, queue and decoder cell. Both late changes are
+within 20 um of every tracker, queue and decoder cell. The grade's cells grow
+by about 9% after global placement, where the grid is sized, so it aims at
+3.4% of the cell area then, and its pitch shrinks in steps of 0.25 um, where
+A0's shrinks in steps of 1 um, so that the grid stops near that share. Both late changes are
 tried on a copy of the routed grade database by A0's scripts, as a trial and
 not a level: spares only, placement frozen, equivalence with the patched RTL,
 setup met at 833 ps on the changed loop, and the layer comparison clean.
@@ -1236,11 +1241,22 @@ How the derivative closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No RTL change beyond the wrapper was needed. The layout differs from A0's in
-five settings:
+these settings:
 
 * each register-group gate is the x5 cell and each trunk buffer of the tree
   the x24 cell, as in the speed grade and the narrow derivative, with a skew
   bound of 20 ps;
+* each leaf of the tree drives at most 18 registers, and the tree is built
+  from every SLVT buffer size from x4 to x24, where A0 offers the x12 and x24
+  alone. With larger leaves, each register's clock on the global routes came
+  26 to 67 ps later than on the placement estimate that the hold repair after
+  the tree times, and the repair on the routes then took about 2,000 hold
+  cells, most at the write-port registers;
+* the port registers are asked 25 ps ahead, where A0 asks 20;
+* setup is first repaired on the global routes, not on the placement
+  estimate after the tree, whose buffering step had added about 1,200
+  buffers over paths that met for three endpoints that only long wires made
+  miss;
 * the shift mode's reset bypass paths get their hold delay in the layout, as
   in the speed grade;
 * after routing, the tree is evened out by threshold voltage alone, with no
@@ -1347,16 +1363,20 @@ Change 2 in the layout
 ~~~~~~~~~~~~~~~~~~~~~~
 
 WAIT_SEEN is a new SDFH scan flop beside ``read_wait_q``, on the same clock
-leaf (``clknet_leaf_61_clk`` of A0, a free ``clk`` leaf with no gate above
+leaf (``clknet_leaf_83_clk`` of A0, a free ``clk`` leaf with no gate above
 it). It holds its value through its D logic. Behind a gate whose enable is
 the status registers' events, a wait in a cycle without such an event would
 set D but get no edge, and on a ``ring_clk`` leaf the set would be an
 unsynchronized crossing. Set wins over clear in the same cycle, as in A1.
 
-The flop joins the ``clk`` chain that holds ``read_wait_q`` (chain 7),
-between ``read_wait_q`` and its successor, which are already consecutive in
-it. Chain 7 grows from 1,266 to 1,267 flops and, because an SDFH shifts out
-its complement, turns from non-inverting to inverting. Scan patterns for A0
+The flop joins the ``clk`` chain that holds ``read_wait_q`` (chain 0),
+between ``read_wait_q`` and the flop before it, which are already consecutive
+in it: it shifts in what ``read_wait_q`` shifted in, and ``read_wait_q``
+shifts in its output. The flops on either side keep their own output and
+scan input nets, so a spare flop next to ``read_wait_q`` keeps every
+connection of A0's spare map. Chain 0 grows from 1,260 to 1,261 flops and,
+because an SDFH shifts out its complement, turns from non-inverting to
+inverting. Scan patterns for A0
 therefore do not serve revision B and are generated from its own chain
 view. Its scan enable is the scan-enable buffer that drives
 ``read_wait_q``. The new flop does not join the ``ring_clk`` chain

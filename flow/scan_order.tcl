@@ -1,8 +1,8 @@
 # SCAN ORDER BY CLOCK BRANCH
 # Once the tree stands, each chain is stitched again in the order in which a walk of the tree
 # meets its flops, so that a shift step stays under one leaf where it can and otherwise goes
-# to a sibling branch. The flops of each chain stay the same, its ends stay at its ports, and a
-# synchronizer's second stage still follows its first.
+# to a sibling branch. The flops of each chain stay the same, its first and last flops stay
+# those of the first stitching, and a synchronizer's second stage still follows its first.
 set block [ord::get_db_block]
 
 proc net_driver {net} {
@@ -107,8 +107,8 @@ while {[dict exists $successor "scan_in\[$chains\]"]} {
     lassign [[lindex $unit 0] getLocation] x y
     lappend units [list [dict get $rank [$leaf getName]] $y $x $unit]
   }
-  # The first and last units stay where they were, beside the chain's scan ports, so that the
-  # paths from scan_in and to scan_out keep their length.
+  # The first and last units stay those of the first stitching, so that the paths from scan_in
+  # and to scan_out keep their length.
   set middle [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lrange $units 1 end-1]]]]
   set ordered [concat [list [lindex $units 0]] $middle [list [lindex $units end]]]
 
