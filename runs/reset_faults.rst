@@ -227,3 +227,67 @@ Not run or open
   layouts and were not repeated.
 * The late-change trials on copies of the grade and the derivatives were not
   repeated on the new layouts.
+
+Closing the memory derivative, the grade and revision B
+-------------------------------------------------------
+
+Three levels were built again after the records above, each from a cause read
+in its logs and databases, with its trials in separate checkouts:
+
+* the memory derivative with leaves of at most 18 registers from every SLVT
+  buffer size, a port lead of 25 ps and setup repair from the global routes
+  on (run record Memory derivative closure, Leaves and repair after the reset
+  changes);
+* the grade with a spare grid aimed at 3.4% and shrunk in steps of 0.25 um
+  (run record Speed grade closure, Spares after the reset changes);
+* revision B with its WAIT_SEEN flop ahead of ``read_wait_q`` in its chain
+  (run record Revision B, Chain position after the reset changes).
+
+The changes to ``flow/clock_tree.tcl`` and ``flow/spares.tcl`` keep the
+other levels' steps as they were: A0, the narrow derivative and A1 built
+again from them to the same DEF checksums (fb98f956, 20fe422d, 8259a274).
+Runs ``record_close_g12``, ``record_close_m64`` and ``record_close_revb``
+(``make SIGNOFF_FLAGS=--record THREADS=4 signoff-g12``, ``signoff-m64`` and
+``signoff-revb``, side by side) signed the three off:
+
+.. code-block:: text
+
+   SIGNOFF PASS rainwater_pb_g12: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS rainwater_pb_m64: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS rainwater_pb_revb: 30 passed; not applicable: antenna, levels, faults, record
+
+==========================  ==============  ==============  ==============
+figure                      grade           memory          revision B
+==========================  ==============  ==============  ==============
+setup at SS                 +29.9 ps        +126.6 ps       +112.1 ps
+hold SS / FF                +46.2 / +18.7   +40.6 / +4.6    +28.1 / +4.9
+cell area                   6,064.1 um2     5,978.9 um2     5,954.9 um2
+spares                      3.28%           3.04%           2.9998%
+skew SS / FF                28.2 / 27.0     28.9 / 31.3     36.4 / 26.1
+insertion, SS               314.7 ps        294.3 ps        317.2 ps
+port leads at FF            +3.9 ps         -1.8 ps         -0.6 ps
+SRAM leads at FF            25.7 ps         23.4 ps         22.2 ps
+spare map                   its own         its own         equal to A0's
+==========================  ==============  ==============  ==============
+
+The grade's setup slack fell from +76.6 to +29.9 ps with the new placement.
+In the own checks of these runs the memory derivative's views check failed
+four items: its delivered constraints, resolved at SS, named a reference
+register 4.5 ps off the mean clock arrival at FF, and the check reads each
+mode at FF within 3 ps of the project's constraints. ``flow/constraints_view.tcl``
+now reads both corners, so that the timer's port reference is the register
+whose larger distance from the mean at SS and FF is least, drops the library
+name that the timer then writes into each driving cell (a corner that lacks
+that library cannot read the line) and keeps each derate once. Every level's
+delivered constraints were written again and every views check passed: A0 40
+of 40, A1 40, grade 41, narrow derivative 41, memory derivative 41, revision B
+42. A first version that kept the library name in each driving cell failed
+the views check's comparisons at FF on A0, the grade and both derivatives (on
+A0, setup read +83.2 ps against +310.2 ps); it was not committed.
+
+Still open after these runs: the insertion of A0, A1, revision B and the
+grade; the skew of A0, A1 and revision B at SS and of the memory derivative at
+FF; port registers behind the mean at FF on A0, A1, revision B, the narrow
+derivative and the memory derivative; and revision B's spare share, which
+A0's grid, at 3.0008% of A0's cells, cannot hold above 3% once revision B adds
+its 17 cells.

@@ -99,3 +99,6 @@ record_reset_g12,sign-off (record),76.6,0,0.8,0 (1145 gcell edges over derating)
 record_reset_n80,sign-off (record),136.9,0,12.5,0 (470 gcell edges over derating),0,22855,32592,278.3,59.3,reset_faults.rst
 record_reset_m64,sign-off (record),81.5,0,14.1,0 (1073 gcell edges over derating),0,22988,34241,243.3,47.2,reset_faults.rst
 record_reset_revb,sign-off (record),112.1,0,4.9,0 (ECO route),0,22809,31936,201.7,47.2,reset_faults.rst
+record_close_g12,sign-off (record),29.9,0,18.7,0 (1344 gcell edges over derating),0,22918,33627,212.2,47.2,speed_grade.rst
+record_close_m64,sign-off (record),126.6,0,4.6,0 (760 gcell edges over derating),0,22833,32100,276.0,47.2,memory_derivative.rst
+record_close_revb,sign-off (record),112.1,0,4.9,0 (ECO route),0,22809,31936,200.6,47.2,revision_b.rst
