@@ -178,8 +178,10 @@ $(FINAL_GDS): $(FINAL_DEF)
 else
 
 # ECO LEVEL
-# The stages that A0's make runs, handed on whenever asked for, so that it judges their inputs.
-$(FINAL_DEF) $(FINAL_GDS): FORCE
+# The stages that A0's make runs, handed on whenever asked for, so that it judges their inputs:
+# the level's own final DEF and GDS, and A0's, which the layer comparison reads.
+A0_RESULTS := $(BUILD)/flow/wq$(WQ_DEPTH)/results/asap7/rainwater_pb/base
+$(FINAL_DEF) $(FINAL_GDS) $(A0_RESULTS)/6_final.def $(A0_RESULTS)/6_final.gds: FORCE
 	$(MAKE) GRADE= $@
 
 $(RTL): $(BUILD)/a1/src/patched.stamp ;
