@@ -271,7 +271,9 @@ endif
 
 # A0 first, then the A1 respin built on it, the speed grade and the two derivatives; each runs
 # whatever the others' verdicts. The views come first, because the sign-off run compares the
-# committed ones with them. SIGNOFF_FLAGS passes --release or --record to every sign-off run.
+# committed ones with them, and so do the sources and synthesized netlist that it reads, which
+# revision B takes from A1's patched RTL. SIGNOFF_FLAGS passes --release or --record to every
+# sign-off run.
 signoff:
 	$(MAKE) -k signoff-a0 a1-signoff signoff-g12 signoff-n80 signoff-m64 signoff-revb
 
@@ -280,7 +282,7 @@ signoff-a0: signoff-level
 signoff-g12 signoff-n80 signoff-m64 signoff-revb:
 	$(MAKE) GRADE=$(subst signoff-,,$@) signoff-level
 
-signoff-level: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES)
+signoff-level: $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES) $(RTL) $(NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
