@@ -285,6 +285,28 @@ of 40, A1 40, grade 41, narrow derivative 41, memory derivative 41, revision B
 the views check's comparisons at FF on A0, the grade and both derivatives (on
 A0, setup read +83.2 ps against +310.2 ps); it was not committed.
 
+Clean checkouts. Fresh clones beside the project's folders, each with an
+empty build folder and 3 or 4 threads, ran ``make -k signoff-g12`` and
+``make -k signoff-m64`` at commit deaa0d0 and ``make -k signoff-revb`` at
+commit 27762b3. Each layout has its record run's DEF checksum (grade
+402981e7, memory derivative ed9e7869, revision B 7c891b3c, and A0's beneath
+revision B fb98f956), and each run passed its record check:
+
+.. code-block:: text
+
+   SIGNOFF PASS rainwater_pb_g12: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rainwater_pb_m64: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rainwater_pb_revb: 31 passed; not applicable: antenna, levels, faults
+
+The own checks failed on the same items as in the record runs. Revision B's
+clean run first stopped at its layer comparison, since nothing in its make
+built A0's GDS unless A0's sign-off had run first; with A0's final DEF and
+GDS handed on to A0's rules (commit 5f65aa1) it then signed off without A1's
+patched sources and synthesized netlist, which its design file names, and
+failed the design, bench, equivalence and the checks that read them. The
+sign-off target now makes the sources and netlist that the run reads (commit
+27762b3), and the third run is the one above.
+
 Still open after these runs: the insertion of A0, A1, revision B and the
 grade; the skew of A0, A1 and revision B at SS and of the memory derivative at
 FF; port registers behind the mean at FF on A0, A1, revision B, the narrow
