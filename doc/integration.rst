@@ -297,15 +297,15 @@ read data out                        470 ps          416 ps
 commit out                           380 ps          336 ps
 ring ports                           4.0 ns          4.0 ns
 scan ports, func and shift           40%             40%
-power (workload, SRAMs assumed)      89.0 mW         104.5 mW
-static IR drop of the block          0.99%           1.55%
+power (workload, SRAMs assumed)      89.0 mW         100.6 mW
+static IR drop of the block          0.99%           1.08%
 ===================================  ==============  ==============
 
 Each functional budget is the share of the period that the block takes, so the
 chip's side of each link is shorter by 44 to 54 ps at the grade's period. The
-grade's clock insertion is 256 ps at SS on average and 292 ps at the latest
-register, and its port registers are clocked 18 to 33 ps ahead of that mean
-at SS (2 to 19 ps at FF) in the routed layout. Its nine scan chains follow its
+grade's clock insertion is 280 ps at SS on average and 315 ps at the latest
+register, and its port registers are clocked 14 to 23 ps ahead of that mean
+at SS (4 to 11 ps at FF) in the routed layout. Its nine scan chains follow its
 own clock tree, so their order and inversion differ from A0's, and its own
 chain view gives them (Scan chain view).
 
@@ -531,12 +531,12 @@ item                               A0              derivative
 die, pins                          265.63 x 189.0  the same, pins equal to A0's
 ``clk`` at SS, port budgets        as A0           the same
 SRAM macros                        12 x 256x128    24 x 256x64
-power (workload, SRAMs assumed)    89.0 mW         153.5 mW
+power (workload, SRAMs assumed)    89.0 mW         152.5 mW
 current on each rail at M9, TT     126.1 mA        219.4 mA
-static IR drop, VDD / VSS          0.94% / 0.99%   1.22% / 1.39%
-chip's share of 3%, VDD / VSS      2.06% / 2.01%   1.78% / 1.61%
-``clk`` insertion at SS, mean      275 ps          305 ps
-``clk`` insertion at SS, latest    317 ps          341 ps
+static IR drop, VDD / VSS          0.94% / 0.99%   0.98% / 1.34%
+chip's share of 3%, VDD / VSS      2.06% / 2.01%   2.02% / 1.66%
+``clk`` insertion at SS, mean      275 ps          259 ps
+``clk`` insertion at SS, latest    317 ps          294 ps
 =================================  ==============  ==============
 
 The SRAM power and current are estimates on the macros' typical-only view,
@@ -544,15 +544,15 @@ with 4 mW assumed for each macro; the rail currents are those of the release
 1.6 layouts. The chip's grid at the site must be sized for this level's
 current: a grid sized for A0's site, which A0 leaves 2.01%, would drop about
 1.74 times as much with this block, some 3.5%, and the block itself leaves the
-chip 1.61% on VSS.
+chip 1.66% on VSS.
 
-The port registers are clocked 21 to 36 ps ahead of the registers' mean at SS
-and 5 to 19 ps at FF in the routed layout. The hold slack at FF is thin on the
+The port registers are clocked 6 to 38 ps ahead of the registers' mean at SS
+and from 1.8 ps behind it to 22 ps ahead at FF in the routed layout. The hold slack at FF is thin on the
 write link and the scan inputs, so the layout gives each of their register
 pins under 14 ps at FF a hold delay cell after routing (specification,
-Narrow derivative, Input hold); 148 pins took one. The sign-off run reads
-+11.0 ps of hold at FF (``wr_data[105]``), and the open timer reads the
-delivered netlist, parasitics and constraints at +12.48 ps; release 1.4's
+Narrow derivative, Input hold); 46 pins took one. The sign-off run reads
++4.6 ps of hold at FF (``req_addr[4]`` to its request register), and the open
+timer reads the delivered netlist, parasitics and constraints at +4.12 ps; release 1.4's
 views read -2.23 ps on ``scan_in[0]`` (run record Input hold of the two
 derivatives). Hold inside the block, timed flat at the chip, can read a few
 ps lower than the block alone, so the chip should keep that margin at the
