@@ -405,10 +405,10 @@ Reset of one domain alone
   by it, and one whose strobe falls later is applied either then or when the
   reset ends. A STATUS clear applied when the reset ends also clears a bit
   that its condition set in the two clk cycles before.
-* A held write is dropped if the main domain sees ``ring_rst_n`` low while it
-  is still in reset, as at power-up. A ring reset that begins within 3 clk
-  cycles of the end of ``rst_n`` can go either way, and the ring master must
-  then write again.
+* If the main domain sees ``ring_rst_n`` low while it is still in reset, as at
+  power-up, every write answered before then is dropped, held or not. A ring
+  reset that begins within 3 clk cycles of the end of ``rst_n`` can go either
+  way, and the ring master must then write again.
 
 ``ring_rst_n`` alone:
 
