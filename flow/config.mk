@@ -19,7 +19,11 @@ export DIE_WIDTH = 265.626
 export DIE_HEIGHT = 189.0
 export CORE_MARGIN = 2.16
 export MIDDLE_CHANNEL = 16
-export SPARE_SHARE = 0.032
+# The spare grid aims at 3.4% of the cell area at placement and shrinks its pitch in steps of
+# 0.25 um. The cells grow by about 8% after placement, so A0's earlier 3.2% came to 3.0008% of
+# the final cell area, and revision B's 17 new cells took it to 2.9998%.
+export SPARE_SHARE = 0.034
+export SPARE_PITCH_STEP = 0.25
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
@@ -76,6 +80,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW = 30
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_ARGS)
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+# Each register group's gate is the SLVT cell, like the tree's buffers: the gate is a stage on the
+# clock path of 93% of the registers. With the RVT gate the routed tree put the mean register at
+# 276 ps at SS and the latest at 317 ps, with 36 ps of skew; with the SLVT gate the tree builder
+# needed one buffer level less on most branches, and the mean came to 245 ps.
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
 # The tree builder is asked to clock the SRAM pins 50 ps and the write and request port
 # registers 20 ps ahead of the registers' mean at SS.
@@ -97,4 +106,11 @@ export HOLD_SLACK_MARGIN = 20
 export SKIP_BUFFER_REMOVAL = 1
 
 # FINISH
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_rc.tcl
+# The routed tree is evened out by threshold voltage alone, with no cell moved and no wire
+# changed (flow/clock_vt.tcl): a register-group gate whose latest register comes more than
+# CLOCK_VT_LATE ps after the registers' mean at SS takes the SLVT cell, and a leaf buffer whose
+# earliest register then comes more than CLOCK_VT_EARLY ps before the mean the LVT cell.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)clock_vt.tcl
+export PRE_PORT_HOLD_TCL = $(FLOW_SCRIPTS)final_rc.tcl
+export CLOCK_VT_LATE = 12
+export CLOCK_VT_EARLY = 10
