@@ -680,7 +680,24 @@ The ``clk`` tree drives the registers, the clock pins of the register groups'
 gates and the trees below those gates, balanced together: skew at most 30 ps
 and insertion under 300 ps at every register at SS. Each such gate is placed by
 the registers it drives: before the tree is built, each such gate moves to the
-mean place of its flops.
+mean place of its flops and takes the SLVT cell of its footprint
+(``ICGx2_ASAP7_75t_SL``), since the gate is a stage on the clock path of most
+registers and the tree is built from SLVT buffers. With the RVT gate that the
+RTL instantiates, the routed tree of A0 put its latest register at 317 ps at
+SS.
+
+After routing, the tree is evened out by threshold voltage alone, with no cell
+moved and no wire changed. A register-group gate whose latest register comes
+more than 12 ps after the registers' mean at SS takes the SLVT cell of its
+footprint. Then a leaf (a buffer or a gate that drives registers alone) whose
+earliest register comes more than 10 ps before the mean takes the LVT cell,
+and, where that leaves its earliest register still so early, the RVT cell.
+The port registers and the SRAM clock pins, which are early on purpose, are
+left out of the mean and of these rules. The tree builder balances branches by
+its own estimate of the wires, and the routed branches spread further. The
+sign-off run, the views and the own checks all read the database after the
+swap; a late change never runs the step again, since a metal-only respin may
+not swap cells.
 
 Two kinds of sink are clocked early on purpose, and the tree builder builds
 their lead as part of the tree from a negative latency on their pins:
@@ -874,17 +891,18 @@ Margins at SS are those of A0:
   at the SRAM inputs, and gives the same picoseconds of setup back to the SRAM
   input paths. A larger lead would close nothing, since the SRAM stages keep
   over 500 ps;
-* each register group's gate is the x5 cell (``ICGx5_ASAP7_75t_R``, where
-  the RTL instantiates the x2 cell) and every tree buffer that drives only
-  tree buffers and gates is the x24 cell, both chosen in the layout.
+* the tree has A0's settings: the SLVT gates, A0's skew bound and the
+  evening by threshold voltage after routing. The RVT x5 gates, x24 trunk
+  buffers and skew bound of 12 ps that the grade had before put its latest
+  register at 315 ps at SS on the layout of the repaired RTL.
 
 Spares are of A0's types, with the six change-1 groups at the flags. The grid
 is sized to at least 3% of the grade's own standard-cell area, not to A0's
 fixed 187.8 um2, which falls under 3% above about 6,260 um2; each type lies
 within 20 um of every tracker, queue and decoder cell. The grade's cells grow
-by about 9% after global placement, where the grid is sized, so it aims at
-3.4% of the cell area then, and its pitch shrinks in steps of 0.25 um, where
-A0's shrinks in steps of 1 um, so that the grid stops near that share. Both late changes are
+by about 9% after global placement, where the grid is sized; like A0's, it
+aims at 3.4% of the cell area then, and its pitch shrinks in steps of
+0.25 um, so that the grid stops near that share. Both late changes are
 tried on a copy of the routed grade database by A0's scripts, as a trial and
 not a level: spares only, placement frozen, equivalence with the patched RTL,
 setup met at 833 ps on the changed loop, and the layer comparison clean.
@@ -1019,15 +1037,17 @@ with no violation. The placer moved about a third of the decoder
 carry most of the edges over the derated capacity. Narrower channels or gaps
 and a shifted pair were therefore not needed, and the arrangement is A0's.
 
-The layout differs from A0's in four settings:
+The layout differs from A0's in these settings:
 
-* each register group's gate is the x5 cell and each trunk buffer of the
-  tree the x24 cell, as in the speed grade, which keeps the latest register
-  under 300 ps at SS (303.5 ps with A0's cells); the skew bound stays loose,
-  because the grade's bound of 12 ps made the builder balance with 2.5 times
-  the trunk buffers and took the latest register to 324 ps;
+* each register group's gate is the SLVT x5 cell and each trunk buffer of
+  the tree the x24 cell, which keeps the latest register under 300 ps at SS
+  (297.8 ps with A0's gates and no trunk buffers); the skew bound is 20 ps,
+  since a bound of 12 ps made the builder balance with 2.5 times the trunk
+  buffers and took the latest register to 324 ps;
 * the spare grid is sized at 3.5% of the placed cells, so that the spares
   stay over 3% of the final cell area;
+* the routed tree is evened out by threshold voltage as in A0, ahead of the
+  input hold step;
 * the repair after global routing keeps a 10% margin on the slew limit,
   because detailed routing took one long write-link net from its input
   buffer to 325 ps against the 320 ps limit. The same margin at every repair
@@ -1240,12 +1260,12 @@ levels unchanged.
 How the derivative closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No RTL change beyond the wrapper was needed. The layout differs from A0's in
-these settings:
+No RTL change beyond the wrapper was needed. The tree has A0's gates, skew
+bound and evening by threshold voltage after routing; with the RVT x5 gates,
+x24 trunk buffers and skew bound of 20 ps that the derivative had before, the
+layout of the repaired RTL had 31.3 ps of skew at FF and a port register
+1.8 ps behind the mean there. The layout differs from A0's in these settings:
 
-* each register-group gate is the x5 cell and each trunk buffer of the tree
-  the x24 cell, as in the speed grade and the narrow derivative, with a skew
-  bound of 20 ps;
 * each leaf of the tree drives at most 18 registers, and the tree is built
   from every SLVT buffer size from x4 to x24, where A0 offers the x12 and x24
   alone. With larger leaves, each register's clock on the global routes came
@@ -1259,20 +1279,6 @@ these settings:
   miss;
 * the shift mode's reset bypass paths get their hold delay in the layout, as
   in the speed grade;
-* after routing, the tree is evened out by threshold voltage alone, with no
-  cell moved and no wire changed. The gates are RVT cells and the tree's
-  buffers SLVT ones. A register-group gate whose latest register comes more
-  than 12 ps after the registers' mean at SS takes the SLVT cell of its
-  footprint, and then a leaf buffer whose earliest register comes more than
-  10 ps before the mean takes the slower LVT cell. The port registers and
-  the SRAM clock pins, which are early on purpose, are left out of the mean
-  and of both rules. The tree builder balances gated branches against free
-  ones only by its own estimate, and routing left gated registers of the
-  derivative up to 18 ps after the latest free one. Only late branches are
-  swapped, so the registers' mean, which the port budgets count from, moves
-  by less than 1 ps. The sign-off run, the views and the own checks all read
-  the database after the swap; a late change on the derivative never runs
-  the step again, since a metal-only respin may not swap cells;
 * the stacks and the level's macro (``MACRO_STACK``, ``STACK_GAP``,
   ``SRAM_MACRO``);
 * after the threshold-voltage step, the input hold step of the narrow

@@ -104,34 +104,49 @@ foreach inst [$block getInsts] {
 }
 
 # EARLY LEAVES
-# The port registers are clocked early on purpose, so their leaves are left alone.
-set arrivals [register_arrivals]
-lassign [spread $arrivals] mean
-set slowed 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match clkbuf_* [$inst getName]] || ![string match BUF*_ASAP7_75t_SL [$master getName]]} continue
-  set earliest ""
-  set registers_only 1
-  foreach term [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$term isInputSignal]} continue
-    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
-    if {![dict exists $arrivals [string map {\\ {}} $pin]] ||
-        [regexp $::env(PORT_REGISTERS) [string map {\\ {}} [[$term getInst] getName]]]} {
-      set registers_only 0
-      break
+# The port registers are clocked early on purpose, so their leaves are left alone. A leaf, the
+# buffer or register-group gate that drives registers alone, whose earliest register comes more
+# than CLOCK_VT_EARLY ps before the mean takes the LVT cell; where that leaves its earliest
+# register still so early, it takes the RVT cell. On the grade one LVT step left a leaf's
+# registers 15.9 ps before the mean; on the narrow derivative a gate that drives its 16 registers
+# without a buffer left them 16.4 ps before it.
+set slowed {}
+foreach {from to} {SL L L R} {
+  set arrivals [register_arrivals]
+  lassign [spread $arrivals] mean
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF*_ASAP7_75t_$from [$master getName]]} {
+      set output Y
+    } elseif {[string match ICG*_ASAP7_75t_$from [$master getName]]} {
+      set output GCLK
+    } else {
+      continue
     }
-    set arrival [dict get $arrivals [string map {\\ {}} $pin]]
-    set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+    set earliest ""
+    set registers_only 1
+    foreach term [[[$inst findITerm $output] getNet] getITerms] {
+      if {![$term isInputSignal]} continue
+      set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      if {![dict exists $arrivals [string map {\\ {}} $pin]] ||
+          [regexp $::env(PORT_REGISTERS) [string map {\\ {}} [[$term getInst] getName]]]} {
+        set registers_only 0
+        break
+      }
+      set arrival [dict get $arrivals [string map {\\ {}} $pin]]
+      set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+    }
+    if {$registers_only && $earliest ne "" && $earliest < $mean - $::env(CLOCK_VT_EARLY)} {
+      $inst swapMaster [vt_twin $master $to]
+      utl::info FLW 979 [format "%s made %sVT, earliest register %.1f ps" [$inst getName] $to $earliest]
+      incr count
+    }
   }
-  if {$registers_only && $earliest ne "" && $earliest < $mean - $::env(CLOCK_VT_EARLY)} {
-    $inst swapMaster [vt_twin $master L]
-    utl::info FLW 979 [format "%s made LVT, earliest register %.1f ps" [$inst getName] $earliest]
-    incr slowed
-  }
+  lappend slowed $count
 }
 
 set after [spread [register_arrivals]]
-utl::info FLW 976 [format "late clock gates made SLVT: %d; early leaf buffers made LVT: %d" $gates $slowed]
+utl::info FLW 976 [format "late clock gates made SLVT: %d; early leaves made LVT: %d, of them then RVT: %d" $gates {*}$slowed]
 utl::info FLW 977 [format "register clock arrival at SS, mean, earliest and latest: %.1f, %.1f, %.1f ps before; %.1f, %.1f, %.1f ps after" \
   {*}$before {*}$after]

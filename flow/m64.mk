@@ -18,14 +18,11 @@ export STACK_GAP = 0.048
 export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef
 
 # CLOCK TREE
-# The x5 register-group gates and x24 trunk buffers of the speed grade and the narrow derivative.
-# With A0's x2 gates the first layout's latest register came to 316.4 ps at SS, with 38.7 ps of
-# skew; with these and a skew bound of 20, to 305.7 ps and 37.8 ps. Neither meets its target,
-# and the bounds of 12 and 30, SRAM leads of 25 and 45 ps asked and leaf buffers sized by their
-# registers' arrival all came out worse (closure record, Clock tree).
-export CTS_MAX_SKEW = 20
-export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
-export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+# A0's SLVT register-group gates, A0's skew bound and the tree builder's own upper levels. With
+# the RVT x5 gates, x24 trunk buffers and skew bound of 20 that the derivative had, the layout of
+# the repaired RTL put its skew at 31.3 ps at FF and a port register 1.8 ps behind the mean
+# there, and with the same gates as SLVT cells the latest register came to 326.6 ps at SS; with
+# A0's tree, 289.0 ps, with 27.8 / 23.6 ps of skew at SS / FF.
 # Leaves of at most 18 registers, built from every SLVT buffer size from x4 to x24. Left to
 # itself, the tree builder gathered up to 45 registers under a leaf, and with the x12 and x24
 # buffers alone it missed the asked leads by up to 10.8 ps and warned that it had too few sizes.
@@ -57,14 +54,9 @@ export TEST_MODE_HOLD = 1
 export TREE_SETUP_REPAIR = 0
 
 # FINISH
-# The routed tree is evened out by threshold voltage alone, with no cell moved and no wire
-# changed: a register-group gate whose latest register comes more than 12 ps after the
-# registers' mean at SS takes the SLVT cell, and a leaf buffer whose earliest register then
-# comes more than 10 ps before the mean the LVT cell. The tree builder had left the gated
-# registers up to 18 ps after the latest free one.
+# The routed tree is evened out by threshold voltage with A0's settings, ahead of the input
+# hold ECO.
 export PRE_PORT_HOLD_TCL = $(FLOW_SCRIPTS)clock_vt.tcl
-export CLOCK_VT_LATE = 12
-export CLOCK_VT_EARLY = 10
 # After the clock Vt ECO, each write-link or scan input pin under PORT_HOLD_SLACK ps of hold at
 # FF gets a hold delay cell beside its register, as in the narrow derivative. The repairs had
 # left wr_data[12] with 1.2 ps and scan_in[0] with 2.1 ps in sign-off, and the delivered views

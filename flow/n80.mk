@@ -26,12 +26,13 @@ export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef
 export PIN_REFERENCE_NARROW = 1
 
 # CLOCK TREE
-# The speed grade's gates and trunk buffers: with A0's x2 gates the derivative's latest register
-# came to 303.5 ps at SS in the first layout, and 285.0 ps with these. With A0's skew bound of 30
-# the routed skew came to 29.2 ps; with the grade's 12, to 20.7 ps, but the builder balanced with
-# 258 trunk buffers where it had used 105, and the latest register came to 324.2 ps.
+# x5 register-group gates, as SLVT cells like A0's, and x24 trunk buffers: with A0's x2 gates and
+# no trunk buffers the derivative's latest register came to 297.8 ps at SS, and 276.4 ps with
+# these. With A0's skew bound of 30 the routed skew of a release 1.6 layout came to 29.2 ps; with
+# the grade's former 12, to 20.7 ps, but the builder balanced with 258 trunk buffers where it had
+# used 105, and the latest register came to 324.2 ps.
 export CTS_MAX_SKEW = 20
-export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 
 # GLOBAL ROUTE
@@ -50,8 +51,11 @@ export PORT_ARC_DELAY_CELL = HB1xp67_ASAP7_75t_R
 # wires, and each input pin under PORT_HOLD_SLACK ps at FF gets a hold delay cell beside its
 # register. The 14 ps leave room for sign-off's extraction, which read up to 3 ps less on these
 # paths, and for the delivered views, which read about 4 ps less again.
+# Ahead of it the routed tree is evened out by threshold voltage with A0's settings. Without that
+# the skew came to 32.1 ps at SS; with leaf buffers alone made LVT, to 30.2 ps, from the 16
+# registers of a gate that drives them without a buffer, 16.4 ps before the mean.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)port_hold.tcl
-export PRE_PORT_HOLD_TCL = $(FLOW_SCRIPTS)final_rc.tcl
+export PRE_PORT_HOLD_TCL = $(FLOW_SCRIPTS)clock_vt.tcl
 export PORT_HOLD_INPUTS = wr_valid wr_addr* wr_data* scan_in*
 export PORT_HOLD_SLACK = 14
 export PORT_HOLD_CELL = HB1xp67_ASAP7_75t_R
