@@ -129,8 +129,8 @@ endif
 
 # The stock flow does not follow the hook scripts, so a change to any of them starts the
 # layout again from the floorplan. The hooks of the clock tree, the global route and the
-# finish restart only their own stage. The grade and the derivative alone run the global route's
-# hooks, and the two derivatives alone the input hold ECO in their finish.
+# finish restart only their own stage. The grade and the derivatives alone run the global
+# route's hooks and the input hold ECO in their finish.
 CTS_SOURCES := flow/clock_sinks.tcl flow/clock_tree.tcl flow/scan_order.tcl
 GRT_SOURCES := flow/port_arcs.tcl flow/route_slew.tcl
 FINISH_SOURCES := flow/final_rc.tcl flow/clock_vt.tcl
@@ -170,7 +170,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(if $(GRADE),$(call content,$(GRT_
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FINAL_DEF): $(RESULTS)/5_route.odb $(call content,$(FINISH_SOURCES)) $(if $(filter n80 m64,$(GRADE)),$(call content,$(HOLD_SOURCES)))
+$(FINAL_DEF): $(RESULTS)/5_route.odb $(call content,$(FINISH_SOURCES)) $(if $(filter g12 n80 m64,$(GRADE)),$(call content,$(HOLD_SOURCES)))
 	$(LAYOUT) do-finish
 
 $(FINAL_GDS): $(FINAL_DEF)

@@ -28,3 +28,13 @@ export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef
 # timing model does not follow such arcs (a falling wr_valid, 5 to 6 ps).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)port_arcs.tcl
 export PORT_ARC_DELAY_CELL = HB1xp67_ASAP7_75t_R
+
+# FINISH
+# After the clock Vt ECO, each write-link or scan input pin under PORT_HOLD_SLACK ps of hold at
+# FF gets a hold delay cell beside its register, as in both derivatives: with the grade's new
+# tree the repairs left scan_in[7] 3.4 ps short of hold at FF in sign-off.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)port_hold.tcl
+export PRE_PORT_HOLD_TCL = $(FLOW_SCRIPTS)clock_vt.tcl
+export PORT_HOLD_INPUTS = wr_valid wr_addr* wr_data* scan_in*
+export PORT_HOLD_SLACK = 14
+export PORT_HOLD_CELL = HB1xp67_ASAP7_75t_R
