@@ -16,8 +16,8 @@ test run again on the same netlist). No RTL change beyond the wrapper was
 needed. The release run ``release_1_4`` built it again from a clean
 checkout with the same final DEF and figures (run record Release 1.4).
 
-The routed derivative of run ``record_close_m64`` (``make GRADE=m64
-routed-picture``), each column a stack of the low bits' macro against the
+The routed derivative of run ``record_trees_m64`` (``make GRADE=m64
+routed-picture``; run record Clock trees and spares after the reset repair), each column a stack of the low bits' macro against the
 core edge and the high bits' macro inside it:
 
 .. image:: m64_routed.png

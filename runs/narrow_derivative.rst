@@ -9,8 +9,8 @@ SIGNOFF PASS, 29 passed, with frozen, antenna, levels, faults and record not
 applicable, and every own check passing. A second build of the same commit
 gave the same DEF and the same views. No RTL change was needed.
 
-The routed derivative of run ``record_n80`` (``make GRADE=n80
-routed-picture``):
+The routed derivative of run ``record_trees_n80`` (``make GRADE=n80
+routed-picture``; run record Clock trees and spares after the reset repair):
 
 .. image:: n80_routed.png
    :width: 420

@@ -313,3 +313,6 @@ FF; port registers behind the mean at FF on A0, A1, revision B, the narrow
 derivative and the memory derivative; and revision B's spare share, which
 A0's grid, at 3.0008% of A0's cells, cannot hold above 3% once revision B adds
 its 17 cells.
+
+The own-check misses and revision B's spare share listed above were mended by
+the layouts of run record Clock trees and spares after the reset repair.

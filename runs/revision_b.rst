@@ -207,6 +207,7 @@ route ends with no violation. The layout's DEF checksum is 7c891b3c; A0's
 and A1's layouts are unchanged (fb98f956 and 8259a274).
 Run ``record_close_revb`` signed it off (SIGNOFF PASS, 30 passed), and
 ``make GRADE=revb revb-spares`` passed (1,610 spares, equal to A0's).
-``revb_routed.png`` and ``revb_eco.png`` in this folder show that layout
-(``make GRADE=revb revb-picture``): the routed die, and the new cells each in
-a red box.
+``revb_routed.png`` and ``revb_eco.png`` in this folder show the layout of
+run ``record_trees_revb`` (``make revb-picture``; run record Clock trees and
+spares after the reset repair): the routed die, and the new cells each in a
+red box.

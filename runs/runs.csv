@@ -102,3 +102,9 @@ record_reset_revb,sign-off (record),112.1,0,4.9,0 (ECO route),0,22809,31936,201.
 record_close_g12,sign-off (record),29.9,0,18.7,0 (1344 gcell edges over derating),0,22918,33627,212.2,47.2,speed_grade.rst
 record_close_m64,sign-off (record),126.6,0,4.6,0 (760 gcell edges over derating),0,22833,32100,276.0,47.2,memory_derivative.rst
 record_close_revb,sign-off (record),112.1,0,4.9,0 (ECO route),0,22809,31936,200.6,47.2,revision_b.rst
+record_trees,sign-off (record),120.8,0,8.8,0 (1141 gcell edges over derating),0,22853,32612,267.3,47.2,clock_trees.rst
+record_trees_a1,sign-off (record),120.2,0,8.8,0 (ECO route of 40 nets),0,22853,32612,212.6,47.2,clock_trees.rst
+record_trees_g12,sign-off (record),106.7,0,8.8,0 (1320 gcell edges over derating),0,22885,33377,261.7,47.2,clock_trees.rst
+record_trees_n80,sign-off (record),128.2,0,13.9,0 (524 gcell edges over derating),0,22883,33655,232.5,59.3,clock_trees.rst
+record_trees_m64,sign-off (record),110.4,0,12.6,0 (660 gcell edges over derating),0,22765,31947,286.4,47.2,clock_trees.rst
+record_trees_revb,sign-off (record),120.7,0,8.9,0 (ECO route),0,22855,32629,237.5,47.2,clock_trees.rst

@@ -12,7 +12,8 @@ before global routing and is routed again from there. We built it with ``make GR
 synthesis, layout, view and sign-off folders, from the same synthesis script
 at 833 ps. No RTL change was needed.
 
-The routed grade of run ``record_close_g12`` (``make GRADE=g12 routed-picture``):
+The routed grade of run ``record_trees_g12`` (``make GRADE=g12 routed-picture``;
+run record Clock trees and spares after the reset repair):
 
 .. image:: g12_routed.png
    :width: 480
