@@ -843,7 +843,7 @@ and fixed in the plan before the specification's section was written:
      - medium
      - the flop goes just ahead of ``read_wait_q`` in its chain (chain 0, ``clk``),
        between two flops already consecutive in it
-     - scan flush and chain view (chain 0: 1,261 flops on ``clk``, inverting); hold at FF
+     - scan flush and chain view (chain 0: 1,259 flops on ``clk``, inverting); hold at FF
        in shift from the sign-off run
    * - RB-4
      - A proof against the synthesized netlist alone lets a synthesis error reach both the
@@ -887,7 +887,7 @@ failing cases. The reviewer's findings and what was done with each:
      - medium
      - not changed: the length changes anyway, so A0's patterns cannot serve revision B.
        The specification and the integration notes say that patterns are generated from
-       revision B's chain view, which gives chain 0 as 1,261 flops, inverting. Driving the
+       revision B's chain view, which gives chain 0 as 1,259 flops, inverting. Driving the
        next flop from the snapshot bit's inverter would have run the shift path 23 um to
        the snapshot flop and back
      - chain view against the scan flush (22 of 22)

@@ -37,9 +37,9 @@ synthesized netlist, and a query that matches nothing or an unconstrained
 endpoint stops the build there. The layout runs the stock flow's stages with
 the project's scripts as hooks: floorplan, macros, pins, power grid, taps,
 scan stitching, spares and placement; the clock tree; the global route; the
-detailed route and fill; the finish, which extracts the wires and runs a
-level's own steps after routing (the memory derivative's clock Vt ECO and
-both derivatives' input hold step); and the GDS. Each stage starts from the
+detailed route and fill; the finish, which extracts the wires and runs the
+steps after routing (every level's clock Vt ECO, and the grade's and both
+derivatives' input hold step); and the GDS. Each stage starts from the
 database that the stage before it saved.
 
 A stage is redone when the content of one of its sources changes, not its

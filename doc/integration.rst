@@ -177,19 +177,19 @@ Placement and routing at the top
 * Every third M7 track is free over the whole block for the chip's
   through-routes. M8 and M9 carry only the block's power mesh.
 * The supply pins are M9 straps (VDD and VSS, 12 shapes each). The block's
-  own static drop is 0.94% on VDD and 0.99% on VSS with its pins as ideal
-  sources and the workload's power (run ``record_reset``). The chip's drop adds
-  to it, so the chip's budget for the 3% is 2.01% at the block's M9 pins.
+  own static drop is 1.33% on VDD and 1.17% on VSS with its pins as ideal
+  sources and the workload's power (run ``record_trees``). The chip's drop adds
+  to it, so the chip's budget for the 3% is 1.67% at the block's M9 pins.
 
 Timing at the top
 -----------------
 
 * Port budgets are counted from the mean clock arrival at the registers, so
-  the timing models carry the block's clock insertion: 275 ps at SS on average
-  and 317 ps at the latest register at SS (run ``record_reset``). The write and
-  request port registers are clocked 17 to 34 ps ahead of that mean at SS
-  (up to 19 ps at FF, and one 0.6 ps behind it) in the routed layout on
-  purpose, which the models' input hold times show.
+  the timing models carry the block's clock insertion: 245 ps at SS on average
+  and 278 ps at the latest register at SS (run ``record_trees``). The write and
+  request port registers are clocked 11 to 32 ps ahead of that mean at SS
+  (3 to 21 ps at FF) in the routed layout on purpose, which the models' input
+  hold times show.
 * 84 clock gates sit inside the block, 12 of them on the SRAM clocks. Their
   enables come from flops, and ``scan_en`` opens all of them.
 * ``clk`` and ``ring_clk`` are asynchronous. Only the register ring crosses
@@ -213,10 +213,10 @@ Ring and resets
 Scan
 ----
 
-Nine chains: 0 to 7 on ``clk`` and 8 on ``ring_clk``, 187 to 1,260 flops long.
-The scan flops have only an inverted output, so a chain may invert: chains 5,
-7 and 8 invert and the others do not in the current layout (run
-``record_reset``). The reset synchronizers and the three ready flops are
+Nine chains: 0 to 7 on ``clk`` and 8 on ``ring_clk``, 187 to 1,261 flops long.
+The scan flops have only an inverted output, so a chain may invert: chains 2,
+3, 6, 7 and 8 invert and the others do not in the current layout (run
+``record_trees``). The reset synchronizers and the three ready flops are
 outside the chains. ``test_mode`` high bypasses the reset synchronizers.
 ``scan_en`` must stay high for the whole shift, because it also opens every
 clock gate and SRAM gate; in capture each gate follows the enable that the
@@ -263,10 +263,10 @@ flop holds the complement of the bit shifted in at every even position.
 =========  ================================  ======  ====================================================
 level      file                              flops   length of chains 0 to 8
 =========  ================================  ======  ====================================================
-A0, A1     ``rainwater_pb_chains.csv``       10,185  1,260  1,248  1,250  1,246  1,244  1,251  1,246  1,253  187
+A0, A1     ``rainwater_pb_chains.csv``       10,203  1,258  1,254  1,249  1,245  1,256  1,244  1,261  1,249  187
 g12        ``rainwater_pb_g12_chains.csv``   10,203  1,248  1,263  1,253  1,244  1,239  1,253  1,251  1,265  187
-n80        ``rainwater_pb_n80_chains.csv``   10,210  1,250  1,254  1,251  1,250  1,245  1,253  1,247  1,273  187
-m64        ``rainwater_pb_m64_chains.csv``   10,188  1,257  1,250  1,251  1,247  1,244  1,248  1,245  1,259  187
+n80        ``rainwater_pb_n80_chains.csv``   10,207  1,251  1,250  1,248  1,250  1,250  1,251  1,256  1,264  187
+m64        ``rainwater_pb_m64_chains.csv``   10,196  1,259  1,257  1,248  1,246  1,247  1,246  1,249  1,257  187
 =========  ================================  ======  ====================================================
 
 ``make check-chains`` compares each chain's length and polarity in the view
@@ -297,15 +297,15 @@ read data out                        470 ps          416 ps
 commit out                           380 ps          336 ps
 ring ports                           4.0 ns          4.0 ns
 scan ports, func and shift           40%             40%
-power (workload, SRAMs assumed)      89.0 mW         100.6 mW
-static IR drop of the block          0.99%           1.08%
+power (workload, SRAMs assumed)      89.0 mW         99.9 mW
+static IR drop of the block          1.33%           1.22%
 ===================================  ==============  ==============
 
 Each functional budget is the share of the period that the block takes, so the
 chip's side of each link is shorter by 44 to 54 ps at the grade's period. The
-grade's clock insertion is 280 ps at SS on average and 315 ps at the latest
-register, and its port registers are clocked 14 to 23 ps ahead of that mean
-at SS (4 to 11 ps at FF) in the routed layout. Its nine scan chains follow its
+grade's clock insertion is 261 ps at SS on average and 296 ps at the latest
+sink, and its port registers are clocked 10 to 23 ps ahead of that mean at SS
+(1 to 14 ps at FF) in the routed layout. Its nine scan chains follow its
 own clock tree, so their order and inversion differ from A0's, and its own
 chain view gives them (Scan chain view).
 
@@ -314,7 +314,10 @@ within 0.23 ps on every input setup and hold value at SS, TT and FF (run
 record Speed grade closure, Views). The grade's layout keeps each input's
 shortest path off the full adders' arcs from carry to sum output, which the
 model writer appears not to follow; one hold delay cell ahead of the write credit's
-adder does so for ``wr_valid``.
+adder does so for ``wr_valid``. As in the derivatives, each write-link or scan
+input register pin that keeps under 14 ps of hold at FF after routing gets a
+hold delay cell (87 pins in this layout), and the delivered views read
++8.97 ps of hold at FF.
 
 Narrow derivative
 -----------------
@@ -332,21 +335,21 @@ item                               A0              derivative
 =================================  ==============  ==============
 die                                265.63 x 189.0  212.49 x 189.0
 ``clk`` at SS, port budgets        as A0           the same
-power (workload, SRAMs assumed)    89.0 mW         88.5 mW
-static IR drop, VDD / VSS          0.94% / 0.99%   1.19% / 1.24%
-``clk`` insertion at SS, mean      275 ps          263 ps
-``clk`` insertion at SS, latest    317 ps          299 ps
+power (workload, SRAMs assumed)    89.0 mW         88.1 mW
+static IR drop, VDD / VSS          1.33% / 1.17%   1.05% / 1.09%
+``clk`` insertion at SS, mean      245 ps          243 ps
+``clk`` insertion at SS, latest    278 ps          276 ps
 =================================  ==============  ==============
 
 The budgets, constraints and timing arcs are those of a block with A0's
 function and ports, but the models are the derivative's own, written from its
 layout, and its clock tree and port-register leads differ (the write and
-request port registers are clocked 10 to 34 ps ahead of the registers' mean at
-SS, and up to 18 ps at FF with one 3.0 ps behind it). The write-link and scan input register pins that kept
-under 14 ps of hold at FF after routing got a hold delay cell each (11 pins;
-specification, Narrow derivative, Input hold), and the delivered views read
-+11.68 ps of hold at FF, where release 1.4's read +0.85 ps. The block's static drop leaves 2.2% of the 3% to the
-chip on each rail at the block's M9 pins. The scan chains follow the
+request port registers are clocked 10 to 23 ps ahead of the registers' mean at
+SS, and 2 to 14 ps at FF). A write-link or scan input register pin that keeps
+under 14 ps of hold at FF after routing gets a hold delay cell (specification,
+Narrow derivative, Input hold); in this layout none did, and the delivered
+views read +15.61 ps of hold at FF. The block's static drop leaves 1.9% of the
+3% to the chip on each rail at the block's M9 pins. The scan chains follow the
 derivative's own placement, so their order and inversion differ from A0's,
 and its own chain view gives them (Scan chain view).
 
@@ -531,40 +534,38 @@ item                               A0              derivative
 die, pins                          265.63 x 189.0  the same, pins equal to A0's
 ``clk`` at SS, port budgets        as A0           the same
 SRAM macros                        12 x 256x128    24 x 256x64
-power (workload, SRAMs assumed)    89.0 mW         152.5 mW
+power (workload, SRAMs assumed)    89.0 mW         151.4 mW
 current on each rail at M9, TT     126.1 mA        219.4 mA
-static IR drop, VDD / VSS          0.94% / 0.99%   0.98% / 1.34%
-chip's share of 3%, VDD / VSS      2.06% / 2.01%   2.02% / 1.66%
-``clk`` insertion at SS, mean      275 ps          259 ps
-``clk`` insertion at SS, latest    317 ps          294 ps
+static IR drop, VDD / VSS          1.33% / 1.17%   1.29% / 1.30%
+chip's share of 3%, VDD / VSS      1.67% / 1.83%   1.71% / 1.70%
+``clk`` insertion at SS, mean      245 ps          251 ps
+``clk`` insertion at SS, latest    278 ps          289 ps
 =================================  ==============  ==============
 
 The SRAM power and current are estimates on the macros' typical-only view,
 with 4 mW assumed for each macro; the rail currents are those of the release
 1.6 layouts. The chip's grid at the site must be sized for this level's
-current: a grid sized for A0's site, which A0 leaves 2.01%, would drop about
-1.74 times as much with this block, some 3.5%, and the block itself leaves the
-chip 1.66% on VSS.
+current: a grid sized for A0's site, which A0 leaves 1.67%, would drop about
+1.74 times as much with this block, some 2.9%, and the block itself leaves the
+chip 1.70% on VSS.
 
-The port registers are clocked 6 to 38 ps ahead of the registers' mean at SS
-and from 1.8 ps behind it to 22 ps ahead at FF in the routed layout. The hold slack at FF is thin on the
+The port registers are clocked 18 to 38 ps ahead of the registers' mean at SS
+and 8 to 25 ps at FF in the routed layout. The hold slack at FF is thin on the
 write link and the scan inputs, so the layout gives each of their register
 pins under 14 ps at FF a hold delay cell after routing (specification,
-Narrow derivative, Input hold); 46 pins took one. The sign-off run reads
-+4.6 ps of hold at FF (``req_addr[4]`` to its request register), and the open
-timer reads the delivered netlist, parasitics and constraints at +4.12 ps; release 1.4's
+Narrow derivative, Input hold); 11 pins took one. The sign-off run reads
++12.6 ps of hold at FF, and the open timer reads the delivered netlist,
+parasitics and constraints at +15.54 ps; release 1.4's
 views read -2.23 ps on ``scan_in[0]`` (run record Input hold of the two
 derivatives). Hold inside the block, timed flat at the chip, can read a few
 ps lower than the block alone, so the chip should keep that margin at the
-write link. The tree's clock
-gates on its latest branches are SLVT cells and some leaf buffers LVT cells,
-set after routing (specification, Memory derivative, How the derivative
-closes); the models and the constraints are written after that step.
+write link. The tree's register-group gates are SLVT cells, and its early
+leaves were made LVT or RVT after routing (specification, Clock tree); the
+models and the constraints are written after that step.
 
-The scan chains follow the derivative's own placement, nine chains with
-lengths 1,274, 1,239, 1,243, 1,250, 1,250, 1,254, 1,247, 1,249 and 185 flops
-(10,191 in all), given by its chain view ``rainwater_pb_m64_chains.csv``
-(Scan chain view). The late changes were tried on a copy of the routed
+The scan chains follow the derivative's own placement, nine chains of 10,196
+flops in all, given by its chain view ``rainwater_pb_m64_chains.csv`` (Scan
+chain view). The late changes were tried on a copy of the routed
 derivative as on A0, so a respin of it would be built the same way
 (run record Memory derivative closure).
 
@@ -585,10 +586,10 @@ die, pins, abstract                265.63 x 189.0  the same; abstract equal to A
 delivered constraints              A0's            A0's (the same file body)
 cells added by the ECO             none            17 (12 for change 1, 5 for change 2)
 power (workload, SRAMs assumed)    89.0 mW         89.0 mW
-static IR drop                     0.99%           0.99%
-``clk`` insertion at SS, latest    317 ps          317 ps
-spare cells                        1,610           the same 1,610, all free
-scan chain 0                       1,260, non-inv  1,261, inverting
+static IR drop                     1.33%           1.33%
+``clk`` insertion at SS, latest    278 ps          278 ps
+spare cells                        1,790           the same 1,790, all free
+scan chain 0                       1,258, non-inv  1,259, inverting
 =================================  ==============  ==============
 
 Its abstract is written from its own layout and has A0's pins and

@@ -894,7 +894,10 @@ Margins at SS are those of A0:
 * the tree has A0's settings: the SLVT gates, A0's skew bound and the
   evening by threshold voltage after routing. The RVT x5 gates, x24 trunk
   buffers and skew bound of 12 ps that the grade had before put its latest
-  register at 315 ps at SS on the layout of the repaired RTL.
+  register at 315 ps at SS on the layout of the repaired RTL;
+* after the evening, the routed layout gets the derivatives' input hold step
+  (Narrow derivative, Input hold): on the new tree the repairs had left
+  ``scan_in[7]`` 3.4 ps short of hold at FF.
 
 Spares are of A0's types, with the six change-1 groups at the flags. The grid
 is sized to at least 3% of the grade's own standard-cell area, not to A0's
@@ -1369,7 +1372,7 @@ Change 2 in the layout
 ~~~~~~~~~~~~~~~~~~~~~~
 
 WAIT_SEEN is a new SDFH scan flop beside ``read_wait_q``, on the same clock
-leaf (``clknet_leaf_83_clk`` of A0, a free ``clk`` leaf with no gate above
+leaf (``clknet_leaf_63_clk`` of A0, a free ``clk`` leaf with no gate above
 it). It holds its value through its D logic. Behind a gate whose enable is
 the status registers' events, a wait in a cycle without such an event would
 set D but get no edge, and on a ``ring_clk`` leaf the set would be an
@@ -1380,7 +1383,7 @@ between ``read_wait_q`` and the flop before it, which are already consecutive
 in it: it shifts in what ``read_wait_q`` shifted in, and ``read_wait_q``
 shifts in its output. The flops on either side keep their own output and
 scan input nets, so a spare flop next to ``read_wait_q`` keeps every
-connection of A0's spare map. Chain 0 grows from 1,260 to 1,261 flops and,
+connection of A0's spare map. Chain 0 grows from 1,258 to 1,259 flops and,
 because an SDFH shifts out its complement, turns from non-inverting to
 inverting. Scan patterns for A0
 therefore do not serve revision B and are generated from its own chain
