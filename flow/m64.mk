@@ -34,9 +34,9 @@ export PIN_REFERENCE_LEF = $(FLOW_SCRIPTS)../views/rainwater_pb.lef
 # changes).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 18 -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_ARGS)
-# The port registers are asked 25 ps ahead. With A0's 20 on this tree the earliest of them
-# came 1.7 ps behind the registers' mean at FF and the latest register 327.7 ps at SS; with 25,
-# 1.8 ps behind and 294.3 ps.
+# The port registers are asked 25 ps ahead. With A0's 20 on the derivative's earlier tree (RVT
+# x5 gates, x24 trunk buffers) the earliest of them came 1.7 ps behind the registers' mean at FF
+# and the latest register 327.7 ps at SS; with 25, 1.8 ps behind and 294.3 ps.
 export PORT_CLOCK_LEAD = 25
 
 # The reset bypass paths of the shift mode get their hold delay in the layout, as in the speed
