@@ -211,7 +211,24 @@ Clean checkout
 A fresh clone of commit bf627ef beside the project's folders, with an empty
 build folder, built every layout again (``make THREADS=4 gds a1-layout
 revb-layout``, then ``make GRADE=g12``, ``n80`` and ``m64 gds``, synthesis
-included) to the same six DEF checksums.
+included) to the same six DEF checksums. Updated to commit c927593, which
+changes no source of a layout, it wrote the views and signed every level off
+with the record and lock checks (``make -k THREADS=4 signoff-a0``,
+``a1-signoff``, ``signoff-g12``, ``n80``, ``m64`` and ``revb``, up to four
+side by side); each record check passed 20 of 20, every own check passed,
+and revision B's spare map equals A0's:
+
+.. code-block:: text
+
+   SIGNOFF PASS rainwater_pb: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rainwater_pb_a1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS rainwater_pb_g12: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rainwater_pb_n80: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rainwater_pb_m64: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rainwater_pb_revb: 31 passed; not applicable: antenna, levels, faults
+
+A comment in the memory derivative's settings was corrected afterwards
+(commit 9ecaaff); the derivative built from it has the same DEF.
 
 Not run or open
 ---------------
